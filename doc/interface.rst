@@ -1,0 +1,273 @@
+Interface
+=========
+
+Pudu-CRE sits between the mesh stop and the channel arbiter of one memory
+controller. It takes requests on two lanes from the mesh stop, rewrites their
+channel select and channel address, and passes them to the arbiter. While a
+migration from two channels to three runs, its copier moves memory from the
+two-way map to the modulo-3 map one stripe at a time. This page states what is
+seen at the ports and through the register ring, fully enough to build a
+testbench from.
+
+Ports
+-----
+
+All ports except the ring and ``rst_ring_n`` are synchronous to ``clk_core``.
+The ring ports are synchronous to ``clk_ring``.
+
+==================== ===== ======= ===========================================
+port                 dir   width   meaning
+==================== ===== ======= ===========================================
+``clk_core``         in    1       core clock, 800 MHz
+``clk_ring``         in    1       ring clock, 100 MHz, asynchronous to the core
+``rst_core_n``       in    1       core reset, active low
+``rst_ring_n``       in    1       ring reset, active low
+``scan_en``          in    1       scan shift enable, 0 in functional mode
+``scan_in``          in    16      scan chain inputs
+``scan_out``         out   16      scan chain outputs
+``mesh_req0_valid``  in    1       lane 0 request valid
+``mesh_req0_ready``  out   1       lane 0 request ready
+``mesh_req0_hdr``    in    72      lane 0 request header
+``mesh_req1_*``      --    --      lane 1, as lane 0
+``chan_l0_valid``    out   1       lane 0 command valid
+``chan_l0_ready``    in    1       lane 0 command ready
+``chan_l0_hdr``      out   73      lane 0 command header
+``chan_l1_*``        --    --      lane 1, as lane 0
+``chan_cp_valid``    out   1       copier command valid
+``chan_cp_ready``    in    1       copier command ready
+``chan_cp_hdr``      out   41      copier command
+``chan_wd_valid``    out   1       write data valid
+``chan_wd_ready``    in    1       write data ready
+``chan_wd_last``     out   1       second beat of a line
+``chan_wd_data``     out   256     write data beat
+``chan_rd_valid``    in    1       read return valid (no ready)
+``chan_rd_tag``      in    7       read return tag, the buffer slot
+``chan_rd_last``     in    1       second beat of a line
+``chan_rd_data``     in    256     read return beat
+``ring_in_valid``    in    1       ring frame bit valid
+``ring_in_data``     in    1       ring frame bit
+``ring_out_valid``   out   1       ring frame bit valid
+``ring_out_data``    out   1       ring frame bit
+==================== ===== ======= ===========================================
+
+A transfer on a valid/ready port happens on a rising clock edge at which both
+are high. A valid, once raised, stays high with its payload unchanged until the
+transfer, except through a reset.
+
+Formats
+-------
+
+================ ================================================================
+field layout     bits
+================ ================================================================
+request header   ``{tag[35:0], command[3:0], line[31:0]}``
+lane command     ``{tag[35:0], command[3:0], channel[1:0], address[30:0]}``
+copier command   ``{write, slot[6:0], channel[1:0], address[30:0]}``
+================ ================================================================
+
+Bit 0 of ``command`` is set for a write. The tag and command of a request are
+passed unchanged into its lane command. A line is 64 bytes, so ``line`` covers
+256 GiB. A data beat is 256 bits and a line is two beats, the first with
+``last`` low and the second with ``last`` high.
+
+Address maps
+------------
+
+The stripe of a line is ``line[31:17]`` and its offset is ``line[16:0]``, so
+there are 32,768 stripes of 131,072 lines (8 MiB).
+
+======= =============== ==================
+map     channel         address
+======= =============== ==================
+old     ``line % 2``    ``line / 2``
+new     ``line % 3``    ``line / 3``
+======= =============== ==================
+
+Modes
+-----
+
+The engine is in one of four modes, shown in the STATUS register.
+
+====== ========= ==============================================================
+code   mode      requests use
+====== ========= ==============================================================
+0      two-way   the old map
+1      fill      the old map, while the copier writes every row of both tables
+2      migrate   the route of the stripe state table below
+3      three-way the new map
+====== ========= ==============================================================
+
+A write of CONTROL with ``three`` and ``start`` set in two-way mode starts a
+migration: fill, then migrate. A write with ``three`` set and ``start`` clear in
+two-way mode goes straight to three-way mode, for a system whose third channel
+already holds data in the new map. A write with ``three`` clear in three-way
+mode goes back to two-way mode. Writes of CONTROL in fill and migrate modes have
+no effect on the core. The migration ends in three-way mode once the last
+stripe is complete.
+
+Route of a request in migrate mode
+----------------------------------
+
+Each stripe is in one of three states: old map, in flight or new map. A stripe
+below the resume point's stripe is new map at the start, the stripe that holds
+the resume point is the first to go in flight, and all others are old map. A
+stripe in flight is copied by one of eight streams, which has a completion
+pointer C and an issue pointer I (offsets, C at most I). Lines below C have been
+copied. Lines from C up to I have been or are being read and are not yet
+written. Every line of the resume point's stripe below the resume offset counts
+as copied.
+
+=========== ================= ========== ==========
+stripe      offset            read       write
+=========== ================= ========== ==========
+old map                       old map    old map
+in flight   below C           new map    new map
+in flight   from C to below I old map    parked
+in flight   I or above        old map    old map
+new map                       new map    new map
+=========== ================= ========== ==========
+
+A request to a line that has a parked entry in its own lane is parked behind
+it, read or write. A parked request leaves the queue once the copy has passed
+its line (C above its offset) and every older parked request of its lane that
+is ready to leave has left. It then goes to the new map. Requests leave the
+queue in the order in which they were parked, among those whose lines the copy
+has passed.
+
+Latency and throughput
+----------------------
+
+A request transferred on the west pins in cycle 0 that is not parked is valid on
+its lane's east pins in cycle 6, if the lane's command ready was high in every
+cycle since the lane's previous command was presented. With no table update or
+release under way and command ready held high, a lane accepts a request every
+cycle, so the block carries two requests a cycle.
+
+The request ready of a lane is low in these cases:
+
+- while the core is in reset and for two cycles after it (the reset synchronizer);
+- for one cycle for each table row write (fill, stream start and stripe
+  completion), in both lanes;
+- for one cycle for each release from its hold queue;
+- while the free entries of its hold queue are fewer than the requests inside
+  the lane plus one;
+- while its command ready is low and the lane is full.
+
+A parked request is outside the six-cycle bound, and so is a request parked
+behind a same-line entry. With its command ready high, a lane releases a
+passed entry within 8 cycles of the previous release or of the copy passing
+it, whichever is later.
+
+Copier
+------
+
+The copier starts stripes in ascending order from the resume point's stripe,
+one in each free stream. It starts stripe s only after every stripe below
+``min(s, ceil(2(s+1)/3))`` is complete, because the new locations of stripe s
+hold the old copies of lower lines. Within a stream, lines are read in ascending
+order and written in ascending order. The order between streams is free.
+
+A read takes a free buffer slot and sends ``{0, slot, old channel, old
+address}``. The arbiter returns the line as two beats with ``chan_rd_tag`` equal
+to the slot, the first beat before the second. Beats of different slots may
+interleave. Once both beats are in, the copier sends ``{1, slot, new channel,
+new address}`` and the two beats on the write-data port, unchanged. Write-data
+beats follow the order of the write commands, and may lead or lag their
+command. A write of line L = 3q + r with r below 2 waits until C has passed
+line M = 2q + r when M lies in the same stripe, since the write lands on M's
+old copy. C moves past a line once its write command and both beats have been
+transferred. A stripe is complete when C reaches its end. A stream is freed
+once its stripe is complete, the table rows say new map, and every parked entry
+of the stripe has passed.
+
+A read of line L is sent only when no lane write to L that took the old map is
+still inside a lane, and I is moved past L when the read is chosen. A copier
+write whose new location holds the old copy of line M waits while a lane
+request to M that may take the old map is inside a lane.
+
+The copy rate is paced by a token bucket. Each cycle it gains PACE bytes (at
+most 16), up to 128 bytes, and a line read takes 64 bytes. Over any window of n
+cycles the copier sends at most ``(16n + 128) / 64`` reads, and at PACE 16 it
+copies 12.8 GB/s when the arbiter accepts every command and returns data
+without gaps.
+
+Ordering at the arbiter
+-----------------------
+
+The arbiter performs requests to one channel address in the order in which it
+accepts their commands across its three command ports, and in the order lane 0,
+lane 1, copier within one cycle. A copier write counts as performed when its
+command is accepted, even when its data comes later. With that order, every
+lane read finds the last value written to its line, from any lane or through
+the copier, while a migration runs. Requests to one line on different lanes are
+unordered, and the mesh stop must send them on one lane where order matters.
+
+Register ring
+-------------
+
+The ring is a daisy chain of nodes clocked by ``clk_ring``. A frame is 40
+consecutive bits with ``ring_in_valid`` high, sent least significant field and
+bit first: ``hop[3:0]``, ``write``, ``register[2:0]``, ``data[31:0]``. Frames are
+separated by at least one cycle with ``ring_in_valid`` low.
+
+The node passes every frame to ``ring_out`` exactly 8 cycles later. A frame
+with hop 0 is for this node: a write takes its data into the register at the
+frame's end, and a read leaves with the register's value in its data field.
+Both leave with hop 15. A hop from 1 to 14 leaves decremented, and hop 15
+passes unchanged. A frame that ends early (fewer than 40 bits) passes as it came
+and has no effect.
+
+========= ======== ====== ========================================= =========
+register  name     access fields                                    reset
+========= ======== ====== ========================================= =========
+0         CONTROL  rw     [0] three, [1] start (reads 0)            0
+1         PACE     rw     [4:0] bytes per cycle, above 16 taken as  16
+                          16
+2         RESUME   rw     [31:0] first line to copy                 0
+3         STATUS   ro     [1:0] mode, [23:8] lowest incomplete      0
+                          stripe (32768 once done)
+4 to 7    --       ro     read 0                                    --
+========= ======== ====== ========================================= =========
+
+A write reaches the core within 12 ring cycles after its frame ends. The core
+takes RESUME at the start of a migration and PACE at any time. STATUS shows the
+core as it was at most 12 ring cycles before the read frame's header was
+received.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer in their own clock domain. ``rst_core_n`` must stay low for at
+least 4 ``clk_core`` cycles and ``rst_ring_n`` for at least 4 ``clk_ring``
+cycles. Each valid and ready output falls in the same cycle as its domain's
+reset pin, so no port completes a transfer in the cycle in which a reset is
+asserted. Every port is idle for two cycles of its clock after its reset is
+released.
+
+A ring reset alone returns the ring registers to their reset values and drops
+frames in transit. The core keeps its settings, its mode and a running
+migration. STATUS reads its reset value until the core next reports, within 12
+ring cycles. A register write whose transfer to the core is under way when the
+ring reset starts is either applied or dropped as a whole.
+
+A core reset alone returns the core to two-way mode with PACE 16 and RESUME 0,
+and ends any migration. The ring keeps its registers, and STATUS keeps the last
+value that the core reported. Its lowest incomplete stripe is then a lower
+bound: every stripe below it holds its lines in the new map. Lines of stripes
+at or above it that were copied and then written through the new map are not
+known to the engine. To go on, software must restore those stripes' lines to
+their old locations, or accept their loss, then set RESUME to the first line
+of the lowest incomplete stripe and start again. Before the start, requests to
+stripes below the resume point use the old map, so software must not send any.
+``rst_core_n`` also resets the channel arbiter, so no read return is in flight
+across a core reset. A register write whose transfer to the core is under way
+when the core reset starts is either applied before the reset or dropped.
+
+Scan
+----
+
+``scan_en`` high shifts the 16 chains from ``scan_in`` to ``scan_out``, with
+both clocks at 100 MHz. Each chain holds registers of one clock only. The chains
+are inserted after synthesis, so the RTL ties ``scan_out`` low and leaves
+``scan_in`` unread.
