@@ -1,0 +1,41 @@
+# equivalence of a gate netlist with the RTL, by eqcheck
+# The job runs in the real folder (eqcheck refuses paths through the build link) with every input one folder below.
+# control_rule is off because there are two clocks, so glitches and crossings are left to signoff's checks.
+
+EQ_NETLIST ?= $(PLACED_NETLIST)
+EQ_DIR ?= $(BUILD)/eqcheck
+EQ_REAL = $(abspath $(shell mkdir -p $(EQ_DIR) && readlink -f $(EQ_DIR)))
+EQ_LIBS = $(KIT_LIBS_SS) $(filter %/fakeram_256x64.lib,$(KIT_MACRO_LIBS))
+EQ_PHYSICAL := TAPCELL_* FILLER* DECAP*
+
+.PHONY: eqcheck eqcheck-synth
+eqcheck: $(EQ_DIR)/pass
+
+eqcheck-synth:
+	$(MAKE) eqcheck EQ_NETLIST=$(SYNTH_NETLIST) EQ_DIR=$(BUILD)/eqcheck_synth
+
+$(EQ_DIR)/inputs.sha: FORCE | $(KIT_MK)
+	@mkdir -p $(@D)
+	@test -f $(EQ_NETLIST) || { echo "no netlist $(EQ_NETLIST)"; exit 1; }
+	@{ eqcheck --version; gatesyn --version; echo "netlist $(EQ_NETLIST) threads $(THREADS)"; \
+	   sha256sum $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck.yaml.in scripts/drop_ports.py $(EQ_LIBS) $(KIT_MACRO_LIBS); \
+	   find $(SYNTH_DIR)/stages -type f | sort | xargs sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
+	rm -rf $(EQ_REAL)/ref $(EQ_REAL)/net $(EQ_REAL)/stages $(EQ_REAL)/report.json $@
+	mkdir -p $(EQ_REAL)/ref $(EQ_REAL)/net
+	gatesyn ref --top $(TOP) --threads $(THREADS) $(addprefix --lib ,$(EQ_LIBS) $(KIT_MACRO_LIBS)) \
+	  --remove-port scan_out -o $(EQ_REAL)/ref/$(TOP)_ref.v --findings $(EQ_REAL)/ref/$(TOP)_ref.found \
+	  $(abspath $(RTL_FILES)) 2> $(EQ_REAL)/ref/ref.log || { cat $(EQ_REAL)/ref/ref.log; exit 1; }
+	@if grep -qE "^(x|undriven|full_case|parallel_case|z|stop)\b" $(EQ_REAL)/ref/$(TOP)_ref.found; then \
+	  grep -E "^(x|undriven|full_case|parallel_case|z|stop)\b" $(EQ_REAL)/ref/$(TOP)_ref.found; \
+	  echo "the RTL leaves values open; the job needs golden_x: dont_care before it can be trusted"; exit 1; fi
+	python3 scripts/drop_ports.py $(EQ_NETLIST) $(EQ_REAL)/net/$(TOP).v --top $(TOP) --port scan_out $(addprefix --drop-cell ,$(EQ_PHYSICAL))
+	cp -r $(SYNTH_DIR)/stages $(EQ_REAL)/stages
+	sed -e "s|@TOP@|$(TOP)|g" -e "s|@THREADS@|$(THREADS)|" \
+	    -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(realpath $(lib))',)|" -e "s|,\]|]|" tools/eqcheck.yaml.in > $(EQ_REAL)/job.yaml
+	cd $(EQ_REAL) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -E "Verdict|difference" $(EQ_REAL)/run.log | tail -5; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck exit $$status: not proved equal"; exit 1; fi
+	touch $@
