@@ -1,0 +1,69 @@
+TOP := cre
+BUILD := build/$(TOP)
+THREADS ?= 4
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+FUNC_SDC := constraints/$(TOP)_func.sdc
+SHIFT_SDC := constraints/$(TOP)_shift.sdc
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# agreed hand-off files of the layout (tools/layout.mk builds them)
+PLACED_NETLIST ?= $(BUILD)/layout/2_place.v
+PLACED_DEF ?= $(BUILD)/layout/2_place.def
+
+.PHONY: all kit bench early model signoff ci clean FORCE
+all: synth
+
+# run-time view of the kit, without the withdrawn macro
+KIT_DIR := build/kit
+KIT_MK := $(KIT_DIR)/kit.mk
+-include $(KIT_MK)
+
+kit:
+	python3 scripts/kit_setup.py --out $(KIT_DIR)
+
+$(KIT_MK): scripts/kit_setup.py
+	python3 scripts/kit_setup.py --out $(KIT_DIR)
+
+include $(sort $(wildcard tools/*.mk))
+
+bench:
+	tb/run.sh
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS)
+
+model:
+	model/murphi/run.sh
+
+# own checks of the placed netlist
+SCAN_FLUSH_DIR := $(BUILD)/scan_flush
+RESET_CHECK_DIR := $(BUILD)/reset_check
+
+.PHONY: scan-flush reset-check
+scan-flush: $(PLACED_NETLIST) | $(KIT_MK)
+	scripts/scan_flush --netlist $(PLACED_NETLIST) --top $(TOP) --out $(SCAN_FLUSH_DIR)
+
+reset-check: $(PLACED_NETLIST) | $(KIT_MK)
+	scripts/reset_check --netlist $(PLACED_NETLIST) --top $(TOP) --out $(RESET_CHECK_DIR)
+
+# every stage from a clean checkout to the final layout, then sign-off and the own checks
+signoff:
+	rm -rf $(BUILD) $(KIT_DIR) build/signoff/$(TOP)
+	$(MAKE) kit
+	$(MAKE) synth
+	$(MAKE) layout
+	$(MAKE) eqcheck
+	$(MAKE) scan-flush
+	$(MAKE) reset-check
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(TOP).ci -j $(THREADS)
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+clean:
+	rm -rf $(BUILD) $(KIT_DIR)

@@ -1,0 +1,45 @@
+{
+  "top": "cre",
+  "files": [
+    "rtl/cre_pkg.sv",
+    "rtl/cre_sram_256x64.sv",
+    "rtl/cre_clock_gate.sv",
+    "rtl/cre_sync.sv",
+    "rtl/cre_reset_sync.sv",
+    "rtl/cre_mod3.sv",
+    "rtl/cre_window.sv",
+    "rtl/cre_hold_queue.sv",
+    "rtl/cre_table.sv",
+    "rtl/cre_lane.sv",
+    "rtl/cre_pacer.sv",
+    "rtl/cre_buffer.sv",
+    "rtl/cre_copier.sv",
+    "rtl/cre_ring.sv",
+    "rtl/cre.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "clk_ring", "period_ns": 10, "target_ns": 10}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_ring_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "cre_tb",
+    "files": ["tb/models/fakeram_256x64.v", "tb/cre_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/cre_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/cre_func.sdc", "constraints/cre_shift.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
