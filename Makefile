@@ -40,11 +40,13 @@ SCAN_FLUSH_DIR := $(BUILD)/scan_flush
 RESET_CHECK_DIR := $(BUILD)/reset_check
 
 .PHONY: scan-flush reset-check
-scan-flush: $(PLACED_NETLIST) | $(KIT_MK)
-	scripts/scan_flush --netlist $(PLACED_NETLIST) --top $(TOP) --out $(SCAN_FLUSH_DIR)
+scan-flush: $(PLACED_NETLIST) $(GATESIM_MODELS)
+	scripts/scan_flush --netlist $(PLACED_NETLIST) --top $(TOP) --out $(SCAN_FLUSH_DIR) \
+	  --models $(GATESIM_MODELS) --models $(GATESIM_MACROS) --simulator "$(GATESIM)"
 
-reset-check: $(PLACED_NETLIST) | $(KIT_MK)
-	scripts/reset_check --netlist $(PLACED_NETLIST) --top $(TOP) --out $(RESET_CHECK_DIR)
+reset-check: $(PLACED_NETLIST) $(GATESIM_MODELS)
+	scripts/reset_check --netlist $(PLACED_NETLIST) --top $(TOP) --out $(RESET_CHECK_DIR) \
+	  --models $(GATESIM_MODELS) --models $(GATESIM_MACROS) --simulator "$(GATESIM)"
 
 # every stage from a clean checkout to the final layout, then sign-off and the own checks
 signoff:
