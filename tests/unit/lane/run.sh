@@ -1,8 +1,15 @@
 #!/bin/sh
-# unit benches of the lane; build products go to BUILD (default build/lane)
+# unit benches of the lane
+# usage: run.sh "SIMULATOR" with {top} and {files} in the simulator's command line (the gate simulation's, from tools/)
 set -e
+if [ -z "$1" ]; then
+  echo "run.sh: no simulator command line given" >&2
+  exit 2
+fi
+simulator=$1
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/lane}
+bench=$root/tests/unit/lane
 mkdir -p "$build/models"
 
 # behavioural clock gate for these benches only
@@ -21,42 +28,59 @@ rtl="$root/rtl/cre_pkg.sv $root/rtl/cre_sram_256x64.sv $root/rtl/cre_clock_gate.
   $root/rtl/cre_hold_queue.sv $root/rtl/cre_lane.sv
   $root/tb/models/fakeram_256x64.v $build/models/icg.v"
 
-failed=0
 passed=0
+failed=0
 
-check() {
-  if tail -n 1 "$1" | grep -qx "BENCH PASS"; then
+simulate() {
+  log=$1
+  top=$2
+  files=$3
+  command=$(echo "$simulator" | sed "s|{top}|$top|; s|{files}|$(echo $files)|")
+  (cd "$build" && sh -c "$command") > "$build/$log" 2>&1 || true
+  if tail -n 1 "$build/$log" | grep -qx "BENCH PASS"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
-    echo "failed: $1"
+    echo "failed: $build/$log"
   fi
 }
 
-cd "$build"
-poppy sim $root/rtl/cre_mod3.sv $root/tests/unit/lane/tb_mod3.sv --top tb_mod3 --seed 1 > mod3.log 2>&1 || true
-check mod3.log
+simulate mod3.log tb_mod3 "$root/rtl/cre_mod3.sv $bench/tb_mod3.sv +seed=7"
 
 for test in basic stall migrate migrate_stall; do
   for seed in 1 2; do
-    poppy sim $rtl $root/tests/unit/lane/tb_lane.sv --top tb_lane --seed $seed +test=$test \
-      > lane_${test}_$seed.log 2>&1 || true
-    check lane_${test}_$seed.log
+    simulate lane_${test}_$seed.log tb_lane "$rtl $bench/tb_lane.sv +test=$test +seed=$seed"
   done
 done
 
 # a small hold queue, so that the reservation holds the input
-poppy sim $rtl $root/tests/unit/lane/tb_lane.sv --top tb_lane -G HOLD=16 --seed 3 +test=migrate_stall \
-  > lane_small.log 2>&1 || true
-check lane_small.log
+simulate lane_small.log tb_lane_small "$rtl $bench/tb_lane.sv $bench/tb_lane_small.sv +test=migrate_stall +seed=3"
 
-# the lane and its units build in Verilator too
-verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module cre_lane $rtl > lint.log 2>&1 || true
-if [ -s lint.log ] && grep -q "%Warning\|%Error" lint.log; then
-  failed=$((failed + 1))
-  echo "failed: lint.log"
+# the same bench built by Verilator
+rm -rf "$build/verilator"
+if verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_lane \
+    --Mdir "$build/verilator" -o tb_lane $rtl $bench/tb_lane.sv > "$build/verilator.log" 2>&1; then
+  for test in stall migrate_stall; do
+    "$build/verilator/tb_lane" +test=$test +seed=5 > "$build/verilator_$test.log" 2>&1 || true
+    if grep -qx "BENCH PASS" "$build/verilator_$test.log"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      echo "failed: $build/verilator_$test.log"
+    fi
+  done
 else
+  failed=$((failed + 1))
+  echo "failed: $build/verilator.log"
+fi
+
+# lint of the lane and its units
+if verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module cre_lane $rtl \
+    > "$build/lint.log" 2>&1 && ! grep -q "%Warning" "$build/lint.log"; then
   passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  echo "failed: $build/lint.log"
 fi
 
 echo "$passed passed, $failed failed"

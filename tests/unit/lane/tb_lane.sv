@@ -48,10 +48,16 @@ module tb_lane;
 
   // test settings
   string test;
+  bit test_verbose;
   int ready_percent;
   int send_percent;
   int cycle;
   int errors;
+  int seed_state;
+
+  function automatic int unsigned draw();
+    return $unsigned($random(seed_state));
+  endfunction
 
   // scoreboard, indexed by tag
   logic [31:0] sent_line [MAX_TAGS];
@@ -69,6 +75,9 @@ module tb_lane;
   int parked_count;
   int max_release_wait;
   int last_stall_cycle;
+  int last_release_cycle;
+  int release_start;
+  int fewest_free;
 
   // requests that parked and have not left yet, by line
   int parked_outstanding [logic [31:0]];
@@ -167,21 +176,21 @@ module tb_lane;
     int pick;
     logic [14:0] stripe;
     logic [16:0] offset;
-    pick = $urandom % 100;
+    pick = draw() % 100;
     if (test == "basic" || test == "stall") begin
-      next_line = $urandom;
+      next_line = draw();
     end else begin
-      case ($urandom % 5)
+      case (draw() % 5)
         0: stripe = 15'd5;
         1: stripe = 15'd300;
         2: stripe = 15'd7;
         default: stripe = 15'd6;
       endcase
       if (stripe == 15'd6 || stripe == 15'd7) begin
-        offset = 17'(streams[stripe == 15'd6 ? 2 : 5].done + $urandom % 16);
+        offset = 17'(streams[stripe == 15'd6 ? 2 : 5].done + draw() % 16);
         offset = offset < 4 ? offset : offset - 17'd3;
       end else begin
-        offset = 17'($urandom % 48);
+        offset = 17'(draw() % 48);
       end
       if (pick < 10 && next_tag > 0) begin
         next_line = sent_line[next_tag - 1];
@@ -189,7 +198,7 @@ module tb_lane;
         next_line = {stripe, offset};
       end
     end
-    next_write = $urandom % 2;
+    next_write = draw() % 2;
   endtask
 
   always @(posedge clk) begin
@@ -205,10 +214,10 @@ module tb_lane;
         next_tag++;
         mesh_valid <= 1'b0;
       end
-      if (!(mesh_valid && !mesh_ready) && ($urandom % 100) < send_percent && next_tag < MAX_TAGS - 1) begin
+      if (!(mesh_valid && !mesh_ready) && (draw() % 100) < send_percent && next_tag < MAX_TAGS - 1) begin
         choose_request();
         mesh_valid <= 1'b1;
-        mesh_hdr <= {36'(next_tag), 3'($urandom), next_write, next_line};
+        mesh_hdr <= {36'(next_tag), 3'(draw()), next_write, next_line};
       end
     end
   end
@@ -254,9 +263,17 @@ module tb_lane;
           end
           if (expect_park[tag]) begin
             parked_outstanding[line]--;
-            if (pass_cycle[tag] > 0 && cycle - pass_cycle[tag] > max_release_wait) begin
-              max_release_wait = cycle - pass_cycle[tag];
+            if (pass_cycle[tag] > 0) begin
+              release_start = pass_cycle[tag] > last_release_cycle ? pass_cycle[tag] : last_release_cycle;
+              if (release_start > last_stall_cycle && cycle - release_start > 8 && test_verbose) begin
+                $display("slow release tag %0d pass %0d previous %0d routed %0d out %0d", tag, pass_cycle[tag],
+                         last_release_cycle, routed_cycle[tag], cycle);
+              end
+              if (release_start > last_stall_cycle && cycle - release_start > max_release_wait) begin
+                max_release_wait = cycle - release_start;
+              end
             end
+            last_release_cycle = cycle;
           end else begin
             if (straight_order.size() == 0 || straight_order[0] != tag) begin
               fail($sformatf("tag %0d overtook another request", tag));
@@ -284,7 +301,7 @@ module tb_lane;
     if (!rst_n) begin
       chan_ready <= 1'b0;
     end else begin
-      chan_ready <= ($urandom % 100) < ready_percent;
+      chan_ready <= (draw() % 100) < ready_percent;
     end
   end
 
@@ -304,6 +321,18 @@ module tb_lane;
       end
       if (probes[7].valid !== 1'b0) begin
         fail("spare probe valid");
+      end
+    end
+  end
+
+  // the reservation keeps the hold queue from overflowing
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dut.u_hold.insert && dut.u_hold.free_count == 0) begin
+        fail("insert into a full hold queue");
+      end
+      if (dut.u_hold.free_count < fewest_free) begin
+        fewest_free = dut.u_hold.free_count;
       end
     end
   end
@@ -351,7 +380,7 @@ module tb_lane;
     logic [255:0] word;
     word = '0;
     for (int e = 0; e < 128; e++) begin
-      word[2*e +: 2] = 2'(($urandom % 3));
+      word[2*e +: 2] = 2'((draw() % 3));
     end
     if (row == 0) begin
       word[2*5 +: 2] = stripe5_new ? STATE_NEW : STATE_OLD;
@@ -372,21 +401,21 @@ module tb_lane;
     mode <= MODE_MIGRATE;
     for (int n = 0; n < length; n++) begin
       @(posedge clk);
-      if ($urandom % 6 == 0) begin
+      if (draw() % 6 == 0) begin
         for (int k = 2; k <= 5; k += 3) begin
           if (streams[k].issue < streams[k].done + 10) begin
             streams[k].issue <= streams[k].issue + 1;
           end
         end
       end
-      if ($urandom % 9 == 0) begin
+      if (draw() % 9 == 0) begin
         for (int k = 2; k <= 5; k += 3) begin
           if (streams[k].done < streams[k].issue) begin
             set_done(k, streams[k].done + 1);
           end
         end
       end
-      if ($urandom % 300 == 0) begin
+      if (draw() % 300 == 0) begin
         table_write(8'd0, row_word(0, n > length / 2));
       end
     end
@@ -400,10 +429,14 @@ module tb_lane;
   endtask
 
   initial begin
+    if (!$value$plusargs("seed=%d", seed_state)) begin
+      seed_state = 1;
+    end
     if (!$value$plusargs("test=%s", test)) begin
       test = "basic";
     end
     errors = 0;
+    test_verbose = $test$plusargs("verbose");
     cycle = 0;
     next_tag = 0;
     sent_count = 0;
@@ -411,6 +444,8 @@ module tb_lane;
     parked_count = 0;
     max_release_wait = 0;
     last_stall_cycle = 0;
+    last_release_cycle = 0;
+    fewest_free = HOLD;
     ready_percent = 100;
     send_percent = 90;
     rst_n = 1'b0;
@@ -437,8 +472,8 @@ module tb_lane;
         ready_percent = 60;
         for (int n = 0; n < 20; n++) begin
           repeat (100) @(posedge clk);
-          mode <= ($urandom % 2) ? MODE_THREE : MODE_TWO;
-          send_percent = 40 + $urandom % 61;
+          mode <= (draw() % 2) ? MODE_THREE : MODE_TWO;
+          send_percent = 40 + draw() % 61;
         end
       end
       "migrate": begin
@@ -458,11 +493,14 @@ module tb_lane;
     if (received_count != sent_count) begin
       fail($sformatf("sent %0d received %0d", sent_count, received_count));
     end
+    if (max_release_wait > 8) begin
+      fail($sformatf("release %0d cycles after the copy passed it", max_release_wait));
+    end
     if (stream_pending !== '0) begin
       fail("streams still pending");
     end
-    $display("test %s: sent %0d, parked %0d, longest release after passing %0d cycles",
-             test, sent_count, parked_count, max_release_wait);
+    $display("test %s: sent %0d, parked %0d, longest release wait %0d cycles, fewest free entries %0d",
+             test, sent_count, parked_count, max_release_wait, fewest_free);
     if (errors == 0 && sent_count > 500) begin
       $display("BENCH PASS");
     end else begin

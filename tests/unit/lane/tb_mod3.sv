@@ -9,6 +9,11 @@ module tb_mod3;
   logic expected_valid;
   int errors = 0;
   int checked = 0;
+  int seed_state;
+
+  function automatic int unsigned draw();
+    return $unsigned($random(seed_state));
+  endfunction
 
   cre_mod3 dut (
     .clk       (clk),
@@ -25,11 +30,14 @@ module tb_mod3;
       0: return 32'hffff_ffff - 32'(n);
       1: return 32'(n);
       2: return 32'h5555_5555 ^ (32'h1 << (n % 32));
-      default: return $urandom;
+      default: return draw();
     endcase
   endfunction
 
   initial begin
+    if (!$value$plusargs("seed=%d", seed_state)) begin
+      seed_state = 1;
+    end
     advance = 1'b1;
     expected_valid = 1'b0;
     line = '0;
@@ -44,7 +52,7 @@ module tb_mod3;
           end
         end
       end
-      advance = ($urandom % 4) != 0;
+      advance = (draw() % 4) != 0;
       line = pick_line(n);
       if (advance) begin
         expected_line = line;
