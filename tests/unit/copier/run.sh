@@ -1,0 +1,55 @@
+#!/bin/sh
+# unit benches of the copier side, in the simulator and in Verilator
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD:-$root/build/copier/unit}
+mkdir -p "$build"
+cd "$build"
+
+rtl=$root/rtl
+here=$root/tests/unit/copier
+status=0
+
+printf '%s\n' "$root/tb/models/fakeram_256x64.v" "$here/fakeram_tb.sv" > fakeram.f
+printf '%s\n' "$rtl/cre_sync.sv" "$rtl/cre_reset_sync.sv" "$rtl/cre_ring.sv" "$here/ring_tb.sv" > ring.f
+printf '%s\n' "$rtl/cre_pkg.sv" "$root/tb/models/fakeram_256x64.v" "$rtl/cre_sram_256x64.sv" \
+  "$rtl/cre_reset_sync.sv" "$rtl/cre_pacer.sv" "$rtl/cre_buffer.sv" "$rtl/cre_copier.sv" \
+  "$here/copier_tb.sv" > copier.f
+
+check() {
+  name=$1
+  shift
+  if "$@" > "$name.log" 2>&1 && grep -q "^BENCH PASS" "$name.log" && ! grep -q "BENCH FAIL" "$name.log"; then
+    echo "pass $name"
+  else
+    echo "FAIL $name (see $build/$name.log)"
+    status=1
+  fi
+}
+
+check fakeram poppy sim -f fakeram.f --top fakeram_tb --seed 1
+check ring poppy sim -f ring.f --top ring_tb --seed 1
+for test in end streams zero pace probes; do
+  for seed in 1 2; do
+    check "copier_${test}_$seed" poppy sim -f copier.f --top copier_tb --seed $seed +test=$test
+  done
+done
+
+# the same benches built as the sign-off runner builds them
+for bench in fakeram ring copier; do
+  rm -rf "verilated_$bench"
+  if verilator --binary --timing -Wno-fatal -j 2 --top-module ${bench}_tb -f $bench.f \
+       --Mdir "verilated_$bench" -o sim > "verilate_$bench.log" 2>&1; then
+    echo "pass verilate $bench"
+  else
+    echo "FAIL verilate $bench (see $build/verilate_$bench.log)"
+    status=1
+  fi
+done
+# unknown read data has no two-state form, so the model's bench runs only in the simulator above
+check verilator_ring ./verilated_ring/sim
+for test in end probes; do
+  check "verilator_copier_$test" ./verilated_copier/sim +test=$test
+done
+
+exit $status
