@@ -59,13 +59,19 @@ signoff:
 	$(MAKE) reset-check
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
+# continuous integration, one target after the other (.ci/run times each)
+CI_TARGETS := ci-bench synth place eqcheck early check-floorplan
+CI_CHECKS := lock,design,bench
+
+.PHONY: ci-bench ci-targets
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(TOP).ci -j $(THREADS)
-	$(MAKE) synth
-	$(MAKE) place
-	$(MAKE) eqcheck
-	$(MAKE) early
-	$(MAKE) check-floorplan
+	for target in $(CI_TARGETS); do $(MAKE) $$target || exit 1; done
+
+ci-targets:
+	@echo $(CI_TARGETS)
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/$(TOP).ci -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD) $(KIT_DIR)
