@@ -15,6 +15,9 @@ printf '%s\n' "$rtl/cre_sync.sv" "$rtl/cre_reset_sync.sv" "$rtl/cre_ring.sv" "$h
 printf '%s\n' "$rtl/cre_pkg.sv" "$root/tb/models/fakeram_256x64.v" "$rtl/cre_sram_256x64.sv" \
   "$rtl/cre_reset_sync.sv" "$rtl/cre_pacer.sv" "$rtl/cre_buffer.sv" "$rtl/cre_copier.sv" \
   "$here/copier_tb.sv" > copier.f
+python3 -c "import json, sys; print('\\n'.join(sys.argv[1] + '/' + f for f in json.load(open(sys.argv[1] + '/design.json'))['files']))" "$root" > top.f
+printf '%s\n' "$root/tb/models/fakeram_256x64.v" \
+  "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$here/top_tb.sv" >> top.f
 
 check() {
   name=$1
@@ -36,7 +39,9 @@ for test in end streams zero pace probes; do
 done
 
 # the same benches built as the sign-off runner builds them
-for bench in fakeram ring copier; do
+check top poppy sim -f top.f --top top_tb --seed 1
+
+for bench in fakeram ring copier top; do
   rm -rf "verilated_$bench"
   if verilator --binary --timing -Wno-fatal -j 2 --top-module ${bench}_tb -f $bench.f \
        --Mdir "verilated_$bench" -o sim > "verilate_$bench.log" 2>&1; then
@@ -51,5 +56,6 @@ check verilator_ring ./verilated_ring/sim
 for test in end probes; do
   check "verilator_copier_$test" ./verilated_copier/sim +test=$test
 done
+check verilator_top ./verilated_top/sim
 
 exit $status
