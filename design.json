@@ -39,7 +39,7 @@
   "model": "model/cre_model.py",
   "macros": ["fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/cre_func.sdc", "constraints/cre_shift.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/cre_func.sdc"]},
   "goal": {"figure": "area", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
