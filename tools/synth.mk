@@ -17,7 +17,8 @@ $(SYNTH_DIR)/inputs.sha: FORCE | $(KIT_MK)
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports $@
 	mkdir -p $(SYNTH_DIR)/reports
-	SYNTH_OUT=$(abspath $(SYNTH_DIR)) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) \
+	@echo "synthesis of $(TOP) at $(THREADS) threads"
+	@SYNTH_OUT=$(abspath $(SYNTH_DIR)) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) \
 	SYNTH_RTL="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath $(FUNC_SDC)) \
 	SYNTH_LIBS="$(KIT_LIBS_SS)" SYNTH_MACRO_LIBS="$(KIT_MACRO_LIBS)" \
 	SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)" \
@@ -25,10 +26,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	gatesyn --run-record $(SYNTH_DIR)/reports/run.json tools/synth.tcl > $(SYNTH_DIR)/reports/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/reports/synth.log; exit 1; }
 	cp $(FUNC_SDC) $(SYNTH_SDC)
-	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/reports/synth.log
+	@grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/reports/synth.log
 
 $(SYNTH_DIR)/figures.json: $(SYNTH_NETLIST) scripts/netlist_figures.py
-	python3 scripts/netlist_figures.py $< --top $(TOP) $(addprefix --lib ,$(KIT_LIBS_SS) $(KIT_MACRO_LIBS)) --json $@.new > $(SYNTH_DIR)/reports/figures.txt
-	grep -E "^(worst slack|total negative)" $(SYNTH_DIR)/reports/results.txt >> $(SYNTH_DIR)/reports/figures.txt
+	@python3 scripts/netlist_figures.py $< --top $(TOP) $(addprefix --lib ,$(KIT_LIBS_SS) $(KIT_MACRO_LIBS)) --json $@.new > $(SYNTH_DIR)/reports/figures.txt
+	@grep -E "^(worst slack|total negative)" $(SYNTH_DIR)/reports/results.txt >> $(SYNTH_DIR)/reports/figures.txt
 	mv $@.new $@
-	cat $(SYNTH_DIR)/reports/figures.txt
+	@cat $(SYNTH_DIR)/reports/figures.txt
