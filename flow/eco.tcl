@@ -1,0 +1,76 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage 4_route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+
+# repair on extracted wires: cells that the repair adds, resizes or moves lose their wires,
+# and the router reroutes those nets alone
+proc cell_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+set setup_miss [expr {[worst_slack -max] < 0}]
+set hold_miss [expr {[worst_slack -min] < 0}]
+puts "eco: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps on extracted wires"
+if {$setup_miss || $hold_miss} {
+  set before [cell_state]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -hold -setup_margin 0 -hold_margin 0
+  detailed_placement
+  set after [cell_state]
+  set touched {}
+  dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      puts "eco: $name removed"
+    }
+  }
+  dict for {name net} $touched {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: [dict size $touched] nets rerouted"
+  global_route -end_incremental
+}
+
+# the router again, for what the repair touched and what the last route left
+detailed_route -output_drc $layout_dir/reports/eco_drc.rpt -verbose 1
+
+filler_placement {DECAP* FILLER*}
+global_connect
+check_placement
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_stage 5_eco
+
+# clock latency and skew at the registers, for the layout check
+set out [open $layout_dir/reports/5_eco_clocks.txt w]
+foreach clock {clk_core clk_ring} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![get_property [get_property $pin instance] is_macro]} {
+      lappend arrivals [get_property $pin arrival_max]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts $out [format "%s registers %d latency_min %.1f latency_max %.1f latency_mean %.1f" \
+    $clock [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean]
+}
+close $out
+save_stage 5_eco

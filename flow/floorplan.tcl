@@ -1,0 +1,132 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_kit_lefs
+read_libraries
+read_verilog $::env(NETLIST)
+link_design cre
+read_constraints
+
+# core from the synthesized area
+set core_utilization 0.52
+set die_aspect 1.3
+set core_margin 2.16
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+
+# the die is 1.3 times as wide as it is tall; the core keeps an even margin inside it
+set m $core_margin
+set a [expr {$die_aspect}]
+set die_height [expr {(2.0 * $m * ($a + 1.0) + sqrt(pow(2.0 * $m * ($a + 1.0), 2) - 4.0 * $a * (4.0 * $m * $m - $core_area))) / (2.0 * $a)}]
+
+# core height in steps of 8 rows (2.16 um) and width in steps of 0.432 um, so that
+# macro edges flush with the core sit on M4 tracks and on the site grid
+set row_step 2.16
+set column_step 0.432
+set core_height [expr {$row_step * round(($die_height - 2.0 * $m) / $row_step)}]
+set core_width [expr {$column_step * round(($a * ($core_height + 2.0 * $m) - 2.0 * $m) / $column_step)}]
+set die_width [expr {$core_width + 2.0 * $m}]
+set die_height [expr {$core_height + 2.0 * $m}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# macros by query
+proc macro_instances {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{x y} {string compare [$x getName] [$y getName]}}} $found]
+}
+
+proc snap {value step} {
+  return [expr {$step * round($value / $step)}]
+}
+
+set core_left $m
+set core_bottom $m
+set core_right [expr {$m + $core_width}]
+set core_top [expr {$m + $core_height}]
+set macro_width 16.72
+set macro_height 42.0
+
+# table copies: pairs face a shared channel, MY with pins east, R0 with pins west
+set table_offset 0.15
+set table_channel 20.0
+set table_left [snap [expr {$core_left + $table_offset * $core_width}] $column_step]
+set table_columns [list \
+  [list $table_left MY] \
+  [list [expr {$table_left + $macro_width + $table_channel}] R0] \
+  [list [expr {$table_left + 2 * $macro_width + $table_channel}] MY] \
+  [list [expr {$table_left + 3 * $macro_width + 2 * $table_channel}] R0]]
+set table_rows [list \
+  {^u_lane0[./]u_table[./]u_bank[0-3][./]} [expr {$core_top - $macro_height}] \
+  {^u_lane1[./]u_table[./]u_bank[0-3][./]} $core_bottom]
+foreach {pattern y} $table_rows {
+  set banks [macro_instances $pattern]
+  if {[llength $banks] != 4} {
+    error "expected four macros for $pattern, found [llength $banks]"
+  }
+  foreach inst $banks column $table_columns {
+    lassign $column x orient
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  }
+}
+
+# buffer: 2 x 2 block centred on the east edge, west column faces the copier,
+# east column mirrored to face the data pins
+set banks [macro_instances {^u_copier[./]u_buffer[./]u_bank[0-3][./]}]
+if {[llength $banks] != 4} {
+  error "expected four buffer macros, found [llength $banks]"
+}
+# back-to-back macros abut exactly, since a sliver between their obstructions breaks spacing;
+# stacked ones keep a gap so that the pins at their corners stay reachable
+set buffer_channel 20.0
+set stack_gap 0.96
+set east_x [snap [expr {$core_right - $buffer_channel - $macro_width}] 0.054]
+set west_x [expr {$east_x - $macro_width}]
+set lower_y [snap [expr {($core_bottom + $core_top - $stack_gap) / 2.0 - $macro_height}] 0.048]
+set upper_y [expr {$lower_y + $macro_height + $stack_gap}]
+set buffer_places [list \
+  [list $west_x $lower_y R0] \
+  [list $west_x $upper_y R0] \
+  [list $east_x $lower_y MY] \
+  [list $east_x $upper_y MY]]
+foreach inst $banks place $buffer_places {
+  lassign $place x y orient
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+}
+foreach inst [macro_instances .] {
+  $inst setPlacementStatus FIRM
+}
+
+# rows: halos around the macros, and no row piece under 14 um, which would get no tap
+set macro_halo 2.0
+set row_min_width 14.0
+set tap_master TAPCELL_ASAP7_75t_R
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+source $flow_dir/pins.tcl
+source $flow_dir/pdn.tcl
+source $flow_dir/scan.tcl
+scan_swap
+
+save_stage 1_floorplan

@@ -1,0 +1,21 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+
+open_stage 1_floorplan 0
+set place_density 0.62
+
+# a first placement orders the scan chains
+global_placement -density $place_density
+scan_stitch
+
+global_placement -timing_driven -routability_driven -incremental -density $place_density
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement
+
+report_stage 2_place
+save_stage 2_place
+write_verilog $layout_dir/2_place.v
