@@ -1,0 +1,86 @@
+# layout with laypnr; each stage reads the last one's database and redoes only when
+# the content of what it reads has changed (stamps hold content hashes)
+
+LAYOUT_DIR := $(BUILD)/layout
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_SDC ?= $(FUNC_SDC)
+LAYOUT_THREADS ?= $(if $(filter-out 1 2 3 4 5 6,$(THREADS)),6,$(THREADS))
+LAYOUT_COMMON := flow/setup.tcl $(LAYOUT_SDC)
+
+LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PLATFORM_DIR=$(KIT_PLATFORM) FLOW_UTILS=$(FLOW_HOME)/util THREADS=$(LAYOUT_THREADS) \
+  NETLIST=$(abspath $(LAYOUT_NETLIST)) SDC=$(abspath $(LAYOUT_SDC)) \
+  KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_MACRO_LEFS="$(KIT_MACRO_LEFS)" \
+  KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" KIT_LIBS_SS="$(KIT_LIBS_SS)" KIT_LIBS_FF="$(KIT_LIBS_FF)"
+
+# stage name, database it reads, scripts it runs
+LAYOUT_STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco
+1_floorplan_FROM := $(LAYOUT_NETLIST)
+1_floorplan_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+2_place_FROM := $(LAYOUT_DIR)/1_floorplan.odb
+2_place_SCRIPTS := flow/place.tcl flow/scan.tcl
+3_cts_FROM := $(LAYOUT_DIR)/2_place.odb
+3_cts_SCRIPTS := flow/cts.tcl
+4_route_FROM := $(LAYOUT_DIR)/3_cts.odb
+4_route_SCRIPTS := flow/route.tcl
+5_eco_FROM := $(LAYOUT_DIR)/4_route.odb
+5_eco_SCRIPTS := flow/eco.tcl
+
+define layout_stage
+$(LAYOUT_DIR)/$(1).sha: $($(1)_FROM) FORCE | $(KIT_MK)
+	@mkdir -p $$(@D)
+	@{ laypnr --version; echo "threads $(LAYOUT_THREADS)"; \
+	   sha256sum $($(1)_FROM) $($(1)_SCRIPTS) $(LAYOUT_COMMON) $(KIT_LIBS_SS) $(KIT_LIBS_FF) $(KIT_MACRO_LIBS) \
+	     $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha
+	@mkdir -p $(LAYOUT_DIR)/logs
+	rm -f $$@ $(LAYOUT_DIR)/$(1).def
+	@echo "laypnr $(firstword $($(1)_SCRIPTS)) -> $(LAYOUT_DIR)/$(1).odb"
+	@$(LAYOUT_ENV) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit -log $(LAYOUT_DIR)/logs/$(1).log \
+	  $(firstword $($(1)_SCRIPTS)) > /dev/null 2>&1 || { tail -30 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
+	@cat $(LAYOUT_DIR)/reports/$(1).txt 2>/dev/null || true
+endef
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+
+.PHONY: floorplan place cts route eco final layout check-floorplan check-layout layout-picture
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+place: $(LAYOUT_DIR)/2_place.odb
+cts: $(LAYOUT_DIR)/3_cts.odb
+route: $(LAYOUT_DIR)/4_route.odb
+eco: $(LAYOUT_DIR)/5_eco.odb
+layout: final
+
+$(PLACED_NETLIST) $(PLACED_DEF): $(LAYOUT_DIR)/2_place.odb
+
+# hand-off views; Liberty is written one corner a session
+FINAL_DIR := $(LAYOUT_DIR)/final
+final: $(FINAL_DIR)/views.done
+
+$(FINAL_DIR)/views.done: $(LAYOUT_DIR)/5_eco.odb flow/final.tcl
+	@mkdir -p $(FINAL_DIR) $(LAYOUT_DIR)/logs
+	rm -f $@
+	@for part in views slow fast; do \
+	  echo "laypnr flow/final.tcl ($$part)"; \
+	  $(LAYOUT_ENV) FINAL_PART=$$part laypnr -threads $(LAYOUT_THREADS) -no_splash -exit \
+	    -log $(LAYOUT_DIR)/logs/6_final_$$part.log flow/final.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(LAYOUT_DIR)/logs/6_final_$$part.log; exit 1; }; \
+	done
+	touch $@
+
+# own checks and the picture
+check-floorplan: $(LAYOUT_DIR)/2_place.odb
+	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/2_place.def --chains $(LAYOUT_DIR)/scan_chains.txt \
+	  --flow flow
+
+check-layout: $(LAYOUT_DIR)/5_eco.odb
+	python3 scripts/check_layout.py --def $(LAYOUT_DIR)/5_eco.def --report $(LAYOUT_DIR)/reports/5_eco.txt \
+	  --clock-report $(LAYOUT_DIR)/reports/5_eco_clocks.txt
+
+LAYOUT_PICTURE ?= $(LAYOUT_DIR)/layout.png
+layout-picture: $(LAYOUT_DIR)/5_eco.odb flow/picture.tcl
+	KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_MACRO_LEFS="$(KIT_MACRO_LEFS)" \
+	PICTURE_DEF=$(abspath $(LAYOUT_DIR)/5_eco.def) PICTURE_PNG=$(abspath $(LAYOUT_PICTURE)) \
+	PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" PICTURE_PIXELS=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
