@@ -24,7 +24,8 @@ kit:
 $(KIT_MK): scripts/kit_setup.py
 	python3 scripts/kit_setup.py --out $(KIT_DIR)
 
-include $(sort $(wildcard tools/*.mk))
+# synthesis first: later stages take its netlist as a prerequisite
+include tools/synth.mk $(filter-out tools/synth.mk,$(sort $(wildcard tools/*.mk)))
 
 bench:
 	tb/run.sh

@@ -122,10 +122,19 @@ endmodule
 """
 
 
-def clock_gate_models(netlist, known, path):
-    names = sorted({one.cell for one in netlist.instances if one.cell.startswith("ICG") and one.cell not in known})
-    Path(path).write_text("".join(CLOCK_GATE.format(name=name) for name in names))
-    return names
+def physical(instance):
+    """Taps, fill and decap: no logic view and no connection."""
+    return not any(net.strip() for net in instance.pins.values())
+
+
+def extra_models(netlist, known, path):
+    """Clock gates, which the cell models leave out, and empty modules for physical cells."""
+    gates = sorted({one.cell for one in netlist.instances if one.cell.startswith("ICG") and one.cell not in known})
+    empty = sorted({one.cell for one in netlist.instances if physical(one) and one.cell not in known})
+    text = "".join(CLOCK_GATE.format(name=name) for name in gates)
+    text += "".join(f"module {name} ();\nendmodule\n" for name in empty)
+    Path(path).write_text(text)
+    return gates + empty
 
 
 def simulate(template, top, files, log):
