@@ -58,19 +58,12 @@ check_placement
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_stage 5_eco
 
-# clock latency and skew at the registers, for the layout check
+# clock latency at the registers and macros, for the layout check
 set out [open $layout_dir/reports/5_eco_clocks.txt w]
-foreach clock {clk_core clk_ring} {
-  set arrivals {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {![get_property [get_property $pin instance] is_macro]} {
-      lappend arrivals [get_property $pin arrival_max]
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  puts $out [format "%s registers %d latency_min %.1f latency_max %.1f latency_mean %.1f" \
-    $clock [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean]
+foreach corner {slow fast} {
+  with_output_to_variable latency [list report_clock_latency -corner $corner -digits 1]
+  puts $out "corner $corner"
+  puts $out $latency
 }
 close $out
 save_stage 5_eco

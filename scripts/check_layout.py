@@ -1,0 +1,153 @@
+#!/usr/bin/env python3
+"""Targets of the layout that sign-off does not measure: sizing, outline, SLVT share and the clock tree."""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+ASPECT = 1.3
+ASPECT_TOLERANCE = 0.01
+UTILIZATION = 0.52
+UTILIZATION_TOLERANCE = 0.01
+SLVT_SHARE_MAX = 0.32
+PERIOD_PS = {"clk_core": 1250.0, "clk_ring": 10000.0}
+INSERTION_SHARE_MAX = 0.25
+SKEW_SHARE_MAX = 0.10
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_lefs(paths):
+    sizes = {}
+    for path in paths:
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", Path(path).read_text(), re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+(\w+)", body)
+            if size and kind:
+                sizes[name] = (float(size[1]) * float(size[2]), kind[1])
+    if not sizes:
+        raise Unreadable("no cell sizes in the LEF files")
+    return sizes
+
+
+def read_def(path):
+    units = None
+    die = None
+    rows = []
+    masters = []
+    in_components = False
+    statement = ""
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS"):
+                units = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                die = [float(value) for value in re.findall(r"-?\d+", line)]
+            elif line.startswith("ROW"):
+                words = line.split()
+                rows.append((float(words[3]), float(words[4]), int(words[7]) * float(words[11])))
+            elif line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                in_components = False
+            elif in_components:
+                statement += line
+                if line.rstrip().endswith(";"):
+                    words = statement.split()
+                    if len(words) < 3 or words[0] != "-":
+                        raise Unreadable(f"component line {statement.strip()[:80]!r}")
+                    masters.append(words[2])
+                    statement = ""
+    if units is None or die is None or not rows or not masters:
+        raise Unreadable("the DEF lacks units, die, rows or components")
+    die = [value / units for value in die]
+    width = max(row[0] + row[2] for row in rows) / units - min(row[0] for row in rows) / units
+    height = max(row[1] for row in rows) / units + 0.27 - min(row[1] for row in rows) / units
+    return die, width * height, masters
+
+
+def latencies(path):
+    """{(corner, clock): (min, max)} of rising edges, from the clock latency report."""
+    found = {}
+    corner = clock = None
+    rising = False
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words[:1] == ["corner"]:
+            corner = words[1]
+        elif words[:1] == ["Clock"]:
+            clock = words[1]
+            rising = False
+        elif line.strip() == "rise -> rise":
+            rising = True
+        elif line.strip().startswith("fall"):
+            rising = False
+        elif rising and words[-1:] == ["latency"] and len(words) == 3:
+            found[(corner, clock)] = (float(words[0]), float(words[1]))
+    if not found:
+        raise Unreadable(f"no clock latency in {path}")
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--figures", required=True, help="synthesis figures (JSON)")
+    parser.add_argument("--clocks", required=True, help="clock latency report of the routed layout")
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    sizes = read_lefs(args.lef)
+    die, core_area, masters = read_def(args.def_file)
+    figures = json.loads(Path(args.figures).read_text())
+    unknown = sorted({master for master in masters if master not in sizes})
+    if unknown:
+        raise Unreadable(f"masters without a LEF size: {unknown[:5]}")
+    failed = 0
+
+    def check(name, ok, detail):
+        nonlocal failed
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        failed += not ok
+
+    macro_area = sum(sizes[master][0] for master in masters if sizes[master][1] == "BLOCK")
+    sized = (figures["cell_area_um2"] + macro_area) / core_area
+    check("utilization", abs(sized - UTILIZATION) <= UTILIZATION_TOLERANCE,
+          f"synthesized cells and macros fill {sized:.3f} of the core, target {UTILIZATION}")
+    placed = sum(sizes[master][0] for master in masters if not re.match(r"^(FILLER|DECAP)", master)) / core_area
+    print(f"NOTE routed utilization: {placed:.3f} of the core (cells, taps and macros)")
+
+    width, height = die[2] - die[0], die[3] - die[1]
+    check("outline", abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
+          f"{width:.2f} x {height:.2f} um, west-east {width / height:.3f} times north-south, target {ASPECT}")
+
+    logic = [master for master in masters if sizes[master][1] != "BLOCK" and not PHYSICAL.match(master)]
+    slvt = sum(master.endswith("_SL") for master in logic)
+    check("SLVT share", slvt / len(logic) <= SLVT_SHARE_MAX, f"{slvt} of {len(logic)} cells ({100.0 * slvt / len(logic):.1f}%), limit {100 * SLVT_SHARE_MAX:.0f}%")
+
+    found = latencies(args.clocks)
+    for clock, period in PERIOD_PS.items():
+        for corner in ("slow", "fast"):
+            if (corner, clock) not in found:
+                raise Unreadable(f"no {corner} latency of {clock}")
+            early, late = found[(corner, clock)]
+            check(f"insertion {clock} {corner}", late <= INSERTION_SHARE_MAX * period,
+                  f"latest arrival {late:.1f} ps, limit {INSERTION_SHARE_MAX * period:.0f} ps")
+            check(f"skew {clock} {corner}", late - early <= SKEW_SHARE_MAX * period,
+                  f"{late - early:.1f} ps between the earliest and latest sinks, derates included, limit {SKEW_SHARE_MAX * period:.0f} ps")
+
+    print(f"{'FAIL' if failed else 'PASS'}: {failed} of the layout checks failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (Unreadable, OSError, ValueError, KeyError, IndexError, ZeroDivisionError) as error:
+        print(f"FAIL: the check could not run: {error!r}")
+        sys.exit(1)
