@@ -4,7 +4,7 @@
 LAYOUT_DIR := $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(FUNC_SDC)
-LAYOUT_THREADS ?= $(if $(filter-out 1 2 3 4 5 6,$(THREADS)),6,$(THREADS))
+LAYOUT_THREADS ?= 6
 LAYOUT_COMMON := flow/setup.tcl $(LAYOUT_SDC)
 
 LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PLATFORM_DIR=$(KIT_PLATFORM) FLOW_UTILS=$(FLOW_HOME)/util THREADS=$(LAYOUT_THREADS) \
@@ -71,11 +71,11 @@ $(FINAL_DIR)/views.done: $(LAYOUT_DIR)/5_eco.odb flow/final.tcl
 # own checks and the picture
 check-floorplan: $(LAYOUT_DIR)/2_place.odb
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/2_place.def --chains $(LAYOUT_DIR)/scan_chains.txt \
-	  --flow flow
+	  --flow flow --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
-check-layout: $(LAYOUT_DIR)/5_eco.odb
-	python3 scripts/check_layout.py --def $(LAYOUT_DIR)/5_eco.def --report $(LAYOUT_DIR)/reports/5_eco.txt \
-	  --clock-report $(LAYOUT_DIR)/reports/5_eco_clocks.txt
+check-layout: $(LAYOUT_DIR)/5_eco.odb $(SYNTH_DIR)/figures.json
+	python3 scripts/check_layout.py --def $(LAYOUT_DIR)/5_eco.def --figures $(SYNTH_DIR)/figures.json \
+	  --clocks $(LAYOUT_DIR)/reports/5_eco_clocks.txt --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
 LAYOUT_PICTURE ?= $(LAYOUT_DIR)/layout.png
 layout-picture: $(LAYOUT_DIR)/5_eco.odb flow/picture.tcl
