@@ -214,8 +214,11 @@ The node passes every frame to ``ring_out`` exactly 8 cycles later. A frame
 with hop 0 is for this node: a write takes its data into the register at the
 frame's end, and a read leaves with the register's value in its data field.
 Both leave with hop 15. A hop from 1 to 14 leaves decremented, and hop 15
-passes unchanged. A frame that ends early (fewer than 40 bits) passes as it came
-and has no effect.
+passes unchanged. A frame that ends early (fewer than 40 bits) writes no
+register. It leaves with the same length and timing. If it had fewer than 8
+bits it leaves unchanged, and otherwise its hop and, for a read with hop 0, the
+data bits it still has are changed as for a whole frame, because the hop leaves
+before the frame's length is known.
 
 ========= ======== ====== ========================================= =========
 register  name     access fields                                    reset
@@ -262,7 +265,9 @@ of the lowest incomplete stripe and start again. Before the start, requests to
 stripes below the resume point use the old map, so software must not send any.
 ``rst_core_n`` also resets the channel arbiter, so no read return is in flight
 across a core reset. A register write whose transfer to the core is under way
-when the core reset starts is either applied before the reset or dropped.
+when the core reset starts is either applied before the reset or dropped, and a
+write that reaches the core while it is in reset is dropped. The core reports
+STATUS again at its first mode change after the reset.
 
 Scan
 ----

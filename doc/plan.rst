@@ -1,0 +1,242 @@
+Plan
+====
+
+Pudu-CRE is the channel rebalance engine of one memory controller in a server
+processor. The processor has twelve DDR5-6400 channels behind four controllers of
+three channels each, and each controller has one engine. When a DIMM is
+hot-added to the empty third channel of a controller, the engine widens the
+interleave from two channels to three and migrates memory in the background
+while traffic runs. It sits between the mesh stop and the channel arbiter and
+rewrites the channel select and channel address of every request.
+
+The block is implemented flat as one level, ``cre``, on ASAP7 at 800 MHz, with
+twelve ``fakeram_256x64`` macros. What is seen at its ports and registers is
+specified in :doc:`interface`. This page gives the structure behind it, the
+memories, the clocking and the floorplan.
+
+Units
+-----
+
+=============================== ============================================================
+module                          contents
+=============================== ============================================================
+``cre``                         two lanes, copier, ring node, reset synchronizers
+``cre_lane`` (x2)               input register, table lookup, window compare, map rewrite,
+                                hold queue, output register
+``cre_table`` (x2, in a lane)   one copy of the stripe state table on four macros
+``cre_window`` (in a lane)      stripe match and pointer compare against the eight streams
+``cre_mod3`` (in a lane)        quotient and remainder of the line address by 3, two cycles
+``cre_hold_queue`` (in a lane)  ``HOLD_DEPTH`` parked requests, in-order release
+``cre_copier``                  mode control, stripe scheduler, eight stream contexts, read
+                                and write issue, ordering checks, table word builder
+``cre_pacer``                   token bucket
+``cre_buffer``                  write-back buffer on four macros, write-data FIFO
+``cre_ring``                    ring node, ring registers, clock-domain handshakes
+``cre_sram_256x64``             wrapper of the macro
+``cre_clock_gate``              wrapper of the kit's clock gate
+``cre_sync``, ``cre_reset_sync`` two-stage synchronizers for data and reset
+=============================== ============================================================
+
+Kit cells and macros are instantiated only inside the wrappers.
+
+Bandwidth
+---------
+
+A lane takes one request a cycle, so the two lanes carry 2 x 64 B x 0.8 GHz =
+102.4 GB/s of line traffic, what three DDR5-6400 channels sustain. The copier is
+held to 16 bytes a cycle, 12.8 GB/s at 800 MHz, a quarter of one channel. A line
+is read and written as two 256-bit beats each, so at that pace the single-port
+buffer is busy in every cycle. A stripe of 131,072 lines takes 524,288 cycles
+(0.66 ms) at full pace, and the whole 256 GiB about 17 billion cycles (21 s).
+
+Lane pipeline
+-------------
+
+Each lane is six stages from its west input register to its east output
+register. A request on the west pins in cycle 0 is on the east pins in cycle 6,
+so no stage is spare and nothing inside a lane waits for the lane's own work.
+Only a low command ready holds the lane.
+
+===== ==================================================================================
+stage work
+===== ==================================================================================
+L0    west input register, stripe and offset split, table address to the macros,
+      stripe compared with the eight stream stripes
+L1    macro read, entry select, offset compared with the hit stream's C and I,
+      first half of the divide by 3
+L2    route (old map, new map, park), second half of the divide, same-line match
+      against the hold queue and the requests parking in L3 and L4
+L3    channel select and address muxed, hold queue insert
+L4    transport to the east, a released request fills a bubble here
+L5    east output register
+===== ==================================================================================
+
+A table write or a release takes a bubble, a cycle in which the lane's input
+ready is low. The table write uses the bubble's L0 cycle, when the macros are
+free, and the release uses its L4 cycle. The hold queue reserves space at the
+input: the ready falls while the free entries do not cover every request inside
+the lane, so no request waits for space between L0 and L5.
+
+Route and copy rules
+--------------------
+
+The route table and the copier's order are in :doc:`interface`. The reasons
+behind three of the rules follow.
+
+The new location of line L = 3q + r (r below 2) holds the old copy of line
+M = 2q + r, about two thirds of L. A stripe s is therefore started only when
+every stripe below ``min(s, ceil(2(s+1)/3))`` is complete, so that the copier
+never overwrites an old copy that is still needed. M lies in L's own stripe only
+in stripes 0 and 1, where the write of L also waits until C has passed M.
+
+When the copier chooses the read of line L it moves I past L at once, so every
+later write to L parks, and sends the read once no old-map write to L is left
+inside a lane. Repeated writes to the line at I therefore cannot starve the
+copy.
+
+A stream is freed only after every parked entry of its stripe has latched its
+passed bit, so no entry is ever compared against the pointers of the stream's
+next stripe.
+
+Copier
+------
+
+Eight streams copy eight stripes at once, so a stripe end, a scheduling gap or
+a slow return on one stream costs the others nothing. Reads go out on the copier
+command port and come back on the read-return port, and writes leave on the
+same command port with their data on the write-data port. Keeping the read and
+the write streams apart in this way is the arrangement that sustained full
+bandwidth for a streaming kernel in *Spectral Method Characterization on FPGA
+and GPU Accelerators*, section IV.B, where one memory controller reads
+sequentially while a second one writes.
+
+The pacer adds the PACE setting (bytes a cycle, at most 16) to a 128-byte bucket
+every cycle, and a line read takes 64 bytes. A read is sent only with a free
+buffer slot, so the read-return port needs no ready. A two-beat FIFO after the
+buffer keeps a low write-data ready from costing buffer cycles.
+
+The fakeram has no write mask, so the copier never reads a table row to change
+one entry. It builds the whole 256-bit row from its stripe counters and stream
+contexts and writes it into both copies in one bubble each: stripes below the
+resume point or completed are new map, a live stream's stripe is in flight, the
+rest are old map. At the start it writes all 256 rows this way, while the lanes
+still use the old map.
+
+Hold queue sizing
+-----------------
+
+``HOLD_DEPTH`` was planned at 32 and may lie between 16 and 48. A write parks
+only while its line lies between C and I of a stream, a window of at most the
+lines whose reads are outstanding (the buffer's 128 slots across eight streams).
+The depth is set from the first full synthesis to bring the block nearest
+48,000 placed cells. The chosen value and its cell count are in the README.
+
+Memories
+--------
+
+The three 256x256 macros of the first plan were withdrawn. Each structure is
+rebanked onto four 256x64 macros, placed side by side in width, at the same
+capacity and the same cycle counts seen by the pipeline.
+
+=================== ========= ============================== ============= ========== ============
+structure           old shape new shapes and orientation     arrangement   capacity   read latency
+=================== ========= ============================== ============= ========== ============
+table copy 0        256x256   4 x 256x64, R0 and MY in pairs width-wise,   64 Kib     1 cycle
+                                                             32 stripes of
+                                                             a row each
+table copy 1        256x256   4 x 256x64, MX and R180 in     as copy 0     64 Kib     1 cycle
+                              pairs
+write-back buffer   256x256   4 x 256x64, west column R0,    width-wise,   64 Kib     1 cycle
+                              east column MY                 64 bits of a
+                                                             beat each
+=================== ========= ============================== ============= ========== ============
+
+The 64x256 shape has twice the area and 523 pins on a 46.8 um edge, and a
+depth-wise split adds a 256-bit bank mux to the buffer's write-data path and a
+bank mux to the table read cycle. The width-wise split instead gathers each read
+from four macros that are read together, so neither adds a cycle. The buffer
+holds 128 lines at rows ``{slot, beat}``. The table holds 32,768 two-bit states,
+stripe s at row ``s[14:7]`` and entry ``s[6:0]``.
+
+Flow setup builds the run-time macro set from the installed kit without
+``fakeram7_256x256``, so an instance of the withdrawn shape fails synthesis.
+The kit's simulation model of the macro ORs each write into the word. Simulation
+uses the project's own model (``tb/models/fakeram_256x64.v``), which overwrites,
+returns the old word on a write and gives unknown data after a cycle without
+chip enable.
+
+Clocks, resets and modes
+------------------------
+
+======== ============= ============== ============ =====================================
+clock    port          func           shift        notes
+======== ============= ============== ============ =====================================
+core     ``clk_core``  1.25 ns        10 ns        a quarter of the 3,200 MHz DRAM clock
+ring     ``clk_ring``  10 ns          10 ns        asynchronous to the core
+======== ============= ============== ============ =====================================
+
+Timing is closed at SS, 0.63 V, 100 C for setup, and at SS and FF for hold, with
+35 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation. Both
+resets are asserted asynchronously and released through a reset synchronizer in
+their own domain. All other registers take a synchronous reset, because no ASAP7
+scan flop has an asynchronous reset. Clock gates are the kit's ICG cells behind
+``cre_clock_gate``, with their test enable on ``scan_en``, and are held open
+while their domain is in reset. Settings cross from the ring to the core, and
+status back, through four-phase request and acknowledge handshakes with
+two-stage synchronizers. The ``func`` mode times both clocks at their own
+periods. The ``shift`` mode holds ``scan_en`` at 1 and times both clocks at
+100 MHz.
+
+Port budgets count from the mean clock arrival at the registers: 560 ps in and
+out on ``mesh_*``, 500 ps on ``chan_*``, 4 ns on ``ring_*`` and, in shift mode,
+on ``scan_*``. Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+
+Floorplan
+---------
+
+The die is a rectangle 1.3 times as wide as it is tall. Its core area is the
+synthesized cell area plus the twelve macros (702.2 um2 each, 8,427 um2 in all),
+divided by 0.52. At the planned size that is about 200 by 155 um. Lane 0 runs
+along the north half and lane 1 along the south half, from their west pins to
+their east pins.
+
+::
+
+   north: ring pins
+   +---------+--------------------------+--------------+-------------+
+   | lane 0  | table copy 0, 4 macros   | hold queue 0 | lane 0 out  |
+   | input   +--------------------------+              +------+------+
+   |         | window compare, divide,  | copier,      |buffer|buffer|
+   |         | stream pointer fan-out   | pacer        | R0   | MY   |
+   | lane 1  +--------------------------+              +------+------+
+   | input   | table copy 1, 4 macros   | hold queue 1 | lane 1 out  |
+   +---------+--------------------------+--------------+-------------+
+   south: clocks, resets, scan
+
+Each table copy is a row of four macros flush with the north or south core
+edge, mirrored in pairs so that the pin edges of a pair face one channel. The
+buffer is a 2 by 2 block, 84 um tall, centred on the east edge. Its west column
+faces the copier and its east column is mirrored to face the read-return and
+write-data pins, which is why a single column of four (168 um) is not used. The
+lane command pins sit in the strips above and below it. Macros keep a halo for
+pin access, and rows beside them are at least 14 um wide or blocked, because
+shorter rows get no taps.
+
+Power and layers
+----------------
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, straps on M5 and M6
+over the logic and the macros, whose supply pins are on M4, and M7 straps on
+their own tracks as the top layer and the block's supply pins. The controller
+drops M8 vias onto the M7 pins wherever its straps cross them. Static IR drop is
+held to 3% of the supply on each rail, with each macro taken at 3 mW (36 mW for
+the twelve), fed only at the controller's strap pitch. The widths, pitches and
+feed points are in :doc:`integration`. SLVT cells stay at or below 32% of all
+cells, and LVT is unrestricted.
+
+Scan
+----
+
+Sixteen chains are stitched by location after a first global placement, each
+holding registers of one clock. Flops are swapped for the kit's scan flops
+after the floorplan. The chains never end on the first stage of a synchronizer.
