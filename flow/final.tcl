@@ -9,10 +9,51 @@ if {$part eq "views"} {
   set_propagated_clock [all_clocks]
   write_def $final_dir/cre.def
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $final_dir/cre.v
-  write_sdc $final_dir/cre.sdc
+  write_sdc -mode func $final_dir/cre.sdc
   write_abstract_lef -bloat_occupied_layers $final_dir/cre.lef
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $final_dir/cre.spef
+
+  # feed points: the controller's M8 straps, one of each net every 21.6 um, cross the block's
+  # M7 supply pins of the same net; only there does the block take current
+  set feed_pitch 21.6
+  set block [ord::get_db_block]
+  set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+  set sources [open $final_dir/cre_power.toml w]
+  puts $sources "\[power\]"
+  foreach net_name {VDD VSS} first [list [expr {$feed_pitch / 4.0}] [expr {3.0 * $feed_pitch / 4.0}]] {
+    set columns {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
+          lappend columns [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+        }
+      }
+    }
+    set points {}
+    set feeds [open $final_dir/$net_name.vsrc w]
+    for {set y $first} {$y < $height} {set y [expr {$y + $feed_pitch}]} {
+      foreach x [lsort -real -unique $columns] {
+        lappend points [format {["M7", %.3f, %.3f]} $x $y]
+        puts $feeds [format "%.3f, %.3f, 0.5, 0.7" $x $y]
+      }
+    }
+    close $feeds
+    puts $sources "sources.$net_name = \[[join $points {, }]\]"
+  }
+  close $sources
+
+  # static drop at those feeds, every macro at 3 mW, the rest at a default activity; an estimate
+  # ahead of sign-off, which takes the workload's power
+  set_power_activity -input -activity 0.2
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set_pdnsim_inst_power -inst [$inst getName] -power 0.003 -corner slow
+    }
+  }
+  foreach net_name {VDD VSS} {
+    analyze_power_grid -net $net_name -corner slow -vsrc $final_dir/$net_name.vsrc
+  }
 
   # stream: cell layouts merged under the routed DEF; the macros have no layout and stay empty
   set technology $final_dir/cre.lyt

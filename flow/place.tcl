@@ -8,9 +8,14 @@ set place_density 0.62
 global_placement -density $place_density
 scan_stitch
 
+# a buffer at every port; scan_en is held by case analysis in the functional mode, which
+# port buffering and repair would otherwise pass by
+buffer_ports
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_enable_port -net_name scan_enable
+
 global_placement -timing_driven -routability_driven -incremental -density $place_density
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring

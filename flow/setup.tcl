@@ -29,10 +29,17 @@ set scan_chains 16
 set setup_margin 0
 set hold_margin 4
 
+# both modes are timed together: the shift mode's scenes give the scan ports their hold repair,
+# which the functional constraints leave out
 proc read_constraints {{tree_built 0}} {
   set ::scan_en_free 1
   set ::clock_tree_built $tree_built
-  read_sdc $::env(SDC)
+  read_sdc -mode func $::env(SDC)
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  if {"shift_slow" ni [lmap scene [sta::scenes] {$scene name}]} {
+    define_scene shift_slow -mode shift -liberty [concat $::env(KIT_LIBS_SS) $::env(KIT_MACRO_LIBS)]
+    define_scene shift_fast -mode shift -liberty [concat $::env(KIT_LIBS_FF) $::env(KIT_MACRO_LIBS)]
+  }
   source $::platform_dir/setRC.tcl
   set_extraction_rules_file $::platform_dir/rcx_patterns.rules
   set_dont_use $::dont_use_cells
@@ -58,11 +65,11 @@ proc report_stage {name} {
   set report $::layout_dir/reports/$name.txt
   file mkdir [file dirname $report]
   set out [open $report w]
-  foreach corner {slow fast} {
-    puts $out "$corner setup_wns [format %.1f [worst_slack -max -corner $corner]]"
-    puts $out "$corner setup_tns [format %.1f [total_negative_slack -max -corner $corner]]"
-    puts $out "$corner hold_wns [format %.1f [worst_slack -min -corner $corner]]"
-    puts $out "$corner hold_tns [format %.1f [total_negative_slack -min -corner $corner]]"
+  foreach scene {slow fast shift_slow shift_fast} {
+    puts $out "$scene setup_wns [format %.1f [worst_slack -max -scene $scene]]"
+    puts $out "$scene setup_tns [format %.1f [total_negative_slack -max -scene $scene]]"
+    puts $out "$scene hold_wns [format %.1f [worst_slack -min -scene $scene]]"
+    puts $out "$scene hold_tns [format %.1f [total_negative_slack -min -scene $scene]]"
   }
   set cells 0
   set slvt 0
