@@ -5,7 +5,8 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
 # the macros' clock pins leave the tree builder, which would give them a tree of their own
-# clocked ahead of the registers, and join a register leaf next to them afterwards
+# clocked ahead of the registers; afterwards each gets a buffer of its own beside the nearest
+# register leaf, driven from the same net, since a 25 fF clock pin on a leaf net breaks its slew
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -15,8 +16,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# leaves are kept small: the routed leaf wires, which run below M5, reach twice the slew that
+# the tree builder expects from its M5 estimate
 set clock_buffer BUFx12_ASAP7_75t_L
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
+  -sink_clustering_max_diameter 20 -max_sink_slew 40
 
 # clock net above a leaf: up through the tree's buffers to the net that the tree was built on
 proc tree_root {net} {
@@ -34,34 +38,37 @@ proc tree_root {net} {
   }
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] && ![string match DFF* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
-  if {[dict exists $leaves $net]} {
-    continue
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-    dict set leaves $net [list [tree_root $net] {*}[$driver getLocation]]
+  set driver [driver_of $net]
+  if {![dict exists $leaves $driver] && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    dict set leaves $driver [tree_root $net]
   }
 }
+set macro_buffer [[ord::get_db] findMaster $clock_buffer]
+set index 0
 dict for {inst net} $macro_clocks {
   lassign [[$inst findITerm clk] getAvgXY] found x y
   set best ""
   set best_distance 0
-  dict for {leaf place} $leaves {
-    lassign $place root leaf_x leaf_y
+  dict for {leaf root} $leaves {
     if {$root ne $net} {
       continue
     }
+    lassign [$leaf getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf
@@ -71,9 +78,19 @@ dict for {inst net} $macro_clocks {
   if {$best eq ""} {
     error "no register leaf of [$net getName] found for [$inst getName]"
   }
-  [$inst findITerm clk] connect $best
-  puts "cts: [$inst getName] clocked from [$best getName], [ord::dbu_to_microns $best_distance] um away"
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+  set leaf_net [odb::dbNet_create $block clknet_macro_$index]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $leaf_net
+  [$inst findITerm clk] connect $leaf_net
+  $buffer setLocation [expr {$x + ([$inst getOrient] eq "MY" ? 3000 : -3000)}] $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$inst getName] clocked beside [$best getName], [ord::dbu_to_microns $best_distance] um away"
+  incr index
 }
+global_connect
+detailed_placement
 
 # port budgets follow the built tree
 read_constraints 1

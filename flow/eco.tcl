@@ -65,5 +65,10 @@ foreach corner {slow fast} {
   puts $out "corner $corner"
   puts $out $latency
 }
+set worst_slew 0.0
+foreach pin [all_registers -clock_pins] {
+  set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+}
+puts $out [format "register clock pin slew %.1f" $worst_slew]
 close $out
 save_stage 5_eco

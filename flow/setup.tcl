@@ -22,7 +22,7 @@ proc read_kit_lefs {} {
 }
 
 # constraints and wires
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set scan_chains 16
