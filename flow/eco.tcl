@@ -15,38 +15,46 @@ proc cell_state {} {
   return $state
 }
 
-set setup_miss [expr {[worst_slack -max] < 0}]
-set hold_miss [expr {[worst_slack -min] < 0}]
 puts "eco: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps on extracted wires"
-if {$setup_miss || $hold_miss} {
-  set before [cell_state]
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -hold -setup_margin 0 -hold_margin 0
-  detailed_placement
-  set after [cell_state]
-  set touched {}
-  dict for {name state} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-      foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set touched [$net getName] $net
-        }
+report_check_types -max_slew -max_capacitance -violators
+set before [cell_state]
+set nets_before {}
+foreach inst [$block getInsts] {
+  dict set nets_before [$inst getName] [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}}]
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin 0 -hold_margin 0
+detailed_placement
+set after [cell_state]
+set touched {}
+dict for {name state} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
       }
     }
   }
-  dict for {name state} $before {
-    if {![dict exists $after $name]} {
-      puts "eco: $name removed"
+}
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    foreach net_name [dict get $nets_before $name] {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched $net_name $net
+      }
     }
   }
-  dict for {name net} $touched {
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  puts "eco: [dict size $touched] nets rerouted"
-  global_route -end_incremental
 }
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
 
 # the router again, for what the repair touched and what the last route left
 detailed_route -output_drc $layout_dir/reports/eco_drc.rpt -verbose 1

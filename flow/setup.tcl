@@ -35,6 +35,10 @@ proc read_constraints {{tree_built 0}} {
   set ::scan_en_free 1
   set ::clock_tree_built $tree_built
   read_sdc -mode func $::env(SDC)
+
+  # scan_en stays free in the functional mode: held constant, its tree would get no slew repair
+  set_mode func
+  unset_case_analysis [get_ports scan_en]
   read_sdc -mode shift $::env(SHIFT_SDC)
   if {"shift_slow" ni [lmap scene [sta::scenes] {$scene name}]} {
     define_scene shift_slow -mode shift -liberty [concat $::env(KIT_LIBS_SS) $::env(KIT_MACRO_LIBS)]
