@@ -1,0 +1,207 @@
+Model check of the ordering protocol
+====================================
+
+The ordering rules of the lanes and the copier are checked with two Murphi
+models in ``model/murphi``, explored exhaustively by Rumur before the ordering
+logic is written. Both models use stripe 0 cut down to four lines, the smallest
+stripe in which requests collide on a location: the new location of line 3
+(channel 0, address 1) holds the old copy of line 2, line 2 moves to the third
+channel, and lines 0 and 1 keep their location in both maps.
+
+======= ========= ===========================
+line    old map   new map
+======= ========= ===========================
+0       0, 0      0, 0 (its own old copy)
+1       1, 0      1, 0 (its own old copy)
+2       0, 1      2, 0
+3       1, 1      0, 1 (the old copy of line 2)
+======= ========= ===========================
+
+``make model`` runs ``model/murphi/run.sh``, which generates each verifier
+with Rumur (Debian package ``rumur``), compiles it with ``gcc -O2 -mcx16`` and
+runs it on one thread under a limit of 300 s. It prints the states explored and
+a verdict for each model, and it fails on an error, a deadlock, an unproved
+liveness property, a time-out, a missing tool or a log without a verdict. The
+build folder is ``/var/cache/pudu-build/murphi`` unless ``MURPHI_BUILD`` says
+otherwise. The run is not part of CI.
+
+What both models check
+----------------------
+
+======================= =======================================================
+property                check
+======================= =======================================================
+ownership               every line's last written value is at its old location
+                        until C passes the line and at its new location after,
+                        and a full buffer slot holds its line's last value
+data                    a lane read returns its own line with the last value
+                        written to it
+order                   no lane request is performed ahead of an older request
+                        of its lane to the same line
+messages                a read return beat that its slot does not expect, a
+                        second first beat or a last beat without a first is an
+                        error, as is a hold entry written over
+deadlock                from every state the migration can still end and every
+                        hold entry can still leave (liveness), and no state is
+                        stuck
+======================= =======================================================
+
+A line's value is a version bit that every lane write toggles, so a read that
+misses one write sees the other version. Unused fields are undefined, so that
+idle entries do not multiply the states.
+
+Message model
+-------------
+
+``cre_messages.m`` has two lanes, one stream over the four lines, one hold
+entry in each lane, a copier with two buffer slots, and the arbiter with the
+five channel locations. Every step is atomic: a lane takes a request, decides
+its route from the mode, the window (C and I) and its own table copy, parks it,
+releases it or has it performed at the arbiter. The copier starts the stream,
+selects a read and moves I, sends it, takes the two read return beats of each
+slot in order, sends write commands and write-data beats in line order, writes
+both table copies at completion and frees the stream. The arbiter performs a
+request when it accepts its command, and a copier write counts as performed at
+its command, with its beats free to lead or lag it.
+
+The following were decided in writing the model.
+
+- The write of L = 3q + r waits for C to pass M = 2q + r only when M is below
+  L. Lines 0 and 1 land on their own old copy and wait for neither C nor lane
+  requests to themselves (see the findings).
+- A lane holds one request between L0 and L5 besides its hold entry. With one
+  hold entry the reservation rule admits a request only while the lane holds
+  no undecided request and the entry is free, so a larger lane would only
+  repeat states.
+- Requests to one line on two lanes are unordered. A read that another lane's
+  write overtook while it was inside its lane is checked for its line but not
+  for its version.
+
+It leaves out the pipeline timing, which the second model covers, same-line
+parking behind a hold entry (one entry and the reservation rule never allow
+it), stream reuse, other stripes and the pacer.
+
+Pipeline model
+--------------
+
+``cre_pipeline.m`` follows lane 0 and the copier one clock cycle per step,
+with every input chosen freely in each cycle: the request on the west pins
+(none, or a read or write of line 2 or 3), ``chan_l0_ready``,
+``chan_wd_ready``, the arbiter's next read return beat and the pacer's token.
+It holds the six lane registers L0 to L5 with the hit and table entry
+registered into L1 and the route from L2 on, a hold queue of two entries with
+passed bits, the lane's table copy of stripe 0, the stream pointers, two buffer
+slots, the copier command register and the write-data beat count. It uses only
+the stalls and bypasses that the specification states.
+
+- The table row write takes a cycle in which L0 holds no request, made by
+  dropping the lane's request ready.
+- A release drops the request ready for one cycle and fills the bubble with the
+  oldest passed entry when it reaches L4. The entry stays in the same-line match
+  until then.
+- The request ready also falls while the free entries are fewer than the
+  requests in L0 to L3 plus one, and while L0 cannot move.
+- The L1 compare uses C and I of the cycle in which the request leaves L1. The
+  L2 same-line match uses the queue and the request parking in L3 as they were
+  at the start of the cycle. A parking request enters the queue at the end of
+  its L3 cycle, so the match in L4 that the specification also names is
+  already covered by the queue.
+- The copier moves I one cycle after it selects a read, and checks the lane
+  probes when it loads its command register. The write check waits while a
+  request to M is in L0 or L1 or has the old map in L2 to L5.
+- C advances in the cycle after a write's command and both beats have been
+  accepted.
+- The stream is freed two cycles after the completion row write, with no
+  pending entry, and only after the request that was in L1 during that write
+  has left L1. The first read of a started stream waits for the same.
+
+The following were decided in writing the model.
+
+- The stream starts at RESUME line 2, so lines 0 and 1 count as copied. The
+  copies of lines 0 and 1 only add copier cycles, and the message model covers
+  them.
+- A freed stream may restart at once on a stripe outside the model with C = I
+  = 0, so that a stale hit shows.
+- Freeing a stream clears its hit in L1, and the request there takes the table
+  entry it read (see the findings).
+- ``chan_cp_ready`` is always high, the read return beats come back for the
+  oldest read first, and a write takes the command register ahead of a read.
+- At most one release bubble is in flight.
+
+It leaves out lane 1 (whose probes the copier checks in the same way), reads
+and writes of lines 0 and 1 by the lanes, eight streams and stripe order, the
+ring and reset, and the skid buffers, whose ready is taken as combinational.
+With two hold entries the reservation rule never lets L1 to L5 fill, so L1 is
+never held behind a stalled lane. The case that needs the L1 wait above is
+therefore not reached at this size and is left to the bench
+(``tests/cases/murphi_held_lookup.txt``).
+
+Findings
+--------
+
+Four points of the plan came out of the models and need the specification's
+text to change.
+
+1. The write of line L waits for C to pass M = 2q + r, and for lines 0 and 1 of
+   stripe 0 M is L itself. Taken as written, the write of line 0 waits for its
+   own completion and the migration deadlocks at its first line. The wait
+   applies only when M is below L. A write onto its own old copy needs no wait,
+   because the read check has already ordered every old-map lane write to the
+   line and later writes park.
+2. The stream hit is registered in L0 and used in L1 with the pointers the
+   stream holds then. A request that is in L0 in the cycle its stream is freed,
+   and restarts on another stripe, compares its offset with the new stripe's
+   pointers and takes the old map. Freeing a stream must clear its hit in L1,
+   or L1 must confirm that the stream still holds the request's stripe.
+3. Two cycles after the completion row write do not cover a request held in L1
+   by a low ``chan_l*_ready`` that read the row before the write. With its hit
+   cleared it takes the old map. The stream may be freed only after the request
+   that was in L1 during the row write has left L1, in both lanes. The same
+   wait is needed before the first read of a started stream, for a request that
+   registered no hit before the stream went live.
+4. A read held in one lane with the old map can be performed after a write to
+   its line through the new map on the other lane, and returns the value from
+   before that write. This is the stated freedom between lanes, but the
+   sentence that every lane read finds the last value written from any lane
+   holds only for requests ordered on one lane.
+
+Planted bugs
+------------
+
+Each check was seen to fail on a copy of a model with one rule removed. The
+copies are not kept.
+
+================ ====================================== ============================= ==========
+model            rule removed                           first failure                 states
+================ ====================================== ============================= ==========
+messages         write of line 3 waits for C past 2     current data at the mapped    1,340,101
+                 (DR-2)                                 location (line 2 overwritten)
+messages         read waits for old-map lane writes     buffer holds the current line 11,148
+messages         free waits for both table copies       current data at the mapped    2,503,856
+                                                        location (old-map write of 3)
+messages         M = L exempt from the wait (plan text) deadlock at the write of 0    303,900
+pipeline         L2 match of the request parking in L3  lane overtakes an older       44,332
+                 (DR-1)                                 request to the same line
+pipeline         write of line 3 waits for C past 2     current data at the mapped    69,879
+                 (DR-2)                                 location
+pipeline         freeing clears the hit in L1           read returns another line     591,055
+pipeline         free waits for the L1 request          none (not reached)            805,436
+================ ====================================== ============================= ==========
+
+Each failure is written up as a bench case in ``tests/cases/murphi_*.txt``.
+
+Run figures
+-----------
+
+Models at commit cb63a42, one thread, on the 15-core build machine.
+
+=============== ========== ============== ========= ===========
+model           states     rules fired    time (s)  verdict
+=============== ========== ============== ========= ===========
+cre_messages    3,439,056  14,757,440     75        no error
+cre_pipeline    805,436    13,236,272     236       no error
+=============== ========== ============== ========= ===========
+
+About half of each time is spent proving the liveness properties. The pipeline
+model is close to the limit, so a larger queue, a second lane or more lane
+lines need the limit raised or another cut.
