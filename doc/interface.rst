@@ -174,8 +174,8 @@ interleave. Once both beats are in, the copier sends ``{1, slot, new channel,
 new address}`` and the two beats on the write-data port, unchanged. Write-data
 beats follow the order of the write commands, and may lead or lag their
 command. A write of line L = 3q + r with r below 2 waits until C has passed
-line M = 2q + r when M lies in the same stripe, since the write lands on M's
-old copy. C moves past a line once its write command and both beats have been
+line M = 2q + r when M lies below L in the same stripe, since the write lands
+on M's old copy. For lines 0 and 1, M is the line itself and there is no wait. C moves past a line once its write command and both beats have been
 transferred. A stripe is complete when C reaches its end. A stream is freed
 once its stripe is complete, the table rows say new map, and every parked entry
 of the stripe has passed.
@@ -197,10 +197,14 @@ Ordering at the arbiter
 The arbiter performs requests to one channel address in the order in which it
 accepts their commands across its three command ports, and in the order lane 0,
 lane 1, copier within one cycle. A copier write counts as performed when its
-command is accepted, even when its data comes later. With that order, every
-lane read finds the last value written to its line, from any lane or through
-the copier, while a migration runs. Requests to one line on different lanes are
-unordered, and the mesh stop must send them on one lane where order matters.
+command is accepted, even when its data comes later. With that order, while a
+migration runs, every lane read finds the value of the last write to its line
+that was sent on the same lane before it, or a later one, and never a value
+older than the copy. Requests to one line on different lanes are unordered: a
+read held on the old map in one lane can be performed after a write to the same
+line on the other lane has gone to the new map, and then returns the earlier
+value. The mesh stop must send requests to one line on one lane where their
+order matters.
 
 Register ring
 -------------
