@@ -67,10 +67,40 @@ set core_top [expr {$m + $core_height}]
 set macro_width 16.72
 set macro_height 42.0
 
-# table copies: pairs face a shared channel, MY with pins east, R0 with pins west
+# buffer: 2 x 2 block centred on the east edge, west column faces the copier,
+# east column mirrored to face the data pins; back-to-back macros abut exactly, since a
+# sliver between their obstructions breaks spacing, and stacked ones keep a gap so that
+# the pins at their corners stay reachable
+set buffer_channel 16.5
+set stack_gap 0.96
+set east_x [snap [expr {$core_right - $buffer_channel - $macro_width}] 0.054]
+set west_x [expr {$east_x - $macro_width}]
+set lower_y [snap [expr {($core_bottom + $core_top - $stack_gap) / 2.0 - $macro_height}] 0.048]
+set upper_y [expr {$lower_y + $macro_height + $stack_gap}]
+set buffer_places [list \
+  [list $west_x $lower_y R0] \
+  [list $west_x $upper_y R0] \
+  [list $east_x $lower_y MY] \
+  [list $east_x $upper_y MY]]
+set banks [macro_instances {^u_copier[./]u_buffer[./]u_bank[0-3][./]}]
+if {[llength $banks] != 4} {
+  error "expected four buffer macros, found [llength $banks]"
+}
+foreach inst $banks place $buffer_places {
+  lassign $place x y orient
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+}
+
+# table copies: pairs face a shared channel, MY with pins east, R0 with pins west; the rows
+# reach as far down as the buffer block, so they end a channel's width west of it
 set table_offset 0.15
-set table_channel 20.0
-set table_left [snap [expr {$core_left + $table_offset * $core_width}] $column_step]
+set table_channel 16.5
+set table_width [expr {4 * $macro_width + 2 * $table_channel}]
+set table_left [expr {0.054 * floor(min($core_left + $table_offset * $core_width, \
+  $west_x - $table_channel - $table_width) / 0.054)}]
+if {$table_left < $core_left + 15.0} {
+  error "the core is too narrow for the table rows west of the buffer block"
+}
 set table_columns [list \
   [list $table_left MY] \
   [list [expr {$table_left + $macro_width + $table_channel}] R0] \
@@ -89,40 +119,55 @@ foreach {pattern y} $table_rows {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   }
 }
-
-# buffer: 2 x 2 block centred on the east edge, west column faces the copier,
-# east column mirrored to face the data pins
-set banks [macro_instances {^u_copier[./]u_buffer[./]u_bank[0-3][./]}]
-if {[llength $banks] != 4} {
-  error "expected four buffer macros, found [llength $banks]"
-}
-# back-to-back macros abut exactly, since a sliver between their obstructions breaks spacing;
-# stacked ones keep a gap so that the pins at their corners stay reachable
-set buffer_channel 20.0
-set stack_gap 0.96
-set east_x [snap [expr {$core_right - $buffer_channel - $macro_width}] 0.054]
-set west_x [expr {$east_x - $macro_width}]
-set lower_y [snap [expr {($core_bottom + $core_top - $stack_gap) / 2.0 - $macro_height}] 0.048]
-set upper_y [expr {$lower_y + $macro_height + $stack_gap}]
-set buffer_places [list \
-  [list $west_x $lower_y R0] \
-  [list $west_x $upper_y R0] \
-  [list $east_x $lower_y MY] \
-  [list $east_x $upper_y MY]]
-foreach inst $banks place $buffer_places {
-  lassign $place x y orient
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-}
 foreach inst [macro_instances .] {
   $inst setPlacementStatus FIRM
 }
 
-# rows: halos around the macros, and no row piece under 14 um, which would get no tap
-set macro_halo 2.0
+# rows: halos around the macros, and no row piece under 14 um, which would get no tap; every
+# channel above is 16.5 um, so that its rows keep 14.5 um inside the halos
+set macro_halo 1.0
 set row_min_width 14.0
 set tap_master TAPCELL_ASAP7_75t_R
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# the global placer counts room by area, not rows: every stretch of the core that tapcell left
+# without rows (halos, strips under 14 um) gets a placement blockage, merged over equal rows
+set spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set left [ord::microns_to_dbu $core_left]
+set right [ord::microns_to_dbu $core_right]
+set gaps {}
+for {set y [ord::microns_to_dbu $core_bottom]} {$y < [ord::microns_to_dbu $core_top]} {incr y $row_height} {
+  set x $left
+  set pieces [expr {[dict exists $spans $y] ? [lsort -integer -index 0 [dict get $spans $y]] : {}}]
+  foreach piece [concat $pieces [list [list $right $right]]] {
+    lassign $piece x_min x_max
+    if {$x_min > $x} {
+      dict lappend gaps [list $x $x_min] $y
+    }
+    set x [expr {max($x, $x_max)}]
+  }
+}
+set blockages 0
+dict for {gap ys} $gaps {
+  lassign $gap x_min x_max
+  set start [lindex $ys 0]
+  set last $start
+  foreach y [concat [lrange $ys 1 end] [list -1]] {
+    if {$y != $last + $row_height} {
+      odb::dbBlockage_create $block $x_min $start $x_max [expr {$last + $row_height}]
+      incr blockages
+      set start $y
+    }
+    set last $y
+  }
+}
+puts "floorplan: $blockages placement blockages where no row is left"
 
 source $flow_dir/pins.tcl
 source $flow_dir/pdn.tcl

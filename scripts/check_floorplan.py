@@ -206,6 +206,20 @@ def main():
                 intruders.append(cell.name)
                 break
     report.check("macro halos", not intruders, f"no cell within {halo} um of a macro" + (f"; {len(intruders)} inside, such as {intruders[:3]}" if intruders else ""))
+    def rows_between(left, right, bottom, top):
+        return [row for row in rows if row[0] >= left - 1e-6 and row[0] + row[2] <= right + 1e-6 and bottom - 1e-6 <= row[1] < top]
+    empty = []
+    for lane in (0, 1):
+        for left, right in ((0, 1), (2, 3)):
+            if (lane, left) in tables and (lane, right) in tables:
+                low, high = box(tables[(lane, left)]), box(tables[(lane, right)])
+                if not rows_between(low[2], high[0], low[1], low[3]):
+                    empty.append(f"table {lane} channel {left}-{right}")
+    if buffer:
+        outer = max(box(m)[2] for m in buffer)
+        if not rows_between(outer, core[2], min(box(m)[1] for m in buffer), max(box(m)[3] for m in buffer)):
+            empty.append("buffer east channel")
+    report.check("channel rows", not empty, "rows in both channels of each table copy and east of the buffer" + (f"; none in {empty}" if empty else ""))
     short = [row for row in rows if row[2] < row_min - 1e-6]
     report.check("short rows", not short, f"no row piece under {row_min} um" + (f"; {len(short)} found" if short else ""))
 
