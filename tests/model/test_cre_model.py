@@ -82,6 +82,8 @@ def test_pacing_and_rates():
     assert abs(m.expected_copy_gbps(16, 1, 1) - 12.8) < 1e-9
     assert abs(m.expected_copy_gbps(16, 19, 20) - 12.8) < 1e-9
     assert abs(m.expected_copy_gbps(16, 3, 8) - 9.6) < 1e-9
+    assert abs(m.expected_copy_gbps(12, 1, 2) - 9.6) < 1e-9
+    assert abs(m.expected_copy_gbps(8, 1, 4) - 6.4) < 1e-9
     assert abs(m.expected_copy_gbps(8, 1, 1) - 6.4) < 1e-9
     assert abs(m.expected_copy_gbps(20, 1, 1) - 12.8) < 1e-9
     assert abs(m.gbps(5000, 20000) - 12.8) < 1e-9
