@@ -82,6 +82,6 @@ LAYOUT_PICTURE ?= $(LAYOUT_DIR)/layout.png
 layout-picture: $(LAYOUT_DIR)/5_eco.odb flow/picture.tcl
 	KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_MACRO_LEFS="$(KIT_MACRO_LEFS)" \
 	PICTURE_DEF=$(abspath $(LAYOUT_DIR)/5_eco.def) PICTURE_PNG=$(abspath $(LAYOUT_PICTURE)) \
-	PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" PICTURE_PIXELS=800 QT_QPA_PLATFORM=offscreen \
+	PICTURE_LAYERS="M4 M7" PICTURE_PIXELS=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
