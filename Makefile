@@ -49,16 +49,19 @@ reset-check: $(PLACED_NETLIST) $(GATESIM_MODELS)
 	scripts/reset_check --netlist $(PLACED_NETLIST) --top $(TOP) --out $(RESET_CHECK_DIR) \
 	  --models $(GATESIM_MODELS) --models $(GATESIM_MACROS) --simulator "$(GATESIM)"
 
-# every stage from a clean checkout to the final layout, then sign-off and the own checks
+# every stage from a clean checkout to the final layout, then sign-off and the own checks;
+# the checks all run, and the target fails at the end if any of them failed
+SIGNOFF_CHECKS := eqcheck scan-flush reset-check check-floorplan check-layout
+
 signoff:
 	rm -rf $(BUILD) $(KIT_DIR) build/signoff/$(TOP)
 	$(MAKE) kit
 	$(MAKE) synth
 	$(MAKE) layout
-	$(MAKE) eqcheck
-	$(MAKE) scan-flush
-	$(MAKE) reset-check
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	failed=""; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # continuous integration, one target after the other (.ci/run times each)
 CI_TARGETS := ci-bench synth place eqcheck early check-floorplan

@@ -19,27 +19,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "clk_ring", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk_core",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "cre_tb",
-    "files": ["tb/models/fakeram_256x64.v", "tb/cre_tb.sv"],
-    "inc": [],
+    "files": [
+      "tb/models/fakeram_256x64.v",
+      "tb/cre_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=directed",
+      "+test=start_zero",
+      "+test=stripe_end",
+      "+test=eight_streams",
+      "+test=migration_end",
+      "+test=resets",
+      "+test=ring_resets",
+      "+test=ring",
+      "+test=copy_rate"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/cre_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/cre_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/cre_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
