@@ -149,8 +149,8 @@ The request ready of a lane is low in these cases:
 - for one cycle for each table row write (fill, stream start and stripe
   completion), in both lanes;
 - for one cycle for each release from its hold queue;
-- while the free entries of its hold queue are fewer than the requests inside
-  the lane plus one;
+- while the free entries of its hold queue (21 a lane) are fewer than the
+  requests inside the lane plus one;
 - while its command ready is low and the lane is full.
 
 A parked request is outside the six-cycle bound, and so is a request parked
