@@ -147,16 +147,17 @@ The request ready of a lane is low in these cases:
 
 - while the core is in reset and for two cycles after it (the reset synchronizer);
 - for one cycle for each table row write (fill, stream start and stripe
-  completion), in both lanes;
+  completion), in both lanes (the fill writes 256 rows in about 1,500 cycles);
 - for one cycle for each release from its hold queue;
 - while the free entries of its hold queue (21 a lane) are fewer than the
   requests inside the lane plus one;
 - while its command ready is low and the lane is full.
 
 A parked request is outside the six-cycle bound, and so is a request parked
-behind a same-line entry. With its command ready high, a lane releases a
-passed entry within 8 cycles of the previous release or of the copy passing
-it, whichever is later.
+behind a same-line entry. With its command ready high, a parked request is
+valid on the east pins at most 16 cycles after the later of two events: the
+last transfer (command or data beat) of the copier write that completes the
+copy of its line, and the previous release from its lane.
 
 Copier
 ------
@@ -249,8 +250,9 @@ synchronizer in their own clock domain. ``rst_core_n`` must stay low for at
 least 4 ``clk_core`` cycles and ``rst_ring_n`` for at least 4 ``clk_ring``
 cycles. Each valid and ready output falls in the same cycle as its domain's
 reset pin, so no port completes a transfer in the cycle in which a reset is
-asserted. Every port is idle for two cycles of its clock after its reset is
-released.
+asserted. After the reset pin rises, a port can first complete a transfer at
+the fourth rising edge of its clock: the synchronizer takes two edges and the
+registered ready or valid a third.
 
 A ring reset alone returns the ring registers to their reset values and drops
 frames in transit. The core keeps its settings, its mode and a running
