@@ -17,25 +17,25 @@ memories, the clocking and the floorplan.
 Units
 -----
 
-=============================== ============================================================
-module                          contents
-=============================== ============================================================
-``cre``                         two lanes, copier, ring node, reset synchronizers
-``cre_lane`` (x2)               input register, table lookup, window compare, map rewrite,
-                                hold queue, output register
-``cre_table`` (x2, in a lane)   one copy of the stripe state table on four macros
-``cre_window`` (in a lane)      stripe match and pointer compare against the eight streams
-``cre_mod3`` (in a lane)        quotient and remainder of the line address by 3, two cycles
-``cre_hold_queue`` (in a lane)  ``HOLD_DEPTH`` parked requests, in-order release
-``cre_copier``                  mode control, stripe scheduler, eight stream contexts, read
-                                and write issue, ordering checks, table word builder
-``cre_pacer``                   token bucket
-``cre_buffer``                  write-back buffer on four macros, write-data FIFO
-``cre_ring``                    ring node, ring registers, clock-domain handshakes
-``cre_sram_256x64``             wrapper of the macro
-``cre_clock_gate``              wrapper of the kit's clock gate
+================================ ===========================================================
+module                           contents
+================================ ===========================================================
+``cre``                          two lanes, copier, ring node, reset synchronizers
+``cre_lane`` (x2)                input register, table lookup, window compare, map rewrite,
+                                 hold queue, output register
+``cre_table`` (x2, in a lane)    one copy of the stripe state table on four macros
+``cre_window`` (in a lane)       stripe match and pointer compare against the eight streams
+``cre_mod3`` (in a lane)         quotient and remainder of the line address by 3, two cycles
+``cre_hold_queue`` (in a lane)   ``HOLD_DEPTH`` parked requests, in-order release
+``cre_copier``                   mode control, stripe scheduler, eight stream contexts, read
+                                 and write issue, ordering checks, table word builder
+``cre_pacer``                    token bucket
+``cre_buffer``                   write-back buffer on four macros, write-data FIFO
+``cre_ring``                     ring node, ring registers, clock-domain handshakes
+``cre_sram_256x64``              wrapper of the macro
+``cre_clock_gate``               wrapper of the kit's clock gate
 ``cre_sync``, ``cre_reset_sync`` two-stage synchronizers for data and reset
-=============================== ============================================================
+================================ ===========================================================
 
 Kit cells and macros are instantiated only inside the wrappers.
 

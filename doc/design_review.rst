@@ -1,0 +1,73 @@
+Design review
+=============
+
+The plan was reviewed once before design work, by readers who had no part in it
+and were given only the requirements and the plan. Each finding below was
+worked as a concrete case, and the plan carries its fix. The test column names
+the testbench run (``+test=NAME``), model or layout run that covers it.
+
+===== ========= =========================================== ===================================== ==========================================
+id    severity  failing case                                fix                                   test or run
+===== ========= =========================================== ===================================== ==========================================
+DR-1  fatal     Write A and read B to one line inside a     The L2 same-line match covers the     ``directed`` (write then read and write
+                window, one cycle apart. A parks in L2, B   queue and the requests parking in L3  then write to one line, with the copy
+                is matched against the queue only, takes    and L4.                               passing between them); pipeline model
+                the old map and misses A's data.                                                  (:doc:`model_check`)
+DR-2  fatal     At line 0 the write of line 3 lands on      The write of L = 3q + r waits until   ``start_zero`` (start at line 0, lane
+                line 2's old copy while line 2's beats      C has passed M = 2q + r when M lies   reads of lines 0 to 64, write-data ready
+                wait, so a later old-map read of line 2     below L in its own stripe. The        toggling); message and pipeline models
+                returns line 3's data.                      ordering check covers L0 to L5.
+DR-3  fatal     A stream freed while its parked entries     Entries latch a passed bit, and a     ``stripe_end`` (parked writes to the last
+                wait compares them against its next         stream is freed only once every       lines, command ready low across the
+                stripe's pointers and strands them for      entry of its stripe has passed.       completion, release bound checked)
+                millions of cycles.
+DR-4  serious   Lane writes to the line at I every 4 or 5   I moves past L when the read is       ``copy_rate`` (writes to the line at I
+                cycles keep the copier's read from ever     chosen, so later writes park, and     every 4 or 5 cycles, copy rate held)
+                issuing.                                    the read waits only for old-map
+                                                            writes already in a lane.
+DR-5  fatal     A read-modify-write table update or a       Table writes are computed rows and    every run checks the 6-cycle latency of
+                release ahead of a new request pushes the   releases take bubbles made at the     every request that is not parked
+                request past 6 cycles.                      lane's input.
+DR-6  serious   The kit's macro model ORs writes, so every  The project's own model of the macro  macro model test in the copier unit
+                lookup returns unknown after the table      (overwrite, old word on a write,      benches, seen failing on the kit model;
+                fill.                                       unknown after an idle cycle).         every bench run goes through the fill
+DR-7  serious   A stripe takes 524,288 cycles, so no short  A resume point in the ring            ``stripe_end``, ``eight_streams``,
+                run reaches a stripe end, eight streams or  registers, written as new map by the  ``migration_end``
+                the end of the migration.                   table fill below it.
+DR-8  serious   A ready registered high completes a         Every valid and ready output is       ``resets``, ``ring_resets``; the
+                transfer as the reset asserts. A register   gated by its synchronized reset, and  four-state reset simulation of the
+                behind a closed clock gate keeps its value  clock gates are held open in reset.   placed netlist (``make reset-check``)
+                through reset.
+DR-9  serious   With stock straps and supply pins on M6,    M7 straps as the top layer and the    ``ir`` check of the sign-off run, fed at
+                the controller feeds the block only at its  block's supply pins, fed at the       the controller's strap crossings
+                edges and the macros drop 39 to 81 mV.      controller's strap pitch.             (:doc:`integration`)
+DR-10 serious   Four 42 um buffer macros in one column are  A 2 by 2 buffer block centred on the  every layout run and
+                168 um tall in a 155 um die.                east edge.                            ``scripts/check_floorplan.py``
+DR-11 minor     At full pace a cycle with write-data ready  A two-beat FIFO after the buffer.     ``copy_rate`` (write-data ready low one
+                low and no returning beat is lost.                                                cycle in 10, in 20, and every other
+                                                                                                  cycle at both alignments)
+DR-12 minor     A read parked behind a same-line write      None to the design: it is contention  every run's latency check names the
+                waits about 100 cycles.                     on that line. The specification says  parked requests it leaves out
+                                                            so.
+===== ========= =========================================== ===================================== ==========================================
+
+The model check of the ordering protocol (:doc:`model_check`) later found two
+faults in the plan's wording and one by reasoning. Each is now in the
+specification and has a testbench case.
+
+===== ========= =========================================== ===================================== ==========================================
+id    severity  failing case                                fix                                   test or run
+===== ========= =========================================== ===================================== ==========================================
+MC-1  fatal     For lines 0 and 1, M is the line itself, so No wait where M is the line itself.   message model; ``start_zero``
+                the DR-2 wait stops a new migration at
+                line 0.
+MC-2  fatal     A request hits a stream in L0 as the        A freed stream stays free for a       pipeline model; ``stripe_end``
+                stream is freed and restarted, and L1       cycle, and a held L1 redoes its
+                compares it with the new stripe's pointers. match.
+MC-3  fatal     A request held in L1 reads the old table    The copier frees a stream only when   ``stripe_end`` (lane 0 held with a
+                row across the completion's row write and   no undecided lane request lies in     copied line in L1 across the completion)
+                is still in L1 when the stream is freed.    its stripe.
+MC-4  minor     A read held on the old map in one lane is   The specification limits the read     message model
+                performed after the other lane's new-map    guarantee to requests on one lane.
+                write to its line.
+===== ========= =========================================== ===================================== ==========================================
