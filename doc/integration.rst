@@ -4,18 +4,18 @@ Integration notes
 The block is handed to controller integration as a hard macro with these views,
 all built by ``make views`` from the committed sources.
 
-=============== ====================================== =====================================
-view            file                                   notes
-=============== ====================================== =====================================
-layout          ``build/cre/layout/final/cre.gds``     cells and macros merged
-abstract        ``build/cre/layout/final/cre.lef``     pins on M4 to M7, supply pins on M7
-timing          ``build/cre/layout/final/cre_slow.lib`` SS 0.63 V 100 C, one corner a session
-                ``build/cre/layout/final/cre_fast.lib`` FF, for hold at the top
-netlist         ``build/cre/layout/final/cre.v``       after the last ECO
-parasitics      ``build/cre/layout/final/cre_*.spef``  one file a corner
-constraints     ``build/cre/layout/final/cre.sdc``     functional mode as used by the flow
-rebank table    :doc:`plan`, section Memories
-=============== ====================================== =====================================
+============ ======================================= =====================================
+view         file                                    notes
+============ ======================================= =====================================
+layout       ``build/cre/layout/final/cre.gds``      cells and macros merged
+abstract     ``build/cre/layout/final/cre.lef``      pins on M4 to M7, supply pins on M7
+timing       ``build/cre/layout/final/cre_slow.lib`` SS 0.63 V 100 C, one corner a session
+             ``build/cre/layout/final/cre_fast.lib`` FF, for hold at the top
+netlist      ``build/cre/layout/final/cre.v``        after the last ECO
+parasitics   ``build/cre/layout/final/cre.spef``     extracted from the final layout
+constraints  ``build/cre/layout/final/cre.sdc``      functional mode as used by the flow
+rebank table :doc:`plan`, section Memories
+============ ======================================= =====================================
 
 Clocks and resets
 -----------------
@@ -37,3 +37,22 @@ block's registers: 560 ps on the mesh ports, 500 ps on the channel ports and
 4 ns on the ring. The mesh stop must send requests to one line on one lane
 where their order matters, since the two lanes are not ordered against each
 other.
+
+Power
+-----
+
+The block's supply pins are its M7 straps: 0.544 um wide, one of each net every
+10.8 um, running north to south. Below them the grid has M6 straps of 0.288 um
+and M5 straps of 0.12 um, one of each net every 5.4 um, and M1 and M2 rails.
+The macros' M4 supply pins are joined by the M5 straps that cross them.
+
+The controller must feed the block from M8 straps that cross the M7 pins, one
+of each net every 21.6 um or closer (VDD at y = 5.4 + 21.6k um and VSS at
+y = 16.2 + 21.6k um from the die's south edge), with vias at every crossing of
+a pin of the same net. The sign-off IR check is fed at exactly those crossings
+and at no other point. The layout's own estimate at that pitch, with each
+macro at 3 mW and the rest of the block at an activity of 0.2, was below 0.8%
+on each rail. With the pitch doubled to 43.2 um the estimate rose to 3.1% on
+VSS, beyond the 3% limit, so the 21.6 um pitch is a requirement on the
+controller. The block's 3% is its own share: the controller's drop down to the
+M8 straps comes on top and must be budgeted at its level.
