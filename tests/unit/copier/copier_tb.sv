@@ -431,13 +431,31 @@ module copier_tb;
       ready_percent = 50;
       return_percent = 30;
       configure(3'd1, 32'd31);
+      hold_probe(0, 0, 1'b1, 1'b0, 1'b0, 32'd0);
+      hold_probe(0, 1, 1'b1, 1'b0, 1'b0, 32'd9);
+      hold_probe(1, 1, 1'b0, 1'b0, 1'b0, 32'd2);
       start_migration(0, 0);
       wait_mode(MODE_MIGRATE, 10000);
       check_fill();
+
+      // undecided requests hold only the write of lines 0 and 1 onto themselves
+      repeat (500) @(negedge clk);
+      if (!read_presented.exists(0)) begin
+        fail("read of line 0 held by an undecided lane write");
+      end
+      if (write_presented.exists(0)) begin
+        fail("write of line 0 sent over an undecided lane request to it");
+      end
+      probes0[0] = '0;
       repeat (8000) @(negedge clk);
       if (writes < 600) begin
         fail($sformatf("only %0d writes", writes));
       end
+      if (!write_presented.exists(3) || !read_presented.exists(9)) begin
+        fail("undecided lane requests held the write of line 3 or the read of line 9");
+      end
+      probes0[1] = '0;
+      probes1[1] = '0;
       if (starts != 0) begin
         fail("a stripe started beside stripe 0");
       end
@@ -479,6 +497,9 @@ module copier_tb;
       end
       hold_probe(0, 3, 1'b1, 1'b1, 1'b1, blocked_read);
       hold_probe(1, 5, 1'b0, 1'b1, 1'b1, match);
+      // undecided requests to the same lines hold neither
+      hold_probe(0, 4, 1'b1, 1'b0, 1'b0, blocked_read);
+      hold_probe(1, 6, 1'b0, 1'b0, 1'b0, match);
       stream_pending0[0] = 1'b1;
       wait_mode(MODE_MIGRATE, 10000);
       repeat (2000) @(negedge clk);
@@ -498,6 +519,8 @@ module copier_tb;
       if (free_cycle.exists(40)) begin
         fail("stream freed with parked entries");
       end
+      probes0[4] = '0;
+      probes1[6] = '0;
       hold_probe(1, 0, 1'b0, 1'b0, 1'b0, base + 5);
       stream_pending0[0] = 1'b0;
       repeat (500) @(negedge clk);
