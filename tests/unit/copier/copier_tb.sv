@@ -51,6 +51,7 @@ module copier_tb;
   string test;
   int    ready_percent = 100;
   int    return_percent = 60;
+  int    toggle_phase = -1;
 
   task automatic fail(input string message);
     $display("copier: cycle %0d: %s", cycle, message);
@@ -91,6 +92,7 @@ module copier_tb;
   int            next_write [int];
   int            reads = 0;
   int            writes = 0;
+  int            beats = 0;
   int            bucket = 0;
   bit            presented = 1'b0;
   int            read_presented [logic [31:0]];
@@ -168,6 +170,7 @@ module copier_tb;
 
     // write data
     if (chan_wd_valid && chan_wd_ready) begin
+      beats++;
       write_beats.push_back(chan_wd_data);
       write_lasts.push_back(chan_wd_last);
     end
@@ -206,7 +209,11 @@ module copier_tb;
     end
 
     chan_cp_ready <= $urandom_range(99) < ready_percent;
-    chan_wd_ready <= $urandom_range(99) < ready_percent;
+    if (toggle_phase >= 0) begin
+      chan_wd_ready <= cycle % 2 == toggle_phase;
+    end else begin
+      chan_wd_ready <= $urandom_range(99) < ready_percent;
+    end
   end
 
   // table copies, four-phase with random delays
@@ -479,6 +486,23 @@ module copier_tb;
         fail($sformatf("%0d reads in 4000 cycles at pace 5", reads));
       end
       $display("FIGURE copier_reads_at_pace_5 %0d", reads);
+
+    end else if (test == "toggle") begin
+      // full pace with the write-data ready high every other cycle, both phases
+      return_percent = 100;
+      start_migration(7, 0);
+      wait_mode(MODE_MIGRATE, 10000);
+      for (int phase = 0; phase < 2; phase++) begin
+        toggle_phase = phase;
+        repeat (300) @(negedge clk);
+        beats = 0;
+        repeat (4000) @(negedge clk);
+        $display("FIGURE copier_beats_toggled_phase_%0d %0d", phase, beats);
+        if (beats < 1980) begin
+          fail($sformatf("%0d write beats in 4000 cycles with ready toggling from phase %0d", beats, phase));
+        end
+      end
+      toggle_phase = -1;
 
     end else if (test == "probes") begin
       // lane requests that hold reads, writes and a stream free

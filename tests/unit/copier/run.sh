@@ -32,7 +32,7 @@ check() {
 
 check fakeram poppy sim -f fakeram.f --top fakeram_tb --seed 1
 check ring poppy sim -f ring.f --top ring_tb --seed 1
-for test in end streams zero pace probes; do
+for test in end streams zero pace toggle probes; do
   for seed in 1 2; do
     check "copier_${test}_$seed" poppy sim -f copier.f --top copier_tb --seed $seed +test=$test
   done
@@ -53,7 +53,7 @@ for bench in fakeram ring copier top; do
 done
 # unknown read data has no two-state form, so the model's bench runs only in the simulator above
 check verilator_ring ./verilated_ring/sim
-for test in end probes; do
+for test in end toggle probes; do
   check "verilator_copier_$test" ./verilated_copier/sim +test=$test
 done
 check verilator_top ./verilated_top/sim
