@@ -18,21 +18,22 @@ if {$part eq "views"} {
   # M7 supply pins of the same net; only there does the block take current
   set feed_pitch 21.6
   set block [ord::get_db_block]
-  set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
   set sources [open $final_dir/cre_power.toml w]
   puts $sources "\[power\]"
   foreach net_name {VDD VSS} first [list [expr {$feed_pitch / 4.0}] [expr {3.0 * $feed_pitch / 4.0}]] {
     set columns {}
+    set top 1e9
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach wire [$swire getWires] {
         if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
           lappend columns [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+          set top [expr {min($top, [ord::dbu_to_microns [$wire yMax]])}]
         }
       }
     }
     set points {}
     set feeds [open $final_dir/$net_name.vsrc w]
-    for {set y $first} {$y < $height} {set y [expr {$y + $feed_pitch}]} {
+    for {set y $first} {$y < $top} {set y [expr {$y + $feed_pitch}]} {
       foreach x [lsort -real -unique $columns] {
         lappend points [format {["M7", %.3f, %.3f]} $x $y]
         puts $feeds [format "%.3f, %.3f, 0.5, 0.7" $x $y]

@@ -12,11 +12,15 @@ set strap_m7 {0.544 10.8}
 define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-foreach {layer strap offset} [list M5 $strap_m5 1.0 M6 $strap_m6 1.2 M7 $strap_m7 2.0] {
+foreach {layer strap offset} [list M5 $strap_m5 1.0 M6 $strap_m6 1.2] {
   lassign $strap width pitch
   add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch \
     -spacing [expr {$pitch / 2.0 - $width}] -offset $offset -snap_to_grid
 }
+# the M7 pins run to the die's edges, so that a controller strap lands on them wherever it crosses
+lassign $strap_m7 width pitch
+add_pdn_stripe -grid core -layer M7 -width $width -pitch $pitch \
+  -spacing [expr {$pitch / 2.0 - $width}] -offset 2.0 -snap_to_grid -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
