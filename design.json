@@ -51,11 +51,14 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=random",
+      "+test=random +seed=2",
       "+test=directed",
       "+test=start_zero",
       "+test=stripe_end",
