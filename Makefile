@@ -79,3 +79,9 @@ ci-bench:
 
 clean:
 	rm -rf $(BUILD) $(KIT_DIR)
+
+# unit benches of the lane and the copier side
+.PHONY: unit
+unit: $(GATESIM_MODELS)
+	tests/unit/lane/run.sh "$(GATESIM)"
+	tests/unit/copier/run.sh "$(GATESIM)"

@@ -364,8 +364,13 @@ module copier_tb;
   endtask
 
   initial begin
+    int seed;
+
     if (!$value$plusargs("test=%s", test)) begin
       test = "end";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
     end
     repeat (5) @(negedge clk);
     rst_pin_n = 1'b1;

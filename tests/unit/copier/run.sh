@@ -1,6 +1,12 @@
 #!/bin/sh
 # unit benches of the copier side, in the simulator and in Verilator
+# usage: run.sh "SIMULATOR" with {top} and {files} in the simulator's command line (the gate simulation's, from tools/)
 set -e
+if [ -z "${1:-}" ]; then
+  echo "run.sh: no simulator command line given" >&2
+  exit 2
+fi
+simulator=$1
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/copier/unit}
 mkdir -p "$build"
@@ -30,16 +36,24 @@ check() {
   fi
 }
 
-check fakeram poppy sim -f fakeram.f --top fakeram_tb --seed 1
-check ring poppy sim -f ring.f --top ring_tb --seed 1
+simulate() {
+  top=$1
+  list=$2
+  shift 2
+  command=$(echo "$simulator" | sed "s|{top}|$top|; s|{files}|$(tr '\n' ' ' < "$list")|")
+  sh -c "$command $*"
+}
+
+check fakeram simulate fakeram_tb fakeram.f
+check ring simulate ring_tb ring.f
 for test in end streams zero pace toggle probes; do
   for seed in 1 2; do
-    check "copier_${test}_$seed" poppy sim -f copier.f --top copier_tb --seed $seed +test=$test
+    check "copier_${test}_$seed" simulate copier_tb copier.f +test=$test +seed=$seed
   done
 done
 
 # the same benches built as the sign-off runner builds them
-check top poppy sim -f top.f --top top_tb --seed 1
+check top simulate top_tb top.f
 
 for bench in fakeram ring copier top; do
   rm -rf "verilated_$bench"
