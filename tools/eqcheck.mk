@@ -13,7 +13,7 @@ EQ_PHYSICAL := TAPCELL_* FILLER* DECAP*
 .PHONY: eqcheck eqcheck-synth
 eqcheck: $(EQ_DIR)/pass
 
-eqcheck-synth:
+eqcheck-synth: $(SYNTH_NETLIST)
 	$(MAKE) eqcheck EQ_NETLIST=$(SYNTH_NETLIST) EQ_DIR=$(BUILD)/eqcheck_synth
 
 $(EQ_DIR)/inputs.sha: FORCE | $(KIT_MK)
