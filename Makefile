@@ -40,7 +40,7 @@ model:
 SCAN_FLUSH_DIR := $(BUILD)/scan_flush
 RESET_CHECK_DIR := $(BUILD)/reset_check
 
-.PHONY: scan-flush reset-check
+.PHONY: scan-flush reset-check check-feed-points
 scan-flush: $(PLACED_NETLIST) $(GATESIM_MODELS)
 	scripts/scan_flush --netlist $(PLACED_NETLIST) --top $(TOP) --out $(SCAN_FLUSH_DIR) \
 	  --models $(GATESIM_MODELS) --models $(GATESIM_MACROS) --simulator "$(GATESIM)"
@@ -49,9 +49,12 @@ reset-check: $(PLACED_NETLIST) $(GATESIM_MODELS)
 	scripts/reset_check --netlist $(PLACED_NETLIST) --top $(TOP) --out $(RESET_CHECK_DIR) \
 	  --models $(GATESIM_MODELS) --models $(GATESIM_MACROS) --simulator "$(GATESIM)"
 
+check-feed-points: final
+	python3 scripts/check_feed_points.py $(SIGNOFF_CONFIG) $(BUILD)/layout/final/cre_power.toml
+
 # every stage from a clean checkout to the final layout, then sign-off and the own checks;
 # the checks all run, and the target fails at the end if any of them failed
-SIGNOFF_CHECKS := eqcheck scan-flush reset-check check-floorplan check-layout
+SIGNOFF_CHECKS := eqcheck scan-flush reset-check check-floorplan check-layout check-feed-points
 
 signoff:
 	rm -rf $(BUILD) $(KIT_DIR) build/signoff/$(TOP)
