@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The block is handed to controller integration as a hard macro with these views,
-all built by ``make views`` from the committed sources.
+all built by ``make final`` from the committed sources.
 
 ============ ======================================= =====================================
 view         file                                    notes
