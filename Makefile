@@ -68,7 +68,7 @@ signoff:
 
 # continuous integration, one target after the other (.ci/run times each)
 CI_TARGETS := ci-bench synth place eqcheck early check-floorplan
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci-bench ci-targets
 ci:
