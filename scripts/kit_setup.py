@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Build the run-time view of the ASAP7 kit in build/kit.
-
-The macro set is every hard macro that the installed kit ships, less the
-shapes that the memory release withdrew.  A withdrawn macro gets neither a
-LEF nor a Liberty file in the view, so synthesis and layout, which read
-macros only from here, stop at any instance of it.
-"""
+"""Run-time view of the ASAP7 kit in build/kit, without the macros that the memory release withdrew."""
 
 import argparse
 import os
