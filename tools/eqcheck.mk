@@ -5,16 +5,16 @@
 # that no reset reaches, and case arms that no item matches are x. With free, the proof stayed open after 16 minutes.
 
 EQ_NETLIST ?= $(PLACED_NETLIST)
-EQ_DIR ?= $(BUILD)/eqcheck
+EQ_DIR ?= $(BUILD)/equivalence
 EQ_REAL = $(abspath $(shell mkdir -p $(EQ_DIR) && readlink -f $(EQ_DIR)))
 EQ_LIBS = $(KIT_LIBS_SS) $(filter %/fakeram_256x64.lib,$(KIT_MACRO_LIBS))
 EQ_PHYSICAL := TAPCELL_* FILLER* DECAP*
 
-.PHONY: eqcheck eqcheck-synth
-eqcheck: $(EQ_DIR)/pass
+.PHONY: equivalence equivalence-synth
+equivalence: $(EQ_DIR)/pass
 
-eqcheck-synth: $(SYNTH_NETLIST)
-	$(MAKE) eqcheck EQ_NETLIST=$(SYNTH_NETLIST) EQ_DIR=$(BUILD)/eqcheck_synth
+equivalence-synth: $(SYNTH_NETLIST)
+	$(MAKE) equivalence EQ_NETLIST=$(SYNTH_NETLIST) EQ_DIR=$(BUILD)/equivalence_synth
 
 $(EQ_DIR)/inputs.sha: FORCE | $(KIT_MK)
 	@mkdir -p $(@D)
