@@ -54,7 +54,7 @@ check-feed-points: final
 
 # every stage from a clean checkout to the final layout, then sign-off and the own checks;
 # the checks all run, and the target fails at the end if any of them failed
-SIGNOFF_CHECKS := eqcheck scan-flush reset-check check-floorplan check-layout check-feed-points
+SIGNOFF_CHECKS := equivalence scan-flush reset-check check-floorplan check-layout check-feed-points
 
 signoff:
 	rm -rf $(BUILD) $(KIT_DIR) build/signoff/$(TOP)
@@ -67,7 +67,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # continuous integration, one target after the other (.ci/run times each)
-CI_TARGETS := ci-bench synth place eqcheck early check-floorplan
+CI_TARGETS := ci-bench synth place equivalence early check-floorplan
 CI_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci-bench ci-targets
