@@ -149,7 +149,7 @@ The request ready of a lane is low in these cases:
 - for one cycle for each table row write (fill, stream start and stripe
   completion), in both lanes (the fill writes 256 rows in about 1,500 cycles);
 - for one cycle for each release from its hold queue;
-- while the free entries of its hold queue (21 a lane) are fewer than the
+- while the free entries of its hold queue (22 a lane) are fewer than the
   requests inside the lane plus one;
 - while its command ready is low and the lane is full.
 

@@ -128,10 +128,11 @@ Hold queue sizing
 ``HOLD_DEPTH`` was planned at 32 and may lie between 16 and 48. A write parks
 only while its line lies between C and I of a stream, a window of at most the
 lines whose reads are outstanding (the buffer's 128 slots across eight streams).
-The depth was set from trial layouts to bring the block nearest 48,000 placed
-cells. Each entry costs about 730 placed cells across the two lanes, and 21
-entries gave 47,938 placed cells against 48,874 for 22 and 57,900 for the
-planned 32. The README gives the count of the current layout.
+The depth is set from the layouts to bring the block nearest 48,000 placed
+cells. Each entry costs about 730 placed cells across the two lanes. The
+planned 32 entries gave about 57,900 placed cells, and 21 entries gave 47,074
+with the finished flow, so the depth is 22. The README gives the count of the
+current layout.
 
 Memories
 --------
