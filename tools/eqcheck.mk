@@ -1,7 +1,7 @@
 # equivalence of a gate netlist with the RTL, by eqcheck
 # The job runs in the real folder (eqcheck refuses paths through the build link) with every input one folder below.
 # control_rule is off because there are two clocks, so glitches and crossings are left to signoff's checks.
-# golden_x is dont_care because the RTL leaves values open: a 21-entry queue reads past its end at pointer codes
+# golden_x is dont_care because the RTL leaves values open: a 22-entry queue reads past its end at pointer codes
 # that no reset reaches, and case arms that no item matches are x. With free, the proof stayed open after 16 minutes.
 
 EQ_NETLIST ?= $(PLACED_NETLIST)
