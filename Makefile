@@ -54,6 +54,7 @@ check-feed-points: final
 
 # every stage from a clean checkout to the final layout, then sign-off and the own checks;
 # the checks all run, and the target fails at the end if any of them failed
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_CHECKS := equivalence scan-flush reset-check check-floorplan check-layout check-feed-points
 
 signoff:
@@ -63,7 +64,7 @@ signoff:
 	$(MAKE) layout
 	failed=""; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # continuous integration, one target after the other (.ci/run times each)
