@@ -89,3 +89,8 @@ clean:
 unit: $(GATESIM_MODELS)
 	tests/unit/lane/run.sh "$(GATESIM)"
 	tests/unit/copier/run.sh "$(GATESIM)"
+
+# small copy of the layout picture for runs/ (committed; this target makes it)
+.PHONY: runs-picture
+runs-picture: layout-picture
+	convert $(LAYOUT_PICTURE) -resize 560x -colors 48 -strip runs/layout.png
