@@ -1,0 +1,30 @@
+Runs
+====
+
+One row for each layout run that decided something, failed ones too. Setup is
+at SS and hold at FF, on extracted wires at the ECO stage unless the row says
+otherwise, in ps. Overflow is global routing's, DRC the router's markers after
+detailed routing, and area the die's. Each record beside this file gives the
+cause, the fix and the figures before and after.
+
+=== ====================== ================= ========== ===== ========== ======== ===== =============
+run commit                 stage reached     setup      TNS   hold       overflow DRC   area (um2)
+=== ====================== ================= ========== ===== ========== ======== ===== =============
+01  a7c23a6                ECO               +17        0     +3.9       0        0     trial netlist
+02  a7c23a6 (RTL 37d2b4e)  views, sign-off   +84.9      0     -62.6 (1)  0        0     32,356
+03  0178589                views             +89.2      0     +6.4       0        0     32,356
+04  b7c3fdd                views, sign-off   +71.6      0     +6.4       0        0     32,356
+05  a8e4c5c (16 entries)   placement         -149 (2)   --    --         --       --    28,000 (3)
+06  5d993fc                views, sign-off   +59.6      0     +9.4       0        0     32,356
+07  d1f0444                views, sign-off   +82 (4)    0     +8 (4)     0        0     32,356
+08  5d4ddc4 to b7c3fdd     routed, per depth +120 (2)   --    --         0        0     per depth
+09  ed2dcb9 (22 entries)   release sign-off  +166.7 (4) 0     +8.9 (4)   0        0     29,720
+=== ====================== ================= ========== ===== ========== ======== ===== =============
+
+(1) shift mode, read by the sign-off command. (2) at global placement.
+(3) about, from the 186.6 um core. (4) the sign-off command's figure.
+
+``runs/signoff.csv`` is written by the sign-off command (``make signoff
+SIGNOFF_FLAGS=--record``), and its ``record`` check holds later runs within 2%
+of it. ``runs/layout.png`` is made by ``make runs-picture`` from the last
+layout.
