@@ -1,0 +1,126 @@
+Verification
+============
+
+The block is verified at three levels: unit benches of the lane and the copier
+side, a self-checking top-level testbench written from :doc:`interface` by an
+engineer who did not write the RTL, and a model check of the ordering protocol
+(:doc:`model_check`). A Python reference model (``model/cre_model.py``) gives
+the maps, routes, start order, pacing and expected copy rates, and writes the
+vectors in ``tests/cases`` that the testbench reads.
+
+Testbench
+---------
+
+The testbench (``tb/cre_tb.sv``) models the channel arbiter and the contents of
+the three channels. It performs accepted commands in the arbiter's order, lane
+0, lane 1, copier within a cycle, with a copier write performed at its command.
+Lane writes carry no data, so each one stores a unique value at the location it
+is performed at. Every lane read must find the last value written to its line
+on its lane, copier reads must carry the line's value and copier writes must
+carry what was read. Every lane command's channel and address are checked
+against the route that the ports determine, and every request that is not
+parked must reach the east pins exactly 6 cycles after its west transfer.
+
+The sign-off command runs the twelve runs in Verilator. ``make bench`` runs them
+in Verilator and in the four-state simulator. Together they take about 2.5 s in
+Verilator.
+
+================= ==========================================================================
+run               contents
+================= ==========================================================================
+``workload``      resume at stripe 100 with eight streams; throughput window of 12,000
+                  cycles, copy rate window with lane writes in open copy windows; power
+``random``        random ready on all ports, read returns with gaps and interleaving, PACE
+                  change, the end of stripe 1 with its in-stripe overlap
+``random`` seed 2 the same with other stimulus
+``directed``      the model's map vectors in every mode, DR-1 same-line pairs, full hold
+                  queues, copier write commands held after their data, reads below the
+                  resume point
+``start_zero``    DR-2 and MC-1: start at line 0, write-data ready toggling, reads of lines
+                  0 to 64, old-map reads held in each lane stage
+``stripe_end``    DR-3 and MC-3: parked writes to the last lines, lane 0 held full across
+                  the completion
+``eight_streams`` DR-7 and MC-2: eight streams, a stripe completing while its stream is
+                  reused
+``migration_end`` end of the migration, CONTROL written in fill and migrate, command
+                  ready low 20% of the time
+``resets``        DR-8: resets in four phases of a cycle, alone and together, at minimum
+                  length, in traffic and during a migration, and in each cycle of a
+                  CONTROL write's crossing
+``ring_resets``   a ring reset in each cycle of a RESUME write's crossing
+``ring``          every register, hops, short frames, back-to-back frames, pass-through
+``copy_rate``     DR-4 and DR-11: eight pace and write-data ready cases at both alignments,
+                  writes to the line at I every 4 or 5 cycles
+================= ==========================================================================
+
+The workload run prints the three figures that the specification's goals bound:
+``latency_cycles`` 6 over 61,037 requests (it names the 1,556 parked in a copy
+window and 368 parked behind a same-line request that it leaves out),
+``requests_per_cycle`` 2.000 from 24,000 requests in 12,000 cycles, and
+``copy_gbps`` 12.800 from 4,000 lines.
+
+Not checked by the testbench: ``scan_out``; the STATUS stripe field outside
+fill and migrate modes; how far ahead the copier chooses a read before sending
+it; the exact cause of each cycle of low request ready (only a bound on their
+count).
+
+Findings
+--------
+
+The testbench found three faults in the RTL and one in the specification, all
+settled before the release run.
+
+===== ============================================= ==============================
+id    failing case                                  outcome
+===== ============================================= ==============================
+B1    ``start_zero``: with RESUME 2 and lane 0      the copier's checks wait only
+      reading line 2 every cycle, the write of      for lane requests that took
+      line 3 never went out                         the old map (e91a6a9)
+B2    parked requests reached the east pins 12 to   the specification states 16
+      13 cycles after the completing write, beyond  cycles at the pins (eb1698b)
+      an 8-cycle wording counted from C
+B3    ``copy_rate``: with write-data ready high     a beat leaving the port counts
+      every other cycle, 9.5 GB/s at one alignment  as room (4e78b46)
+===== ============================================= ==============================
+
+Mutants
+-------
+
+The sign-off command's mutant check, with its default draw, catches 28 of 30
+general mutants and 18 of 20 control mutants (bars 26 and 14) with the
+testbench of 33e0cdc. Four survivors were analysed and change nothing at the
+ports within the specification:
+
+- the hold queue's pending bit (an unpassed entry exists only while its stream
+  is unfinished, and the free already waits for that);
+- ``flight[49]`` of the table row builder (the in-flight code is read only on a
+  window miss, which does not occur while the stream is live);
+- one bit of ``start_wait`` (a stream start 2 cycles later, with no bound
+  stated);
+- the free's wait for undecided lane requests (an earlier free, with no bound
+  stated).
+
+Copies of the first two mutants gave port traces equal to the unchanged design
+in all twelve runs. With ``--seed 2`` the check catches 25 of 30 general
+mutants, one below the bar. Of its survivors, the first stage of the ring
+reset synchronizer left unreset needs a ring frame started at the third ring
+edge after the reset ends, and one entry of the table's in-flight code needs a
+stream on that stripe. The others change only timing inside stated bounds or
+need a whole stripe copied, about 500,000 cycles.
+
+Own checks
+----------
+
+Each was seen to fail once on a bad input.
+
+============================================== ==============================================================
+check                                          seen failing on
+============================================== ==============================================================
+equivalence of the placed netlist (``tools/``) a netlist with one AND gate swapped for an OR
+``scripts/scan_flush``                         a netlist with two SI connections swapped
+``scripts/reset_check``                        a netlist whose ``chan_cp_valid`` buffer reads an undriven net
+``scripts/check_floorplan.py``                 a mirrored table bank, channels without rows, a missing DEF
+``scripts/check_layout.py``                    a DEF with its die stretched to 300 um (outline 1.984)
+``scripts/check_feed_points.py``               a configuration with one VDD feed point moved
+``model/murphi/run.sh``                        planted ordering bugs, a missing model, a time-out
+============================================== ==============================================================

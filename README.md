@@ -1,0 +1,108 @@
+# Pudu-CRE
+
+Pudu-CRE is the channel rebalance engine of one memory controller in a server
+processor. It sits between the mesh stop and the channel arbiter, rewrites the
+channel select and channel address of two requests a cycle, and, when a DIMM is
+hot-added to a controller's empty third channel, migrates memory from the
+two-way interleave to the modulo-3 interleave in the background while traffic
+runs. The block `cre` is implemented flat on ASAP7 at 800 MHz, with twelve
+256x64 SRAM macros in place of the withdrawn 256x256 ones.
+
+![layout of cre: table rows north and south, write-back buffer block east](runs/layout.png)
+
+## Targets and results
+
+Figures are from the release run of `make signoff` on commit ed2dcb9 (run 09
+in [runs/](runs/README.rst)) unless the row says otherwise. The sign-off
+command's own figures are in [runs/signoff.csv](runs/signoff.csv).
+
+| target | specification | measured |
+|---|---|---|
+| `clk_core` at SS 0.63 V 100 C, setup | 800 MHz, 35 ps uncertainty, 5% OCV | +166.7 ps slack |
+| hold at SS, TT and FF, both modes | 8 ps uncertainty | +8.9 ps worst (FF) |
+| shift mode, both clocks | 100 MHz | +1,023.7 ps setup, +8.9 ps hold |
+| `clk_ring` | 100 MHz, asynchronous | met (in the slack above) |
+| port budgets | mesh 560 ps, channel 500 ps, ring 4 ns | `sdc` and `slack` pass; port skew 12.6 ps |
+| request latency, west to east pins | at most 6 cycles | 6 (bench, every request not parked) |
+| throughput | 2 requests a cycle | 2.000 (bench, 12,000-cycle window) |
+| copy rate at PACE 16 | at most 12.8 GB/s, paced | 12.800 GB/s (bench, with lane writes in open windows) |
+| memories | twelve 256x64, no 256x256 | 12 `fakeram_256x64`; an instance of the withdrawn shape stops synthesis |
+| placed cells | about 48,000 | 48,316 (hold queue of 22 entries a lane) |
+| outline | rectangle, west-east 1.3 x north-south | 196.56 x 151.20 um (1.300) |
+| utilization | 52% | 51.8% sized from synthesis; 58.1% routed with taps and repair |
+| SLVT share | at most 32% of cells | 0.1% (58 cells) |
+| signal layers | M1 to M7 | M2 to M7 (M1 for pin access only) |
+| static IR drop, each rail | within 3%, macros at 3 mW | 0.88% (6.15 mV), fed at the controller's 21.6 um strap crossings |
+| DRC, LVS, router | no error beyond a stock block's | 0 router violations; DRC only in the classes stock blocks break; LVS traced to every cell pin |
+| clock tree (own check) | skew under 10% and insertion under 25% of the period | 65 ps skew and 263 ps insertion at SS, derates included |
+| coverage | 90% lines and branches | 100% lines, 99.0% branches |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 |
+| power, workload at TT | none stated | 76.6 mW (63.5 mW of it the macros at 3 mW each), an estimate |
+
+## Status
+
+The release run on ed2dcb9 passed every check of the sign-off command except
+`record`, which failed only because its open row was still listed while the run
+wrote `runs/signoff.csv`. The row was removed with the figures in bc59e15. The
+project's own checks passed in the same run: equivalence of the placed netlist
+with the RTL, the scan shift through all 16 chains, the four-state reset
+simulation, and the floorplan, layout and feed point checks. CI (`.ci/run`)
+passed on 27127d7 in 529 s with an empty HOME.
+
+Still open:
+
+- The specification's locked limits give a planned size of 96,000 cells,
+  twice the requirement's 48,000. It stands as a project row in
+  `signoff/pending` and the block is held to about 48,000 by its hold queue
+  depth.
+- The macro has only a typical timing view and no power model, so paths that
+  touch it, and the power and IR figures, are estimates.
+- The kit has no LVS deck: the sign-off command traces the GDS to the cells'
+  pins and extracts no devices, and its DRC reads 64 of the die's 320 windows.
+- The copier frees a stream only when no lane request whose route is still
+  open lies in its stripe, so traffic into a just-completed stripe in every
+  cycle would delay the free. The write of line 0 or 1 can likewise wait while
+  a lane reads that line every cycle at the very start of a migration. Neither
+  was seen in the bench.
+- Mutant survivors and the parts of the protocol that the model check leaves
+  out are listed in [doc/verification.rst](doc/verification.rst) and
+  [doc/model_check.rst](doc/model_check.rst).
+- The block needs the controller's M8 straps at 21.6 um or closer, as the
+  [integration notes](doc/integration.rst) state.
+
+## Building
+
+The flow needs the sign-off command `signoff`, the synthesis, place-and-route,
+simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
+OpenROAD (pictures), KLayout (the GDS merge), Verilator, Yosys, Python 3 and
+the ASAP7 kit of the installed flow scripts. `make kit` builds the run-time
+view of the kit without the withdrawn macro.
+
+| command | what it does |
+|---|---|
+| `.ci/run` | the test command: bench, mutants and lock checks, synthesis, placement, equivalence, early sign-off, floorplan check |
+| `make signoff` | every stage from a clean tree to GDS, the own checks, then the sign-off command |
+| `make final` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make bench` | the testbench runs in Verilator and the simulator |
+| `make unit` | the unit benches of the lane and the copier side |
+| `make model` | the model check of the ordering protocol (outside CI, about 5 minutes) |
+| `make runs-picture` | the layout picture above |
+
+`build/` should be a link to a folder outside the checkout, for example
+`ln -s /var/cache/pudu-build build`.
+
+## Repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL, one module a file |
+| `tb/` | the self-checking testbench and the macro's simulation model |
+| `model/` | the Python reference model and the ordering model check |
+| `constraints/` | functional and shift-mode constraints |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts |
+| `scripts/` | kit view, own checks (scan flush, reset, floorplan, layout, feed points) |
+| `tools/` | everything that names the tools, their make includes and notes |
+| `signoff/` | sign-off configuration, the specification's locked limits, open items |
+| `doc/` | [plan](doc/plan.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst), [design review](doc/design_review.rst), [model check](doc/model_check.rst) |
+| `runs/` | run records, the sign-off figures and the layout picture |
+| `tests/` | unit benches, testbench vectors and model cases |
