@@ -88,7 +88,7 @@ Mutants
 
 The sign-off command's mutant check, with its default draw, catches 28 of 30
 general mutants and 18 of 20 control mutants (bars 26 and 14) with the
-testbench of 33e0cdc. Four survivors were analysed and change nothing at the
+testbench of 0f62c51. Four survivors were analysed and change nothing at the
 ports within the specification:
 
 - the hold queue's pending bit (an unpassed entry exists only while its stream
