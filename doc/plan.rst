@@ -144,11 +144,11 @@ capacity and the same cycle counts seen by the pipeline.
 =================== ========= ============================== ============= ========== ============
 structure           old shape new shapes and orientation     arrangement   capacity   read latency
 =================== ========= ============================== ============= ========== ============
-table copy 0        256x256   4 x 256x64, R0 and MY in pairs width-wise,   64 Kib     1 cycle
-                                                             32 stripes of
+table copy 0        256x256   4 x 256x64, banks 0 and 2  MY, width-wise,   64 Kib     1 cycle
+                              1 and 3 R0, north edge         32 stripes of
                                                              a row each
-table copy 1        256x256   4 x 256x64, MX and R180 in     as copy 0     64 Kib     1 cycle
-                              pairs
+table copy 1        256x256   4 x 256x64, as copy 0, south   as copy 0     64 Kib     1 cycle
+                              edge
 write-back buffer   256x256   4 x 256x64, west column R0,    width-wise,   64 Kib     1 cycle
                               east column MY                 64 bits of a
                                                              beat each
@@ -217,7 +217,8 @@ their east pins.
    south: clocks, resets, scan
 
 Each table copy is a row of four macros flush with the north or south core
-edge, mirrored in pairs so that the pin edges of a pair face one channel. The
+edge. Banks 0 and 2 are mirrored (MY) and banks 1 and 3 are not, so the pin
+edges of each pair face one 16.5 um channel. The
 buffer is a 2 by 2 block, 84 um tall, centred on the east edge. Its west column
 faces the copier and its east column is mirrored to face the read-return and
 write-data pins, which is why a single column of four (168 um) is not used. The
