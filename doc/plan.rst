@@ -144,7 +144,7 @@ capacity and the same cycle counts seen by the pipeline.
 =================== ========= ============================== ============= ========== ============
 structure           old shape new shapes and orientation     arrangement   capacity   read latency
 =================== ========= ============================== ============= ========== ============
-table copy 0        256x256   4 x 256x64, banks 0 and 2  MY, width-wise,   64 Kib     1 cycle
+table copy 0        256x256   4 x 256x64, banks 0 and 2 MY,  width-wise,   64 Kib     1 cycle
                               1 and 3 R0, north edge         32 stripes of
                                                              a row each
 table copy 1        256x256   4 x 256x64, as copy 0, south   as copy 0     64 Kib     1 cycle
