@@ -68,7 +68,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # continuous integration, one target after the other (.ci/run times each)
-CI_TARGETS := ci-bench synth place equivalence early check-floorplan
+CI_TARGETS := model-test ci-bench synth place equivalence early check-floorplan
 CI_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci-bench ci-targets
@@ -94,3 +94,9 @@ unit: $(GATESIM_MODELS)
 .PHONY: runs-picture
 runs-picture: layout-picture
 	convert $(LAYOUT_PICTURE) -resize 560x -colors 48 -strip runs/layout.png
+
+# the reference model's self-test and its vectors
+.PHONY: model-test
+model-test:
+	python3 tests/model/test_cre_model.py
+	python3 model/cre_model.py check
