@@ -250,9 +250,11 @@ synchronizer in their own clock domain. ``rst_core_n`` must stay low for at
 least 4 ``clk_core`` cycles and ``rst_ring_n`` for at least 4 ``clk_ring``
 cycles. Each valid and ready output falls in the same cycle as its domain's
 reset pin, so no port completes a transfer in the cycle in which a reset is
-asserted. After the reset pin rises, a port can first complete a transfer at
-the fourth rising edge of its clock: the synchronizer takes two edges and the
-registered ready or valid a third.
+asserted. After the reset pin rises, a port with a ready can first complete
+a transfer at the fourth rising edge of its clock: the synchronizer takes two
+edges and the registered ready or valid a third. The ring input has no ready.
+It takes bits from the third rising edge of ``clk_ring`` after ``rst_ring_n``
+rises, and bits offered before it are dropped.
 
 A ring reset alone returns the ring registers to their reset values and drops
 frames in transit. The core keeps its settings, its mode and a running

@@ -47,7 +47,8 @@ run               contents
 ``resets``        DR-8: resets in four phases of a cycle, alone and together, at minimum
                   length, in traffic and during a migration, and in each cycle of a
                   CONTROL write's crossing
-``ring_resets``   a ring reset in each cycle of a RESUME write's crossing
+``ring_resets``   a ring reset in each cycle of a RESUME write's crossing; a bit offered
+                  before the ring input takes bits after a reset
 ``ring``          every register, hops, short frames, back-to-back frames, pass-through
 ``copy_rate``     DR-4 and DR-11: eight pace and write-data ready cases at both alignments,
                   writes to the line at I every 4 or 5 cycles
@@ -101,12 +102,14 @@ ports within the specification:
   stated).
 
 Copies of the first two mutants gave port traces equal to the unchanged design
-in all twelve runs. With ``--seed 2`` the check catches 25 of 30 general
-mutants, one below the bar. Of its survivors, the first stage of the ring
-reset synchronizer left unreset needs a ring frame started at the third ring
-edge after the reset ends, and one entry of the table's in-flight code needs a
-stream on that stripe. The others change only timing inside stated bounds or
-need a whole stripe copied, about 500,000 cycles.
+in all twelve runs. With ``--seed 2`` the check catches 26 of 30 general and
+19 of 20 control mutants with the testbench of 723c710, which added a ring bit
+offered one edge before the ring input takes bits, to catch the ring reset
+synchronizer's first stage left unreset. Of the remaining survivors, one
+quotient bit of the start divider is shifted out before it is used, and two
+need a stream to finish a whole stripe, about 500,000 cycles, beyond the
+50,000-cycle runs. Two more in lane 1's hold queue control were not
+analysed.
 
 Own checks
 ----------
