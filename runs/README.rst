@@ -19,6 +19,7 @@ run commit                 stage reached     setup      TNS   hold       overflo
 07  d1f0444                views, sign-off   +82 (4)    0     +8 (4)     0        0     32,356
 08  5d4ddc4 to b7c3fdd     routed, per depth +120 (2)   --    --         0        0     per depth
 09  ed2dcb9 (22 entries)   release sign-off  +166.7 (4) 0     +8.9 (4)   0        0     29,720
+10  568a804                sign-off, PASS    +166.7 (4) 0     +8.9 (4)   0        0     29,720
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.

@@ -12,9 +12,9 @@ runs. The block `cre` is implemented flat on ASAP7 at 800 MHz, with twelve
 
 ## Targets and results
 
-Figures are from the release run of `make signoff` on commit ed2dcb9 (run 09
-in [runs/](runs/README.rst)) unless the row says otherwise. The sign-off
-command's own figures are in [runs/signoff.csv](runs/signoff.csv).
+Figures are from `make signoff` in a clean clone of commit 568a804 (run 10 in
+[runs/](runs/README.rst)), which ended in SIGNOFF PASS. The sign-off command's
+main figures are recorded in [runs/signoff.csv](runs/signoff.csv).
 
 | target | specification | measured |
 |---|---|---|
@@ -36,24 +36,23 @@ command's own figures are in [runs/signoff.csv](runs/signoff.csv).
 | DRC, LVS, router | no error beyond a stock block's | 0 router violations; DRC only in the classes stock blocks break; LVS traced to every cell pin |
 | clock tree (own check) | skew under 10% and insertion under 25% of the period | 65 ps skew and 263 ps insertion at SS, derates included |
 | coverage | 90% lines and branches | 100% lines, 99.0% branches |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 |
-| power, workload at TT | none stated | 76.6 mW (63.5 mW of it the macros at 3 mW each), an estimate |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 |
+| power, workload at TT | none stated | 76.6 mW, 63.5 mW of it in the macros (their Liberty plus 3 mW each), an estimate |
 
 ## Status
 
-The release run on ed2dcb9 passed every check of the sign-off command except
-`record`, which failed only because its open row was still listed while the run
-wrote `runs/signoff.csv`. The row was removed with the figures in bc59e15. The
-project's own checks passed in the same run: equivalence of the placed netlist
-with the RTL, the scan shift through all 16 chains, the four-state reset
-simulation, and the floorplan, layout and feed point checks. CI (`.ci/run`)
-passed on 27127d7 in 529 s with an empty HOME.
+Closed: the block is signed off. `make signoff` on 568a804, from a clean
+clone, rebuilt every stage to GDS, passed the project's own checks
+(equivalence of the placed netlist with the RTL, the scan shift through all 16
+chains, the four-state reset simulation, and the floorplan, layout and feed
+point checks) and ended in SIGNOFF PASS, with no sign-off item open. CI
+(`.ci/run`) passed on the same commit in 425 s with an empty HOME.
 
-Still open:
+Open or resting on estimates:
 
 - The specification's locked limits give a planned size of 96,000 cells,
   twice the requirement's 48,000. It stands as a project row in
-  `signoff/pending` and the block is held to about 48,000 by its hold queue
+  `signoff/pending`, and the block is held to about 48,000 by its hold queue
   depth.
 - The macro has only a typical timing view and no power model, so paths that
   touch it, and the power and IR figures, are estimates.
