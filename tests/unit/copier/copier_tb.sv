@@ -450,13 +450,13 @@ module copier_tb;
       wait_mode(MODE_MIGRATE, 10000);
       check_fill();
 
-      // undecided requests hold only the write of lines 0 and 1 onto themselves
+      // undecided requests hold neither the read of line 0 nor its write onto itself
       repeat (500) @(negedge clk);
       if (!read_presented.exists(0)) begin
         fail("read of line 0 held by an undecided lane write");
       end
-      if (write_presented.exists(0)) begin
-        fail("write of line 0 sent over an undecided lane request to it");
+      if (!write_presented.exists(0)) begin
+        fail("write of line 0 onto its own old copy held by a lane request to it");
       end
       probes0[0] = '0;
       repeat (8000) @(negedge clk);
