@@ -176,15 +176,18 @@ new address}`` and the two beats on the write-data port, unchanged. Write-data
 beats follow the order of the write commands, and may lead or lag their
 command. A write of line L = 3q + r with r below 2 waits until C has passed
 line M = 2q + r when M lies below L in the same stripe, since the write lands
-on M's old copy. For lines 0 and 1, M is the line itself and there is no wait. C moves past a line once its write command and both beats have been
-transferred. A stripe is complete when C reaches its end. A stream is freed
-once its stripe is complete, the table rows say new map, and every parked entry
-of the stripe has passed.
+on M's old copy. C moves past a line once its write command and both beats
+have been transferred. A stripe is complete when C reaches its end. A stream is
+freed once its stripe is complete, the table rows say new map, every parked
+entry of the stripe has passed, and no lane request whose route is still open
+lies in the stripe.
 
 A read of line L is sent only when no lane write to L that took the old map is
 still inside a lane, and I is moved past L when the read is chosen. A copier
 write whose new location holds the old copy of line M waits while a lane
-request to M that may take the old map is inside a lane.
+request to M that took the old map is inside a lane. Lines 0 and 1 are their
+own M, since both maps place them alike, and their writes wait for neither
+rule: such a write puts back the data just read at the same place.
 
 The copy rate is paced by a token bucket. Each cycle it gains PACE bytes (at
 most 16), up to 128 bytes, and a line read takes 64 bytes. Over any window of n
@@ -250,9 +253,15 @@ synchronizer in their own clock domain. ``rst_core_n`` must stay low for at
 least 4 ``clk_core`` cycles and ``rst_ring_n`` for at least 4 ``clk_ring``
 cycles. Each valid and ready output falls in the same cycle as its domain's
 reset pin, so no port completes a transfer in the cycle in which a reset is
-asserted. After the reset pin rises, a port with a ready can first complete
-a transfer at the fourth rising edge of its clock: the synchronizer takes two
-edges and the registered ready or valid a third. The ring input has no ready.
+asserted. These falls follow the pin with no clock, so a neighbour
+that is not reset by the same pin must take them as asynchronous in the cycle
+in which the reset asserts. The channel arbiter shares ``rst_core_n``. The mesh
+stop must be reset with it, or synchronize ``mesh_req*_ready`` while it
+asserts, and the next ring node likewise for ``ring_out_valid``.
+
+After the reset pin rises, a port with a ready can first complete a transfer
+at the fourth rising edge of its clock: the synchronizer takes two edges and
+the registered ready or valid a third. The ring input has no ready.
 It takes bits from the third rising edge of ``clk_ring`` after ``rst_ring_n``
 rises, and bits offered before it are dropped.
 
@@ -263,14 +272,21 @@ ring cycles. A register write whose transfer to the core is under way when the
 ring reset starts is either applied or dropped as a whole.
 
 A core reset alone returns the core to two-way mode with PACE 16 and RESUME 0,
-and ends any migration. The ring keeps its registers, and STATUS keeps the last
-value that the core reported. Its lowest incomplete stripe is then a lower
-bound: every stripe below it holds its lines in the new map. Lines of stripes
-at or above it that were copied and then written through the new map are not
-known to the engine. To go on, software must restore those stripes' lines to
-their old locations, or accept their loss, then set RESUME to the first line
-of the lowest incomplete stripe and start again. Before the start, requests to
-stripes below the resume point use the old map, so software must not send any.
+and ends any migration. From then on every request takes the old map, whatever
+the ring registers hold, until software writes CONTROL. Where memory is in the
+modulo-3 layout, software must write CONTROL with ``three`` set and ``start``
+clear before the mesh stop sends requests again. The ring keeps its registers,
+and STATUS keeps the last value that the core reported.
+
+RESUME is valid only when every line below it is in the new map and every line
+at or above it is in the old map. That holds for a new migration (RESUME 0). A
+core reset during a migration with stripes in flight leaves no such point:
+lines of those stripes that were copied and then written through the new map,
+and lines not yet copied, both exist. The memory contents of the stripes at or
+above STATUS's lowest incomplete stripe are then lost to the engine, and
+software must reload them and start again from a valid resume point. Before a
+start, requests to lines below the resume point use the old map, so software
+must not send any.
 ``rst_core_n`` also resets the channel arbiter, so no read return is in flight
 across a core reset. A register write whose transfer to the core is under way
 when the core reset starts is either applied before the reset or dropped, and a
