@@ -71,3 +71,35 @@ MC-4  minor     A read held on the old map in one lane is   The specification li
                 performed after the other lane's new-map    guarantee to requests on one lane.
                 write to its line.
 ===== ========= =========================================== ===================================== ==========================================
+
+A second reading of the plan, by reading alone, gave five
+more cases. Each was turned into a test or a
+statement of the specification here.
+
+===== ========= =========================================== ===================================== ==========================================
+id    severity  failing case                                fix                                   test or run
+===== ========= =========================================== ===================================== ==========================================
+SR-1  serious   A read R parks behind a queued write W to   Already handled: a request whose own  ``stripe_end`` (R sent to the line of the
+                the same line after W's stripe completed    route is the new map is queued with   youngest parked write after the stripe
+                and its stream was freed. R has no stream,  its passed bit set, and a stream is   completed with the queue held)
+                so its passed bit could never latch.        freed only when no request parking
+                                                            on it is unpassed.
+SR-2  serious   After a core reset in a migration no        The specification states when a       none: specification only
+                single resume point describes eight partly  resume point is valid, and that the
+                copied stripes, and resuming loses writes.  stripes in flight are lost to the
+                                                            engine after a core reset.
+SR-3  serious   After a core reset the lanes accept         Still open: the lanes use the old     ``resets`` (two-way mode after a core
+                requests in two-way mode although memory    map until CONTROL is written, and     reset alone)
+                may be in the modulo-3 layout.              the specification requires software
+                                                            to write it before traffic. Holding
+                                                            the ready low until the ring resends
+                                                            its settings is not built.
+SR-4  minor     Valid and ready fall asynchronously with    No change: a synchronized fall would  ``resets`` (no transfer in the cycle a
+                the reset pin, which a running neighbour    complete a transfer into logic being  reset asserts)
+                can see as a runt.                          reset (DR-8). The specification
+                                                            requires the neighbours to be reset
+                                                            with the pin or to synchronize.
+SR-5  fatal     Lines 0 and 1 are their own M, so their     Fixed: neither wait applies to lines  ``start_zero`` (start at line 0 with
+                writes wait for themselves, or for steady   0 and 1 (5f1fa67).                    line 0, then line 1, read every cycle)
+                reads of the line, and the copy stalls.
+===== ========= =========================================== ===================================== ==========================================

@@ -56,3 +56,14 @@ on each rail. With the pitch doubled to 43.2 um the estimate rose to 3.1% on
 VSS, beyond the 3% limit, so the 21.6 um pitch is a requirement on the
 controller. The block's 3% is its own share: the controller's drop down to the
 M8 straps comes on top and must be budgeted at its level.
+
+Resets and the map
+------------------
+
+The block's valid and ready outputs fall with their reset pin, with no clock.
+The mesh stop must be reset with ``rst_core_n`` or synchronize
+``mesh_req*_ready`` while that reset asserts, and the next ring node must do
+the same for ``ring_out_valid`` and ``rst_ring_n``. After a core reset the
+block routes every request by the two-way map until CONTROL is written, so the
+controller's reset sequence must write CONTROL (``three`` set, ``start`` clear)
+before the mesh stop sends requests to memory in the modulo-3 layout.
