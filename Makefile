@@ -55,7 +55,7 @@ check-feed-points: final
 # every stage from a clean checkout to the final layout, then sign-off and the own checks;
 # the checks all run, and the target fails at the end if any of them failed
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
-SIGNOFF_CHECKS := equivalence scan-flush reset-check check-floorplan check-layout check-feed-points
+SIGNOFF_CHECKS := equivalence scan-flush reset-check check-floorplan check-layout check-feed-points check-withdrawn
 
 signoff:
 	rm -rf $(BUILD) $(KIT_DIR) build/signoff/$(TOP)
@@ -69,7 +69,7 @@ signoff:
 
 # continuous integration, one target after the other (.ci/run times each)
 CI_TARGETS := model-test ci-bench synth place equivalence early check-floorplan
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci-bench ci-targets
 ci:
@@ -100,3 +100,9 @@ runs-picture: layout-picture
 model-test:
 	python3 tests/model/test_cre_model.py
 	python3 model/cre_model.py check
+
+# no instance of the withdrawn macro in the synthesized or final netlist, or in the GDS
+.PHONY: check-withdrawn
+check-withdrawn: final
+	python3 scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) --netlist $(BUILD)/layout/final/cre.v \
+	  --gds $(BUILD)/layout/final/cre.gds

@@ -79,7 +79,7 @@ statement of the specification here.
 ===== ========= =========================================== ===================================== ==========================================
 id    severity  failing case                                fix                                   test or run
 ===== ========= =========================================== ===================================== ==========================================
-SR-1  serious   A read R parks behind a queued write W to   Already handled: a request whose own  ``stripe_end`` (R sent to the line of the
+SR-1  serious   A read R parks behind a queued write W to   Already handled: a request whose own  ``eight_streams`` (R sent to the line
                 the same line after W's stripe completed    route is the new map is queued with   youngest parked write after the stripe
                 and its stream was freed. R has no stream,  its passed bit set, and a stream is   completed with the queue held)
                 so its passed bit could never latch.        freed only when no request parking

@@ -126,4 +126,5 @@ equivalence of the placed netlist (``tools/``) a netlist with one AND gate swapp
 ``scripts/check_layout.py``                    a DEF with its die stretched to 300 um (outline 1.984)
 ``scripts/check_feed_points.py``               a configuration with one VDD feed point moved
 ``model/murphi/run.sh``                        planted ordering bugs, a missing model, a time-out
+``scripts/check_withdrawn.py``                 a netlist and a GDS holding ``fakeram7_256x256``, a missing GDS
 ============================================== ==============================================================
