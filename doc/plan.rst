@@ -244,3 +244,9 @@ Scan
 Sixteen chains are stitched by location after a first global placement, each
 holding registers of one clock. Flops are swapped for the kit's scan flops
 after the floorplan. The chains never end on the first stage of a synchronizer.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5f1fa67. Later RTL changes need a reason from a
+report, a review or a failing test, and are recorded in the run records.
