@@ -85,3 +85,12 @@ layout-picture: $(LAYOUT_DIR)/5_eco.odb flow/picture.tcl
 	PICTURE_LAYERS="M4 M7" PICTURE_PIXELS=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
+
+# worst paths of a stage at the slow corner (PATHS_STAGE=2_place by default)
+PATHS_STAGE ?= 2_place
+.PHONY: paths
+paths: $(LAYOUT_DIR)/$(PATHS_STAGE).odb
+	@$(LAYOUT_ENV) PATHS_STAGE=$(PATHS_STAGE) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit \
+	  -log $(LAYOUT_DIR)/logs/paths_$(PATHS_STAGE).log flow/paths.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/paths_$(PATHS_STAGE).log; exit 1; }
+	@grep -v '^\[' $(LAYOUT_DIR)/logs/paths_$(PATHS_STAGE).log | sed -n '/^Endpoint/,$$p'
