@@ -20,6 +20,7 @@ run commit                 stage reached     setup      TNS   hold       overflo
 08  5d4ddc4 to b7c3fdd     routed, per depth +120 (2)   --    --         0        0     per depth
 09  ed2dcb9 (22 entries)   release sign-off  +166.7 (4) 0     +8.9 (4)   0        0     29,720
 10  568a804                sign-off, PASS    +166.7 (4) 0     +8.9 (4)   0        0     29,720
+11  9c6fcec                placement         +86.5 (2)  0     -3.9 (2)   --       --    29,720
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.
