@@ -329,7 +329,7 @@ def main():
             inst, pin = driver
             if pin == "QN" and masters[inst].startswith("SDFH"):
                 return ("flop", inst)
-            if not re.match(r"(BUF|HB|INV)", masters[inst]):
+            if not re.match(r"(BUF|HB|INV|CKINV)", masters[inst]):
                 return None
             net = pin_of[inst].get("A")
         return None
