@@ -21,6 +21,9 @@ run commit                 stage reached     setup      TNS   hold       overflo
 09  ed2dcb9 (22 entries)   release sign-off  +166.7 (4) 0     +8.9 (4)   0        0     29,720
 10  568a804                sign-off, PASS    +166.7 (4) 0     +8.9 (4)   0        0     29,720
 11  9c6fcec                placement         +86.5 (2)  0     -3.9 (2)   --       --    29,720
+12  9c6fcec                sign-off, own     +172.5 (4) 0     +6.0 (4)   0        0     29,720
+    (RTL 5f1fa67)          check failed
+13  7ccdc6f                sign-off, PASS    +172.5 (4) 0     +6.0 (4)   0        0     29,720
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.

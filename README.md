@@ -12,41 +12,45 @@ runs. The block `cre` is implemented flat on ASAP7 at 800 MHz, with twelve
 
 ## Targets and results
 
-Figures are from `make signoff` in a clean clone of commit 568a804 (run 10 in
-[runs/](runs/README.rst)), which ended in SIGNOFF PASS. The sign-off command's
-main figures are recorded in [runs/signoff.csv](runs/signoff.csv).
+Figures are from `make signoff` in a clean clone of commit 7ccdc6f (run 13 in
+[runs/](runs/README.rst)), which ended in SIGNOFF PASS with every own check
+passing. The RTL is frozen at 5f1fa67. The sign-off command's main figures are
+recorded in [runs/signoff.csv](runs/signoff.csv). Placed figures are from run
+11 (9c6fcec, the same RTL and flow).
 
 | target | specification | measured |
 |---|---|---|
-| `clk_core` at SS 0.63 V 100 C, setup | 800 MHz, 35 ps uncertainty, 5% OCV | +166.7 ps slack |
-| hold at SS, TT and FF, both modes | 8 ps uncertainty | +8.9 ps worst (FF) |
-| shift mode, both clocks | 100 MHz | +1,023.7 ps setup, +8.9 ps hold |
+| `clk_core` at SS 0.63 V 100 C, setup | 800 MHz, 35 ps uncertainty, 5% OCV | +172.5 ps slack, TNS 0 (routed, extracted) |
+| same, after global placement | WNS no worse than -60 ps | +86.5 ps, TNS 0 (run 11) |
+| hold at SS, TT and FF, both modes | 8 ps uncertainty | +6.0 ps worst (FF) |
+| shift mode, both clocks | 100 MHz | +1,016 ps setup, +6.0 ps hold |
 | `clk_ring` | 100 MHz, asynchronous | met (in the slack above) |
-| port budgets | mesh 560 ps, channel 500 ps, ring 4 ns | `sdc` and `slack` pass; port skew 12.6 ps |
+| port budgets | mesh 560 ps, channel 500 ps, ring 4 ns | `sdc` and `slack` pass; port skew 8.7 ps |
 | request latency, west to east pins | at most 6 cycles | 6 (bench, every request not parked) |
 | throughput | 2 requests a cycle | 2.000 (bench, 12,000-cycle window) |
 | copy rate at PACE 16 | at most 12.8 GB/s, paced | 12.800 GB/s (bench, with lane writes in open windows) |
-| memories | twelve 256x64, no 256x256 | 12 `fakeram_256x64`; an instance of the withdrawn shape stops synthesis |
-| placed cells | about 48,000 | 48,316 (hold queue of 22 entries a lane) |
-| outline | rectangle, west-east 1.3 x north-south | 196.56 x 151.20 um (1.300) |
-| utilization | 52% | 51.8% sized from synthesis; 58.1% routed with taps and repair |
-| SLVT share | at most 32% of cells | 0.1% (58 cells) |
+| memories | twelve 256x64, no 256x256 | 12 `fakeram_256x64`; no `fakeram7_256x256` in the netlists or the GDS (own check) |
+| placed cells | about 48,000 | 48,382, synthesis 40,029 |
+| hold queue depth | 16 to 48 entries, nearest 48,000 cells | 22 entries a lane |
+| outline | rectangle, west-east 1.3 x north-south | 196.56 x 151.20 um (1.300), 29,720 um2 |
+| utilization | 52% | 51.7% sized from synthesis; 58.1% routed with taps and repair |
+| SLVT share | at most 32% of cells | 0.1% (70 cells) |
 | signal layers | M1 to M7 | M2 to M7 (M1 for pin access only) |
-| static IR drop, each rail | within 3%, macros at 3 mW | 0.88% (6.15 mV), fed at the controller's 21.6 um strap crossings |
+| static IR drop, each rail | within 3%, macros at 3 mW | 0.88% (6.13 mV), fed at the controller's 21.6 um strap crossings |
 | DRC, LVS, router | no error beyond a stock block's | 0 router violations; DRC only in the classes stock blocks break; LVS traced to every cell pin |
-| clock tree (own check) | skew under 10% and insertion under 25% of the period | 65 ps skew and 263 ps insertion at SS, derates included |
+| clock tree (own check) | skew under 10% and insertion under 25% of the period | 62 ps skew and 254 ps insertion at SS, derates included |
 | coverage | 90% lines and branches | 100% lines, 99.0% branches |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 |
-| power, workload at TT | none stated | 76.6 mW, 63.5 mW of it in the macros (their Liberty plus 3 mW each), an estimate |
+| power, workload at TT | none stated | 76.7 mW, 63.5 mW of it in the macros (their Liberty plus 3 mW each), an estimate |
 
 ## Status
 
-Closed: the block is signed off. `make signoff` on 568a804, from a clean
+Closed: the block is signed off. `make signoff` on 7ccdc6f, from a clean
 clone, rebuilt every stage to GDS, passed the project's own checks
 (equivalence of the placed netlist with the RTL, the scan shift through all 16
-chains, the four-state reset simulation, and the floorplan, layout and feed
-point checks) and ended in SIGNOFF PASS, with no sign-off item open. CI
-(`.ci/run`) passed on the same commit in 425 s with an empty HOME.
+chains, the four-state reset simulation, and the floorplan, layout, feed point
+and withdrawn-macro checks) and ended in SIGNOFF PASS, with no sign-off item
+open. CI (`.ci/run`) passed on 6af8e97 in 429 s with an empty HOME.
 
 Open or resting on estimates:
 
@@ -54,15 +58,19 @@ Open or resting on estimates:
   twice the requirement's 48,000. It stands as a project row in
   `signoff/pending`, and the block is held to about 48,000 by its hold queue
   depth.
+- After a core reset the lanes route by the two-way map until CONTROL is
+  written. The specification and the integration notes require software to
+  write it before traffic; holding the request ready low until the ring
+  resends its settings is not built (design review SR-3).
+- Valid and ready outputs fall with their reset pin, without a clock, so the
+  neighbours must be reset with it or synchronize (design review SR-4).
 - The macro has only a typical timing view and no power model, so paths that
   touch it, and the power and IR figures, are estimates.
 - The kit has no LVS deck: the sign-off command traces the GDS to the cells'
   pins and extracts no devices, and its DRC reads 64 of the die's 320 windows.
 - The copier frees a stream only when no lane request whose route is still
   open lies in its stripe, so traffic into a just-completed stripe in every
-  cycle would delay the free. The write of line 0 or 1 can likewise wait while
-  a lane reads that line every cycle at the very start of a migration. Neither
-  was seen in the bench.
+  cycle would delay the free. This was not seen in the bench.
 - Mutant survivors and the parts of the protocol that the model check leaves
   out are listed in [doc/verification.rst](doc/verification.rst) and
   [doc/model_check.rst](doc/model_check.rst).
