@@ -7,7 +7,7 @@ project's own checks passed:
 
 ::
 
-   eqcheck Verdict: EQUIVALENT (exit 0)            placed netlist against the RTL
+   equivalence of the placed netlist with the RTL: proved (make equivalence)
    scan_flush: 10573 scan flops in 16 chains, 13411 bits checked, 0 wrong
    RESET CHECK PASS
    PASS chains traced: 16 chains from scan_in[i] to scan_out[i]
