@@ -86,11 +86,11 @@ layout-picture: $(LAYOUT_DIR)/5_eco.odb flow/picture.tcl
 	  openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 
-# worst paths of a stage at the slow corner (PATHS_STAGE=2_place by default)
-PATHS_STAGE ?= 2_place
-.PHONY: paths
-paths: $(LAYOUT_DIR)/$(PATHS_STAGE).odb
-	@$(LAYOUT_ENV) PATHS_STAGE=$(PATHS_STAGE) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit \
-	  -log $(LAYOUT_DIR)/logs/paths_$(PATHS_STAGE).log flow/paths.tcl > /dev/null 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/logs/paths_$(PATHS_STAGE).log; exit 1; }
-	@grep -v '^\[' $(LAYOUT_DIR)/logs/paths_$(PATHS_STAGE).log | sed -n '/^Endpoint/,$$p'
+# worst paths after global placement at the slow corner; fails when the report is missing
+.PHONY: placed-paths
+placed-paths: $(LAYOUT_DIR)/2_place.odb
+	@$(LAYOUT_ENV) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit \
+	  -log $(LAYOUT_DIR)/logs/placed_paths.log flow/paths.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/placed_paths.log; exit 1; }
+	@grep -q '^Endpoint' $(LAYOUT_DIR)/logs/placed_paths.log || { echo "placed-paths: no path report"; exit 1; }
+	@grep -v '^\[' $(LAYOUT_DIR)/logs/placed_paths.log | sed -n '/^Endpoint/,$$p'
