@@ -1,7 +1,7 @@
 Run 11: worst placed paths
 ==========================
 
-``make place`` and ``make paths`` (``PATHS_STAGE=2_place``) on 9c6fcec, RTL
+``make place`` and ``make placed-paths`` on 9c6fcec, RTL
 frozen at 5f1fa67: the placed database after timing repair, with scan flops,
 clock gates, ideal clocks, wires estimated from placement, 5% OCV and 35 ps of
 setup uncertainty at SS. Setup WNS +86.5 ps and TNS 0 in the functional mode;
