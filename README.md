@@ -50,7 +50,7 @@ clone, rebuilt every stage to GDS, passed the project's own checks
 (equivalence of the placed netlist with the RTL, the scan shift through all 16
 chains, the four-state reset simulation, and the floorplan, layout, feed point
 and withdrawn-macro checks) and ended in SIGNOFF PASS, with no sign-off item
-open. CI (`.ci/run`) passed on 5c88de5 in 382 s with an empty HOME.
+open. CI (`.ci/run`) passed on 0f0bd70 in 386 s with an empty HOME.
 
 Open or resting on estimates:
 
