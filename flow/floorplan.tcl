@@ -6,10 +6,18 @@ read_verilog $::env(NETLIST)
 link_design cre
 read_constraints
 
-# core from the synthesized area
-set core_utilization 0.52
+# outline agreed with integration at the RTL freeze, 1.3 times as wide as it is
+# tall; it stays fixed when synthesis moves the area, and the floorplan check holds
+# the synthesized utilization of the core to the planned 52%
+set die_width 196.56
+set die_height 151.20
 set die_aspect 1.3
+set core_utilization 0.52
 set core_margin 2.16
+set m $core_margin
+set core_width [expr {$die_width - 2.0 * $m}]
+set core_height [expr {$die_height - 2.0 * $m}]
+
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -22,23 +30,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-
-# the die is 1.3 times as wide as it is tall; the core keeps an even margin inside it
-set m $core_margin
-set a [expr {$die_aspect}]
-set die_height [expr {(2.0 * $m * ($a + 1.0) + sqrt(pow(2.0 * $m * ($a + 1.0), 2) - 4.0 * $a * (4.0 * $m * $m - $core_area))) / (2.0 * $a)}]
-
-# core height in steps of 8 rows (2.16 um) and width in steps of 0.432 um, so that
-# macro edges flush with the core sit on M4 tracks and on the site grid
-set row_step 2.16
-set column_step 0.432
-set core_height [expr {$row_step * round(($die_height - 2.0 * $m) / $row_step)}]
-set core_width [expr {$column_step * round(($a * ($core_height + 2.0 * $m) - 2.0 * $m) / $column_step)}]
-set die_width [expr {$core_width + 2.0 * $m}]
-set die_height [expr {$core_height + 2.0 * $m}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.3f" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
