@@ -197,9 +197,13 @@ on ``scan_*``. Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
 Floorplan
 ---------
 
-The die is a rectangle 1.3 times as wide as it is tall. Its core area is the
-synthesized cell area plus the twelve macros (702.2 um2 each, 8,427 um2 in all),
-divided by 0.52. At the planned size that is about 200 by 155 um. Lane 0 runs
+The die is a rectangle 1.3 times as wide as it is tall. Its core area was sized
+as the synthesized cell area plus the twelve macros (702.2 um2 each, 8,427 um2
+in all), divided by 0.52. At the RTL freeze that gave a die of 196.56 by
+151.20 um (29,720 um2) with a core of 192.24 by 146.88 um inside a 2.16 um
+margin. This outline is agreed with integration and is fixed in the floorplan
+script, so a later synthesis does not move it. The floorplan check holds the
+synthesized cells and macros to 52% of that core within one point. Lane 0 runs
 along the north half and lane 1 along the south half, from their west pins to
 their east pins.
 
@@ -244,6 +248,35 @@ Scan
 Sixteen chains are stitched by location after a first global placement, each
 holding registers of one clock. Flops are swapped for the kit's scan flops
 after the floorplan. The chains never end on the first stage of a synchronizer.
+
+Figures and their basis
+-----------------------
+
+Each figure of the targets is measured once, by the check named here.
+
+======================= ================================================ ===============================
+figure                  basis                                            measured by
+======================= ================================================ ===============================
+placed cells            planned about 48,000; every instance of the      the layout check, on the routed
+                        routed layout except fill and decap cells        DEF
+cells (ceiling)         the specification's limit of 96,000, set at      the sign-off command's size
+                        twice the planned size because synthesis         check
+                        settings alone move the count by about half
+outline                 die area 29,100 to 30,300 um2, 1.3 to 1          the sign-off command's goal on
+                                                                         die area; the floorplan check
+utilization             synthesized cells and macros over the core,      the floorplan check
+                        52% within one point
+SLVT share              SLVT cells over all logic cells, at most 32%     the layout check
+setup and hold          SS for setup, SS, TT and FF for hold, extracted  the sign-off command
+                        wires, 5% OCV; macro arcs from its typical view
+                        with twice the derate, so an estimate
+IR drop                 workload power, every macro at 3 mW, fed at the  the sign-off command
+                        controller's strap crossings; an estimate
+power                   workload activity at TT; the macro has no power  the sign-off command
+                        model, so an estimate
+latency, throughput,    the testbench's workload run, in windows under   the sign-off command's bench
+copy rate               50,000 cycles                                    check (FIGURE lines)
+======================= ================================================ ===============================
 
 RTL freeze
 ----------

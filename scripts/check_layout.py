@@ -11,6 +11,9 @@ ASPECT = 1.3
 ASPECT_TOLERANCE = 0.01
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
+# about 48,000 placed cells, taken as within a tenth
+PLANNED_CELLS = 48000
+PLANNED_CELLS_TOLERANCE = 0.10
 SLVT_SHARE_MAX = 0.32
 PERIOD_PS = {"clk_core": 1250.0, "clk_ring": 10000.0}
 INSERTION_SHARE_MAX = 0.25
@@ -128,6 +131,8 @@ def main():
 
     logic = [master for master in masters if sizes[master][1] != "BLOCK" and not PHYSICAL.match(master)]
     slvt = sum(master.endswith("_SL") for master in logic)
+    check("placed cells", abs(len(logic) - PLANNED_CELLS) <= PLANNED_CELLS_TOLERANCE * PLANNED_CELLS,
+          f"{len(logic)} placed cells without taps, fill, decap and macros, planned about {PLANNED_CELLS}")
     check("SLVT share", slvt / len(logic) <= SLVT_SHARE_MAX, f"{slvt} of {len(logic)} cells ({100.0 * slvt / len(logic):.1f}%), limit {100 * SLVT_SHARE_MAX:.0f}%")
 
     found = latencies(args.clocks)
