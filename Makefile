@@ -55,7 +55,7 @@ check-feed-points: final
 # every stage from a clean checkout to the final layout, then sign-off and the own checks;
 # the checks all run, and the target fails at the end if any of them failed
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
-SIGNOFF_CHECKS := equivalence scan-flush reset-check check-floorplan check-layout check-feed-points check-withdrawn
+SIGNOFF_CHECKS := equivalence scan-flush reset-check check-floorplan check-layout check-views check-feed-points check-withdrawn
 
 signoff:
 	rm -rf $(BUILD) $(KIT_DIR) build/signoff/$(TOP)
@@ -100,6 +100,11 @@ runs-picture: layout-picture
 model-test:
 	python3 tests/model/test_cre_model.py
 	python3 model/cre_model.py check
+
+# pin table of the integration notes (committed; this target makes it)
+.PHONY: pin-table
+pin-table: final
+	python3 scripts/pin_table.py --def $(BUILD)/layout/final/cre.def --out doc/pins.rst
 
 # no instance of the withdrawn macro in the synthesized or final netlist, or in the GDS
 .PHONY: check-withdrawn

@@ -9,7 +9,6 @@ if {$part eq "views"} {
   set_propagated_clock [all_clocks]
   write_def $final_dir/cre.def
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $final_dir/cre.v
-  write_sdc -mode func $final_dir/cre.sdc
   write_abstract_lef -bloat_occupied_layers $final_dir/cre.lef
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $final_dir/cre.spef
@@ -66,6 +65,16 @@ if {$part eq "views"} {
   exec klayout -zz -rd design_name=cre -rd in_def=$final_dir/cre.def -rd in_files=[join $cell_layouts] \
     -rd seal_file= -rd out_file=$final_dir/cre.gds -rd tech_file=$technology -rd layer_map= \
     -r $::env(FLOW_UTILS)/def2stream.py > $final_dir/merge.log 2>@1
+
+  # constraints of each mode, with this layout's reference pins written out so that they stand without the
+  # helper they source; the flow leaves scan_en free in the functional mode, so it is held at 0 again here
+  set_mode func
+  set_case_analysis 0 [get_ports scan_en]
+  foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    write_sdc -mode $mode $final_dir/cre_$mode.sdc
+  }
   exit
 }
 
