@@ -44,7 +44,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
-.PHONY: floorplan place cts route eco final layout check-floorplan check-layout layout-picture
+.PHONY: floorplan place cts route eco final layout check-floorplan check-layout check-views layout-picture
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_place.odb
 cts: $(LAYOUT_DIR)/3_cts.odb
@@ -58,7 +58,7 @@ $(PLACED_NETLIST) $(PLACED_DEF): $(LAYOUT_DIR)/2_place.odb
 FINAL_DIR := $(LAYOUT_DIR)/final
 final: $(FINAL_DIR)/views.done
 
-$(FINAL_DIR)/views.done: $(LAYOUT_DIR)/5_eco.odb flow/final.tcl
+$(FINAL_DIR)/views.done: $(LAYOUT_DIR)/5_eco.odb flow/final.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(FINAL_DIR) $(LAYOUT_DIR)/logs
 	rm -f $@
 	@for part in views slow fast; do \
@@ -72,11 +72,18 @@ $(FINAL_DIR)/views.done: $(LAYOUT_DIR)/5_eco.odb flow/final.tcl
 # own checks and the picture
 check-floorplan: $(LAYOUT_DIR)/2_place.odb
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/2_place.def --chains $(LAYOUT_DIR)/scan_chains.txt \
-	  --flow flow --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
+	  --flow flow --netlist $(SYNTH_NETLIST) --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
 check-layout: $(LAYOUT_DIR)/5_eco.odb $(SYNTH_DIR)/figures.json
 	python3 scripts/check_layout.py --def $(LAYOUT_DIR)/5_eco.def --figures $(SYNTH_DIR)/figures.json \
 	  --clocks $(LAYOUT_DIR)/reports/5_eco_clocks.txt --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
+
+# the stream is read with the klayout module, which this Python has
+PYTHON_EXE ?= python3
+check-views: final
+	$(PYTHON_EXE) scripts/check_views.py --def $(FINAL_DIR)/cre.def --lef $(FINAL_DIR)/cre.lef \
+	  --lib-slow $(FINAL_DIR)/cre_slow.lib --lib-fast $(FINAL_DIR)/cre_fast.lib --netlist $(FINAL_DIR)/cre.v \
+	  --sdc func $(FINAL_DIR)/cre_func.sdc --sdc shift $(FINAL_DIR)/cre_shift.sdc --gds $(FINAL_DIR)/cre.gds
 
 LAYOUT_PICTURE ?= $(LAYOUT_DIR)/layout.png
 layout-picture: $(LAYOUT_DIR)/5_eco.odb flow/picture.tcl
