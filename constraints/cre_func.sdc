@@ -63,7 +63,7 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
-# resets assert asynchronously and release through their own synchronizers; each pin is bounded by one period of its clock
+# each reset pin is asynchronous and goes only to its own two-stage synchronizer, which samples both its edges; each pin is bounded by one period of its clock
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_ring_n]

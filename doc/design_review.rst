@@ -34,10 +34,12 @@ DR-6  serious   The kit's macro model ORs writes, so every  The project's own mo
 DR-7  serious   A stripe takes 524,288 cycles, so no short  A resume point in the ring            ``stripe_end``, ``eight_streams``,
                 run reaches a stripe end, eight streams or  registers, written as new map by the  ``migration_end``
                 the end of the migration.                   table fill below it.
-DR-8  serious   A ready registered high completes a         Every valid and ready output is       ``resets``, ``ring_resets``; the
-                transfer as the reset asserts. A register   gated by its synchronized reset, and  four-state reset simulation of the
-                behind a closed clock gate keeps its value  clock gates are held open in reset.   placed netlist (``make reset-check``)
-                through reset.
+DR-8  serious   A ready registered high completes a         Every valid and ready output is gated ``resets``, ``ring_resets``; the four-
+                transfer as the reset asserts. A register   by its synchronized reset, and clock  state reset simulation of the placed
+                behind a closed clock gate keeps its value  gates are held open in reset. A       netlist (``make reset-check``)
+                through reset.                              transfer at an edge before the
+                                                            synchronized reset is an ordinary
+                                                            one, lost with the pipeline (SR-4).
 DR-9  serious   With stock straps and supply pins on M6,    M7 straps as the top layer and the    ``ir`` check of the sign-off run, fed at
                 the controller feeds the block only at its  block's supply pins, fed at the       the controller's strap crossings
                 edges and the macros drop 39 to 81 mV.      controller's strap pitch.             (:doc:`integration`)
@@ -73,7 +75,7 @@ MC-4  minor     A read held on the old map in one lane is   The specification li
 ===== ========= =========================================== ===================================== ==========================================
 
 A second reading of the plan, by reading alone, gave five
-more cases. Each was turned into a test or a
+more cases, and testing the fix of SR-3 gave a sixth. Each was turned into a test or a
 statement of the specification here.
 
 ===== ========= =========================================== ===================================== ==========================================
@@ -88,18 +90,55 @@ SR-2  serious   After a core reset in a migration no        The specification st
                 single resume point describes eight partly  resume point is valid, and that the
                 copied stripes, and resuming loses writes.  stripes in flight are lost to the
                                                             engine after a core reset.
-SR-3  serious   After a core reset the lanes accept         Still open: the lanes use the old     ``resets`` (two-way mode after a core
-                requests in two-way mode although memory    map until CONTROL is written, and     reset alone)
-                may be in the modulo-3 layout.              the specification requires software
-                                                            to write it before traffic. Holding
-                                                            the ready low until the ring resends
-                                                            its settings is not built.
-SR-4  minor     Valid and ready fall asynchronously with    No change: a synchronized fall would  ``resets`` (no transfer in the cycle a
-                the reset pin, which a running neighbour    complete a transfer into logic being  reset asserts)
-                can see as a runt.                          reset (DR-8). The specification
-                                                            requires the neighbours to be reset
-                                                            with the pin or to synchronize.
+SR-3  serious   After a core reset the lanes accept         Fixed after the freeze: both request  ``resets`` (core reset alone in two-way
+                requests in two-way mode although memory    readies stay low after a core reset   memory, in migrate mode and after a
+                may be in the modulo-3 layout. A read of    until the first CONTROL write reaches completed migration, and both resets, with
+                line 4 waiting at the mesh stop reaches     the core. The ring resends nothing,   reads of line 4 offered from the release);
+                channel 0 address 2, which holds line 6.    so no stale start can restart a       failed on the RTL before the fix
+                                                            migration. After a reset during a
+                                                            migration the mesh stop must hold its
+                                                            requests until migrate mode.
+SR-4  minor     Valid and ready fall asynchronously with    Fixed after the freeze: each reset    output-change monitor in every run;
+                the reset pin, which a running neighbour    pin is also sampled at assertion, and ``resets`` (each pin falling at five
+                can see as a runt or a transfer that only   the domain is reset and its ports     offsets in a cycle, 500 ps before an edge
+                one side takes.                             gated from the synchronizer's output  among them); failed on the RTL before the
+                                                            alone. Minimum reset length 6 cycles  fix
+                                                            of each clock.
 SR-5  fatal     Lines 0 and 1 are their own M, so their     Fixed: neither wait applies to lines  ``start_zero`` (start at line 0 with
                 writes wait for themselves, or for steady   0 and 1 (5f1fa67).                    line 0, then line 1, read every cycle)
                 reads of the line, and the copy stalls.
+SR-6  serious   Found while testing SR-3: after a core      Specification: the recovery sequence  none: specification only; ``resets``
+                reset during a migration, two-way and fill  is stated, and the controller must    offers only lines at or above the resume
+                modes route lines below the resume point by hold every request but the reload's   point before the restart
+                the old map, though they are in the new     from the core reset until STATUS
+                map, so a request waiting at the mesh stop  shows migrate mode. No RTL change.
+                for such a line is misrouted once CONTROL
+                opens the lanes.
+===== ========= =========================================== ===================================== ==========================================
+
+The changes after the RTL freeze (SR-3 and SR-4) were read again by a reader
+who had no part in them, from the requirements, the plan and the specification
+alone. Its cases follow.
+
+===== ========= =========================================== ===================================== ==========================================
+id    severity  failing case                                fix                                   test or run
+===== ========= =========================================== ===================================== ==========================================
+RR-1  none      A CONTROL write applied just before a core  No fault: after a reset the core      ``resets`` and ``ring_resets`` (a reset in
+                reset whose acknowledge the ring misses is  acknowledges without applying any     each cycle of a write's crossing)
+                applied again after the reset, with RESUME  request that is already high, and
+                0.                                          takes a new one only after seeing the
+                                                            request low.
+RR-2  fatal     After a core reset in migrate mode, STATUS  Specification: the wait is for        none: specification only
+                keeps showing migrate mode until the core's migrate mode in a STATUS read sent at
+                first mode change, so a controller waiting  least 24 ring cycles after the
+                for migrate mode releases traffic during    starting CONTROL write. STATUS keeps
+                the recovery.                               the stripe that the recovery needs.
+RR-3  serious   At power-up with each pin held only for its Specification: at power-up both pins  ``resets``, ``ring_resets`` and every
+                own minimum, the core leaves reset while    are low together for at least 6       run's power-up hold both pins for 6 ring
+                the ring's registers are still unknown, and ``clk_ring`` cycles with both clocks  cycles
+                unknown settings can cross as the first     running.
+                CONTROL write.
+RR-4  minor     After a core reset the ring reads back PACE Specification and the integration     none: specification only
+                and RESUME values that the core no longer   notes' sequences: PACE is written
+                uses.                                       again after a core reset.
 ===== ========= =========================================== ===================================== ==========================================

@@ -1,42 +1,115 @@
 Integration notes
 =================
 
-The block is handed to controller integration as a hard macro with these views,
-all built by ``make final`` from the committed sources.
+Pudu-CRE is handed to controller integration as a hard macro, ``cre``, of
+196.56 by 151.20 um. Its behaviour at the ports and through the register ring
+is specified in :doc:`interface`, and its floorplan and memories in
+:doc:`plan`. This page gives what the controller needs to place, feed, time and
+program the block.
 
-============ ======================================= =====================================
-view         file                                    notes
-============ ======================================= =====================================
-layout       ``build/cre/layout/final/cre.gds``      cells and macros merged
-abstract     ``build/cre/layout/final/cre.lef``      pins on M4 to M7, supply pins on M7
-timing       ``build/cre/layout/final/cre_slow.lib`` SS 0.63 V 100 C, one corner a session
-             ``build/cre/layout/final/cre_fast.lib`` FF, for hold at the top
-netlist      ``build/cre/layout/final/cre.v``        after the last ECO
-parasitics   ``build/cre/layout/final/cre.spef``     extracted from the final layout
-constraints  ``build/cre/layout/final/cre.sdc``      functional mode as used by the flow
-rebank table :doc:`plan`, section Memories
-============ ======================================= =====================================
-
-Clocks and resets
------------------
-
-``clk_core`` must be a quarter of the 3,200 MHz DRAM clock and ``clk_ring`` the
-register ring's 100 MHz clock, with no phase relation to it. ``rst_core_n`` is
-shared with the channel arbiter, which must drop every read return in flight
-when it is asserted. Each reset must stay low for at least 4 cycles of its own
-clock, as :doc:`interface` states.
-
-Ports
+Views
 -----
+
+``make final`` builds every view from the routed and repaired layout, and
+``make check-views`` checks that each holds what integration reads from it
+(``scripts/check_views.py``).
+
+============ ====================================== ================================================
+view         file in ``build/cre/layout/final``     how it is made
+============ ====================================== ================================================
+layout       ``cre.gds``                            the routed DEF streamed with the kit's cell
+                                                    layouts merged in
+abstract     ``cre.lef``                            abstract of the routed layout, occupied layers
+                                                    blocked
+timing       ``cre_slow.lib``                       SS 0.63 V 100 C, written in a session of its own
+             ``cre_fast.lib``                       FF 0.77 V 0 C, written in a session of its own
+netlist      ``cre.v``                              after the last ECO, without taps, fill and decap
+parasitics   ``cre.spef``                           extracted from the final layout
+constraints  ``cre_func.sdc``, ``cre_shift.sdc``    each mode as timed, with its reference pins
+                                                    written out
+rebank table :doc:`plan`, section Memories          checked against the layout by the floorplan check
+============ ====================================== ================================================
+
+The kit has no layout for ``fakeram_256x64``, so the GDS holds the twelve
+macros as empty cells of that name, placed and oriented as in the DEF. They are
+abstract and must be replaced by the memory's own layout when the chip is
+assembled. The GDS-level checks (DRC and the LVS trace of the sign-off run)
+cover the block without the macros' contents.
+
+The timing views are written from the functional SDC without
+``set_driving_cell``, because a driving cell at the clock port would be counted
+into every arc. Each arc counts from the clock port, so it contains the block's
+own clock insertion delay (about 180 to 260 ps at SS). The shift mode has no
+timing view. Timing the shift mode at the top needs the netlist, the SPEF and
+``cre_shift.sdc`` together. The written SDCs keep the SS library's name in
+``set_driving_cell``.
+
+The macro has a typical timing view only, and it is read at both corners with
+twice the block's derate. Paths that touch a macro are estimates for that
+reason. None of the block's port arcs do: the worst SS and best FF path of
+every mesh, channel and ring port starts and ends at a flip-flop.
+
+Pins
+----
 
 Requests enter on the west edge, lane 0 in the north half and lane 1 in the
 south half. Channel commands, read return and write data leave on the east
 edge, the register ring on the north edge, and clocks, resets and scan on the
-south edge. Port budgets are stated against the mean clock arrival at the
-block's registers: 560 ps on the mesh ports, 500 ps on the channel ports and
-4 ns on the ring. The mesh stop must send requests to one line on one lane
-where their order matters, since the two lanes are not ordered against each
-other.
+south edge. Each budget is the neighbour's share of the period, against the
+mean clock arrival at the block's registers, so the top must balance the
+block's clock pin to its own tree by the block's insertion delay. Positions are
+from the pin's centre, measured from the die's south-west corner.
+
+.. include:: pins.rst
+
+The mesh stop must send requests to one line on one lane where their order
+matters, since the two lanes are not ordered against each other.
+
+Clocks
+------
+
+``clk_core`` is 800 MHz, a quarter of the 3,200 MHz DRAM clock, and clocks
+every port but the ring. The block needs no phase relation between
+``clk_core`` and the DRAM clock, since all its neighbours on the core side are
+on ``clk_core``. ``clk_ring`` is the register ring's 100 MHz clock, with no
+phase relation to ``clk_core``. Both clocks run at 100 MHz in scan shift.
+
+Resets
+------
+
+Each reset pin is sampled by a two-stage synchronizer in its own domain, at
+assertion and at release. Every valid and ready output therefore changes only
+at a rising edge of its own clock, and the neighbours need no asynchronous
+path from either pin.
+
+=============== ================== ===============================================
+reset           minimum length     a reset of this domain alone
+=============== ================== ===============================================
+``rst_core_n``  6 ``clk_core``     the core returns to two-way mode with PACE 16
+                cycles             and RESUME 0, any migration ends, and both
+                                   request readies stay low until software writes
+                                   CONTROL; the ring keeps its registers
+``rst_ring_n``  6 ``clk_ring``     the ring's registers return to their reset
+                cycles             values and frames in transit are dropped; the
+                                   core keeps its settings, its mode, a running
+                                   migration and its request ready
+=============== ================== ===============================================
+
+The outputs of a domain fall at the second, or with a metastable first sample
+the third, rising edge of its clock after the pin falls. A request taken at an
+edge before that is an ordinary transfer that is lost with the pipeline. The
+channel arbiter shares ``rst_core_n`` and must drop every read return in flight
+when it is asserted.
+
+After a core reset the controller's reset sequence must write CONTROL before the
+mesh stop's requests are taken: ``three`` clear for memory in the two-way
+layout, ``three`` set and ``start`` clear for memory in the modulo-3 layout.
+Until that write the block holds both request readies low, so a request that
+waits at the mesh stop across the reset is taken only under the map that
+software states. A core reset during a migration loses the stripes in flight,
+and no mode describes memory until the resumed migration leaves its fill, so
+the mesh stop must hold its requests, other than the reload, until then, as
+:doc:`interface` states under Resets.
 
 Power
 -----
@@ -50,20 +123,46 @@ The controller must feed the block from M8 straps that cross the M7 pins, one
 of each net every 21.6 um or closer (VDD at y = 5.4 + 21.6k um and VSS at
 y = 16.2 + 21.6k um from the die's south edge), with vias at every crossing of
 a pin of the same net. The sign-off IR check is fed at exactly those crossings
-and at no other point. The layout's own estimate at that pitch, with each
-macro at 3 mW and the rest of the block at an activity of 0.2, was below 0.8%
-on each rail. With the pitch doubled to 43.2 um the estimate rose to 3.1% on
-VSS, beyond the 3% limit, so the 21.6 um pitch is a requirement on the
-controller. The block's 3% is its own share: the controller's drop down to the
-M8 straps comes on top and must be budgeted at its level.
+and at no other point. With the pitch doubled to 43.2 um the layout's own
+estimate rose to 3.1% on VSS, beyond the limit, so the 21.6 um pitch is a
+requirement on the controller. The block's 3% of static drop is its own share:
+the controller's drop down to the M8 straps comes on top and must be budgeted
+at its level. The drop and power figures take each macro at 3 mW, since the
+macro has no power model, and are estimates.
 
-Resets and the map
-------------------
+Register ring
+-------------
 
-The block's valid and ready outputs fall with their reset pin, with no clock.
-The mesh stop must be reset with ``rst_core_n`` or synchronize
-``mesh_req*_ready`` while that reset asserts, and the next ring node must do
-the same for ``ring_out_valid`` and ``rst_ring_n``. After a core reset the
-block routes every request by the two-way map until CONTROL is written, so the
-controller's reset sequence must write CONTROL (``three`` set, ``start`` clear)
-before the mesh stop sends requests to memory in the modulo-3 layout.
+The block is one node of the controller's register ring, between the previous
+node's output and the next node's input. A frame is 40 bits sent least
+significant field and bit first: ``hop[3:0]``, ``write``, ``register[2:0]``,
+``data[31:0]``. The node takes a frame whose hop is 0, and passes every frame on
+8 ``clk_ring`` cycles later. The registers are CONTROL (0), PACE (1), RESUME (2)
+and STATUS (3), as :doc:`interface` gives them.
+
+================================ ==========================================================
+task                             sequence
+================================ ==========================================================
+power-up, two channels           both resets low together for at least 6 ``clk_ring``
+                                 cycles with both clocks running, then CONTROL = 0
+                                 (``three`` clear) before traffic
+third channel added, migrate     PACE if other than 16, RESUME = 0, then CONTROL = 3
+                                 (``three`` and ``start``); read STATUS until its mode is 3
+                                 and its lowest incomplete stripe is 32768
+third channel already in the     CONTROL = 1 (``three`` set, ``start`` clear)
+new map, or after a core reset
+once migrated
+back to two channels             CONTROL = 0 in three-way mode
+resume after a core reset in a   CONTROL = 0, reload the stripes at and above STATUS's
+migration                        lowest incomplete stripe, PACE, RESUME = that stripe's
+                                 first line, CONTROL = 3; the mesh stop sends no other
+                                 request until a STATUS read sent 24 ring cycles or more
+                                 after that write shows mode 2
+copy rate                        PACE at any time, in bytes a cycle, at most 16 (12.8 GB/s)
+================================ ==========================================================
+
+A write reaches the core within 12 ring cycles after its frame ends. After a
+core reset the core runs at PACE 16 and RESUME 0 while the ring reads back the
+values last written, so software writes PACE again where it is not 16. Software
+must not write CONTROL = 3 for memory that is already in the modulo-3 layout,
+because the copier would copy old-map lines over newer data.

@@ -145,7 +145,8 @@ cycle, so the block carries two requests a cycle.
 
 The request ready of a lane is low in these cases:
 
-- while the core is in reset and for two cycles after it (the reset synchronizer);
+- from its fall at a core reset (see Resets) until the second cycle after the
+  first CONTROL write that reaches the core after the reset;
 - for one cycle for each table row write (fill, stream start and stripe
   completion), in both lanes (the fill writes 256 rows in about 1,500 cycles);
 - for one cycle for each release from its hold queue;
@@ -241,42 +242,85 @@ register  name     access fields                                    reset
 ========= ======== ====== ========================================= =========
 
 A write reaches the core within 12 ring cycles after its frame ends. The core
-takes RESUME at the start of a migration and PACE at any time. STATUS shows the
-core as it was at most 12 ring cycles before the read frame's header was
-received.
+takes RESUME at the start of a migration and PACE at any time. While the core
+reports (see Resets), STATUS shows the core as it was at most 12 ring cycles
+before the read frame's header was received.
 
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a two-stage
-synchronizer in their own clock domain. ``rst_core_n`` must stay low for at
-least 4 ``clk_core`` cycles and ``rst_ring_n`` for at least 4 ``clk_ring``
-cycles. Each valid and ready output falls in the same cycle as its domain's
-reset pin, so no port completes a transfer in the cycle in which a reset is
-asserted. These falls follow the pin with no clock, so a neighbour
-that is not reset by the same pin must take them as asynchronous in the cycle
-in which the reset asserts. The channel arbiter shares ``rst_core_n``. The mesh
-stop must be reset with it, or synchronize ``mesh_req*_ready`` while it
-asserts, and the next ring node likewise for ``ring_out_valid``.
+Each reset pin is sampled by a two-stage synchronizer in its own clock domain,
+in both directions, and every register of the domain is reset, and every valid
+and ready output of the domain is gated, from the synchronizer's output. So
+every valid and ready output changes only at a rising edge of its own clock,
+and a neighbour on the same clock needs no asynchronous path.
 
-After the reset pin rises, a port with a ready can first complete a transfer
-at the fourth rising edge of its clock: the synchronizer takes two edges and
-the registered ready or valid a third. The ring input has no ready.
-It takes bits from the third rising edge of ``clk_ring`` after ``rst_ring_n``
-rises, and bits offered before it are dropped.
+=============== ============== ====================================================
+reset           minimum length what it needs
+=============== ============== ====================================================
+``rst_core_n``  6 ``clk_core`` up to three edges of synchronizer and at least
+                cycles         three edges of reset inside the core, clock running
+``rst_ring_n``  6 ``clk_ring`` up to three edges of synchronizer and at least
+                cycles         three edges of reset inside the ring, clock running
+=============== ============== ====================================================
+
+After a reset pin falls, the domain's valid and ready outputs fall at the
+second rising edge of its clock that follows the fall, or at the third when
+the first of those edges samples the pin inside its setup window. Ports keep
+working normally until then. A request or frame bit transferred at an edge
+before the fall of its ready is an ordinary transfer, and it is lost with the
+rest of the pipeline. No port completes a transfer at an edge at which its
+domain's logic is in reset. The channel arbiter shares ``rst_core_n`` and must
+drop every read return in flight when it is asserted.
+
+At power-up the registers hold unknown values, and the outputs are unknown
+until the second rising edge of their clock with the pin low. Both pins must
+then be low together for at least 6 ``clk_ring`` cycles with both clocks
+running, so that the ring is in reset before the core leaves it and no unknown
+settings can cross to the core.
+
+After the reset pin rises, the synchronizer takes two edges (three when the
+first samples inside the setup window), and the domain leaves reset at the
+last of them. The ring input takes bits from the next rising edge of
+``clk_ring``, the third after ``rst_ring_n`` rises (the fourth after a
+metastable first sample), and bits offered before it are dropped. The ring's output valid is low until frames pass through it.
+
+A core reset returns the core to two-way mode with PACE 16 and RESUME 0, and
+ends any migration. Both request ready outputs then stay low until software
+writes CONTROL. The first CONTROL write that reaches the core after the
+reset's release sets the mode as stated in Modes, and request ready rises at
+the second rising edge of ``clk_core`` after it, unless one of the other cases
+of Latency and throughput holds it low. A CONTROL write whose frame ends at
+least 2 ``clk_ring`` cycles after ``rst_core_n`` rises reaches the core. A write that reaches the core
+while it is in reset, or whose transfer to the core was under way when the
+reset started, is dropped or applied before the reset, and never counts as
+that first write. So a request that waits at the mesh stop across a core reset
+is taken only under the map that software has stated:
+
+================================ ====================================
+memory layout after the reset    CONTROL write
+================================ ====================================
+two-way (no migration yet)       ``three`` clear
+modulo-3 (migration completed)   ``three`` set, ``start`` clear
+================================ ====================================
+
+A write with ``three`` and ``start`` set starts a new migration from RESUME.
+Software must not write it for memory that is already in the modulo-3 layout,
+because the copier would then copy lines in the old map over newer data. The
+ring does not resend its registers after a core reset, so no start can reach
+the core without a write from software. The ring keeps its registers, so PACE
+and RESUME then read the values last written while the core runs at PACE 16
+and RESUME 0 until they are written again. STATUS keeps the last value that
+the core reported, which shows the lowest incomplete stripe at the reset, until
+the core reports again. Every core reset, power-up with both pins included, is
+followed by this CONTROL write before traffic.
 
 A ring reset alone returns the ring registers to their reset values and drops
-frames in transit. The core keeps its settings, its mode and a running
-migration. STATUS reads its reset value until the core next reports, within 12
-ring cycles. A register write whose transfer to the core is under way when the
-ring reset starts is either applied or dropped as a whole.
-
-A core reset alone returns the core to two-way mode with PACE 16 and RESUME 0,
-and ends any migration. From then on every request takes the old map, whatever
-the ring registers hold, until software writes CONTROL. Where memory is in the
-modulo-3 layout, software must write CONTROL with ``three`` set and ``start``
-clear before the mesh stop sends requests again. The ring keeps its registers,
-and STATUS keeps the last value that the core reported.
+frames in transit. The core keeps its settings, its mode, a running migration
+and its request ready. STATUS reads its reset value until the core next
+reports. The core reports STATUS continuously, except from a core reset until
+its first mode change after that reset. A register write whose transfer to the core is
+under way when the ring reset starts is either applied or dropped as a whole.
 
 RESUME is valid only when every line below it is in the new map and every line
 at or above it is in the old map. That holds for a new migration (RESUME 0). A
@@ -287,11 +331,18 @@ above STATUS's lowest incomplete stripe are then lost to the engine, and
 software must reload them and start again from a valid resume point. Before a
 start, requests to lines below the resume point use the old map, so software
 must not send any.
-``rst_core_n`` also resets the channel arbiter, so no read return is in flight
-across a core reset. A register write whose transfer to the core is under way
-when the core reset starts is either applied before the reset or dropped, and a
-write that reaches the core while it is in reset is dropped. The core reports
-STATUS again at its first mode change after the reset.
+
+No mode describes memory between such a core reset and the end of the resumed
+migration's fill: the lines below the lowest incomplete stripe are in the new
+map, while two-way and fill modes route every line by the old map. The
+recovery is therefore CONTROL with ``three`` clear, the reload of the stripes
+at and above the lowest incomplete stripe through the block in the old map,
+RESUME at that stripe's first line, and CONTROL with ``three`` and ``start``
+set, with PACE written again if it is not 16. STATUS shows the mode before the
+reset until the core's first mode change, so the controller must hold every
+other request at the mesh stop from the core reset until STATUS shows migrate
+mode in a read frame whose header reaches the block at least 24 ring cycles
+after the starting CONTROL frame ended.
 
 Scan
 ----

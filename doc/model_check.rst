@@ -165,6 +165,16 @@ text to change.
    sentence that every lane read finds the last value written from any lane
    holds only for requests ordered on one lane.
 
+Resets
+------
+
+Neither model has resets, and the changes after the RTL freeze add none to
+them. Holding request ready low after a core reset until CONTROL is written is
+a rule of the core alone: the ring's handshakes and frames are unchanged, and
+the ring resends nothing. The rule is in the reference model
+(``model/cre_model.py``, class ``Core``), whose self-test also shows that a
+start over memory that is already in the modulo-3 layout copies stale lines.
+
 Planted bugs
 ------------
 

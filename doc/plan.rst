@@ -179,10 +179,11 @@ ring     ``clk_ring``  10 ns          10 ns        asynchronous to the core
 ======== ============= ============== ============ =====================================
 
 Timing is closed at SS, 0.63 V, 100 C for setup, and at SS and FF for hold, with
-35 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation. Both
-resets are asserted asynchronously and released through a reset synchronizer in
-their own domain. All other registers take a synchronous reset, because no ASAP7
-scan flop has an asynchronous reset. Clock gates are the kit's ICG cells behind
+35 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation. Each
+reset pin is sampled, at assertion and at release, by a two-stage synchronizer
+in its own domain, and every register takes a synchronous reset from its
+output, because no ASAP7 scan flop has an asynchronous reset and every port
+must change only at an edge of its clock. Clock gates are the kit's ICG cells behind
 ``cre_clock_gate``, with their test enable on ``scan_en``, and are held open
 while their domain is in reset. Settings cross from the ring to the core, and
 status back, through four-phase request and acknowledge handshakes with

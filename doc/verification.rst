@@ -46,9 +46,16 @@ run               contents
                   ready low 20% of the time
 ``resets``        DR-8: resets in four phases of a cycle, alone and together, at minimum
                   length, in traffic and during a migration, and in each cycle of a
-                  CONTROL write's crossing
+                  CONTROL write's crossing, with the CONTROL write for the memory layout
+                  after every core reset; SR-3: reads of line 4 and a second line offered
+                  from a core reset's release in two-way memory, in migrate mode, after
+                  a completed migration and with both resets; SR-4: each reset pin
+                  falling at five offsets in a cycle, 500 ps and 20 ps before an edge
+                  among them, with both lanes taking a request every cycle and a frame
+                  passing the ring
 ``ring_resets``   a ring reset in each cycle of a RESUME write's crossing; a bit offered
-                  before the ring input takes bits after a reset
+                  before the ring input takes bits after a reset; CONTROL written after
+                  each core reset
 ``ring``          every register, hops, short frames, back-to-back frames, pass-through
 ``copy_rate``     DR-4 and DR-11: eight pace and write-data ready cases at both alignments,
                   writes to the line at I every 4 or 5 cycles
@@ -59,6 +66,48 @@ The workload run prints the three figures that the specification's goals bound:
 window and 368 parked behind a same-line request that it leaves out),
 ``requests_per_cycle`` 2.000 from 24,000 requests in 12,000 cycles, and
 ``copy_gbps`` 12.800 from 4,000 lines.
+
+Resets are checked against a model of each two-stage synchronizer. Every valid
+and ready output must work normally at the first two edges after its reset pin
+falls and be low from the third, or from the fourth when the pin moved within
+50 ps before the first edge. After a core reset, including power-up, request
+ready must stay low until the first CONTROL write whose frame ends after the
+core has left reset, must not rise before the second cycle after that frame's
+end, and must rise within 12 ring cycles and 4 core cycles of it. A CONTROL
+frame that ends while the core reset pin is low may count or not. The
+testbench models software reloading the stripes that were in flight at a core
+reset, and does not check what the lanes did with them.
+
+The reset checks were each seen to fail on the RTL before the reset
+synchronizer sampled the pin in both directions and request ready waited for
+CONTROL (c12e56d), or on a copy of the current RTL with one change.
+
+========================================== ==================================================
+check                                      seen failing on
+========================================== ==================================================
+outputs move only at an edge of own clock  c12e56d: ``mesh_req0_ready changed at 653.313 ns,
+                                           between rising edges of its clock``, and
+                                           ``ring_out_valid`` likewise
+outputs normal at two edges after a fall   c12e56d: ``core reset pin at 0.600 of a cycle:
+                                           request ready and command valid 0000 at edge 1``
+                                           and ``ring reset pin at 0.950 of a cycle: output
+                                           valid 0 at edge 1 in a frame``
+outputs low from the third edge            a three-stage synchronizer, and request ready
+                                           not gated by the synchronizer's output
+ready low until CONTROL after a core reset c12e56d: ``lane 0 request ready high after the
+                                           core reset with no CONTROL write since``, also
+                                           after each reset in a CONTROL write's crossing
+no read taken before CONTROL (SR-3)        c12e56d: ``core reset in two-way memory: 12
+                                           requests taken in 16 ring cycles``
+new map for lines 4 and 5 (SR-3)           c12e56d: ``lane 0 read of line 4 went to channel
+                                           0 address 2, expected channel 1 address 1``, and
+                                           the read found line 6's value
+ready not before the frame's end plus 2    the testbench with that bound moved 18 cycles
+                                           later
+ready risen 12 ring cycles after CONTROL   ready opened only by a CONTROL write with
+                                           ``three`` set
+STATUS after a core reset in migrate mode  the core reporting STATUS in every cycle
+========================================== ==================================================
 
 Not checked by the testbench: ``scan_out``; the STATUS stripe field outside
 fill and migrate modes; how far ahead the copier chooses a read before sending

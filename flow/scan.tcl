@@ -105,6 +105,15 @@ proc scan_stitch {} {
       }
     }
   }
+  # the reset pins are sampled by synchronizers of their own, which count as receivers too
+  set all_flops [concat {*}[dict values $domains]]
+  foreach cell [get_fanout -from [get_ports {rst_core_n rst_ring_n}] -endpoints_only -only_cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [lsearch -exact $all_flops $inst] >= 0} {
+      dict set receivers $inst 1
+    }
+  }
+
   foreach inst [dict keys $receivers] {
     set flops {}
     foreach cell [get_fanout -from [get_pins [$inst getName]/QN] -endpoints_only -only_cells] {

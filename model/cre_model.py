@@ -215,6 +215,42 @@ class RingNode:
         return frame_value(15, 0, register, self.read(register))
 
 
+# core mode across resets
+
+class Core:
+    """Mode of the core, and whether its lanes take requests, as CONTROL and the core reset set them."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.mode = MODE_TWO
+        self.map_known = False
+
+    def control(self, three, start):
+        self.map_known = True
+        if self.mode == MODE_TWO and three and start:
+            self.mode = MODE_FILL
+        elif self.mode == MODE_TWO and three:
+            self.mode = MODE_THREE
+        elif self.mode == MODE_THREE and not three:
+            self.mode = MODE_TWO
+
+    def takes_requests(self):
+        return self.map_known
+
+    def place(self, line):
+        """Channel and address of a request outside a migration, or None while the lanes take none."""
+        if not self.map_known:
+            return None
+        route = mode_route(self.mode)
+        if route == OLD:
+            return old_map(line)
+        if route == NEW:
+            return new_map(line)
+        return None
+
+
 # transaction-level migration
 
 class Migration:

@@ -40,7 +40,7 @@ reason = "scan flops and chains are put in after the floorplan and stitched afte
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
-reason = "both reset pins assert asynchronously and are released through a two-stage reset synchronizer in their own domain"
+reason = "each reset pin is asynchronous to its clock and is sampled, at assertion and at release, by a two-stage synchronizer in its own domain, whose output alone resets the domain and gates its ports"
 
 [[crossing]]
 scheme = "synchroniser"

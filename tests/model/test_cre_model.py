@@ -126,6 +126,31 @@ def test_each_rule_is_needed():
         assert failing, rule
 
 
+def test_core_reset_waits_for_control():
+    core = m.Core()
+    core.control(three=1, start=0)
+    assert core.place(4) == (1, 1)
+    core.reset()
+    assert not core.takes_requests()
+    assert core.place(4) is None
+    # taken before the write, line 4 would reach channel 0 address 2, which holds line 6
+    assert m.old_map(4) == (0, 2) and m.line_at_new(0, 2) == 6
+    core.control(three=1, start=0)
+    assert core.place(4) == (1, 1)
+    core.reset()
+    core.control(three=0, start=0)
+    assert core.place(4) == (0, 2)
+
+
+def test_start_over_migrated_memory_loses_lines():
+    migration = m.Migration(seed=1)
+    migration.memory = {m.new_map(line): migration.value[line] for line in range(migration.lines)}
+    for line in range(migration.lines):
+        migration.memory.setdefault(m.old_map(line), ("unknown", line))
+    errors = migration.run()
+    assert any("stale" in error for error in errors)
+
+
 def test_cases_match_the_model(tmp_path):
     assert m.check_cases(ROOT / "tests" / "cases") == []
     m.write_cases(tmp_path)

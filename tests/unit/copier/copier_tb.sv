@@ -22,6 +22,7 @@ module copier_tb;
   logic [31:0]                   status;
   logic                          status_valid;
   mode_t                         mode;
+  logic                          map_known;
   stream_t [STREAMS-1:0]         streams;
   logic                          tbl_req;
   logic [ROW_W-1:0]              tbl_row;

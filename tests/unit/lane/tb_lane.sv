@@ -14,6 +14,7 @@ module tb_lane;
   logic chan_ready;
   logic [LANE_CMD_W-1:0] chan_hdr;
   mode_t mode;
+  logic map_known = 1'b1;
   stream_t [STREAMS-1:0] streams;
   logic tbl_req;
   logic [ROW_W-1:0] tbl_row;
@@ -35,6 +36,7 @@ module tb_lane;
     .chan_ready     (chan_ready),
     .chan_hdr       (chan_hdr),
     .mode           (mode),
+    .map_known      (map_known),
     .streams        (streams),
     .tbl_req        (tbl_req),
     .tbl_row        (tbl_row),
