@@ -167,7 +167,9 @@ The copier starts stripes in ascending order from the resume point's stripe,
 one in each free stream. It starts stripe s only after every stripe below
 ``min(s, ceil(2(s+1)/3))`` is complete, because the new locations of stripe s
 hold the old copies of lower lines. Within a stream, lines are read in ascending
-order and written in ascending order. The order between streams is free.
+order and written in ascending order. Streams that have lines left to read take
+turns, so each of them sends at least one of any eight consecutive read
+commands. Beyond that, the order between streams is free.
 
 A read takes a free buffer slot and sends ``{0, slot, old channel, old
 address}``. The arbiter returns the line as two beats with ``chan_rd_tag`` equal
@@ -195,6 +197,31 @@ most 16), up to 128 bytes, and a line read takes 64 bytes. Over any window of n
 cycles the copier sends at most ``(16n + 128) / 64`` reads, and at PACE 16 it
 copies 12.8 GB/s when the arbiter accepts every command and returns data
 without gaps.
+
+Starts and frees are timed in ``clk_core`` cycles from transfers at the ports.
+A request's route is open during its first two cycles in the lane, so a stream
+is freed only in a cycle that follows two cycles in which no request to its
+stripe was transferred on the west pins, and no sooner than 15 cycles after the
+last transfer of the write that completes its stripe. With both lanes' command
+ready high from that transfer on, and no other stripe completing from 64 cycles
+before it to 26 cycles after it, the stream is freed by the first such cycle
+that is at least 26 cycles after the transfer. A freed stream can take a start
+from the second cycle after its free.
+
+The copier starts a stripe in the first cycle of migrate mode in which the start
+rule holds for it, a stream is free and the previous start lies 64 or more
+cycles back. The start rule for stripe s holds from 9 cycles after the last
+transfer of the write that completes the last stripe it waits for when every
+stripe below s is then complete, and from 10 cycles after that transfer
+otherwise. The first read command of a stripe is presented at least 5 cycles
+after its start, with at most ten read commands of other stripes presented
+between the two. It is presented exactly 5 cycles after the start when the
+copier has no other line to read or write, the bucket holds at least 64 bytes
+and no lane write holds the read back. For example, stripe 4 waits for stripe 3
+alone and, with the copier otherwise idle, sends its first read 14 cycles after
+the transfer that completes stripe 3. A stripe that waits for a stream to be
+freed sends its first read no sooner than 22 cycles after the transfer that
+completes the freed stream's stripe.
 
 Ordering at the arbiter
 -----------------------

@@ -22,7 +22,7 @@ against the route that the ports determine, and every request that is not
 parked must reach the east pins exactly 6 cycles after its west transfer.
 
 The sign-off command runs the twelve runs in Verilator. ``make bench`` runs them
-in Verilator and in the four-state simulator. Together they take about 2.5 s in
+in Verilator and in the four-state simulator. Together they take about 3 s in
 Verilator.
 
 ================= ==========================================================================
@@ -39,9 +39,12 @@ run               contents
 ``start_zero``    DR-2 and MC-1: start at line 0, write-data ready toggling, reads of lines
                   0 to 64, old-map reads held in each lane stage
 ``stripe_end``    DR-3 and MC-3: parked writes to the last lines, lane 0 held full across
-                  the completion
+                  the completion; four migrations that time the first read of stripe 4
+                  from the completion of stripe 3, one with a write parked in L2 of a
+                  stalled lane 1 that reaches the hold queue after stripe 5 has started
 ``eight_streams`` DR-7 and MC-2: eight streams, a stripe completing while its stream is
-                  reused
+                  reused; requests in every cycle, on one lane at a time, to completed
+                  stripe 16, whose stream stripe 24 may take only once they stop
 ``migration_end`` end of the migration, CONTROL written in fill and migrate, command
                   ready low 20% of the time
 ``resets``        DR-8: resets in four phases of a cycle, alone and together, at minimum
@@ -136,29 +139,69 @@ B3    ``copy_rate``: with write-data ready high     a beat leaving the port coun
 Mutants
 -------
 
-The sign-off command's mutant check, with its default draw, catches 28 of 30
-general mutants and 18 of 20 control mutants (bars 26 and 14) with the
-testbench of 0f62c51. Four survivors were analysed and change nothing at the
-ports within the specification:
+The sign-off command's mutant check catches 28 of 30 general mutants and all 20
+control mutants (bars 26 and 14) with its default draw, and 27 of 30 general
+and 19 of 20 control mutants with ``--seed 2``. Three of the catches come from
+the start and free timing of the copier in :doc:`interface`, which the
+testbench checks at the first read of every stripe, and from the turns that the
+streams take with their reads:
 
-- the hold queue's pending bit (an unpassed entry exists only while its stream
-  is unfinished, and the free already waits for that);
-- ``flight[49]`` of the table row builder (the in-flight code is read only on a
-  window miss, which does not occur while the stream is live);
-- one bit of ``start_wait`` (a stream start 2 cycles later, with no bound
-  stated);
-- the free's wait for undecided lane requests (an earlier free, with no bound
-  stated).
+- ``start_wait`` with bit 1 set while it is idle lets a start come only in every
+  third cycle. The last three ``stripe_end`` migrations end at three phases of
+  that count, and the first read of stripe 4 comes 1 or 2 cycles late in two of
+  them.
+- The free's wait for undecided requests, lost for lane 0's L1 stage, frees the
+  stream of stripe 16 while requests to the stripe come in on lane 0, and
+  ``eight_streams`` sees stripe 24 start before the requests stop.
+- With ``--seed 2``, stream 4 reading the finished flag of stream 0 starts while
+  stream 0 holds completed stripe 16, is freed right after stream 0 with its
+  own stripe partly copied, and its reads stop (``eight_streams``).
 
-Copies of the first two mutants gave port traces equal to the unchanged design
-in all twelve runs. With ``--seed 2`` the check catches 26 of 30 general and
-19 of 20 control mutants with the testbench of 723c710, which added a ring bit
-offered one edge before the ring input takes bits, to catch the ring reset
-synchronizer's first stage left unreset. Of the remaining survivors, one
-quotient bit of the start divider is shifted out before it is used, and two
-need a stream to finish a whole stripe, about 500,000 cycles, beyond the
-50,000-cycle runs. Two more in lane 1's hold queue control were not
-analysed.
+The remaining survivors were analysed. Of the default draw:
+
+- Lane 0's hold queue pending bit. A parked request that decided before its
+  stripe completed is covered by the L2 and L3 terms until it enters the hold
+  queue, and passes one cycle later, because C of a finished stripe is at its
+  end. Without the bit, a free that waits only for such a request comes in
+  the cycle of its entry, one cycle early. That needs lane 0 stalled with the
+  write in L3 past the completion's table write. The entry has passed by then,
+  so no route or release changes, and a start that waits for the stream comes
+  one cycle earlier, within the bounds of the specification. A copy of the RTL
+  without the bit passes every run, and freed the stream one cycle early in a
+  lane 0 version of the stalled lane case of ``stripe_end``.
+- ``flight[49]`` of the table row builder. The in-flight code is read only on a
+  window miss, and a stream is live from its start, before its row says in
+  flight, until after its row says new map, so every request to the stripe hits
+  the window while the code can be read. A copy of the RTL with the bit held at
+  0 passes every run.
+
+Of the draw with ``--seed 2``:
+
+- Bit 22 of the start divider's quotient, inverted while the divider is idle.
+  The 32 steps of the next division shift all 31 bits out before the quotient
+  is used.
+- Lane 1's pending term of a parking request in L3, for stream 3. It changes
+  the ports only when stream 3 completes its stripe while lane 1 is stalled
+  with a parked write of the stripe in L3, and a new stripe takes the stream
+  before the write enters the hold queue. The write then waits for the new
+  stripe's copy. ``stripe_end`` runs that case for stream 0, and a copy of the
+  RTL with the same change for every stream fails it. Only stream 0 starts
+  inside a stripe, and stream 3 is given a stripe only while streams 0 to 2 are
+  in use, so stream 3 completes a stripe only after three whole stripes are
+  copied side by side, about 1.6 million cycles at PACE 16.
+- ``flight_hit[3]`` held at 1 for entry 110, which marks entry 110 in flight in
+  every row written while stream 3's last stripe is 110 modulo 128. Once
+  stream 3 completes such a stripe, its row keeps it in flight, and after the
+  free its requests take the old map. The start rule lets the next stripes
+  start beside it, so that completion comes after about seven whole stripes,
+  3.7 million cycles. A run that copies one whole stripe (524,000 cycles)
+  reaches neither this survivor nor the previous one, so none was added.
+- Lane 1's ``release_soon`` held at 1. The lane then skips a release bubble
+  whenever a bubble is already in L2 or L3, even with no release loading, and
+  some releases leave up to 2 cycles later. In every run, and in a sweep of
+  lane traffic from 50% to 100% outside the testbench, its releases stayed
+  within the specification's 16 cycles, at most 14 cycles after the later of
+  the two events of that bound, where the unchanged design took at most 13.
 
 Own checks
 ----------
