@@ -284,3 +284,13 @@ RTL freeze
 
 The RTL is frozen at commit 5f1fa67. Later RTL changes need a reason from a
 report, a review or a failing test, and are recorded in the run records.
+
+======================================================= ============================== =========
+change after the freeze                                 reason                         commit
+======================================================= ============================== =========
+request ready held low after a core reset until the     design review SR-3, a read of  3687203
+first CONTROL write reaches the core                    line 4 after a completed
+                                                        migration reached line 6
+reset pins sampled by their synchronizers at assertion  design review SR-4, valid and  3687203
+too; ports gated from the synchronized reset alone      ready fell between clock edges
+======================================================= ============================== =========

@@ -24,10 +24,15 @@ run commit                 stage reached     setup      TNS   hold       overflo
 12  9c6fcec                sign-off, own     +172.5 (4) 0     +6.0 (4)   0        0     29,720
     (RTL 5f1fa67)          check failed
 13  7ccdc6f                sign-off, PASS    +172.5 (4) 0     +6.0 (4)   0        0     29,720
+14a 3687203 (tree)         sign-off, own     +99.7 (2)  0     -4.3 (2)   0        0     29,720
+                           check failed
+14b 3687203 (tree)         partial sign-off  +128.8 (4) 0     +7.0 (4)   0        0     29,720
+15  3687203                sign-off, PASS    +128.8 (4) 0     +7.0 (4)   0        0     29,720
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.
 (3) about, from the 186.6 um core. (4) the sign-off command's figure.
+(tree) the working tree that became that commit.
 
 ``runs/signoff.csv`` is written by the sign-off command (``make signoff
 SIGNOFF_FLAGS=--record``), and its ``record`` check holds later runs within 2%

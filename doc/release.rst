@@ -1,0 +1,105 @@
+Release 1.0
+===========
+
+Release 1.0 of Pudu-CRE is the block ``cre`` at the commit tagged ``v1.0``: the channel rebalance engine of one memory controller, flat on ASAP7
+at 800 MHz, with twelve ``fakeram_256x64`` macros in place of the withdrawn
+256x256 shape. It is signed off by the sign-off command and handed to
+controller integration with the views and notes below.
+
+Contents
+--------
+
+================================= ===========================================================
+item                              where
+================================= ===========================================================
+RTL                               ``rtl/``, files in the order of ``design.json``
+testbench and reference model     ``tb/``, ``model/``, ``tests/``
+constraints, both modes           ``constraints/cre_func.sdc``, ``constraints/cre_shift.sdc``
+flow                              ``flow/``, ``tools/``, ``Makefile``
+sign-off configuration            ``signoff/``
+specification and plan            :doc:`interface`, :doc:`plan`
+integration notes, pin table      :doc:`integration`
+views                             ``make final``: GDS, LEF, Liberty at SS and FF, netlist,
+                                  SPEF and the SDC of each mode, in
+                                  ``build/cre/layout/final``
+================================= ===========================================================
+
+The views are rebuilt from the committed sources and are not committed. The
+RTL was frozen at 5f1fa67 and changed after the freeze only at 3687203, for
+design review SR-3 and SR-4.
+
+Runs behind the figures
+-----------------------
+
+========= ============ ============================================================
+run       commit       what it showed
+========= ============ ============================================================
+run 15    3687203      ``make signoff`` with ``--record``: SIGNOFF PASS, every own
+                       check passed; the figures of the README and of
+                       ``runs/signoff.csv``
+run 16    ``v1.0``     ``make signoff`` and ``make final`` from a clean clone
+                       with an empty HOME, then ``signoff run signoff/cre.toml
+                       --release``, recorded in ``runs/16_release.rst``
+========= ============ ============================================================
+
+The records are in ``runs/``.
+
+Exit criteria
+-------------
+
+Signed off on the new release, with no withdrawn shape. Run 15 ended in SIGNOFF
+PASS, and the own checks printed:
+
+::
+
+   PASS no fakeram7_256x256 in 2 netlists or the GDS (156 cell names)
+   PASS netlist macros: 12 fakeram_256x64, 0 lines naming fakeram7_256x256
+
+Two requests a cycle, redirect latency within 6 cycles and the paced copy rate
+while writes land in open windows, each measured in a window under 50,000
+cycles. The testbench's workload run (33,144 cycles in all) printed:
+
+::
+
+   throughput: 24000 requests in 12000 cycles from cycle 4129
+   copy rate: 4000 lines, 12.800 GB/s at PACE 16, 1541 requests parked
+   latency: 61138 requests counted from cycle 483 to 33135, worst 6 cycles
+   FIGURE latency_cycles 6
+   FIGURE requests_per_cycle 2.000
+   FIGURE copy_gbps 12.800
+
+A table for each structure with its old shape, new shapes and orientation,
+capacity and read latency. It is in :doc:`plan`, section Memories. The
+floorplan check of the release layout holds the layout to it:
+
+::
+
+   PASS macros: 12 macros, 8 table banks, 4 buffer banks
+   PASS table orientation: banks 0 and 2 mirrored (pins east), 1 and 3 not (pins west)
+   PASS table rows: copy 0 flush with the north core edge, copy 1 with the south
+   PASS buffer block: 2 x 2, west column R0, east column MY, centre 75.60 um against the core's 75.60, 16.49 um to the east core edge
+
+The read latency of one cycle is the testbench's: every request that is not
+parked reaches the east pins in exactly 6 cycles, table read included.
+
+Known limitations
+-----------------
+
+- The macro has a typical timing view only and no power model. Paths that
+  touch a macro, the power and the IR drop are estimates. The block's port
+  arcs in the Liberty views do not touch a macro.
+- The kit has no layout for the macro, so the GDS holds it as an empty cell.
+  The memory's own layout must replace it at assembly, and the GDS-level checks
+  cover the block without it.
+- The kit has no LVS deck. The sign-off command traces the GDS to the cells'
+  pins and extracts no devices. Its DRC deck reads 64 of the die's 320 windows
+  and judges no marker in the 12 rule classes that stock blocks break.
+- The Liberty views cover the functional mode. Shift-mode timing at the top
+  needs the netlist, the SPEF and ``cre_shift.sdc``.
+- After a core reset during a migration, the controller must hold the mesh
+  stop's requests, other than the reload, until the resumed migration reaches
+  migrate mode (design review SR-6 and RR-2).
+- The copier frees a stream only when no lane request whose route is still
+  open lies in its stripe. Traffic into a just-completed stripe in every cycle
+  would delay the free. This was not seen in the testbench.
+- The mutant survivors and their analysis are in :doc:`verification`.

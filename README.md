@@ -12,62 +12,61 @@ runs. The block `cre` is implemented flat on ASAP7 at 800 MHz, with twelve
 
 ## Targets and results
 
-Figures are from `make signoff` in a clean clone of commit 7ccdc6f (run 13 in
-[runs/](runs/README.rst)), which ended in SIGNOFF PASS with every own check
-passing. The RTL is frozen at 5f1fa67. The sign-off command's main figures are
-recorded in [runs/signoff.csv](runs/signoff.csv). Placed figures are from run
-11 (9c6fcec, the same RTL and flow).
+Release 1.0 is the commit tagged `v1.0`. The figures below are the sign-off
+command's and the own checks' from run 15 in [runs/](runs/README.rst): `make
+signoff` in a clean clone of 3687203 with an empty HOME rebuilt every stage to
+GDS and the hand-off views, passed every own check and ended in SIGNOFF PASS.
+The tagged commit has the same RTL and flow, and adds tests and documents. The
+RTL was frozen at 5f1fa67 and changed after the freeze only for design review
+SR-3 and SR-4 (3687203), as [the plan](doc/plan.rst) lists. The sign-off
+command's main figures are recorded in [runs/signoff.csv](runs/signoff.csv).
 
 | target | specification | measured |
 |---|---|---|
-| `clk_core` at SS 0.63 V 100 C, setup | 800 MHz, 35 ps uncertainty, 5% OCV | +172.5 ps slack, TNS 0 (routed, extracted) |
-| same, after global placement | WNS no worse than -60 ps | +86.5 ps, TNS 0 (run 11) |
-| hold at SS, TT and FF, both modes | 8 ps uncertainty | +6.0 ps worst (FF) |
-| shift mode, both clocks | 100 MHz | +1,016 ps setup, +6.0 ps hold |
+| `clk_core` at SS 0.63 V 100 C, setup | 800 MHz, 35 ps uncertainty, 5% OCV | +128.8 ps slack, TNS 0 (routed, extracted) |
+| same, after global placement | WNS no worse than -60 ps | +123.8 ps, TNS 0 (run 14b) |
+| hold at SS, TT and FF, both modes | 8 ps uncertainty | +7.0 ps worst (FF) |
+| shift mode, both clocks | 100 MHz | +1,016 ps setup, +7.0 ps hold |
 | `clk_ring` | 100 MHz, asynchronous | met (in the slack above) |
-| port budgets | mesh 560 ps, channel 500 ps, ring 4 ns | `sdc` and `slack` pass; port skew 8.7 ps |
+| port budgets | mesh 560 ps, channel 500 ps, ring 4 ns | `sdc` and `slack` pass; port skew 11.2 ps; the Liberty view leaves every neighbour its budget (own check) |
 | request latency, west to east pins | at most 6 cycles | 6 (bench, every request not parked) |
 | throughput | 2 requests a cycle | 2.000 (bench, 12,000-cycle window) |
 | copy rate at PACE 16 | at most 12.8 GB/s, paced | 12.800 GB/s (bench, with lane writes in open windows) |
 | memories | twelve 256x64, no 256x256 | 12 `fakeram_256x64`; no `fakeram7_256x256` in the netlists or the GDS (own check) |
-| placed cells | about 48,000 | 48,382, synthesis 40,029 |
+| placed cells | about 48,000 | 48,626 (own check, within a tenth); synthesis 39,905; the size ceiling is 96,000 |
 | hold queue depth | 16 to 48 entries, nearest 48,000 cells | 22 entries a lane |
-| outline | rectangle, west-east 1.3 x north-south | 196.56 x 151.20 um (1.300), 29,720 um2 |
-| utilization | 52% | 51.7% sized from synthesis; 58.1% routed with taps and repair |
-| SLVT share | at most 32% of cells | 0.1% (70 cells) |
+| outline | rectangle, west-east 1.3 x north-south, 29,100 to 30,300 um2 | 196.56 x 151.20 um (1.300), 29,720 um2, fixed in the floorplan |
+| utilization | 52% | 51.7% sized from synthesis; 58% routed with taps and repair |
+| SLVT share | at most 32% of cells | 0.1% (60 cells) |
 | signal layers | M1 to M7 | M2 to M7 (M1 for pin access only) |
-| static IR drop, each rail | within 3%, macros at 3 mW | 0.88% (6.13 mV), fed at the controller's 21.6 um strap crossings |
+| static IR drop, each rail | within 3%, macros at 3 mW | 0.88% (6.13 mV) on VSS, 0.71% on VDD, fed at the controller's 21.6 um strap crossings, an estimate |
 | DRC, LVS, router | no error beyond a stock block's | 0 router violations; DRC only in the classes stock blocks break; LVS traced to every cell pin |
-| clock tree (own check) | skew under 10% and insertion under 25% of the period | 62 ps skew and 254 ps insertion at SS, derates included |
+| clock tree (own check) | skew under 10% and insertion under 25% of the period | 55 ps skew and 239 ps insertion at SS, derates included |
+| resets | each reset alone and together, outputs only at clock edges | bench `resets` and `ring_resets`; four-state reset check of the placed netlist |
 | coverage | 90% lines and branches | 100% lines, 99.0% branches |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 |
-| power, workload at TT | none stated | 76.7 mW, 63.5 mW of it in the macros (their Liberty plus 3 mW each), an estimate |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (run 15); 28 of 30, 20 of 20 with the tests of bab1b34 |
+| power, workload at TT | none stated | 76.4 mW, 63.5 mW of it in the macros (their Liberty plus 3 mW each), an estimate |
 
 ## Status
 
-Closed: the block is signed off. `make signoff` on 7ccdc6f, from a clean
-clone, rebuilt every stage to GDS, passed the project's own checks
-(equivalence of the placed netlist with the RTL, the scan shift through all 16
-chains, the four-state reset simulation, and the floorplan, layout, feed point
-and withdrawn-macro checks) and ended in SIGNOFF PASS, with no sign-off item
-open. CI (`.ci/run`) passed on 0f0bd70 in 386 s with an empty HOME.
+Closed: the block is signed off (run 15), and `signoff/pending` is empty. CI
+(`.ci/run`) passed on 3687203 in 401 s with an empty HOME. The release run of
+the tagged commit (`make signoff`, then `signoff run signoff/cre.toml
+--release`) is recorded in runs/ once made.
 
 Open or resting on estimates:
 
-- The specification's locked limits give a planned size of 96,000 cells,
-  twice the requirement's 48,000. It stands as a project row in
-  `signoff/pending`, and the block is held to about 48,000 by its hold queue
-  depth.
-- After a core reset the lanes route by the two-way map until CONTROL is
-  written. The specification and the integration notes require software to
-  write it before traffic; holding the request ready low until the ring
-  resends its settings is not built (design review SR-3).
-- Valid and ready outputs fall with their reset pin, without a clock, so the
-  neighbours must be reset with it or synchronize (design review SR-4).
 - The macro has only a typical timing view and no power model, so paths that
-  touch it, and the power and IR figures, are estimates.
+  touch it, and the power and IR figures, are estimates. The block's port arcs
+  do not touch a macro.
+- The kit has no layout for `fakeram_256x64`. The GDS holds the twelve macros
+  as empty cells, to be replaced by the memory's own layout at assembly, and
+  the GDS-level checks cover the block without them.
 - The kit has no LVS deck: the sign-off command traces the GDS to the cells'
   pins and extracts no devices, and its DRC reads 64 of the die's 320 windows.
+- After a core reset during a migration no mode describes memory until the
+  resumed migration's fill ends, so the controller must hold the mesh stop's
+  requests, other than the reload, until then (design review SR-6 and RR-2).
 - The copier frees a stream only when no lane request whose route is still
   open lies in its stripe, so traffic into a just-completed stripe in every
   cycle would delay the free. This was not seen in the bench.
@@ -89,7 +88,8 @@ view of the kit without the withdrawn macro.
 |---|---|
 | `.ci/run` | the test command: bench, mutants and lock checks, synthesis, placement, equivalence, early sign-off, floorplan check |
 | `make signoff` | every stage from a clean tree to GDS, the own checks, then the sign-off command |
-| `make final` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make final` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC of each mode |
+| `make check-views` | the own check of every hand-off view |
 | `make bench` | the testbench runs in Verilator and the simulator |
 | `make unit` | the unit benches of the lane and the copier side |
 | `make model` | the model check of the ordering protocol (outside CI, about 5 minutes) |
@@ -107,9 +107,9 @@ view of the kit without the withdrawn macro.
 | `model/` | the Python reference model and the ordering model check |
 | `constraints/` | functional and shift-mode constraints |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts |
-| `scripts/` | kit view, own checks (scan flush, reset, floorplan, layout, feed points) |
+| `scripts/` | kit view, own checks (scan flush, reset, floorplan, layout, views, feed points, withdrawn shape), pin table |
 | `tools/` | everything that names the tools, their make includes and notes |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
-| `doc/` | [plan](doc/plan.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst), [design review](doc/design_review.rst), [model check](doc/model_check.rst) |
+| `doc/` | [plan](doc/plan.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst), [release](doc/release.rst), [design review](doc/design_review.rst), [verification](doc/verification.rst), [model check](doc/model_check.rst) |
 | `runs/` | run records, the sign-off figures and the layout picture |
 | `tests/` | unit benches, testbench vectors and model cases |
