@@ -214,8 +214,19 @@ check                                          seen failing on
 equivalence of the placed netlist (``tools/``) a netlist with one AND gate swapped for an OR
 ``scripts/scan_flush``                         a netlist with two SI connections swapped
 ``scripts/reset_check``                        a netlist whose ``chan_cp_valid`` buffer reads an undriven net
-``scripts/check_floorplan.py``                 a mirrored table bank, channels without rows, a missing DEF
-``scripts/check_layout.py``                    a DEF with its die stretched to 300 um (outline 1.984)
+``scripts/check_floorplan.py``                 a mirrored table bank, channels without rows, a missing DEF; a
+                                               synthesized netlist cut to 90% of its lines (49.8% of the
+                                               core); a floorplan setting of a 200 um wide die
+``scripts/check_layout.py``                    a DEF with its die stretched to 300 um (outline 1.984); a DEF
+                                               with a quarter of its cells removed (36,287 placed cells)
+``scripts/check_views.py``                     edited copies of the views: a LEF pin dropped, a ring pin moved
+                                               west, a setup arc removed and one raised over its budget, a
+                                               Liberty time unit changed, the slow view copied as the fast
+                                               one, a netlist naming ``fakeram7_256x256``, the shift SDC
+                                               missing or holding ``scan_en`` at 0, a GDS with one macro
+                                               deleted, a truncated Liberty, an empty LEF, Python without
+                                               klayout, a LEF 9 um taller, a LEF with VDD on M6, a LEF
+                                               without obstructions
 ``scripts/check_feed_points.py``               a configuration with one VDD feed point moved
 ``model/murphi/run.sh``                        planted ordering bugs, a missing model, a time-out
 ``scripts/check_withdrawn.py``                 a netlist and a GDS holding ``fakeram7_256x256``, a missing GDS
