@@ -161,6 +161,11 @@ from four macros that are read together, so neither adds a cycle. The buffer
 holds 128 lines at rows ``{slot, beat}``. The table holds 32,768 two-bit states,
 stripe s at row ``s[14:7]`` and entry ``s[6:0]``.
 
+The floorplan check holds every layout to the shapes, orientations and
+arrangement of this table, the release layout of run 16 included. The read
+latency of one cycle is the testbench's, since every request that is not
+parked reaches the east pins in exactly 6 cycles.
+
 Flow setup builds the run-time macro set from the installed kit without
 ``fakeram7_256x256``, so an instance of the withdrawn shape fails synthesis.
 The kit's simulation model of the macro ORs each write into the word. Simulation

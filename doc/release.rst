@@ -1,7 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 of Pudu-CRE is the block ``cre`` at the commit tagged ``v1.0``: the channel rebalance engine of one memory controller, flat on ASAP7
+Release 1.0 of Pudu-CRE is the block ``cre`` at commit 0a558ee, tagged
+``v1.0``: the channel rebalance engine of one memory controller, flat on ASAP7
 at 800 MHz, with twelve ``fakeram_256x64`` macros in place of the withdrawn
 256x256 shape. It is signed off by the sign-off command and handed to
 controller integration with the views and notes below.
@@ -37,9 +38,10 @@ run       commit       what it showed
 run 15    3687203      ``make signoff`` with ``--record``: SIGNOFF PASS, every own
                        check passed; the figures of the README and of
                        ``runs/signoff.csv``
-run 16    ``v1.0``     ``make signoff`` and ``make final`` from a clean clone
-                       with an empty HOME, then ``signoff run signoff/cre.toml
-                       --release``, recorded in ``runs/16_release.rst``
+run 16    0a558ee      ``make signoff`` from a clean clone with an empty HOME:
+                       SIGNOFF PASS with the recorded figures, every own check
+                       passed; ``make final`` found every view built; ``signoff
+                       run signoff/cre.toml --release``: SIGNOFF PASS
 ========= ============ ============================================================
 
 The records are in ``runs/``.
@@ -47,8 +49,8 @@ The records are in ``runs/``.
 Exit criteria
 -------------
 
-Signed off on the new release, with no withdrawn shape. Run 15 ended in SIGNOFF
-PASS, and the own checks printed:
+Signed off on the new release, with no withdrawn shape. Run 16 ended in SIGNOFF
+PASS in both runs of the sign-off command, and the own checks printed:
 
 ::
 
@@ -57,7 +59,7 @@ PASS, and the own checks printed:
 
 Two requests a cycle, redirect latency within 6 cycles and the paced copy rate
 while writes land in open windows, each measured in a window under 50,000
-cycles. The testbench's workload run (33,144 cycles in all) printed:
+cycles. The testbench's workload run of run 16 (33,144 cycles in all) printed:
 
 ::
 
@@ -70,7 +72,7 @@ cycles. The testbench's workload run (33,144 cycles in all) printed:
 
 A table for each structure with its old shape, new shapes and orientation,
 capacity and read latency. It is in :doc:`plan`, section Memories. The
-floorplan check of the release layout holds the layout to it:
+floorplan check of the release layout (run 16) holds the layout to it:
 
 ::
 

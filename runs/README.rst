@@ -28,6 +28,7 @@ run commit                 stage reached     setup      TNS   hold       overflo
                            check failed
 14b 3687203 (tree)         partial sign-off  +128.8 (4) 0     +7.0 (4)   0        0     29,720
 15  3687203                sign-off, PASS    +128.8 (4) 0     +7.0 (4)   0        0     29,720
+16  0a558ee (v1.0)         release, PASS     +128.8 (4) 0     +7.0 (4)   0        0     29,720
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.

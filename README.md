@@ -12,14 +12,17 @@ runs. The block `cre` is implemented flat on ASAP7 at 800 MHz, with twelve
 
 ## Targets and results
 
-Release 1.0 is the commit tagged `v1.0`. The figures below are the sign-off
-command's and the own checks' from run 15 in [runs/](runs/README.rst): `make
-signoff` in a clean clone of 3687203 with an empty HOME rebuilt every stage to
-GDS and the hand-off views, passed every own check and ended in SIGNOFF PASS.
-The tagged commit has the same RTL and flow, and adds tests and documents. The
-RTL was frozen at 5f1fa67 and changed after the freeze only for design review
-SR-3 and SR-4 (3687203), as [the plan](doc/plan.rst) lists. The sign-off
-command's main figures are recorded in [runs/signoff.csv](runs/signoff.csv).
+Release 1.0 is commit 0a558ee (tag `v1.0`). `make signoff` in a clean clone of
+that commit, with an empty HOME, rebuilt every stage to GDS and the hand-off
+views, passed every own check and ended in SIGNOFF PASS, `make final` found
+the views built, and `signoff run signoff/cre.toml --release` passed with
+nothing open (run 16 in [runs/](runs/README.rst)). The figures below are from
+that run, but for the placement row. The RTL was frozen at 5f1fa67 and changed after the freeze only for
+design review SR-3 and SR-4 (3687203), as [the plan](doc/plan.rst) lists. The
+sign-off command's main figures are recorded in
+[runs/signoff.csv](runs/signoff.csv), from run 15 on 3687203, which run 16
+reproduced exactly. [doc/release.rst](doc/release.rst) gives the release's
+contents, runs and known limitations.
 
 | target | specification | measured |
 |---|---|---|
@@ -44,15 +47,14 @@ command's main figures are recorded in [runs/signoff.csv](runs/signoff.csv).
 | clock tree (own check) | skew under 10% and insertion under 25% of the period | 55 ps skew and 239 ps insertion at SS, derates included |
 | resets | each reset alone and together, outputs only at clock edges | bench `resets` and `ring_resets`; four-state reset check of the placed netlist |
 | coverage | 90% lines and branches | 100% lines, 99.0% branches |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (run 15); 28 of 30, 20 of 20 with the tests of bab1b34 |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (27 of 30, 19 of 20 with `--seed 2`) |
 | power, workload at TT | none stated | 76.4 mW, 63.5 mW of it in the macros (their Liberty plus 3 mW each), an estimate |
 
 ## Status
 
-Closed: the block is signed off (run 15), and `signoff/pending` is empty. CI
-(`.ci/run`) passed on 3687203 in 401 s with an empty HOME. The release run of
-the tagged commit (`make signoff`, then `signoff run signoff/cre.toml
---release`) is recorded in runs/ once made.
+Closed: release 1.0 (0a558ee) is signed off, with `signoff/pending` empty, and
+its hand-off views are built and checked. CI (`.ci/run`) passed on 0a558ee in
+325 s with an empty HOME.
 
 Open or resting on estimates:
 
