@@ -214,9 +214,9 @@ check                                          seen failing on
 equivalence of the placed netlist (``tools/``) a netlist with one AND gate swapped for an OR
 ``scripts/scan_flush``                         a netlist with two SI connections swapped
 ``scripts/reset_check``                        a netlist whose ``chan_cp_valid`` buffer reads an undriven net
-``scripts/check_floorplan.py``                 a mirrored table bank, channels without rows, a missing DEF; a
-                                               synthesized netlist cut to 90% of its lines (49.8% of the
-                                               core); a floorplan setting of a 200 um wide die
+``scripts/check_floorplan.py``                 a mirrored table bank, channels without rows, a missing DEF;
+                                               synthesis figures with the cell area cut by a tenth (49.5% of
+                                               the core) or missing; a floorplan setting of a 200 um wide die
 ``scripts/check_layout.py``                    a DEF with its die stretched to 300 um (outline 1.984); a DEF
                                                with a quarter of its cells removed (36,287 placed cells)
 ``scripts/check_views.py``                     edited copies of the views: a LEF pin dropped, a ring pin moved

@@ -67,7 +67,8 @@ if {$part eq "views"} {
     -r $::env(FLOW_UTILS)/def2stream.py > $final_dir/merge.log 2>@1
 
   # constraints of each mode, with this layout's reference pins written out so that they stand without the
-  # helper they source; the flow leaves scan_en free in the functional mode, so it is held at 0 again here
+  # procedures that the source constraints call; the flow leaves scan_en free in the functional mode, so it
+  # is held at 0 again here
   set_mode func
   set_case_analysis 0 [get_ports scan_en]
   foreach mode {func shift} {

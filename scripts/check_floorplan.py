@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import json
 import re
 import sys
 from pathlib import Path
@@ -79,18 +80,6 @@ def settings(folder):
     return values
 
 
-def synthesized_area(path, sizes):
-    text = Path(path).read_text()
-    masters = re.findall(r"^\s*(\w+)\s+\S+\s*\(", text, re.M)
-    known = [master for master in masters if master in sizes]
-    unknown = {master for master in masters if master not in sizes and master not in ("module", "assign")}
-    if not known:
-        raise Unreadable(f"no cell instances found in {path}")
-    if unknown - {"cre"}:
-        raise Unreadable(f"masters without a LEF size in {path}: {sorted(unknown)[:5]}")
-    return sum(sizes[master][0] * sizes[master][1] for master in known)
-
-
 def layer_number(name):
     match = re.fullmatch(r"M(\d)", name)
     if not match:
@@ -114,7 +103,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--flow", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--netlist", required=True, help="synthesized netlist, whose area sizes the core")
+    parser.add_argument("--figures", required=True, help="synthesis figures (JSON), whose cell area sizes the core")
     args = parser.parse_args()
 
     sizes = read_lefs(args.lef)
@@ -160,9 +149,10 @@ def main():
     fixed = (float(flow.get("die_width", "nan")), float(flow.get("die_height", "nan")))
     report.check("fixed outline", abs(fixed[0] - die_width) < 0.001 and abs(fixed[1] - die_height) < 0.001,
                  f"setting {fixed[0]:.2f} x {fixed[1]:.2f} um, DEF {die_width:.2f} x {die_height:.2f} um")
-    synthesized = synthesized_area(args.netlist, sizes)
+    figures = json.loads(Path(args.figures).read_text())
+    synthesized = figures["cell_area_um2"] + sum(sizes[m.master][0] * sizes[m.master][1] for m in macros)
     report.check("synthesized utilization", abs(synthesized / core_area - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{synthesized:.1f} um2 of cells and macros in the synthesized netlist, {synthesized / core_area:.3f} of the core")
+                 f"{synthesized:.1f} um2 of synthesized cells and macros, {synthesized / core_area:.3f} of the core")
 
     # macros and their keep-outs
     def box(component):

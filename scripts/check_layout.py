@@ -2,15 +2,12 @@
 """Targets of the layout that sign-off does not measure: sizing, outline, SLVT share and the clock tree."""
 
 import argparse
-import json
 import re
 import sys
 from pathlib import Path
 
 ASPECT = 1.3
 ASPECT_TOLERANCE = 0.01
-UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.01
 # about 48,000 placed cells, taken as within a tenth
 PLANNED_CELLS = 48000
 PLANNED_CELLS_TOLERANCE = 0.10
@@ -100,14 +97,12 @@ def latencies(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--figures", required=True, help="synthesis figures (JSON)")
     parser.add_argument("--clocks", required=True, help="clock latency report of the routed layout")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
     sizes = read_lefs(args.lef)
     die, core_area, masters = read_def(args.def_file)
-    figures = json.loads(Path(args.figures).read_text())
     unknown = sorted({master for master in masters if master not in sizes})
     if unknown:
         raise Unreadable(f"masters without a LEF size: {unknown[:5]}")
@@ -118,10 +113,6 @@ def main():
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
         failed += not ok
 
-    macro_area = sum(sizes[master][0] for master in masters if sizes[master][1] == "BLOCK")
-    sized = (figures["cell_area_um2"] + macro_area) / core_area
-    check("utilization", abs(sized - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"synthesized cells and macros fill {sized:.3f} of the core, target {UTILIZATION}")
     placed = sum(sizes[master][0] for master in masters if not re.match(r"^(FILLER|DECAP)", master)) / core_area
     print(f"NOTE routed utilization: {placed:.3f} of the core (cells, taps and macros)")
 
