@@ -70,12 +70,12 @@ $(FINAL_DIR)/views.done: $(LAYOUT_DIR)/5_eco.odb flow/final.tcl $(LAYOUT_COMMON)
 	touch $@
 
 # own checks and the picture
-check-floorplan: $(LAYOUT_DIR)/2_place.odb
+check-floorplan: $(LAYOUT_DIR)/2_place.odb $(SYNTH_DIR)/figures.json
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/2_place.def --chains $(LAYOUT_DIR)/scan_chains.txt \
-	  --flow flow --netlist $(SYNTH_NETLIST) --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
+	  --flow flow --figures $(SYNTH_DIR)/figures.json --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
-check-layout: $(LAYOUT_DIR)/5_eco.odb $(SYNTH_DIR)/figures.json
-	python3 scripts/check_layout.py --def $(LAYOUT_DIR)/5_eco.def --figures $(SYNTH_DIR)/figures.json \
+check-layout: $(LAYOUT_DIR)/5_eco.odb
+	python3 scripts/check_layout.py --def $(LAYOUT_DIR)/5_eco.def \
 	  --clocks $(LAYOUT_DIR)/reports/5_eco_clocks.txt --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
 # the stream is read with the klayout module, which this Python has
