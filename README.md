@@ -54,7 +54,9 @@ contents, runs and known limitations.
 
 Closed: release 1.0 (0a558ee) is signed off, with `signoff/pending` empty, and
 its hand-off views are built and checked. CI (`.ci/run`) passed on 0a558ee in
-325 s with an empty HOME.
+325 s with an empty HOME. After the release, ef969e2 and 01a203c moved the
+synthesized-utilization bound from the layout check into the floorplan check
+only, without changing it; CI passed on 01a203c in 314 s.
 
 Open or resting on estimates:
 
