@@ -6,13 +6,11 @@ read_verilog $::env(NETLIST)
 link_design cre
 read_constraints
 
-# outline agreed with integration at the RTL freeze, 1.3 times as wide as it is
-# tall; it stays fixed when synthesis moves the area, and the floorplan check holds
-# the synthesized utilization of the core to the planned 52%
+# the specification's outline (west-east 1.3 times north-south at 52% utilization), fixed at
+# the RTL freeze so that a later synthesis does not move it; the floorplan check holds the
+# DEF's aspect and the synthesized utilization of the core
 set die_width 196.56
 set die_height 151.20
-set die_aspect 1.3
-set core_utilization 0.52
 set core_margin 2.16
 set m $core_margin
 set core_width [expr {$die_width - 2.0 * $m}]

@@ -138,14 +138,14 @@ def main():
         raise Unreadable(f"masters without a LEF size: {unknown[:5]}")
 
     # outline and utilization
-    report.check("outline", abs(die_width / die_height - ASPECT) <= 0.02 and flow.get("die_aspect") == str(ASPECT),
-                 f"die {die_width:.2f} x {die_height:.2f} um, west-east {die_width / die_height:.3f} times north-south, setting {flow.get('die_aspect')}")
+    report.check("outline", abs(die_width / die_height - ASPECT) <= 0.02,
+                 f"die {die_width:.2f} x {die_height:.2f} um, west-east {die_width / die_height:.3f} times north-south")
     macros = [component for component in components if sizes[component.master][2] == "BLOCK"]
     cells = [component for component in components if sizes[component.master][2] != "BLOCK"]
     area = sum(sizes[component.master][0] * sizes[component.master][1] for component in components)
     utilization = area / core_area
-    report.check("utilization", flow.get("core_utilization") == str(UTILIZATION) and UTILIZATION <= utilization <= UTILIZATION_PLACED_MAX,
-                 f"setting {flow.get('core_utilization')}, placed {utilization:.3f} of the core (cells, taps and macros)")
+    report.check("utilization", UTILIZATION <= utilization <= UTILIZATION_PLACED_MAX,
+                 f"placed {utilization:.3f} of the core (cells, taps and macros)")
     fixed = (float(flow.get("die_width", "nan")), float(flow.get("die_height", "nan")))
     report.check("fixed outline", abs(fixed[0] - die_width) < 0.001 and abs(fixed[1] - die_height) < 0.001,
                  f"setting {fixed[0]:.2f} x {fixed[1]:.2f} um, DEF {die_width:.2f} x {die_height:.2f} um")
