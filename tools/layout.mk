@@ -8,10 +8,15 @@ LAYOUT_SHIFT_SDC ?= $(SHIFT_SDC)
 LAYOUT_THREADS ?= 6
 LAYOUT_COMMON := flow/setup.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)
 
+# the stage whose database the views, checks and picture take: 5_eco for release 1.0, the functional
+# ECO's stage for a later release (tools/eco.mk)
+FINAL_STAGE ?= 5_eco
+
 LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PLATFORM_DIR=$(KIT_PLATFORM) FLOW_UTILS=$(FLOW_HOME)/util THREADS=$(LAYOUT_THREADS) \
   NETLIST=$(abspath $(LAYOUT_NETLIST)) SDC=$(abspath $(LAYOUT_SDC)) SHIFT_SDC=$(abspath $(LAYOUT_SHIFT_SDC)) \
   KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_MACRO_LEFS="$(KIT_MACRO_LEFS)" \
-  KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" KIT_LIBS_SS="$(KIT_LIBS_SS)" KIT_LIBS_FF="$(KIT_LIBS_FF)"
+  KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" KIT_LIBS_SS="$(KIT_LIBS_SS)" KIT_LIBS_FF="$(KIT_LIBS_FF)" \
+  FINAL_STAGE=$(FINAL_STAGE) $(ECO_ENV)
 
 # stage name, database it reads, scripts it runs
 LAYOUT_STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco
@@ -25,6 +30,9 @@ LAYOUT_STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco
 4_route_SCRIPTS := flow/route.tcl
 5_eco_FROM := $(LAYOUT_DIR)/4_route.odb
 5_eco_SCRIPTS := flow/eco.tcl
+$(ECO_STAGE)_FROM := $(ECO_START)
+$(ECO_STAGE)_SCRIPTS := flow/functional_eco.tcl $(ECO_PATCH)
+LAYOUT_STAGES += $(ECO_STAGE)
 
 define layout_stage
 $(LAYOUT_DIR)/$(1).sha: $($(1)_FROM) FORCE | $(KIT_MK)
@@ -44,21 +52,21 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
-.PHONY: floorplan place cts route eco final layout check-floorplan check-layout check-views layout-picture
+.PHONY: floorplan place cts route repair views layout check-floorplan check-layout check-views layout-picture
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_place.odb
 cts: $(LAYOUT_DIR)/3_cts.odb
 route: $(LAYOUT_DIR)/4_route.odb
-eco: $(LAYOUT_DIR)/5_eco.odb
-layout: final
+repair: $(LAYOUT_DIR)/5_eco.odb
+layout: views
 
 $(PLACED_NETLIST) $(PLACED_DEF): $(LAYOUT_DIR)/2_place.odb
 
-# hand-off views; Liberty is written one corner a session
+# hand-off views of the stage; Liberty is written one corner a session
 FINAL_DIR := $(LAYOUT_DIR)/final
-final: $(FINAL_DIR)/views.done
+views: $(FINAL_DIR)/views.done
 
-$(FINAL_DIR)/views.done: $(LAYOUT_DIR)/5_eco.odb flow/final.tcl $(LAYOUT_COMMON)
+$(FINAL_DIR)/views.done: $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/final.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(FINAL_DIR) $(LAYOUT_DIR)/logs
 	rm -f $@
 	@for part in views slow fast; do \
@@ -70,25 +78,27 @@ $(FINAL_DIR)/views.done: $(LAYOUT_DIR)/5_eco.odb flow/final.tcl $(LAYOUT_COMMON)
 	touch $@
 
 # own checks and the picture
-check-floorplan: $(LAYOUT_DIR)/2_place.odb $(SYNTH_DIR)/figures.json
-	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/2_place.def --chains $(LAYOUT_DIR)/scan_chains.txt \
+CHECK_FLOORPLAN_DEF ?= $(LAYOUT_DIR)/2_place.def
+SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+check-floorplan: $(CHECK_FLOORPLAN_DEF) $(SYNTH_DIR)/figures.json
+	python3 scripts/check_floorplan.py --def $(CHECK_FLOORPLAN_DEF) --chains $(SCAN_CHAINS) $(CHECK_FLOORPLAN_FLAGS) \
 	  --flow flow --figures $(SYNTH_DIR)/figures.json --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
-check-layout: $(LAYOUT_DIR)/5_eco.odb
-	python3 scripts/check_layout.py --def $(LAYOUT_DIR)/5_eco.def \
-	  --clocks $(LAYOUT_DIR)/reports/5_eco_clocks.txt --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
+check-layout: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+	python3 scripts/check_layout.py --def $(LAYOUT_DIR)/$(FINAL_STAGE).def \
+	  --clocks $(LAYOUT_DIR)/reports/$(FINAL_STAGE)_clocks.txt --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
 # the stream is read with the klayout module, which this Python has
 PYTHON_EXE ?= python3
-check-views: final
+check-views: views
 	$(PYTHON_EXE) scripts/check_views.py --def $(FINAL_DIR)/cre.def --lef $(FINAL_DIR)/cre.lef \
 	  --lib-slow $(FINAL_DIR)/cre_slow.lib --lib-fast $(FINAL_DIR)/cre_fast.lib --netlist $(FINAL_DIR)/cre.v \
 	  --sdc func $(FINAL_DIR)/cre_func.sdc --sdc shift $(FINAL_DIR)/cre_shift.sdc --gds $(FINAL_DIR)/cre.gds
 
 LAYOUT_PICTURE ?= $(LAYOUT_DIR)/layout.png
-layout-picture: $(LAYOUT_DIR)/5_eco.odb flow/picture.tcl
+layout-picture: $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
 	KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_MACRO_LEFS="$(KIT_MACRO_LEFS)" \
-	PICTURE_DEF=$(abspath $(LAYOUT_DIR)/5_eco.def) PICTURE_PNG=$(abspath $(LAYOUT_PICTURE)) \
+	PICTURE_DEF=$(abspath $(LAYOUT_DIR)/$(FINAL_STAGE).def) PICTURE_PNG=$(abspath $(LAYOUT_PICTURE)) \
 	PICTURE_LAYERS="M4 M7" PICTURE_PIXELS=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
