@@ -49,29 +49,43 @@ reset-check: $(PLACED_NETLIST) $(GATESIM_MODELS)
 	scripts/reset_check --netlist $(PLACED_NETLIST) --top $(TOP) --out $(RESET_CHECK_DIR) \
 	  --models $(GATESIM_MODELS) --models $(GATESIM_MACROS) --simulator "$(GATESIM)"
 
-check-feed-points: final
+check-feed-points: views
 	python3 scripts/check_feed_points.py $(SIGNOFF_CONFIG) $(BUILD)/layout/final/cre_power.toml
 
-# every stage from a clean checkout to the final layout, then sign-off and the own checks;
-# the checks all run, and the target fails at the end if any of them failed
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# every stage from a clean checkout to the final layout of release 1.0, its own checks and sign-off,
+# then the ECO of release 1.1 on that layout, its own checks and sign-off; the checks all run, and the
+# target fails at the end if any of them failed (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_CHECKS := equivalence scan-flush reset-check check-floorplan check-layout check-views check-feed-points check-withdrawn
 
 signoff:
-	rm -rf $(BUILD) $(KIT_DIR) build/signoff/$(TOP)
+	rm -rf $(BUILD) $(KIT_DIR) build/signoff/$(TOP) $(ECO_DIR) build/signoff/$(TOP)_$(ECO_NAME)
 	$(MAKE) kit
 	$(MAKE) synth
 	$(MAKE) layout
 	failed=""; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(MAKE) eco || failed="$$failed eco"; \
+	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(ECO_NAME)"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# continuous integration, one target after the other (.ci/run times each)
-CI_TARGETS := model-test ci-bench synth place equivalence early check-floorplan
-CI_CHECKS := lock,design,bench,mutants,coverage
+# the committed [frozen] except list against the ECO's removed and resized cells
+.PHONY: check-frozen-except
+check-frozen-except:
+	python3 scripts/frozen_except.py --changes $(ECO_DIR)/layout/reports/functional_eco_changes.txt --config $(ECO_CONFIG)
 
-.PHONY: ci-bench ci-targets
+# hand-off views of release 1.1 (the ECO layout) with their own check; `make views` builds release 1.0's
+.PHONY: final
+final: eco
+	$(ECO_MAKE) check-views
+
+# continuous integration, one target after the other (.ci/run times each)
+CI_TARGETS := model-test ci-bench ci-eco-bench synth place equivalence early check-floorplan
+CI_CHECKS := lock,design,bench,mutants,coverage
+CI_ECO_CHECKS := lock,design,bench,mutants
+
+.PHONY: ci-bench ci-eco-bench ci-targets
 ci:
 	for target in $(CI_TARGETS); do $(MAKE) $$target || exit 1; done
 
@@ -81,8 +95,12 @@ ci-targets:
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/$(TOP).ci -j $(THREADS)
 
+# the bench of release 1.1 and its mutants on the patched RTL
+ci-eco-bench: eco-src
+	signoff run $(ECO_CONFIG) --only $(CI_ECO_CHECKS) --out build/signoff/$(TOP)_$(ECO_NAME).ci -j $(THREADS)
+
 clean:
-	rm -rf $(BUILD) $(KIT_DIR)
+	rm -rf $(BUILD) $(KIT_DIR) $(ECO_DIR)
 
 # unit benches of the lane and the copier side
 .PHONY: unit
@@ -103,11 +121,11 @@ model-test:
 
 # pin table of the integration notes (committed; this target makes it)
 .PHONY: pin-table
-pin-table: final
+pin-table: views
 	python3 scripts/pin_table.py --def $(BUILD)/layout/final/cre.def --out doc/pins.rst
 
 # no instance of the withdrawn macro in the synthesized or final netlist, or in the GDS
 .PHONY: check-withdrawn
-check-withdrawn: final
+check-withdrawn: views
 	python3 scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) --netlist $(BUILD)/layout/final/cre.v \
 	  --gds $(BUILD)/layout/final/cre.gds

@@ -181,9 +181,14 @@ command. A write of line L = 3q + r with r below 2 waits until C has passed
 line M = 2q + r when M lies below L in the same stripe, since the write lands
 on M's old copy. C moves past a line once its write command and both beats
 have been transferred. A stripe is complete when C reaches its end. A stream is
-freed once its stripe is complete, the table rows say new map, every parked
-entry of the stripe has passed, and no lane request whose route is still open
-lies in the stripe.
+freed once its stripe is complete, the rows of both table copies say new map
+and every parked entry of the stripe has passed. Lane requests do not hold the
+free. A lane writes its table row only in a cycle in which it advances with L0
+empty, so the request then in L1 decides in that cycle, while the stream is
+still live, and every request that enters the lane later reads the new row.
+Release 1.0 also held the free while a lane request whose route was still open
+lay in the stripe, so requests to the stripe in every cycle held the stream
+for as long as they lasted.
 
 A read of line L is sent only when no lane write to L that took the old map is
 still inside a lane, and I is moved past L when the read is chosen. A copier
@@ -199,14 +204,20 @@ copies 12.8 GB/s when the arbiter accepts every command and returns data
 without gaps.
 
 Starts and frees are timed in ``clk_core`` cycles from transfers at the ports.
-A request's route is open during its first two cycles in the lane, so a stream
-is freed only in a cycle that follows two cycles in which no request to its
-stripe was transferred on the west pins, and no sooner than 15 cycles after the
-last transfer of the write that completes its stripe. With both lanes' command
-ready high from that transfer on, and no other stripe completing from 64 cycles
-before it to 26 cycles after it, the stream is freed by the first such cycle
-that is at least 26 cycles after the transfer. A freed stream can take a start
-from the second cycle after its free.
+Let T be the cycle of the last transfer of the write that completes a stripe.
+The stream is freed no sooner than T + 15. With both lanes' command ready high
+from T - 64 until the free, and no other stripe completing from T - 64 to
+T + 26, it is freed no later than T + 26, whatever requests go into the stripe.
+A low command ready stalls its lane once the east register and the skid entry
+are full, and a stalled lane cannot take its row write. The free then comes no
+later than the later of T + 26 and 10 cycles after the first cycle from which
+both command readies stay high. A freed stream can take a start from the second
+cycle after its free.
+
+In release 1.0 a request's route was open during its first two cycles in the
+lane, and a stream was freed only in a cycle that followed two cycles in which
+no request to its stripe was transferred on the west pins. Under the conditions
+above it was freed by the first such cycle at or after T + 26.
 
 The copier starts a stripe in the first cycle of migrate mode in which the start
 rule holds for it, a stream is free and the previous start lies 64 or more

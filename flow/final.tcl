@@ -3,9 +3,10 @@ source [file join [file dirname [info script]] setup.tcl]
 set final_dir $layout_dir/final
 file mkdir $final_dir
 set part $::env(FINAL_PART)
+set stage $::env(FINAL_STAGE)
 
 if {$part eq "views"} {
-  open_stage 5_eco
+  open_stage $stage
   set_propagated_clock [all_clocks]
   write_def $final_dir/cre.def
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $final_dir/cre.v
@@ -86,7 +87,7 @@ set libraries [expr {$part eq "slow" ? $::env(KIT_LIBS_SS) : $::env(KIT_LIBS_FF)
 foreach lib [concat $libraries $::env(KIT_MACRO_LIBS)] {
   read_liberty $lib
 }
-read_db $layout_dir/5_eco.odb
+read_db $layout_dir/$stage.odb
 set source [open $::env(SDC)]
 set views_sdc $final_dir/cre_views.sdc
 set target [open $views_sdc w]

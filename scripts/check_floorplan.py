@@ -18,6 +18,11 @@ RING_CHAIN = 15
 CHAIN_SPREAD = 1.10
 MY = "FN"
 R0 = "N"
+SPARE_SHARE = (0.008, 0.012)
+SPARE_MIX = ("NAND2", "NOR2", "INV", "BUF", "AOI21", "OAI21", "DFFHQN", "TIELO")
+SPARE_REACH = 1.5
+SPARE_NEAR = 15.0
+FILL = re.compile(r"^(FILLER|DECAP)")
 
 Component = collections.namedtuple("Component", "name master x y orient")
 
@@ -104,6 +109,7 @@ def main():
     parser.add_argument("--flow", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--figures", required=True, help="synthesis figures (JSON), whose cell area sizes the core")
+    parser.add_argument("--spares", help="name prefix of the spare cells, which the layout must then hold")
     args = parser.parse_args()
 
     sizes = read_lefs(args.lef)
@@ -142,7 +148,7 @@ def main():
                  f"die {die_width:.2f} x {die_height:.2f} um, west-east {die_width / die_height:.3f} times north-south")
     macros = [component for component in components if sizes[component.master][2] == "BLOCK"]
     cells = [component for component in components if sizes[component.master][2] != "BLOCK"]
-    area = sum(sizes[component.master][0] * sizes[component.master][1] for component in components)
+    area = sum(sizes[component.master][0] * sizes[component.master][1] for component in components if not FILL.match(component.master))
     utilization = area / core_area
     report.check("utilization", UTILIZATION <= utilization <= UTILIZATION_PLACED_MAX,
                  f"placed {utilization:.3f} of the core (cells, taps and macros)")
@@ -357,7 +363,8 @@ def main():
         traced[chain] = order[::-1]
     scan_flops = {c.name for c in cells if c.master.startswith("SDFH")}
     in_chains = collections.Counter(name for order in traced.values() for name in order)
-    plain_flops = [c.name for c in cells if re.match(r"DFF[HL]Q", c.master)]
+    spare = (lambda name: bool(args.spares) and name.startswith(args.spares))
+    plain_flops = [c.name for c in cells if re.match(r"DFF[HL]Q", c.master) and not spare(c.name)]
     report.check("chains traced", not faults and len(traced) == SCAN_CHAINS,
                  f"{SCAN_CHAINS} chains from scan_in[i] to scan_out[i]" + (f"; {faults[:3]}" if faults else ""))
     report.check("chain membership", set(in_chains) == scan_flops and max(in_chains.values(), default=0) == 1 and not plain_flops,
@@ -372,8 +379,52 @@ def main():
     ends = [traced[chain][-1] for chain in range(SCAN_CHAINS) if traced[chain] and re.search(r"[./]stage1\$", traced[chain][-1])]
     report.check("chain ends", not ends, "no chain ends on a synchronizer's first stage" + (f"; {ends}" if ends else ""))
 
+    if args.spares:
+        check_spares(report, args.spares, cells, rows, flow)
+
     print(f"{'FAIL' if report.failed else 'PASS'}: {report.failed} of the floorplan and scan checks failed")
     return 1 if report.failed else 0
+
+
+def check_spares(report, prefix, cells, rows, flow):
+    """Spare clusters: their share of the placed cells, each cluster's mix, their reach over the rows, and
+    one beside the copier and each lane."""
+    placed = [cell for cell in cells if not FILL.match(cell.master) and not cell.master.startswith("TAPCELL")]
+    clusters = collections.defaultdict(list)
+    for cell in placed:
+        if cell.name.startswith(prefix):
+            clusters[cell.name[len(prefix):].split("_")[0]].append(cell)
+    count = sum(len(members) for members in clusters.values())
+    share = count / len(placed)
+    report.check("spare cells", SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+                 f"{count} spare cells in {len(clusters)} clusters, {100 * share:.2f}% of {len(placed)} placed cells")
+    short = [key for key, members in clusters.items()
+             if not all(any(re.match(kind + r"x", cell.master) for cell in members) for kind in SPARE_MIX)]
+    report.check("spare mix", clusters and not short, f"every cluster holds {', '.join(SPARE_MIX)}" + (f"; short: {short[:5]}" if short else ""))
+
+    centres = [(sum(c.x for c in members) / len(members), sum(c.y for c in members) / len(members)) for members in clusters.values()]
+    pitch = max(float(flow.get("spare_pitch_x", "nan")), float(flow.get("spare_pitch_y", "nan")))
+    farthest = 0.0
+    for left, bottom, width in rows:
+        for step in range(0, int(width), 5):
+            x, y = left + step, bottom
+            farthest = max(farthest, min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres) if centres else float("inf"))
+    report.check("spare spread", farthest <= SPARE_REACH * pitch,
+                 f"every row site within {farthest:.1f} um of a cluster, at most {SPARE_REACH} times the {pitch:.1f} um pitch")
+
+    missing = []
+    for unit in ("u_copier", "u_lane0", "u_lane1"):
+        members = [cell for cell in placed if re.match(unit + r"[./]", cell.name)]
+        if not members:
+            missing.append(unit)
+            continue
+        cx = sum(cell.x for cell in members) / len(members)
+        cy = sum(cell.y for cell in members) / len(members)
+        cx, cy = min(((min(max(cx, left), left + width), bottom) for left, bottom, width in rows),
+                     key=lambda point: (point[0] - cx) ** 2 + (point[1] - cy) ** 2)
+        if not centres or min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for x, y in centres) > SPARE_NEAR:
+            missing.append(unit)
+    report.check("spares by the logic", not missing, f"a cluster within {SPARE_NEAR} um of the row site nearest to the copier's and each lane's centre of cells" + (f"; none by {missing}" if missing else ""))
 
 
 if __name__ == "__main__":
