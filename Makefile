@@ -36,13 +36,18 @@ early: $(PLACED_DEF)
 model:
 	model/murphi/run.sh
 
+# the model check of release 1.1, on the patched copy
+.PHONY: eco-model
+eco-model: eco-src
+	$(ECO_SRC)/model/murphi/run.sh
+
 # own checks of the placed netlist
 SCAN_FLUSH_DIR := $(BUILD)/scan_flush
 RESET_CHECK_DIR := $(BUILD)/reset_check
 
 .PHONY: scan-flush reset-check check-feed-points
 scan-flush: $(PLACED_NETLIST) $(GATESIM_MODELS)
-	scripts/scan_flush --netlist $(PLACED_NETLIST) --top $(TOP) --out $(SCAN_FLUSH_DIR) \
+	scripts/scan_flush --netlist $(PLACED_NETLIST) --top $(TOP) --out $(SCAN_FLUSH_DIR) $(SCAN_FLUSH_FLAGS) \
 	  --models $(GATESIM_MODELS) --models $(GATESIM_MACROS) --simulator "$(GATESIM)"
 
 reset-check: $(PLACED_NETLIST) $(GATESIM_MODELS)

@@ -66,9 +66,11 @@ MC-1  fatal     For lines 0 and 1, M is the line itself, so No wait where M is t
 MC-2  fatal     A request hits a stream in L0 as the        A freed stream stays free for a       pipeline model; ``stripe_end``
                 stream is freed and restarted, and L1       cycle, and a held L1 redoes its
                 compares it with the new stripe's pointers. match.
-MC-3  fatal     A request held in L1 reads the old table    The copier frees a stream only when   ``stripe_end`` (lane 0 held with a
-                row across the completion's row write and   no undecided lane request lies in     copied line in L1 across the completion)
-                is still in L1 when the stream is freed.    its stripe.
+MC-3  fatal     A request held in L1 reads the old table    Release 1.0: the copier frees a       ``stripe_end`` (lane 0 held with a
+                row across the completion's row write and   stream only when no undecided lane    copied line in L1 across the completion)
+                is still in L1 when the stream is freed.    request lies in its stripe. Release
+                                                            1.1 relies on the row write taking
+                                                            an advancing cycle instead (ER-1).
 MC-4  minor     A read held on the old map in one lane is   The specification limits the read     message model
                 performed after the other lane's new-map    guarantee to requests on one lane.
                 write to its line.
@@ -142,3 +144,49 @@ RR-4  minor     After a core reset the ring reads back PACE Specification and th
                 and RESUME values that the core no longer   notes' sequences: PACE is written
                 uses.                                       again after a core reset.
 ===== ========= =========================================== ===================================== ==========================================
+
+Release 1.1 changes the stream free (interface, Copier): lane requests no
+longer hold it. Before its RTL patch was written, the proposed rule was read by
+a reader who had no part in it, from the requirements, the plan, the
+specification and the rule alone, with the RTL of release 1.0 and a prototype
+of the change in simulation. The reader ran the twelve testbench runs and 90
+variants of a run of its own with traffic into the freed stripe and the next
+one. The reset cases and ER-5 were reasoned only. Its cases follow.
+
+===== ========= =========================================== ===================================== ==========================================
+id    severity  failing case                                fix                                   test or run
+===== ========= =========================================== ===================================== ==========================================
+ER-1  none      A request held in L1 across the row write,  No fault: a lane writes its row only  ``free_traffic`` (command ready low from
+                with one lane's copy written and the        in a cycle in which it advances with  the completion), ``stripe_end``
+                other's not.                                L0 empty, so the request in L1 leaves
+                                                            it in that cycle, while the stream is
+                                                            live. A stalled lane takes no write,
+                                                            so nothing is freed meanwhile.
+ER-2  none      The freed stream restarts on a new stripe   No fault: the stream is not live for  ``eight_streams`` (stripe 24 starts in
+                while requests to the old stripe, parked    the two cycles after its free, so no  the freed stream while stripe 16 is read
+                entries and requests parking in L2 and L3   window hit outlives it, and every     every cycle), ``free_traffic``
+                are still in the lanes.                     entry of a finished stream has passed
+                                                            by T + 6.
+ER-3  none      A core reset between the row write and the  No fault: one synchronized reset      ``resets``; not simulated in the cycle of
+                free, or in the cycle of the free.          clears the copier, both lanes, their  the free itself
+                                                            queues and the pending bits at one
+                                                            edge, and wins over the free.
+ER-4  none      Both command readies low from the           No fault: neither lane writes its     ``free_traffic`` (low-ready variant)
+                completing transfer on, then high again in  row until it advances, and the free
+                either order.                               follows the later write. The bound
+                                                            for a low command ready is stated.
+ER-5  minor     Readies low before T, while the row write   Specification: the bound needs both   none: specification only
+                of a stripe completed earlier is still      readies high from T - 64 on.
+                waiting and a start is queued behind it,
+                delay the free to T + 28.
+ER-6  serious   The specification, the testbench and the    Fixed: the specification states the   ``eight_streams`` and ``free_traffic``
+                pipeline model still state the 1.0 rule,    1.1 rule and marks the 1.0 one, and   on the patched RTL; ``make model``
+                and the testbench asserts that the stream   the bench and model patches in eco/
+                stays held under steady traffic.            follow it.
+ER-7  minor     The prototype kept the lane-request check   Fixed: eco/rtl_stream_free.patch      the ECO's equivalence run
+                as dead logic.                              deletes it.
+ER-8  minor     The pipeline model, with two hold entries,  Stated in :doc:`model_check`; the     ``free_traffic`` (low-ready variant)
+                never holds L1, so it cannot show the case  bench covers a held L1.
+                that the 1.1 rule rests on.
+===== ========= =========================================== ===================================== ==========================================
+

@@ -209,9 +209,10 @@ The stream is freed no sooner than T + 15. With both lanes' command ready high
 from T - 64 until the free, and no other stripe completing from T - 64 to
 T + 26, it is freed no later than T + 26, whatever requests go into the stripe.
 A low command ready stalls its lane once the east register and the skid entry
-are full, and a stalled lane cannot take its row write. The free then comes no
-later than the later of T + 26 and 10 cycles after the first cycle from which
-both command readies stay high. A freed stream can take a start from the second
+are full, and a stalled lane cannot take its row write. With both command
+readies high from T - 64 to T, each cycle from T to the free in which a lane's
+command ready is low moves that bound one cycle later, counted for each lane
+(two cycles for a cycle in which both are low). A freed stream can take a start from the second
 cycle after its free.
 
 In release 1.0 a request's route was open during its first two cycles in the

@@ -158,12 +158,43 @@ text to change.
    cleared it takes the old map. The stream may be freed only after the request
    that was in L1 during the row write has left L1, in both lanes. The same
    wait is needed before the first read of a started stream, for a request that
-   registered no hit before the stream went live.
+   registered no hit before the stream went live. Release 1.1 meets this by
+   the row write instead, as the section below describes.
 4. A read held in one lane with the old map can be performed after a write to
    its line through the new map on the other lane, and returns the value from
    before that write. This is the stated freedom between lanes, but the
    sentence that every lane read finds the last value written from any lane
    holds only for requests ordered on one lane.
+
+Release 1.1 stream free
+-----------------------
+
+The patch ``eco/model_stream_free.patch`` changes the pipeline model to the
+stream free of release 1.1, and ``make eco-model`` runs the patched copy.
+
+- The table row write takes a cycle in which L0 holds no request, made by
+  dropping the lane's request ready, and in which L1 is not held. The lane's
+  stages move one by one into free stages, so a held L1 stands for a lane that
+  does not advance.
+- The stream is freed two cycles after the completion row write once no entry
+  is pending, whatever requests L0 and L1 hold. Because the row write takes a
+  cycle in which L0 holds no request and the request in L1 moves on, every
+  request in L1 after the write has read the new row. The invariant "no open
+  route holds a table entry older than the completion row" checks this from
+  the free on. Setting ``FREE_WAITS_FOR_LANE`` gives the release 1.0 rule,
+  under which the free also waits until L0 and L1 hold no request.
+- The wait for the request that was in L1 during the row write, before the
+  free and before a started stream's first read, is gone. With the new write
+  condition it never held anything back.
+
+Neither rule gives a counterexample. The 1.1 model explores exactly the states
+of the 1.0 model, because at this size L1 is never held, so the new write
+condition never delays a write. The case that the 1.1 rule rests on, a held L1
+across the row write, is therefore left to the bench (``free_traffic`` with a
+low command ready). Steady traffic that holds the 1.0 free for ever is not seen
+either, since the liveness properties only ask that the migration can end. A
+run with three hold entries and no liveness properties passed 3.5 million
+states in about 8 minutes without an error and was stopped unfinished.
 
 Resets
 ------
@@ -196,6 +227,9 @@ pipeline         write of line 3 waits for C past 2     current data at the mapp
                  (DR-2)                                 location
 pipeline         freeing clears the hit in L1           read returns another line     591,055
 pipeline         free waits for the L1 request          none (not reached)            805,436
+pipeline, 1.1    row write waits for an empty L0, and   no open route holds a table   147,337
+                 the free waits two cycles              entry older than the
+                                                        completion row
 ================ ====================================== ============================= ==========
 
 Each failure is written up as a bench case in ``tests/cases/murphi_*.txt``.
@@ -211,6 +245,15 @@ model           states     rules fired    time (s)  verdict
 cre_messages    3,439,056  14,757,440     75        no error
 cre_pipeline    805,436    13,236,272     236       no error
 =============== ========== ============== ========= ===========
+
+The release 1.1 model (``make eco-model``), one thread, same machine:
+
+=============================== ========== ============== ========= ===========
+model                           states     rules fired    time (s)  verdict
+=============================== ========== ============== ========= ===========
+cre_pipeline                    805,436    13,236,272     239       no error
+cre_pipeline, 1.0 free rule     814,428    13,320,976     240       no error
+=============================== ========== ============== ========= ===========
 
 About half of each time is spent proving the liveness properties. The pipeline
 model is close to the limit, so a larger queue, a second lane or more lane

@@ -207,8 +207,9 @@ The die is a rectangle 1.3 times as wide as it is tall. Its core area was sized
 as the synthesized cell area plus the twelve macros (702.2 um2 each, 8,427 um2
 in all), divided by 0.52. At the RTL freeze that gave a die of 196.56 by
 151.20 um (29,720 um2) with a core of 192.24 by 146.88 um inside a 2.16 um
-margin. This outline is agreed with integration and is fixed in the floorplan
-script, so a later synthesis does not move it. The floorplan check holds the
+margin. This is the specification's outline (west-east 1.3 times north-south at 52%
+utilization), fixed in the floorplan script at the RTL freeze, so a later
+synthesis does not move it. The floorplan check holds the
 synthesized cells and macros to 52% of that core within one point. Lane 0 runs
 along the north half and lane 1 along the south half, from their west pins to
 their east pins.
@@ -299,3 +300,53 @@ first CONTROL write reaches the core                    line 4 after a completed
 reset pins sampled by their synchronizers at assertion  design review SR-4, valid and  3687203
 too; ports gated from the synchronized reset alone      ready fell between clock edges
 ======================================================= ============================== =========
+
+Release 1.0's RTL and testbench are locked. A later change to them is a patch
+in ``eco/``, which ``make eco`` applies to a copy under ``build/``.
+
+=============================================== ============================== =====================
+change after release 1.0                        reason                         patch
+=============================================== ============================== =====================
+lane requests no longer hold the stream free    steady reads of a completed    rtl_stream_free,
+                                                stripe held its stream for as  tb_stream_free,
+                                                long as they lasted            model_stream_free
+=============================================== ============================== =====================
+
+Functional ECO
+--------------
+
+Release 1.1 is made on the routed database of release 1.0, whose cells stay
+where they are. The patched RTL is synthesized with the 1.0 settings. A
+register-by-register equivalence run of the 1.0 and the patched netlist names
+the registers whose next state differs (for the stream free, ``freeing`` and
+the eight ``live`` bits of the copier). Their fan-in cones are copied from the
+patched netlist into the database as new cells, joined to its registers,
+macros and ports by name, and each changed register's data pin moves onto its
+new cone. Gates that then drive nothing are removed back along the old cones.
+New cells start at the centre of the pins that they connect to and are
+legalized with every other cell locked. Timing repair runs only on a miss, on
+new cells only. The router then reroutes the nets whose pins changed, and the
+fill is placed again.
+
+The same ECO places spare cells for later metal-only fixes, about 1% of the
+placed cells. A cluster holds one each of NAND2x1, NOR2x1, BUFx2, AOI21x1,
+OAI21x1 and DFFHQNx1, two INVx2 and a TIELOx1 that ties every input of the
+cluster low. Its outputs are open. The mix covers an inverted or gated enable,
+a repaired polarity, a mux built from AOI and OAI, a buffered long net and one
+register stage, which are the usual late fixes in a control block. The flop is
+a plain flop with its clock and data tied low, so it is not in a scan chain
+and has no clock. Sign-off takes it as a spare (tied inputs, no load), and the
+scan flush and floorplan checks leave spare cells out of the chain rules by
+their ``spare_`` names.
+
+Clusters stand on a grid of 21.6 by 21.6 um (400 sites by 80 rows) over the
+core. Where the grid point falls in a macro or its halo, the cluster moves to
+the nearest row inside the same grid square, and squares without rows get no
+cluster. One more cluster stands at the row nearest to the centre of the
+copier's cells and of each lane's, where later fixes are most likely. On the
+1.0 floorplan that gives 59 clusters of 9 cells (531 cells, 1.08% of the
+placed cells), and every row site lies within 32 um of a cluster, so a spare
+gate is at most a few tens of um of wire from any cell. The floorplan check
+holds the share to 0.8 to 1.2%, every cluster's mix, the reach to 1.5 times the
+pitch, and a cluster within 15 um of the copier's and each lane's centre.
+

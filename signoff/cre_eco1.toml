@@ -117,3 +117,32 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # written by scripts/frozen_except.py --write from the ECO's change report, and checked against it by make eco-checks
 except = ["_50496_", "_50497_", "_60703_", "_60932_", "_66883_", "_66884_", "_66885_", "_66886_", "_66887_", "_66888_", "_66891_", "_66892_", "_66893_", "_66894_", "_66895_", "_66896_", "_66897_", "_66898_", "_66899_", "_66900_", "_66901_", "_66902_", "_66903_", "_66904_", "_66905_", "_66906_", "_66907_", "_66908_", "_66909_", "_66910_", "_66911_", "_66912_", "_66913_", "_66914_", "_66915_", "_66916_", "_66917_", "_66918_", "_66919_", "_66920_", "_66921_", "_66922_", "_66923_", "_66924_", "_66925_", "_66926_", "_66927_", "_66928_", "_66929_", "_66930_", "_66931_", "_66932_", "_66933_", "_66934_", "_66935_", "_66936_", "_66937_", "_66938_", "_66939_", "_66940_", "_66941_", "_66942_", "_66943_", "_66944_", "_66945_", "_66946_", "_66947_", "_66948_", "_66949_", "_66950_", "_66951_", "_66952_", "_66953_", "_66954_", "_66955_", "_66956_", "_66957_", "_66958_", "_66959_", "_66960_", "_66961_", "_66962_", "_66963_", "_66964_", "_66965_", "_66966_", "_66967_", "_66968_", "_66969_", "_66970_", "_66971_", "_66972_", "_66973_", "_66974_", "_66975_", "_66976_", "_66977_", "_66978_", "_66979_", "_66980_", "_66981_", "_66982_", "_66983_", "_66984_", "_66985_", "_66986_", "_66987_", "_66988_", "_66989_", "_66990_", "_66991_", "_66993_", "_66994_", "_66995_", "_66996_", "_67000_", "_67001_", "_67002_", "_67003_", "_67004_", "_67005_", "_67006_", "_67007_", "_67008_", "_67009_", "_67010_", "_67011_", "_67012_", "_67013_", "_67014_", "_67015_", "_67016_", "_67017_", "_67018_", "_67021_", "_67022_", "_67023_", "_67024_", "_67025_", "_67026_", "_67027_", "_67028_", "_67029_", "_67030_", "_67031_", "_67032_", "_67033_", "_67034_", "_67035_", "_67036_", "_67037_", "_67038_", "_67039_", "_67040_", "_67042_", "_67043_", "_67044_", "_67045_", "_67046_", "_67047_", "_67048_", "_67049_", "_67050_", "_67114_", "_67115_", "_67555_", "rebuffer2499", "rebuffer2686", "rebuffer2687", "rebuffer2688", "rebuffer2689", "rebuffer2690", "rebuffer2691", "rebuffer2692", "remap4477", "remap4497", "remap4498", "remap4499", "remap4629", "remap4630", "remap4695", "remap4922", "remap4923"]
 reason = "the ECO removes the gates of the changed registers' old cones, which drive nothing once the registers take their new cones"
+
+# release 1.1 goals; the bounds come from the patch's own estimate (doc/plan.rst, Functional ECO): 113 cone
+# cells, 531 spares and up to a tenth of the cone again in repair buffers, no released cell moved or resized,
+# and the 462 nets whose pins change, with as many again for neighbours that the router moves
+[[goal]]
+figure = "cells_added"
+max = 656
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 924
+
+# first read of the stripe that takes the freed stream, from T: the free by T + 26, the start 2 cycles later,
+# the first read 5 cycles after the start with up to ten reads of other stripes between, 4 cycles each at PACE 16
+[[goal]]
+figure = "bench_free_cycles"
+max = 73
+
+[[goal]]
+figure = "bench_free_low_cycles"
+max = 73

@@ -20,7 +20,7 @@ ECO_BASE_NETLIST := build/$(TOP)/synth/$(TOP).v
 ECO_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" FINAL_STAGE=$(ECO_STAGE) \
   SIGNOFF_CONFIG=$(ECO_CONFIG) PLACED_NETLIST=$(ECO_DIR)/layout/final/$(TOP).v \
   CHECK_FLOORPLAN_DEF=$(ECO_DIR)/layout/final/$(TOP).def SCAN_CHAINS=build/$(TOP)/layout/scan_chains.txt \
-  CHECK_FLOORPLAN_FLAGS="--spares spare_"
+  CHECK_FLOORPLAN_FLAGS="--spares spare_" SCAN_FLUSH_FLAGS="--spares spare_"
 
 ifndef ECO_INNER
 .PHONY: eco eco-src eco-synth eco-checks
