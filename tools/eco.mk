@@ -63,7 +63,7 @@ $(ECO_POINTS): eco-synth $(ECO_BASE_NETLIST) | $(KIT_MK)
 	  ok = code == 1 and diagnosis.get("undecided") == 0 and not comparison.get("differences_truncated") \
 	       and len(points) == diagnosis.get("failing_found") and points; \
 	  print("eco: eqcheck exit %d, %d changed points, %s undecided" % (code, len(points), diagnosis.get("undecided"))); \
-	  open(sys.argv[2], "w").write("".join(point + "\n" for point in points)) if ok else sys.exit("eco: the changed points are not all decided")' \
+	  open(sys.argv[2], "w").write("".join(point + "\n" for point in points)) if ok else sys.exit("eco: nothing to patch" if code == 0 else "eco: the changed points are not all decided")' \
 	  $(ECO_EQ_DIR) $@
 	@cat $@
 

@@ -4,21 +4,23 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl design.json
+# gatesyn's thread count is pinned, so that a netlist repeats whatever THREADS the run is given
+SYNTH_THREADS := 6
 
 .PHONY: synth synth-figures
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/figures.json
 
 $(SYNTH_DIR)/inputs.sha: FORCE | $(KIT_MK)
 	@mkdir -p $(@D)
-	@{ gatesyn --version; echo "params $(SYNTH_PARAMS) threads $(THREADS)"; \
+	@{ gatesyn --version; echo "params $(SYNTH_PARAMS) threads $(SYNTH_THREADS)"; \
 	   sha256sum $(SYNTH_INPUTS) $(KIT_LIBS_SS) $(KIT_MACRO_LIBS) $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs changed"; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports $@
 	mkdir -p $(SYNTH_DIR)/reports
-	@echo "synthesis of $(TOP) at $(THREADS) threads"
-	@SYNTH_OUT=$(abspath $(SYNTH_DIR)) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) \
+	@echo "synthesis of $(TOP) at $(SYNTH_THREADS) threads"
+	@SYNTH_OUT=$(abspath $(SYNTH_DIR)) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(TOP) \
 	SYNTH_RTL="$(abspath $(RTL_FILES))" SYNTH_SDC=$(abspath $(FUNC_SDC)) \
 	SYNTH_LIBS="$(KIT_LIBS_SS)" SYNTH_MACRO_LIBS="$(KIT_MACRO_LIBS)" \
 	SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)" \
