@@ -118,6 +118,11 @@ unit: $(GATESIM_MODELS)
 runs-picture: layout-picture
 	convert $(LAYOUT_PICTURE) -resize 560x -colors 48 -strip runs/layout.png
 
+# the same picture of the release 1.1 layout
+.PHONY: eco-picture
+eco-picture: eco
+	$(ECO_MAKE) runs-picture
+
 # the reference model's self-test and its vectors
 .PHONY: model-test
 model-test:

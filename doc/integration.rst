@@ -10,12 +10,14 @@ program the block.
 Views
 -----
 
-``make final`` builds every view from the routed and repaired layout, and
-``make check-views`` checks that each holds what integration reads from it
-(``scripts/check_views.py``).
+``make final`` builds every view of release 1.1 from its ECO layout, in
+``build/eco1/layout/final``, and checks that each holds what integration reads
+from it (``scripts/check_views.py``). ``make views`` and ``make check-views``
+do the same for release 1.0, from its routed and repaired layout, in
+``build/cre/layout/final``. The files are the same for both.
 
 ============ ====================================== ================================================
-view         file in ``build/cre/layout/final``     how it is made
+view         file in the ``final`` folder           how it is made
 ============ ====================================== ================================================
 layout       ``cre.gds``                            the routed DEF streamed with the kit's cell
                                                     layouts merged in
@@ -48,6 +50,26 @@ The macro has a typical timing view only, and it is read at both corners with
 twice the block's derate. Paths that touch a macro are estimates for that
 reason. None of the block's port arcs do: the worst SS and best FF path of
 every mesh, channel and ring port starts and ends at a flip-flop.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes the copier's stream free (:doc:`interface`, Copier) by a
+functional ECO on the routed layout of release 1.0. For integration:
+
+- Ports, pins, pin order, the outline and the supply pins are unchanged. The
+  sign-off command's frozen check holds them to release 1.0's layout, and the
+  pin table below is valid for both.
+- The LEF is unchanged: the one built from the ECO layout equals release
+  1.0's, byte for byte.
+- The timing views, the SPEF, the netlist and the GDS are rebuilt and must be
+  taken again. The netlist has the new cells of the change and the spare cells.
+- The block holds 59 clusters of spare cells (names ``spare_N_KIND``), inputs
+  tied low and outputs open, for later metal-only fixes. Their outputs drive
+  nothing, and their flops are not in a scan chain.
+- Clocks, resets, the power feed, the register ring and the software sequences
+  are unchanged. A stream is now freed within a bound whatever traffic the mesh
+  stop sends into a completed stripe, so the controller needs no rule for it.
 
 Pins
 ----
