@@ -49,6 +49,7 @@
       "build/eco1/src/tb/cre_tb.sv"
     ],
     "inc": [
+      "build/eco1/src",
       "build/eco1/src/tb"
     ],
     "data": [
@@ -67,8 +68,7 @@
       "+test=resets",
       "+test=ring_resets",
       "+test=ring",
-      "+test=copy_rate",
-      "+test=free_traffic"
+      "+test=copy_rate"
     ],
     "timescale": "1ns/1ps"
   },
