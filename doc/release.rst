@@ -1,5 +1,40 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Pudu-CRE is release 1.0 with one functional change, made as an
+ECO on the routed layout of release 1.0: a copier stream is freed within a
+bound from its stripe's completion, whatever traffic the mesh stop sends into
+the stripe (:doc:`interface`, Copier). In release 1.0 steady reads of a
+just-completed stripe held its stream for as long as they lasted. The same ECO
+adds 59 clusters of spare cells for later metal-only fixes (:doc:`plan`,
+Functional ECO).
+
+================================= ===========================================================
+item                              where
+================================= ===========================================================
+RTL, testbench and model changes  ``eco/rtl_stream_free.patch``, ``eco/tb_stream_free.patch``,
+                                  ``eco/model_stream_free.patch``, applied by ``make eco`` to
+                                  a copy in ``build/eco1/src``
+ECO stage                         ``flow/functional_eco.tcl`` on release 1.0's routed database
+sign-off configuration            ``signoff/cre_eco1.toml``, with the locked limits, a
+                                  ``[frozen]`` table and its own goals
+views                             ``make final``: the same views as release 1.0, in
+                                  ``build/eco1/layout/final``
+================================= ===========================================================
+
+For integration nothing changes at the ports, pins, outline, LEF, clocks,
+resets, power feed or register ring. The timing views, the SPEF, the netlist
+and the GDS are rebuilt and must be taken again (:doc:`integration`, Changes in
+release 1.1). Release 1.0 stays buildable: ``make views`` rebuilds its layout
+and views, and ``make signoff`` signs off both releases.
+
+@RELEASE11@
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Pudu-CRE is the block ``cre`` at commit 0a558ee, tagged
 ``v1.0``: the channel rebalance engine of one memory controller, flat on ASAP7
@@ -8,7 +43,7 @@ at 800 MHz, with twelve ``fakeram_256x64`` macros in place of the withdrawn
 controller integration with the views and notes below.
 
 Contents
---------
+~~~~~~~~
 
 ================================= ===========================================================
 item                              where
@@ -20,7 +55,7 @@ flow                              ``flow/``, ``tools/``, ``Makefile``
 sign-off configuration            ``signoff/``
 specification and plan            :doc:`interface`, :doc:`plan`
 integration notes, pin table      :doc:`integration`
-views                             ``make final``: GDS, LEF, Liberty at SS and FF, netlist,
+views                             ``make views``: GDS, LEF, Liberty at SS and FF, netlist,
                                   SPEF and the SDC of each mode, in
                                   ``build/cre/layout/final``
 ================================= ===========================================================
@@ -30,7 +65,7 @@ RTL was frozen at 5f1fa67 and changed after the freeze only at 3687203, for
 design review SR-3 and SR-4.
 
 Runs behind the figures
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ========= ============ ============================================================
 run       commit       what it showed
@@ -47,7 +82,7 @@ run 16    0a558ee      ``make signoff`` from a clean clone with an empty HOME:
 The records are in ``runs/``.
 
 Exit criteria
--------------
+~~~~~~~~~~~~~
 
 Signed off on the new release, with no withdrawn shape. Run 16 ended in SIGNOFF
 PASS in both runs of the sign-off command, and the own checks printed:
@@ -85,7 +120,7 @@ The read latency of one cycle is the testbench's: every request that is not
 parked reaches the east pins in exactly 6 cycles, table read included.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - The macro has a typical timing view only and no power model. Paths that
   touch a macro, the power and the IR drop are estimates. The block's port
@@ -103,5 +138,5 @@ Known limitations
   migrate mode (design review SR-6 and RR-2).
 - The copier frees a stream only when no lane request whose route is still
   open lies in its stripe. Traffic into a just-completed stripe in every cycle
-  would delay the free. This was not seen in the testbench.
+  delays the free for as long as it lasts. Release 1.1 removes this.
 - The mutant survivors and their analysis are in :doc:`verification`.

@@ -70,6 +70,59 @@ window and 368 parked behind a same-line request that it leaves out),
 ``requests_per_cycle`` 2.000 from 24,000 requests in 12,000 cycles, and
 ``copy_gbps`` 12.800 from 4,000 lines.
 
+Release 1.1 testbench
+---------------------
+
+Release 1.1 changes the bench by ``eco/tb_stream_free.patch``, which ``make
+eco-src`` applies to a copy under ``build/eco1/src``. The free checks follow
+the 1.1 rule: a stream's free is bounded from the completing transfer alone,
+and each cycle of a low command ready moves the bound one cycle later. The
+``eight_streams`` run now expects stripe 24 to start while stripe 16 is read in
+every cycle, and then runs the stream-free cases, since the sign-off command
+takes at most twelve runs. Each case resumes 44 lines before a stripe's end, so
+that all eight streams are live when it completes and the next stripe can only
+take the freed stream.
+
+============================ ===================================================================
+case                         contents
+============================ ===================================================================
+one stripe                   lane 0 reads stripe 16 in every cycle for 2,400 cycles from its
+                             completion; stripe 24 must start within the bound
+four complete stripes        lane 0 alternates stripes 17 (just completed) and 15, lane 1
+                             stripes 16 and 14, each stripe read every second cycle for 2,400
+                             cycles; stripe 25 must start within the bound. Four stripes that
+                             complete close together are out of reach, since only the resume
+                             point's stripe completes soon after a start.
+low command ready            five restarts on stripe 18 with lane 0's command ready low for 1,
+                             8, 40 and 200 cycles and lane 1's for 40, from the second cycle
+                             after the completion, with reads of the stripe in every cycle
+============================ ===================================================================
+
+The bound is judged at the ports: the latest start is the later of T + 28 plus
+the low cycles, the previous start plus 64, and the start rule, and at most ten
+reads of other stripes may come between it and the stripe's first read. Each
+case also holds the copy rate from the completion to 12.8 GB/s within 10% and
+checks that each lane with traffic took at least 95% of its reads. The run
+prints ``FIGURE free_cycles`` (54 cycles from the completing transfer to the
+next stripe's first read) and ``FIGURE free_low_cycles`` (53, the same less the
+low cycles). A probe of the copier's free signal in a throwaway build, not in
+the patch, showed the free at T + 17 in every case with command ready high and
+no later than T + 17 plus the low cycles in 464 cases of lows and toggling. The
+port check is coarser than that: a free up to about 25 cycles beyond the bound
+would pass it.
+
+On the RTL of release 1.0 the patched bench fails, with the stream held for as
+long as the reads last:
+
+::
+
+   ERROR cycle 13537: stripe 24 sent no read by cycle 13537, 11 reads of other stripes after its latest start at cycle 13495; stripe 16 completed at cycle 13182
+   ERROR cycle 20166: stripe 24 did not start in the 2400 cycles in which stripe 16 was read from its completion
+   ERROR cycle 26102: stripe 25 did not start in the 2400 cycles in which stripe 17 was read from its completion
+
+Not tested: command ready low before the completing transfer (ER-5), and lanes
+whose traffic leaves them partly empty during the row write.
+
 Resets are checked against a model of each two-stage synchronizer. Every valid
 and ready output must work normally at the first two edges after its reset pin
 falls and be low from the third, or from the fourth when the pin moved within
@@ -230,4 +283,10 @@ equivalence of the placed netlist (``tools/``) a netlist with one AND gate swapp
 ``scripts/check_feed_points.py``               a configuration with one VDD feed point moved
 ``model/murphi/run.sh``                        planted ordering bugs, a missing model, a time-out
 ``scripts/check_withdrawn.py``                 a netlist and a GDS holding ``fakeram7_256x256``, a missing GDS
+``scripts/check_floorplan.py`` spare cells     the ECO layout with one cluster's NOR2 removed (spare mix), and
+                                               with every spare removed (share, mix, spread, by the logic)
+``scripts/scan_flush`` with spares             the ECO netlist without ``--spares``: 59 plain flip-flops
+``scripts/frozen_except.py``                   the ECO configuration with one removed cell left out of its list
+``scripts/eco_cones.py``                       a changed point naming a register that the netlist lacks
+changed points of the ECO (``tools/``)         the patched netlist against itself: nothing to patch
 ============================================== ==============================================================

@@ -15,3 +15,21 @@ cre,setup_slack_ns,0.128828
 cre,synth_cells,39905
 cre,timed_endpoints,45110
 cre,wire_length_um,393824
+cre_eco1,bench_copy_gbps,12.8
+cre_eco1,bench_free_cycles,54
+cre_eco1,bench_free_low_cycles,53
+cre_eco1,bench_latency_cycles,6
+cre_eco1,bench_requests_per_cycle,2
+cre_eco1,cell_area_um2,7873.81
+cre_eco1,core_area_um2,28236.2
+cre_eco1,die_area_um2,29719.9
+cre_eco1,excepted_endpoints,352
+cre_eco1,exceptions,22
+cre_eco1,hold_slack_ns,0.007135
+cre_eco1,max_delays_ns,11.25
+cre_eco1,period_ns,1.25
+cre_eco1,power_mw,76.429
+cre_eco1,setup_slack_ns,0.128874
+cre_eco1,synth_cells,39620
+cre_eco1,timed_endpoints,45110
+cre_eco1,wire_length_um,396983
