@@ -29,10 +29,12 @@ run commit                 stage reached     setup      TNS   hold       overflo
 14b 3687203 (tree)         partial sign-off  +128.8 (4) 0     +7.0 (4)   0        0     29,720
 15  3687203                sign-off, PASS    +128.8 (4) 0     +7.0 (4)   0        0     29,720
 16  0a558ee (v1.0)         release, PASS     +128.8 (4) 0     +7.0 (4)   0        0     29,720
+17  45a3055 (tree), ECO    sign-off, PASS    +128.9 (4) 0     +7.1 (4)   0        0     29,720
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.
 (3) about, from the 186.6 um core. (4) the sign-off command's figure.
+ECO: the functional ECO of release 1.1 on run 16's layout.
 (tree) the working tree that became that commit.
 
 ``runs/signoff.csv`` is written by the sign-off command (``make signoff
