@@ -256,6 +256,32 @@ Of the draw with ``--seed 2``:
   within the specification's 16 cycles, at most 14 cycles after the later of
   the two events of that bound, where the unchanged design took at most 13.
 
+Mutants of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the patched RTL and bench (``signoff/cre_eco1.toml``) the default draw
+catches 28 of 30 general and 20 of 20 control mutants, and ``--seed 2`` 27 of
+30 and 19 of 20, as for release 1.0. The survivors are those of release 1.0,
+in the hold queue, the row builder, the divider and the release bubble, outside
+the patched free. Their arguments above still hold. The pending bit's is
+stronger in 1.1: every parked entry of a finished stream has passed by a few
+cycles after the completing transfer, and the free comes at least 15 cycles
+after it, so the bit no longer moves the free at all.
+
+The first ``--seed 2`` draw on the patched bench had one survivor that release
+1.0's bench caught: stream 4 taking stream 0's finished flag. Release 1.0's
+``eight_streams`` caught it only because the 1.0 rule held stream 0 while
+stripe 20 started on stream 4. Under 1.1 stream 0 is freed first and takes the
+next stripe itself. The bench now runs a case at the end of ``eight_streams``
+in which both command readies are low from just before stripe 16 completes
+until after stripe 20 starts, so the completion's row write and the free wait
+while stream 4 starts beside a finished stream 0. The mutant then fails with
+``stripe 20, with lines left to read from offset 00000005, sent none of 8
+consecutive copier reads``. The same mutant for another stream (stream k
+taking the flag of stream k xor 4) survives: only the resume point's stripe can
+complete in a short run, and streams fill from 0 upward, so no other stream's
+partner finishes while it is live.
+
 Own checks
 ----------
 

@@ -138,7 +138,10 @@ free_cycles (bench)             no free under    54 (goal at most 73)
                                 traffic
 =============================== ================ ================
 
-The two mutant survivors of the patched RTL are those of release 1.0 (the hold
+A ``--seed 2`` draw of mutants on the patched RTL left one survivor that
+release 1.0's bench had caught (stream 4 taking stream 0's finished flag), and
+the bench gained a case for it (:doc:`../doc/verification`); the draw then gave
+27 of 30 and 19 of 20, as for release 1.0. The two default-draw survivors of the patched RTL are those of release 1.0 (the hold
 queue's pending bit and ``flight[49]``), outside the patched logic, and are
 argued in :doc:`../doc/verification`. The IR drop and power rest on the macro's
 assumed 3 mW and are estimates, as in release 1.0.

@@ -6,57 +6,64 @@ channel select and channel address of two requests a cycle, and, when a DIMM is
 hot-added to a controller's empty third channel, migrates memory from the
 two-way interleave to the modulo-3 interleave in the background while traffic
 runs. The block `cre` is implemented flat on ASAP7 at 800 MHz, with twelve
-256x64 SRAM macros in place of the withdrawn 256x256 ones.
+256x64 SRAM macros in place of the withdrawn 256x256 ones. Release 1.1 is the
+current release.
 
-![layout of cre: table rows north and south, write-back buffer block east](runs/layout.png)
+![layout of cre, release 1.1: table rows north and south, write-back buffer block east](runs/layout.png)
 
 ## Targets and results
 
-Release 1.0 is commit 0a558ee (tag `v1.0`). `make signoff` in a clean clone of
-that commit, with an empty HOME, rebuilt every stage to GDS and the hand-off
-views, passed every own check and ended in SIGNOFF PASS, `make final` found
-the views built, and `signoff run signoff/cre.toml --release` passed with
-nothing open (run 16 in [runs/](runs/README.rst)). The figures below are from
-that run, but for the placement row. The RTL was frozen at 5f1fa67 and changed after the freeze only for
-design review SR-3 and SR-4 (3687203), as [the plan](doc/plan.rst) lists. The
-sign-off command's main figures are recorded in
-[runs/signoff.csv](runs/signoff.csv), from run 15 on 3687203, which run 16
-reproduced exactly. [doc/release.rst](doc/release.rst) gives the release's
-contents, runs and known limitations.
+Release 1.1 is commit f860b0e (tag `v1.1`). It is release 1.0 with one change,
+made as a functional ECO on release 1.0's routed layout: a copier stream is now
+freed within a bound from its stripe's completion, whatever traffic goes into
+the stripe, where release 1.0 held it for as long as reads of the stripe came
+in every cycle. The same ECO places 59 clusters of spare cells for later
+metal-only fixes. `make signoff` in a clean clone of f860b0e, with an empty
+HOME, rebuilt release 1.0 to GDS, passed its own checks and gave SIGNOFF PASS
+with the record check, then ran the ECO, passed every own check on the ECO
+layout and gave SIGNOFF PASS for `signoff/cre_eco1.toml`. `make final` found
+the 1.1 views built and checked, and `signoff run signoff/cre_eco1.toml
+--release` passed with nothing open (run 18 in [runs/](runs/README.rst)). The
+figures below are from that run. Release 1.0 (0a558ee, tag `v1.0`, run 16)
+still builds from this tree to the same layout, byte for byte. The sign-off
+command's main figures of both are in [runs/signoff.csv](runs/signoff.csv).
+[doc/release.rst](doc/release.rst) gives each release's contents, runs and
+known limitations.
 
-| target | specification | measured |
-|---|---|---|
-| `clk_core` at SS 0.63 V 100 C, setup | 800 MHz, 35 ps uncertainty, 5% OCV | +128.8 ps slack, TNS 0 (routed, extracted) |
-| same, after global placement | WNS no worse than -60 ps | +123.8 ps, TNS 0 (run 14b) |
-| hold at SS, TT and FF, both modes | 8 ps uncertainty | +7.0 ps worst (FF) |
-| shift mode, both clocks | 100 MHz | +1,016 ps setup, +7.0 ps hold |
-| `clk_ring` | 100 MHz, asynchronous | met (in the slack above) |
-| port budgets | mesh 560 ps, channel 500 ps, ring 4 ns | `sdc` and `slack` pass; port skew 11.2 ps; the Liberty view leaves every neighbour its budget (own check) |
-| request latency, west to east pins | at most 6 cycles | 6 (bench, every request not parked) |
-| throughput | 2 requests a cycle | 2.000 (bench, 12,000-cycle window) |
-| copy rate at PACE 16 | at most 12.8 GB/s, paced | 12.800 GB/s (bench, with lane writes in open windows) |
-| memories | twelve 256x64, no 256x256 | 12 `fakeram_256x64`; no `fakeram7_256x256` in the netlists or the GDS (own check) |
-| placed cells | about 48,000 | 48,626 (own check, within a tenth); synthesis 39,905; the size ceiling is 96,000 |
-| hold queue depth | 16 to 48 entries, nearest 48,000 cells | 22 entries a lane |
-| outline | rectangle, west-east 1.3 x north-south, 29,100 to 30,300 um2 | 196.56 x 151.20 um (1.300), 29,720 um2, fixed in the floorplan |
-| utilization | 52% | 51.7% sized from synthesis; 58% routed with taps and repair |
-| SLVT share | at most 32% of cells | 0.1% (60 cells) |
-| signal layers | M1 to M7 | M2 to M7 (M1 for pin access only) |
-| static IR drop, each rail | within 3%, macros at 3 mW | 0.88% (6.13 mV) on VSS, 0.71% on VDD, fed at the controller's 21.6 um strap crossings, an estimate |
-| DRC, LVS, router | no error beyond a stock block's | 0 router violations; DRC only in the classes stock blocks break; LVS traced to every cell pin |
-| clock tree (own check) | skew under 10% and insertion under 25% of the period | 55 ps skew and 239 ps insertion at SS, derates included |
-| resets | each reset alone and together, outputs only at clock edges | bench `resets` and `ring_resets`; four-state reset check of the placed netlist |
-| coverage | 90% lines and branches | 100% lines, 99.0% branches |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (27 of 30, 19 of 20 with `--seed 2`) |
-| power, workload at TT | none stated | 76.4 mW, 63.5 mW of it in the macros (their Liberty plus 3 mW each), an estimate |
+| target | specification | release 1.1 (run 18) | release 1.0 (run 16) |
+|---|---|---|---|
+| `clk_core` at SS 0.63 V 100 C, setup | 800 MHz, 35 ps uncertainty, 5% OCV | +128.9 ps slack, TNS 0 (routed, extracted) | +128.8 ps |
+| hold at SS, TT and FF, both modes | 8 ps uncertainty | +7.1 ps worst (FF) | +7.0 ps |
+| shift mode, both clocks | 100 MHz | +1,016 ps setup, +7.1 ps hold | +1,016 ps, +7.0 ps |
+| `clk_ring` | 100 MHz, asynchronous | met (in the slack above) | met |
+| port budgets | mesh 560 ps, channel 500 ps, ring 4 ns | `sdc` and `slack` pass; port skew 11.2 ps; the Liberty view leaves every neighbour its budget (own check) | the same |
+| request latency, west to east pins | at most 6 cycles | 6 (bench, every request not parked) | 6 |
+| throughput | 2 requests a cycle | 2.000 (bench, 12,000-cycle window) | 2.000 |
+| copy rate at PACE 16 | at most 12.8 GB/s, paced | 12.800 GB/s (bench, with lane writes in open windows) | 12.800 GB/s |
+| stream free under reads of the stripe in every cycle | within the specification's bound (T + 26) | next stripe's first read 54 cycles after T (bench `free_cycles`, goal at most 73) | never while the reads last |
+| memories | twelve 256x64, no 256x256 | 12 `fakeram_256x64`; no `fakeram7_256x256` in the netlists or the GDS (own check) | the same |
+| placed cells | about 48,000 | 49,091, of them 531 spare cells (1.08%) | 48,626 |
+| ECO changes | placement of every released cell kept | 648 cells added, 183 removed, 0 moved, 0 resized, 690 nets rerouted (frozen check and goals) | -- |
+| outline | rectangle, west-east 1.3 x north-south, 29,100 to 30,300 um2 | 196.56 x 151.20 um (1.300), 29,720 um2 | the same |
+| utilization | 52% | 51.6% sized from synthesis; 58% routed | 51.7%; 58% |
+| SLVT share | at most 32% of cells | 0.1% (65 cells) | 0.1% (60 cells) |
+| signal layers | M1 to M7 | M2 to M7 (M1 for pin access only) | the same |
+| static IR drop, each rail | within 3%, macros at 3 mW | 0.88% (6.13 mV) on VSS, 0.71% on VDD, an estimate | the same |
+| DRC, LVS, router | no error beyond a stock block's | 0 router violations; DRC only in the classes stock blocks break; LVS traced to every cell pin | the same |
+| clock tree (own check) | skew under 10% and insertion under 25% of the period | 55 ps skew and 239 ps insertion at SS, derates included | the same |
+| resets | each reset alone and together, outputs only at clock edges | bench `resets` and `ring_resets`; four-state reset check of the final netlist | the same |
+| coverage | 90% lines and branches | 100% lines, 99.0% branches | 100%, 99.0% |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (@SEED2@ with `--seed 2`) | 28 of 30, 20 of 20 |
+| power, workload at TT | none stated | 76.4 mW, 63.5 mW of it in the macros, an estimate | 76.4 mW |
 
 ## Status
 
-Closed: release 1.0 (0a558ee) is signed off, with `signoff/pending` empty, and
-its hand-off views are built and checked. CI (`.ci/run`) passed on 0a558ee in
-325 s with an empty HOME. After the release, ef969e2 and 01a203c moved the
-synthesized-utilization bound from the layout check into the floorplan check
-only, without changing it; CI passed on 01a203c in 314 s.
+Closed: release 1.1 (f860b0e) is signed off, with `signoff/pending` empty for
+both configurations, and its hand-off views are built and checked. The stream
+free under steady traffic, open in release 1.0, is closed by it. Release 1.0
+stays signed off and buildable (`make views`, `signoff run signoff/cre.toml`).
+CI (`.ci/run`) passed on 45a3055 in 531 s with an empty HOME, with the ECO's
+bench and mutants on the patched RTL.
 
 Open or resting on estimates:
 
@@ -71,9 +78,13 @@ Open or resting on estimates:
 - After a core reset during a migration no mode describes memory until the
   resumed migration's fill ends, so the controller must hold the mesh stop's
   requests, other than the reload, until then (design review SR-6 and RR-2).
-- The copier frees a stream only when no lane request whose route is still
-  open lies in its stripe, so traffic into a just-completed stripe in every
-  cycle would delay the free. This was not seen in the bench.
+- The stream-free bound is judged at the ports, where a free up to about 25
+  cycles late would pass; the exact free cycle was seen only by a probe. Four
+  stripes completing close together are out of reach of the bench, so the
+  four-stripe case reads one just-completed and three complete stripes. A
+  command ready low before the completing transfer (design review ER-5) is
+  covered by the specification's condition, not by a test. The pipeline model
+  cannot reach a held L1, which the bench covers.
 - Mutant survivors and the parts of the protocol that the model check leaves
   out are listed in [doc/verification.rst](doc/verification.rst) and
   [doc/model_check.rst](doc/model_check.rst).
@@ -90,14 +101,16 @@ view of the kit without the withdrawn macro.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: bench, mutants and lock checks, synthesis, placement, equivalence, early sign-off, floorplan check |
-| `make signoff` | every stage from a clean tree to GDS, the own checks, then the sign-off command |
-| `make final` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC of each mode |
-| `make check-views` | the own check of every hand-off view |
-| `make bench` | the testbench runs in Verilator and the simulator |
+| `.ci/run` | the test command: bench, mutants and lock checks of both releases, synthesis, placement, equivalence, early sign-off, floorplan check |
+| `make signoff` | both releases from a clean tree: release 1.0 to GDS with its own checks and sign-off, then the ECO with its own checks and sign-off |
+| `make final` | the hand-off views of release 1.1 (GDS, LEF, Liberty per corner, netlist, SPEF, SDC of each mode) and their own check |
+| `make views`, `make check-views` | the same for release 1.0 |
+| `make eco` | the ECO of release 1.1 on release 1.0's routed layout: patched copy of the sources, synthesis, changed registers, layout stage, views |
+| `make eco-checks` | the own checks of the ECO layout |
+| `make bench` | the testbench of release 1.0 in Verilator and the simulator; the 1.1 testbench runs in `build/eco1/src` (`tb/run.sh`) |
 | `make unit` | the unit benches of the lane and the copier side |
-| `make model` | the model check of the ordering protocol (outside CI, about 5 minutes) |
-| `make runs-picture` | the layout picture above |
+| `make model`, `make eco-model` | the model check of the ordering protocol, of release 1.0 and 1.1 (outside CI, about 5 minutes) |
+| `make eco-picture` | the layout picture above |
 
 `build/` should be a link to a folder outside the checkout, for example
 `ln -s /var/cache/pudu-build build`.
@@ -110,10 +123,11 @@ view of the kit without the withdrawn macro.
 | `tb/` | the self-checking testbench and the macro's simulation model |
 | `model/` | the Python reference model and the ordering model check |
 | `constraints/` | functional and shift-mode constraints |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, repair, functional ECO and view scripts |
 | `scripts/` | kit view, own checks (scan flush, reset, floorplan, layout, views, feed points, withdrawn shape), pin table |
 | `tools/` | everything that names the tools, their make includes and notes |
-| `signoff/` | sign-off configuration, the specification's locked limits, open items |
+| `signoff/` | sign-off configurations of both releases, the specification's locked limits, open items |
+| `eco/` | release 1.1's patches of the RTL, testbench and model, and its design description |
 | `doc/` | [plan](doc/plan.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst), [release](doc/release.rst), [design review](doc/design_review.rst), [verification](doc/verification.rst), [model check](doc/model_check.rst) |
 | `runs/` | run records, the sign-off figures and the layout picture |
 | `tests/` | unit benches, testbench vectors and model cases |
