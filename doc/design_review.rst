@@ -156,7 +156,7 @@ one. The reset cases and ER-5 were reasoned only. Its cases follow.
 ===== ========= =========================================== ===================================== ==========================================
 id    severity  failing case                                fix                                   test or run
 ===== ========= =========================================== ===================================== ==========================================
-ER-1  none      A request held in L1 across the row write,  No fault: a lane writes its row only  ``free_traffic`` (command ready low from
+ER-1  none      A request held in L1 across the row write,  No fault: a lane writes its row only  ``eight_streams`` (command ready low from
                 with one lane's copy written and the        in a cycle in which it advances with  the completion), ``stripe_end``
                 other's not.                                L0 empty, so the request in L1 leaves
                                                             it in that cycle, while the stream is
@@ -164,14 +164,14 @@ ER-1  none      A request held in L1 across the row write,  No fault: a lane wri
                                                             so nothing is freed meanwhile.
 ER-2  none      The freed stream restarts on a new stripe   No fault: the stream is not live for  ``eight_streams`` (stripe 24 starts in
                 while requests to the old stripe, parked    the two cycles after its free, so no  the freed stream while stripe 16 is read
-                entries and requests parking in L2 and L3   window hit outlives it, and every     every cycle), ``free_traffic``
+                entries and requests parking in L2 and L3   window hit outlives it, and every     every cycle)
                 are still in the lanes.                     entry of a finished stream has passed
                                                             by T + 6.
 ER-3  none      A core reset between the row write and the  No fault: one synchronized reset      ``resets``; not simulated in the cycle of
                 free, or in the cycle of the free.          clears the copier, both lanes, their  the free itself
                                                             queues and the pending bits at one
                                                             edge, and wins over the free.
-ER-4  none      Both command readies low from the           No fault: neither lane writes its     ``free_traffic`` (low-ready variant)
+ER-4  none      Both command readies low from the           No fault: neither lane writes its     ``eight_streams`` (low-ready cases)
                 completing transfer on, then high again in  row until it advances, and the free
                 either order.                               follows the later write. The bound
                                                             for a low command ready is stated.
@@ -179,13 +179,13 @@ ER-5  minor     Readies low before T, while the row write   Specification: the b
                 of a stripe completed earlier is still      readies high from T - 64 on.
                 waiting and a start is queued behind it,
                 delay the free to T + 28.
-ER-6  serious   The specification, the testbench and the    Fixed: the specification states the   ``eight_streams`` and ``free_traffic``
-                pipeline model still state the 1.0 rule,    1.1 rule and marks the 1.0 one, and   on the patched RTL; ``make model``
+ER-6  serious   The specification, the testbench and the    Fixed: the specification states the   ``eight_streams`` on the patched RTL;
+                pipeline model still state the 1.0 rule,    1.1 rule and marks the 1.0 one, and   ``make eco-model``
                 and the testbench asserts that the stream   the bench and model patches in eco/
                 stays held under steady traffic.            follow it.
 ER-7  minor     The prototype kept the lane-request check   Fixed: eco/rtl_stream_free.patch      the ECO's equivalence run
                 as dead logic.                              deletes it.
-ER-8  minor     The pipeline model, with two hold entries,  Stated in :doc:`model_check`; the     ``free_traffic`` (low-ready variant)
+ER-8  minor     The pipeline model, with two hold entries,  Stated in :doc:`model_check`; the     ``eight_streams`` (low-ready cases)
                 never holds L1, so it cannot show the case  bench covers a held L1.
                 that the 1.1 rule rests on.
 ===== ========= =========================================== ===================================== ==========================================

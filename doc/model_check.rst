@@ -190,7 +190,7 @@ stream free of release 1.1, and ``make eco-model`` runs the patched copy.
 Neither rule gives a counterexample. The 1.1 model explores exactly the states
 of the 1.0 model, because at this size L1 is never held, so the new write
 condition never delays a write. The case that the 1.1 rule rests on, a held L1
-across the row write, is therefore left to the bench (``free_traffic`` with a
+across the row write, is therefore left to the bench (``eight_streams`` with a
 low command ready). Steady traffic that holds the 1.0 free for ever is not seen
 either, since the liveness properties only ask that the migration can end. A
 run with three hold entries and no liveness properties passed 3.5 million
