@@ -30,6 +30,13 @@ include tools/synth.mk $(filter-out tools/synth.mk,$(sort $(wildcard tools/*.mk)
 bench:
 	tb/run.sh
 
+# the testbench of release 1.1 on the patched copy; its script takes the simulator's command line from tools/
+.PHONY: eco-bench
+eco-bench: eco-src
+	mkdir -p $(ECO_SRC)/tools
+	cp tools/gatesim.mk $(ECO_SRC)/tools/
+	BUILD=$(abspath $(ECO_DIR))/bench $(ECO_SRC)/tb/run.sh
+
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS)
 
@@ -112,6 +119,12 @@ clean:
 unit: $(GATESIM_MODELS)
 	tests/unit/lane/run.sh "$(GATESIM)"
 	tests/unit/copier/run.sh "$(GATESIM)"
+
+# the unit benches of release 1.1 on the patched copy
+.PHONY: eco-unit
+eco-unit: eco-src $(GATESIM_MODELS)
+	cd $(ECO_SRC) && tests/unit/lane/run.sh "$(GATESIM)"
+	cd $(ECO_SRC) && tests/unit/copier/run.sh "$(GATESIM)"
 
 # small copy of the layout picture for runs/ (committed; this target makes it)
 .PHONY: runs-picture

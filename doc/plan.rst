@@ -309,7 +309,8 @@ change after release 1.0                        reason                         p
 =============================================== ============================== =====================
 lane requests no longer hold the stream free    steady reads of a completed    rtl_stream_free,
                                                 stripe held its stream for as  tb_stream_free,
-                                                long as they lasted            model_stream_free
+                                                long as they lasted            unit_stream_free,
+                                                                               model_stream_free
 =============================================== ============================== =====================
 
 Functional ECO

@@ -16,6 +16,7 @@ Functional ECO).
 item                              where
 ================================= ===========================================================
 RTL, testbench and model changes  ``eco/rtl_stream_free.patch``, ``eco/tb_stream_free.patch``,
+                                  ``eco/unit_stream_free.patch``,
                                   ``eco/model_stream_free.patch``, applied by ``make eco`` to
                                   a copy in ``build/eco1/src``
 ECO stage                         ``flow/functional_eco.tcl`` on release 1.0's routed database

@@ -120,6 +120,12 @@ long as the reads last:
    ERROR cycle 20166: stripe 24 did not start in the 2400 cycles in which stripe 16 was read from its completion
    ERROR cycle 26102: stripe 25 did not start in the 2400 cycles in which stripe 17 was read from its completion
 
+The copier's unit bench held the 1.0 rule too: with an undecided lane probe of
+the stripe held, it expected no free. ``eco/unit_stream_free.patch`` turns that
+into a check that the stream is freed while the probe is held, which fails on
+the 1.0 RTL (``stream of stripe 40 not freed while an undecided request of its
+stripe is held``) and passes on the patched one (``make eco-unit``).
+
 Not tested: command ready low before the completing transfer (ER-5), and lanes
 whose traffic leaves them partly empty during the row write.
 

@@ -107,8 +107,8 @@ view of the kit without the withdrawn macro.
 | `make views`, `make check-views` | the same for release 1.0 |
 | `make eco` | the ECO of release 1.1 on release 1.0's routed layout: patched copy of the sources, synthesis, changed registers, layout stage, views |
 | `make eco-checks` | the own checks of the ECO layout |
-| `make bench` | the testbench of release 1.0 in Verilator and the simulator; the 1.1 testbench runs in `build/eco1/src` (`tb/run.sh`) |
-| `make unit` | the unit benches of the lane and the copier side |
+| `make bench`, `make eco-bench` | the testbench of release 1.0, and of release 1.1 on the patched copy, in Verilator and the simulator |
+| `make unit`, `make eco-unit` | the unit benches of the lane and the copier side, of release 1.0 and 1.1 |
 | `make model`, `make eco-model` | the model check of the ordering protocol, of release 1.0 and 1.1 (outside CI, about 5 minutes) |
 | `make eco-picture` | the layout picture above |
 
