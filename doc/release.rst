@@ -32,7 +32,26 @@ and the GDS are rebuilt and must be taken again (:doc:`integration`, Changes in
 release 1.1). Release 1.0 stays buildable: ``make views`` rebuilds its layout
 and views, and ``make signoff`` signs off both releases.
 
-@RELEASE11@
+Release 1.1 is commit b8b8787, tagged ``v1.1``. In a clean clone of it with an
+empty HOME, ``make signoff`` gave SIGNOFF PASS for release 1.0 (record check
+included) and for the ECO configuration, every own check passed on both
+layouts, ``make final`` found the 1.1 views built and checked, and ``signoff
+run signoff/cre_eco1.toml --release`` passed with nothing open (run 18). The
+ECO added 648 cells (113 of the new cones, 4 repair buffers, 531 spare cells),
+removed 183, moved and resized none, and rerouted 690 nets. Setup slack at SS
+is +128.9 ps and hold slack at FF +7.1 ps. The stream-free case gives 54 cycles
+from the completing transfer to the next stripe's first read while the stripe
+is read in every cycle.
+
+Known limitations of release 1.1 are those of release 1.0 below, except the
+stream free, and these:
+
+- The stream-free bound is judged at the ports, where a free up to about 25
+  cycles late would pass. Four stripes completing close together are out of
+  reach of the bench. A command ready low before the completing transfer
+  (design review ER-5) rests on the specification's condition alone.
+- The pipeline model cannot reach a held L1, the case that the 1.1 rule rests
+  on. The bench covers it.
 
 Release 1.0
 -----------

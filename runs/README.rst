@@ -30,6 +30,7 @@ run commit                 stage reached     setup      TNS   hold       overflo
 15  3687203                sign-off, PASS    +128.8 (4) 0     +7.0 (4)   0        0     29,720
 16  0a558ee (v1.0)         release, PASS     +128.8 (4) 0     +7.0 (4)   0        0     29,720
 17  45a3055 (tree), ECO    sign-off, PASS    +128.9 (4) 0     +7.1 (4)   0        0     29,720
+18  b8b8787 (v1.1), ECO    release, PASS     +128.9 (4) 0     +7.1 (4)   0        0     29,720
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.

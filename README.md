@@ -13,12 +13,12 @@ current release.
 
 ## Targets and results
 
-Release 1.1 is commit f860b0e (tag `v1.1`). It is release 1.0 with one change,
+Release 1.1 is commit b8b8787 (tag `v1.1`). It is release 1.0 with one change,
 made as a functional ECO on release 1.0's routed layout: a copier stream is now
 freed within a bound from its stripe's completion, whatever traffic goes into
 the stripe, where release 1.0 held it for as long as reads of the stripe came
 in every cycle. The same ECO places 59 clusters of spare cells for later
-metal-only fixes. `make signoff` in a clean clone of f860b0e, with an empty
+metal-only fixes. `make signoff` in a clean clone of b8b8787, with an empty
 HOME, rebuilt release 1.0 to GDS, passed its own checks and gave SIGNOFF PASS
 with the record check, then ran the ECO, passed every own check on the ECO
 layout and gave SIGNOFF PASS for `signoff/cre_eco1.toml`. `make final` found
@@ -53,17 +53,18 @@ known limitations.
 | clock tree (own check) | skew under 10% and insertion under 25% of the period | 55 ps skew and 239 ps insertion at SS, derates included | the same |
 | resets | each reset alone and together, outputs only at clock edges | bench `resets` and `ring_resets`; four-state reset check of the final netlist | the same |
 | coverage | 90% lines and branches | 100% lines, 99.0% branches | 100%, 99.0% |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (@SEED2@ with `--seed 2`) | 28 of 30, 20 of 20 |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (27 of 30, 19 of 20 with `--seed 2`) | 28 of 30, 20 of 20 |
 | power, workload at TT | none stated | 76.4 mW, 63.5 mW of it in the macros, an estimate | 76.4 mW |
 
 ## Status
 
-Closed: release 1.1 (f860b0e) is signed off, with `signoff/pending` empty for
+Closed: release 1.1 (b8b8787) is signed off, with `signoff/pending` empty for
 both configurations, and its hand-off views are built and checked. The stream
 free under steady traffic, open in release 1.0, is closed by it. Release 1.0
 stays signed off and buildable (`make views`, `signoff run signoff/cre.toml`).
-CI (`.ci/run`) passed on 45a3055 in 531 s with an empty HOME, with the ECO's
-bench and mutants on the patched RTL.
+CI (`.ci/run`) passed on 06bb798 in 471 s with an empty HOME, with the ECO's
+bench and mutants on the patched RTL; b8b8787 changed only the copier's unit
+bench, which CI does not run.
 
 Open or resting on estimates:
 
