@@ -63,3 +63,4 @@ nets rerouted                   --               690 (goal at most 924)
 CI (``.ci/run``) passed on 06bb798, whose sources differ from b8b8787 only in
 the copier's unit bench, in 471 s with an empty HOME. Not run on b8b8787:
 ``make model`` and ``make eco-model`` (run 17's figures stand), and CI itself.
+CI then passed on 4d2a213, which records this run, in 438 s with an empty HOME.

@@ -62,9 +62,8 @@ Closed: release 1.1 (b8b8787) is signed off, with `signoff/pending` empty for
 both configurations, and its hand-off views are built and checked. The stream
 free under steady traffic, open in release 1.0, is closed by it. Release 1.0
 stays signed off and buildable (`make views`, `signoff run signoff/cre.toml`).
-CI (`.ci/run`) passed on 06bb798 in 471 s with an empty HOME, with the ECO's
-bench and mutants on the patched RTL; b8b8787 changed only the copier's unit
-bench, which CI does not run.
+CI (`.ci/run`) passed on 4d2a213 in 438 s with an empty HOME, with the ECO's
+bench and mutants on the patched RTL.
 
 Open or resting on estimates:
 
