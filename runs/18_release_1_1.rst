@@ -16,7 +16,7 @@ The own checks, each printed once for release 1.0 and once for the ECO layout:
 
 ::
 
-   equivalence: Verdict: EQUIVALENT (exit 0)
+   equivalence of the final netlist with the RTL: proved (make equivalence)
    SCAN FLUSH PASS
    RESET CHECK PASS
    PASS: 0 of the floorplan and scan checks failed

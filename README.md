@@ -33,6 +33,7 @@ known limitations.
 | target | specification | release 1.1 (run 18) | release 1.0 (run 16) |
 |---|---|---|---|
 | `clk_core` at SS 0.63 V 100 C, setup | 800 MHz, 35 ps uncertainty, 5% OCV | +128.9 ps slack, TNS 0 (routed, extracted) | +128.8 ps |
+| same, after global placement | WNS no worse than -60 ps | the 1.0 placement, which the ECO keeps | +123.8 ps, TNS 0 (run 14b) |
 | hold at SS, TT and FF, both modes | 8 ps uncertainty | +7.1 ps worst (FF) | +7.0 ps |
 | shift mode, both clocks | 100 MHz | +1,016 ps setup, +7.1 ps hold | +1,016 ps, +7.0 ps |
 | `clk_ring` | 100 MHz, asynchronous | met (in the slack above) | met |
@@ -42,7 +43,8 @@ known limitations.
 | copy rate at PACE 16 | at most 12.8 GB/s, paced | 12.800 GB/s (bench, with lane writes in open windows) | 12.800 GB/s |
 | stream free under reads of the stripe in every cycle | within the specification's bound (T + 26) | next stripe's first read 54 cycles after T (bench `free_cycles`, goal at most 73) | never while the reads last |
 | memories | twelve 256x64, no 256x256 | 12 `fakeram_256x64`; no `fakeram7_256x256` in the netlists or the GDS (own check) | the same |
-| placed cells | about 48,000 | 49,091, of them 531 spare cells (1.08%) | 48,626 |
+| placed cells | about 48,000 | 49,091, of them 531 spare cells (1.08%); synthesis 39,620; the size ceiling is 96,000 | 48,626; synthesis 39,905 |
+| hold queue depth | 16 to 48 entries, nearest 48,000 cells | 22 entries a lane | the same |
 | ECO changes | placement of every released cell kept | 648 cells added, 183 removed, 0 moved, 0 resized, 690 nets rerouted (frozen check and goals) | -- |
 | outline | rectangle, west-east 1.3 x north-south, 29,100 to 30,300 um2 | 196.56 x 151.20 um (1.300), 29,720 um2 | the same |
 | utilization | 52% | 51.6% sized from synthesis; 58% routed | 51.7%; 58% |
@@ -53,7 +55,7 @@ known limitations.
 | clock tree (own check) | skew under 10% and insertion under 25% of the period | 55 ps skew and 239 ps insertion at SS, derates included | the same |
 | resets | each reset alone and together, outputs only at clock edges | bench `resets` and `ring_resets`; four-state reset check of the final netlist | the same |
 | coverage | 90% lines and branches | 100% lines, 99.0% branches | 100%, 99.0% |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (27 of 30, 19 of 20 with `--seed 2`) | 28 of 30, 20 of 20 |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20; 27 of 30, 19 of 20 with `--seed 2` (working tree of 06bb798, see run 17) | 28 of 30, 20 of 20 (27 of 30, 19 of 20 with `--seed 2`) |
 | power, workload at TT | none stated | 76.4 mW, 63.5 mW of it in the macros, an estimate | 76.4 mW |
 
 ## Status
