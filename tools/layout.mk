@@ -16,12 +16,13 @@ LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PLATFORM_DIR=$(KIT_PLATFORM) FL
   NETLIST=$(abspath $(LAYOUT_NETLIST)) SDC=$(abspath $(LAYOUT_SDC)) SHIFT_SDC=$(abspath $(LAYOUT_SHIFT_SDC)) \
   KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_MACRO_LEFS="$(KIT_MACRO_LEFS)" \
   KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" KIT_LIBS_SS="$(KIT_LIBS_SS)" KIT_LIBS_FF="$(KIT_LIBS_FF)" \
-  FINAL_STAGE=$(FINAL_STAGE) $(ECO_ENV)
+  FINAL_STAGE=$(FINAL_STAGE) $(ECO_ENV) $(if $(PIN_FILE),PIN_FILE=$(abspath $(PIN_FILE))) \
+  $(if $(MACRO_POWER_MW),MACRO_POWER_MW=$(MACRO_POWER_MW))
 
 # stage name, database it reads, scripts it runs
 LAYOUT_STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco
 1_floorplan_FROM := $(LAYOUT_NETLIST)
-1_floorplan_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+1_floorplan_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl $(PIN_FILE)
 2_place_FROM := $(LAYOUT_DIR)/1_floorplan.odb
 2_place_SCRIPTS := flow/place.tcl flow/scan.tcl
 3_cts_FROM := $(LAYOUT_DIR)/2_place.odb
@@ -85,13 +86,13 @@ check-floorplan: $(CHECK_FLOORPLAN_DEF) $(SYNTH_DIR)/figures.json
 	  --flow flow --figures $(SYNTH_DIR)/figures.json --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
 check-layout: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
-	python3 scripts/check_layout.py --def $(LAYOUT_DIR)/$(FINAL_STAGE).def \
+	python3 scripts/check_layout.py --def $(LAYOUT_DIR)/$(FINAL_STAGE).def $(CHECK_LAYOUT_FLAGS) \
 	  --clocks $(LAYOUT_DIR)/reports/$(FINAL_STAGE)_clocks.txt --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
 # the stream is read with the klayout module, which this Python has
 PYTHON_EXE ?= python3
 check-views: views
-	$(PYTHON_EXE) scripts/check_views.py --def $(FINAL_DIR)/cre.def --lef $(FINAL_DIR)/cre.lef \
+	$(PYTHON_EXE) scripts/check_views.py --def $(FINAL_DIR)/cre.def --lef $(FINAL_DIR)/cre.lef $(CHECK_VIEWS_FLAGS) \
 	  --lib-slow $(FINAL_DIR)/cre_slow.lib --lib-fast $(FINAL_DIR)/cre_fast.lib --netlist $(FINAL_DIR)/cre.v \
 	  --sdc func $(FINAL_DIR)/cre_func.sdc --sdc shift $(FINAL_DIR)/cre_shift.sdc --gds $(FINAL_DIR)/cre.gds
 
