@@ -58,19 +58,19 @@ scan-flush: $(PLACED_NETLIST) $(GATESIM_MODELS)
 	  --models $(GATESIM_MODELS) --models $(GATESIM_MACROS) --simulator "$(GATESIM)"
 
 reset-check: $(PLACED_NETLIST) $(GATESIM_MODELS)
-	scripts/reset_check --netlist $(PLACED_NETLIST) --top $(TOP) --out $(RESET_CHECK_DIR) \
+	scripts/reset_check --netlist $(PLACED_NETLIST) --top $(TOP) --out $(RESET_CHECK_DIR) $(RESET_CHECK_FLAGS) \
 	  --models $(GATESIM_MODELS) --models $(GATESIM_MACROS) --simulator "$(GATESIM)"
 
 check-feed-points: views
 	python3 scripts/check_feed_points.py $(SIGNOFF_CONFIG) $(BUILD)/layout/final/cre_power.toml
 
 # every stage from a clean checkout to the final layout of release 1.0, its own checks and sign-off,
-# then the ECO of release 1.1 on that layout, its own checks and sign-off; the checks all run, and the
+# then the ECO of release 1.1 on that layout, its own checks and sign-off, then the 900 MHz grade; the checks all run, and the
 # target fails at the end if any of them failed (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_CHECKS := equivalence scan-flush reset-check check-floorplan check-layout check-views check-feed-points check-withdrawn
 
 signoff:
-	rm -rf $(BUILD) $(KIT_DIR) build/signoff/$(TOP) $(ECO_DIR) build/signoff/$(TOP)_$(ECO_NAME)
+	rm -rf $(BUILD) $(KIT_DIR) build/signoff/$(TOP) $(ECO_DIR) build/signoff/$(TOP)_$(ECO_NAME) $(GRADE_DIR) build/signoff/$(TOP)_$(GRADE)
 	$(MAKE) kit
 	$(MAKE) synth
 	$(MAKE) layout
@@ -80,6 +80,8 @@ signoff:
 	$(MAKE) eco || failed="$$failed eco"; \
 	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(ECO_NAME)"; \
+	$(MAKE) grade-checks || failed="$$failed grade-checks"; \
+	signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(GRADE)"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # the committed [frozen] except list against the ECO's removed and resized cells
@@ -93,7 +95,8 @@ final: eco
 	$(ECO_MAKE) check-views
 
 # continuous integration, one target after the other (.ci/run times each)
-CI_TARGETS := model-test ci-bench ci-eco-bench synth place equivalence early check-floorplan
+CI_TARGETS := model-test ci-bench ci-eco-bench synth place equivalence early check-floorplan \
+  ci-grade-bench grade-place grade-equivalence grade-early grade-check-floorplan
 CI_CHECKS := lock,design,bench,mutants,coverage
 CI_ECO_CHECKS := lock,design,bench,mutants
 
@@ -112,7 +115,7 @@ ci-eco-bench: eco-src
 	signoff run $(ECO_CONFIG) --only $(CI_ECO_CHECKS) --out build/signoff/$(TOP)_$(ECO_NAME).ci -j $(THREADS)
 
 clean:
-	rm -rf $(BUILD) $(KIT_DIR) $(ECO_DIR)
+	rm -rf $(BUILD) $(KIT_DIR) $(ECO_DIR) $(GRADE_DIR)
 
 # unit benches of the lane and the copier side
 .PHONY: unit
@@ -152,3 +155,87 @@ pin-table: views
 check-withdrawn: views
 	python3 scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) --netlist $(BUILD)/layout/final/cre.v \
 	  --gds $(BUILD)/layout/final/cre.gds
+
+# the 900 MHz grade: release 1.1's sources with the grade's own patches (eco/900), its constraints,
+# build folder and configuration; its pins are those of release 1.1's final layout
+GRADE := 900
+GRADE_DIR := build/$(TOP)_$(GRADE)
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_PATCHES := $(sort $(wildcard eco/$(GRADE)/*.patch))
+GRADE_CONFIG := signoff/$(TOP)_$(GRADE).toml
+GRADE_PIN_FILE := flow/pins_release_1_1.txt
+GRADE_RTL = $(addprefix $(GRADE_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+GRADE_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 BUILD=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL)" \
+  FUNC_SDC=constraints/$(TOP)_$(GRADE)_func.sdc SHIFT_SDC=constraints/$(TOP)_$(GRADE)_shift.sdc \
+  SIGNOFF_CONFIG=$(GRADE_CONFIG) PIN_FILE=$(GRADE_PIN_FILE) MACRO_POWER_MW=3.375 \
+  RESET_CHECK_FLAGS="--core-ns 1.111" CHECK_LAYOUT_FLAGS="--core-period-ps 1111" CHECK_VIEWS_FLAGS="--core-period-ps 1111"
+
+ifndef ECO_INNER
+.PHONY: grade-src grade-synth grade-place grade grade-checks grade-bench ci-grade-bench grade-early
+$(GRADE_SRC)/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@{ find rtl tb model tests design.json -type f | sort | xargs sha256sum; sha256sum $(ECO_PATCHES) $(GRADE_PATCHES); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "grade sources changed"; fi
+
+$(GRADE_SRC)/applied: $(GRADE_SRC)/inputs.sha
+	find $(GRADE_SRC) -mindepth 1 -maxdepth 1 ! -name inputs.sha -exec rm -rf {} +
+	cp -r rtl tb model tests design.json $(GRADE_SRC)/
+	@for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do \
+	  echo "applying $$patch"; patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	touch $@
+
+grade-src: $(GRADE_SRC)/applied
+
+grade-synth: grade-src
+	$(GRADE_MAKE) synth
+
+grade-place: grade-synth
+	$(GRADE_MAKE) place
+
+grade: grade-synth
+	$(GRADE_MAKE) views
+
+# own checks of the grade's layout, scan flush and reset simulation on its final netlist
+GRADE_CHECKS := equivalence scan-flush reset-check check-floorplan check-layout check-views check-feed-points check-withdrawn
+grade-checks: grade
+	failed=""; \
+	for check in $(GRADE_CHECKS); do \
+	  $(GRADE_MAKE) $$check EQ_NETLIST=$(GRADE_DIR)/layout/final/$(TOP).v PLACED_NETLIST=$(GRADE_DIR)/layout/final/$(TOP).v \
+	    || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) check-frozen-pins || failed="$$failed check-frozen-pins"; \
+	if [ -n "$$failed" ]; then echo "grade checks failed:$$failed"; exit 1; fi
+
+# the placed grade as CI takes it: equivalence, early sign-off and the floorplan check
+.PHONY: grade-equivalence grade-early grade-check-floorplan grade-paths grade-picture
+grade-equivalence: grade-place
+	$(GRADE_MAKE) equivalence
+
+grade-early: grade-place
+	$(GRADE_MAKE) early
+
+grade-check-floorplan: grade-place
+	$(GRADE_MAKE) check-floorplan
+
+grade-paths: grade-place
+	$(GRADE_MAKE) placed-paths
+
+# small picture of the grade's layout for runs/ (committed; this target makes it)
+grade-picture: grade
+	$(GRADE_MAKE) layout-picture
+	convert $(GRADE_DIR)/layout/layout.png -resize 560x -colors 48 -strip runs/layout_900.png
+
+# the grade's bench, coverage and mutants on its patched sources
+CI_GRADE_CHECKS := lock,design,bench,mutants,coverage
+ci-grade-bench: grade-src
+	signoff run $(GRADE_CONFIG) --only $(CI_GRADE_CHECKS) --out build/signoff/$(TOP)_$(GRADE).ci -j $(THREADS)
+
+# the committed pin list against release 1.1's final layout (make pins-release-1-1 rewrites it)
+.PHONY: check-frozen-pins pins-release-1-1
+check-frozen-pins: eco
+	python3 scripts/frozen_pins.py --def $(ECO_DIR)/layout/final/$(TOP).def --out $(GRADE_PIN_FILE) --check
+
+pins-release-1-1: eco
+	python3 scripts/frozen_pins.py --def $(ECO_DIR)/layout/final/$(TOP).def --out $(GRADE_PIN_FILE)
+endif

@@ -44,12 +44,13 @@ if {$part eq "views"} {
   }
   close $sources
 
-  # static drop at those feeds, every macro at 3 mW, the rest at a default activity; an estimate
-  # ahead of sign-off, which takes the workload's power
+  # static drop at those feeds, every macro at 3 mW (or the grade's figure), the rest at a default
+  # activity; an estimate ahead of sign-off, which takes the workload's power
+  set macro_power [expr {[info exists ::env(MACRO_POWER_MW)] ? $::env(MACRO_POWER_MW) / 1000.0 : 0.003}]
   set_power_activity -input -activity 0.2
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-      set_pdnsim_inst_power -inst [$inst getName] -power 0.003 -corner slow
+      set_pdnsim_inst_power -inst [$inst getName] -power $macro_power -corner slow
     }
   }
   foreach net_name {VDD VSS} {

@@ -1,3 +1,36 @@
+# a later grade keeps the pins of release 1.1: each signal pin takes the layer and shape listed
+# in flow/pins_release_1_1.txt, and nothing is placed anew
+if {[info exists ::env(PIN_FILE)] && $::env(PIN_FILE) ne ""} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set source [open $::env(PIN_FILE)]
+  set copied 0
+  while {[gets $source line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pins: $name is no port of this netlist"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  close $source
+  set ports [llength [lsearch -all -not -inline -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^(VDD|VSS)$}]]
+  if {$copied != $ports} {
+    error "pins: $copied pins in $::env(PIN_FILE), the netlist has $ports signal ports"
+  }
+  puts "pins: $copied pins from $::env(PIN_FILE)"
+  return
+}
+
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {

@@ -99,6 +99,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--clocks", required=True, help="clock latency report of the routed layout")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--core-period-ps", type=float, default=1250.0, help="clk_core's functional period")
     args = parser.parse_args()
 
     sizes = read_lefs(args.lef)
@@ -127,7 +128,8 @@ def main():
     check("SLVT share", slvt / len(logic) <= SLVT_SHARE_MAX, f"{slvt} of {len(logic)} cells ({100.0 * slvt / len(logic):.1f}%), limit {100 * SLVT_SHARE_MAX:.0f}%")
 
     found = latencies(args.clocks)
-    for clock, period in PERIOD_PS.items():
+    periods = dict(PERIOD_PS, clk_core=args.core_period_ps)
+    for clock, period in periods.items():
         for corner in ("slow", "fast"):
             if (corner, clock) not in found:
                 raise Unreadable(f"no {corner} latency of {clock}")

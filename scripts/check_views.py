@@ -548,7 +548,15 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--sdc", nargs=2, action="append", metavar=("MODE", "FILE"), required=True)
     parser.add_argument("--gds", required=True)
+    parser.add_argument("--core-period-ps", type=float, default=1250.0,
+                        help="clk_core's functional period; the core port budgets keep their share of 1250 ps")
     args = parser.parse_args()
+    if args.core_period_ps != 1250.0:
+        share = args.core_period_ps / 1250.0
+        PERIODS["clk_core"] = args.core_period_ps
+        MODES["func"][0]["clk_core"] = args.core_period_ps
+        BUDGETS[:] = [(prefix, clock, round(budget * share) if clock == "clk_core" else budget)
+                      for prefix, clock, budget in BUDGETS]
 
     report = Report()
 
