@@ -17,14 +17,14 @@ LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PLATFORM_DIR=$(KIT_PLATFORM) FL
   KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_MACRO_LEFS="$(KIT_MACRO_LEFS)" \
   KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" KIT_LIBS_SS="$(KIT_LIBS_SS)" KIT_LIBS_FF="$(KIT_LIBS_FF)" \
   FINAL_STAGE=$(FINAL_STAGE) $(ECO_ENV) $(if $(PIN_FILE),PIN_FILE=$(abspath $(PIN_FILE))) \
-  $(if $(MACRO_POWER_MW),MACRO_POWER_MW=$(MACRO_POWER_MW))
+  $(if $(MACRO_POWER_MW),MACRO_POWER_MW=$(MACRO_POWER_MW)) $(if $(PLACE_STEPS),PLACE_STEPS="$(PLACE_STEPS)")
 
 # stage name, database it reads, scripts it runs
 LAYOUT_STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco
 1_floorplan_FROM := $(LAYOUT_NETLIST)
 1_floorplan_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl $(PIN_FILE)
 2_place_FROM := $(LAYOUT_DIR)/1_floorplan.odb
-2_place_SCRIPTS := flow/place.tcl flow/scan.tcl
+2_place_SCRIPTS := flow/place.tcl flow/scan.tcl $(addprefix flow/,$(PLACE_STEPS))
 3_cts_FROM := $(LAYOUT_DIR)/2_place.odb
 3_cts_SCRIPTS := flow/cts.tcl
 4_route_FROM := $(LAYOUT_DIR)/3_cts.odb
