@@ -167,7 +167,7 @@ GRADE_PIN_FILE := flow/pins_release_1_1.txt
 GRADE_RTL = $(addprefix $(GRADE_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 GRADE_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 BUILD=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL)" \
   FUNC_SDC=constraints/$(TOP)_$(GRADE)_func.sdc SHIFT_SDC=constraints/$(TOP)_$(GRADE)_shift.sdc \
-  SIGNOFF_CONFIG=$(GRADE_CONFIG) PIN_FILE=$(GRADE_PIN_FILE) MACRO_POWER_MW=3.375 \
+  SIGNOFF_CONFIG=$(GRADE_CONFIG) PIN_FILE=$(GRADE_PIN_FILE) MACRO_POWER_MW=3.375 PLACE_STEPS=reset_gates.tcl \
   RESET_CHECK_FLAGS="--core-ns 1.111" CHECK_LAYOUT_FLAGS="--core-period-ps 1111" CHECK_VIEWS_FLAGS="--core-period-ps 1111"
 
 ifndef ECO_INNER
@@ -206,6 +206,11 @@ grade-checks: grade
 	done; \
 	$(MAKE) check-frozen-pins || failed="$$failed check-frozen-pins"; \
 	if [ -n "$$failed" ]; then echo "grade checks failed:$$failed"; exit 1; fi
+
+# one target of the grade's build, for example make grade-do TARGET=check-views
+.PHONY: grade-do
+grade-do: grade-src
+	$(GRADE_MAKE) $(TARGET)
 
 # the placed grade as CI takes it: equivalence, early sign-off and the floorplan check
 .PHONY: grade-equivalence grade-early grade-check-floorplan grade-paths grade-picture

@@ -13,6 +13,13 @@ scan_stitch
 buffer_ports
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_enable_port -net_name scan_enable
 
+# steps that a later grade adds
+if {[info exists ::env(PLACE_STEPS)]} {
+  foreach step $::env(PLACE_STEPS) {
+    source $flow_dir/$step
+  }
+}
+
 global_placement -timing_driven -routability_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design -case_ports

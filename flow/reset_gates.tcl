@@ -1,0 +1,61 @@
+# the valid and ready outputs are each gated by the core's synchronized reset, whose net also
+# resets registers all over the block; the gates of each edge get a buffer of their own on it,
+# and the rest of its loads a third, so that the port paths do not run through the whole reset
+# tree. The synchronizer's own net and the three buffers are kept from repair, which would
+# otherwise take the branches back into the tree.
+set block [ord::get_db_block]
+set reset_flop [$block findInst {u_core_reset.rst_n$_DFF_P_}]
+if {$reset_flop eq "NULL"} {
+  error "reset_gates: no core reset synchronizer output flop"
+}
+set reset_net [[$reset_flop findITerm QN] getNet]
+
+proc port_gate {port_name} {
+  # the gate behind the port's buffer
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  set input_net [[$buffer findITerm A] getNet]
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "reset_gates: no gate drives the buffer of $port_name"
+}
+
+set branches {}
+foreach side {west east} patterns {{mesh_req?_ready} {chan_l?_valid chan_cp_valid chan_wd_valid}} {
+  set pins {}
+  foreach port [get_ports $patterns] {
+    set gate [port_gate [get_full_name $port]]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq $reset_net} {
+        lappend pins [get_pins [$gate getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  if {[llength $pins] != [llength [get_ports $patterns]]} {
+    error "reset_gates: [llength $pins] reset gates found on the $side edge for [llength [get_ports $patterns]] outputs"
+  }
+  lappend branches [get_full_name [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
+    -buffer_name reset_gates_$side -net_name reset_gates_$side]]
+  puts "reset_gates: $side edge, [llength $pins] gates on a buffer of their own"
+}
+
+set others {}
+foreach iterm [$reset_net getITerms] {
+  if {[$iterm isInputSignal] && [lsearch -exact $branches [[$iterm getInst] getName]] < 0} {
+    lappend others [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+lappend branches [get_full_name [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $others -buffer_name reset_tree \
+  -net_name reset_tree]]
+set_dont_touch [get_nets [$reset_net getName]]
+foreach buffer $branches {
+  set_dont_touch [get_cells $buffer]
+}
+puts "reset_gates: [llength $others] other loads behind a third buffer"
