@@ -190,3 +190,28 @@ ER-8  minor     The pipeline model, with two hold entries,  Stated in :doc:`mode
                 that the 1.1 rule rests on.
 ===== ========= =========================================== ===================================== ==========================================
 
+
+The 900 MHz grade was read once, by a reader with no part in its plan, against
+the requirements and the 800 MHz figures. Its cases follow.
+
+===== ========= =========================================== ===================================== ==========================================
+id    severity  failing case                                fix                                   test or run
+===== ========= =========================================== ===================================== ==========================================
+GR-1  serious   The sign-off command runs the bench at      ``eco/900/tb_copy_rate.patch`` states ``copy_rate``, ``workload`` and
+                1.111 ns, so PACE 16 reads 14.40 GB/s. The  every copy-rate bound and the         ``eight_streams`` of the patched bench at
+                workload's and the stream-free case's 12.8  ``copy_rate`` vectors in bytes a      1.25 ns (every figure and verdict equal
+                GB/s bounds fail, and the ``copy_rate``     cycle (16 at PACE 16), so the bench   to release 1.1's) and at 1.111 ns (copy
+                minimums pass with 12.5% to spare and no    gives the 1.1 checks at 1.25 ns. The  14.401 GB/s); a pace one step slower is
+                longer catch a pacing loss.                 grade's goal is ``bench_copy_gbps``   caught by both runs (run 19)
+                                                            at most 14.41.
+GR-2  serious   ``signoff run --only lock`` fails for every The locked limits of the grade are    CI's lock check from 09a1e9f on
+                configuration until the grade's locked      copied into ``signoff/`` in the
+                limits are in the project.                  grade's first commit (09a1e9f).
+GR-3  serious   Run 11's placed WNS lies outside the        The grade's trial reports the worst   ``make grade-paths`` (run 19): the worst
+                ``clk_core`` listing, so the worst path of  paths of every group before the       placed path is in ``clk_core``, at
+                the grade would be unnamed.                 levers are ranked.                    +31.7 ps, the other groups +471.8 ps
+                                                                                                  (scan outputs) and +5,209 ps (ring)
+GR-4  serious   A 56% utilization cap lets a 54% netlist    The grade holds 52% within one point  ``make grade-check-floorplan`` in CI:
+                pass the plan while it misses the           in release 1.1's outline.             synthesized utilization 51.6% (run 19)
+                specification.
+===== ========= =========================================== ===================================== ==========================================

@@ -71,6 +71,28 @@ functional ECO on the routed layout of release 1.0. For integration:
   are unchanged. A stream is now freed within a bound whatever traffic the mesh
   stop sends into a completed stripe, so the controller needs no rule for it.
 
+The 900 MHz grade
+-----------------
+
+The 900 MHz grade (``clk_core`` at 1.111 ns, :doc:`plan`, 900 MHz grade) is a
+new layout of release 1.1's RTL for controllers paired with DDR5-7200. It drops
+into release 1.1's place:
+
+- Ports, pins with their layers and places, pin order, the outline and the M7
+  supply pins are release 1.1's. The sign-off command's frozen check holds them
+  to release 1.1's final DEF, and the pin table below is valid for both.
+- The LEF equals release 1.1's, byte for byte (run 19). The timing views, the
+  SPEF, the netlist and the GDS are the grade's own (``make grade``, in
+  ``build/cre_900/layout/final``).
+- The neighbours' budgets keep their share of the period: 498 ps on ``mesh_*``
+  and 444 ps on ``chan_*``, in and out, and 4 ns on ``ring_*``. The functional
+  SDC is ``cre_900_func.sdc``.
+- The feed is the same: M8 straps of each net every 21.6 um over the M7 pins.
+  The drop figures take each macro at 3.375 mW.
+- The block has no spare cells.
+- Clocks, resets, the register ring and the software sequences are release
+  1.1's. PACE 16 is 16 bytes a cycle, 14.4 GB/s at 900 MHz.
+
 Pins
 ----
 

@@ -351,3 +351,81 @@ gate is at most a few tens of um of wire from any cell. The floorplan check
 holds the share to 0.8 to 1.2%, every cluster's mix, the reach to 1.5 times the
 pitch, and a cluster within 15 um of the copier's and each lane's centre.
 
+
+900 MHz grade
+-------------
+
+Controllers paired with DDR5-7200 run their core clock at a quarter of the
+3,600 MHz DRAM clock, so a second grade of the block closes ``clk_core`` at
+900 MHz (1.111 ns) at SS, with hold at SS and FF. Its function and testbench
+are release 1.1's, its latency stays at 6 cycles and its throughput at two
+requests a cycle, which at 900 MHz is 115 GB/s of line traffic, the same share
+of three DDR5-7200 channels as at 800 MHz. PACE 16 is 16 bytes a cycle, or
+14.4 GB/s, a quarter of one DDR5-7200 channel.
+
+The grade drops into release 1.1's place in the controller. It keeps the
+outline (196.56 by 151.20 um), the pins with their layers, places and order,
+and the M7 supply pins at the controller's strap pitch, so its LEF is release
+1.1's and only its timing views are new. The pins
+are copied from ``flow/pins_release_1_1.txt``, which ``scripts/frozen_pins.py``
+writes from release 1.1's final DEF, and ``make check-frozen-pins`` holds the
+list to that DEF. The grade's configuration ``signoff/cre_900.toml`` has a
+``[frozen]`` table on the same DEF.
+
+================================ ============================== =====================================
+figure                           800 MHz                        900 MHz
+================================ ============================== =====================================
+``clk_core`` period              1.25 ns                        1.111 ns
+``mesh_*`` budget, in and out    560 ps                         498 ps (560/1250 of the period)
+``chan_*`` budget, in and out    500 ps                         444 ps (500/1250 of the period)
+``ring_*``, ``scan_*`` budgets   4 ns                           4 ns
+uncertainty, setup and hold      35 ps, 8 ps                    35 ps, 8 ps
+macro power for IR drop          3 mW                           3.375 mW (the same energy at 900
+                                                                accesses a microsecond)
+clock skew, insertion at SS      under 125 ps, under 312 ps     under 111 ps, under 278 ps
+synthesized utilization          52% within one point           52% within one point
+SLVT share                       at most 32%                    at most 32%
+================================ ============================== =====================================
+
+The constraints are ``constraints/cre_900_func.sdc`` and
+``constraints/cre_900_shift.sdc``. They are the 800 MHz files with the period,
+the two core budgets and the one-period bounds of the crossings, the reset pins
+and the scan ports taken to 1.111 ns.
+
+Timing plan
+~~~~~~~~~~~
+
+At 800 MHz release 1.0 was placed and routed almost entirely in RVT cells
+(47,756 of 49,091 in release 1.1), with LVT and SLVT cells only where timing
+repair had swapped them. LVT and SLVT cells are faster than RVT cells of the
+same size and footprint, and LVT is unrestricted, so the threshold voltage by
+slack is the first lever against the 139 ps that a register-to-register path
+loses at 900 MHz. Timing
+repair swaps the flavour of cells on paths that miss, LVT first and SLVT where
+LVT is not enough, and leaves every path with slack in RVT, so leakage rises
+only on the paths that need speed. The SLVT share is measured by the layout
+check against 32%.
+
+The trial at the grade's period (run 19) reported the worst placed paths of
+every group before any other lever was chosen (design review GR-3). With the
+1.0 flow unchanged, placement ended at +31.7 ps in ``clk_core`` (the lane's L1
+route decision into L2), +471.8 ps in the bounded scan and crossing paths and
++5.2 ns on ``clk_ring``, and routing ended at +82.8 ps at SS with 1.1% SLVT
+cells. The other levers of the plan (placement of each hold queue against its
+lane's ready register, RTL timing patches and a new hold queue depth) were not
+needed, so the grade has no RTL change and keeps 22 entries a lane.
+
+The routed trial missed one own check: the port arcs of the timing views left
+the controller less than its budget at the view's slowest clock transitions
+(``mesh_req0_ready`` 685.7 ps against 613, ``chan_l0_valid`` 669.5 against
+667). Each valid and ready output is gated by the core's synchronized reset,
+whose net also resets registers all over the block, and repair had buffered it
+into one tree, so the west gates sat five buffers below the synchronizer. The
+placement stage of the grade (``flow/reset_gates.tcl``) now gives the gates of
+each edge a buffer of their own on the synchronizer's output, puts the other
+loads behind a third buffer, and keeps the synchronizer's net and the three
+buffers from repair. The mesh outputs then read 565.7 ps and the channel
+outputs 622.0 ps.
+
+The grade is a new layout, so it has none of release 1.1's spare cells. A
+later metal-only fix of the grade would need them added first.

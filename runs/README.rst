@@ -31,14 +31,19 @@ run commit                 stage reached     setup      TNS   hold       overflo
 16  0a558ee (v1.0)         release, PASS     +128.8 (4) 0     +7.0 (4)   0        0     29,720
 17  45a3055 (tree), ECO    sign-off, PASS    +128.9 (4) 0     +7.1 (4)   0        0     29,720
 18  b8b8787 (v1.1), ECO    release, PASS     +128.9 (4) 0     +7.1 (4)   0        0     29,720
+19a 8763e3a (900 MHz)     sign-off, own     +91.8 (4)  0     +2.1 (4)   0        0     29,720
+                           check failed
+19b 1cf6dde (900 MHz)     sign-off, PASS    +175.1 (4) 0     +7.7 (4)   0        0     29,720
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.
 (3) about, from the 186.6 um core. (4) the sign-off command's figure.
 ECO: the functional ECO of release 1.1 on run 16's layout.
+900 MHz: the grade at 1.111 ns, a new layout of release 1.1's RTL; its setup
+slack is against the 1.111 ns period.
 (tree) the working tree that became that commit.
 
 ``runs/signoff.csv`` is written by the sign-off command (``make signoff
 SIGNOFF_FLAGS=--record``), and its ``record`` check holds later runs within 2%
-of it. ``runs/layout.png`` is made by ``make runs-picture`` from the last
-layout.
+of it. ``runs/layout.png`` is made by ``make runs-picture`` from release 1.1's
+layout, and ``runs/layout_900.png`` by ``make grade-picture`` from the grade's.
