@@ -288,6 +288,76 @@ taking the flag of stream k xor 4) survives: only the resume point's stripe can
 complete in a short run, and streams fill from 0 upward, so no other stream's
 partner finishes while it is live.
 
+900 MHz grade testbench
+-----------------------
+
+The grade runs release 1.1's bench at 1.111 ns, since the sign-off command
+runs it at the design's first clock. Two patches in ``eco/900``, applied by
+``make grade-src`` after release 1.1's, make it hold the same checks at that
+period.
+
+``tb_copy_rate.patch`` states every copy-rate bound in bytes a cycle: 16 at
+PACE 16, which is 12.8 GB/s at 1.25 ns and 14.4 GB/s at 1.111 ns (design review
+GR-1). The bounds are the workload run's 16 x 0.97 to 16 x (1 + 3/lines), the
+stream-free case's 16 x 0.9 to 16 x 1.1, 16 x 0.9 with writes at the issue
+pointer, and each ``copy_rate`` vector's expected rate x 0.97. The patched
+model writes the vectors in thousandths of a byte a cycle to
+``tests/cases/copy_rate_bytes.hex``, and ``copy_rate`` reads that file. The
+printed rates and ``FIGURE copy_gbps`` stay in GB/s at the bench's period.
+
+``tb_eight_streams.patch`` mends a stimulus fault that only the new period
+showed. ``eight_streams`` sends lane 0 writes to the even lines of stripe 16's
+copy window, and the driver never sends a line that the other lane holds. At
+1.111 ns lane 1 still held a parked write to one of those lines, so none of
+lane 0's writes entered and the case read line 0 with nothing written. The case
+now leaves out the window lines that lane 1 holds.
+
+Both patches were run in Verilator and in the simulator:
+
+- At 1.25 ns every one of the twelve runs passes, and every log equals release
+  1.1's apart from the wall-time lines, copy figures included
+  (``copy rate: 4000 lines, 12.800 GB/s at PACE 16, 1541 requests parked``).
+- At 1.111 ns every run passes, with ``FIGURE copy_gbps 14.401``,
+  ``FIGURE requests_per_cycle 2.000`` and ``FIGURE latency_cycles 6``.
+- Release 1.1's bench at 1.111 ns fails ``workload`` (``copy rate 14.401 GB/s
+  at PACE 16, expected 12.8``) and ``eight_streams``.
+- With the pace limited at 15 in a copy of the RTL, the patched bench fails
+  ``workload`` (``copy rate 15.000 bytes a cycle at PACE 16, expected 16``) and
+  six ``copy_rate`` cases, where release 1.1's bench passes ``copy_rate``.
+- With the pace register and its limit raised to 17 in a copy of the RTL and
+  the bench, ``copy_rate`` fails (``copy rate 15.151 bytes a cycle, expected
+  16.000 within 3%``) and ``workload`` fails its request-ready bound. The copier
+  did not copy faster than 16 bytes a cycle, which is the buffer port's limit,
+  so the upper bounds were not reached by this change.
+
+Mutants of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+On the grade (``signoff/cre_900.toml``, run 19) the default draw caught 28 of
+30 general and 19 of 20 control mutants. The two general survivors are release
+1.0's (the hold queue's pending bit and ``flight[49]``, above). The control
+survivor inverted bit 392 of ``probes`` where the copier's write hold reads it:
+the old-map flag of lane 1's request in L2. An old-map read of line M in that
+place then no longer holds the copier's write onto M's old copy, and the read
+returns the written line's data. Release 1.1's bench caught it at 1.25 ns only
+by chance, in ``start_zero``'s random lane 1 reads. At 1.111 ns the ring writes
+that start the migration take 9 core cycles each in place of 8, the copy starts
+later against the same traffic, and no read met the window.
+
+``start_zero`` has a directed case for this rule, which holds an old-map read
+at each of the lane's places in turn, but it held both lanes at once, so lane
+0's held line stopped the copier's writes in line order before lane 1's turn,
+and it printed its outcome without judging it. ``eco/900/tb_write_block.patch``
+holds lane 1's line first and releases lane 1 before lane 0's line is due, and
+fails when a line is copied while a read of its old copy is held in L0 to L4
+(the places nearer the west pins have not taken a route yet). The mutant then
+fails ``start_zero`` at 1.111 ns (``line 511 was copied while lane 1 held an
+old-map read of line 341 4 places from the east port``), and so does the same
+inversion for lane 0. The unmutated RTL passes every run at 1.111 ns and at
+1.25 ns, and ``start_zero`` passed on it and failed on the mutant at eight
+periods from 1.0 to 1.4 ns. With the patch the mutant check gives 28 of 30 and
+20 of 20 (run 20).
+
 Own checks
 ----------
 
@@ -320,5 +390,10 @@ equivalence of the placed netlist (``tools/``) a netlist with one AND gate swapp
 ``scripts/scan_flush`` with spares             the ECO netlist without ``--spares``: 59 plain flip-flops
 ``scripts/frozen_except.py``                   the ECO configuration with one removed cell left out of its list
 ``scripts/eco_cones.py``                       a changed point naming a register that the netlist lacks
+``scripts/frozen_pins.py``                     a pin list with one pin's layer changed from M6 to M4
+``scripts/check_views.py`` at 1.111 ns         the grade's first layout: four valid and ready arcs over
+                                               their budgets
+``scripts/check_layout.py`` at another period  the grade's layout held to 800 ps: insertion 250.3 ps over
+                                               200 ps
 changed points of the ECO (``tools/``)         the patched netlist against itself: nothing to patch
 ============================================== ==============================================================
