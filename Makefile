@@ -231,6 +231,12 @@ grade-picture: grade
 	$(GRADE_MAKE) layout-picture
 	convert $(GRADE_DIR)/layout/layout.png -resize 560x -colors 48 -strip runs/layout_900.png
 
+# the grade's testbench at its period on the patched copy, in Verilator and the simulator
+grade-bench: grade-src
+	mkdir -p $(GRADE_SRC)/tools
+	cp tools/gatesim.mk $(GRADE_SRC)/tools/
+	BUILD=$(abspath $(GRADE_DIR))/bench PERIOD_NS=1.111 $(GRADE_SRC)/tb/run.sh
+
 # the grade's bench, coverage and mutants on its patched sources
 CI_GRADE_CHECKS := lock,design,bench,mutants,coverage
 ci-grade-bench: grade-src
