@@ -202,7 +202,7 @@ GR-1  serious   The sign-off command runs the bench at      ``eco/900/tb_copy_ra
                 workload's and the stream-free case's 12.8  ``copy_rate`` vectors in bytes a      1.25 ns (every figure and verdict equal
                 GB/s bounds fail, and the ``copy_rate``     cycle (16 at PACE 16), so the bench   to release 1.1's) and at 1.111 ns (copy
                 minimums pass with 12.5% to spare and no    gives the 1.1 checks at 1.25 ns. The  14.401 GB/s); a pace one step slower is
-                longer catch a pacing loss.                 grade's goal is ``bench_copy_gbps``   caught by both runs (run 19)
+                longer catch a pacing loss.                 grade's goal is ``bench_copy_gbps``   caught by both runs (:doc:`verification`)
                                                             at most 14.41.
 GR-2  serious   ``signoff run --only lock`` fails for every The locked limits of the grade are    CI's lock check from 09a1e9f on
                 configuration until the grade's locked      copied into ``signoff/`` in the

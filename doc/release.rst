@@ -1,6 +1,47 @@
 Releases
 ========
 
+900 MHz grade of release 1.1
+----------------------------
+
+The 900 MHz grade is a new layout of release 1.1's RTL with ``clk_core`` at
+1.111 ns, for controllers paired with DDR5-7200 (:doc:`plan`, 900 MHz grade).
+It keeps release 1.1's outline, pins, pin order, supply pins and LEF, so it
+drops into the same place in the controller (:doc:`integration`, The 900 MHz
+grade). It has no RTL change: the 800 MHz flow's threshold-voltage swaps by
+slack closed it, and one placement step was added, which gives the reset gates
+of the valid and ready outputs their own buffers.
+
+================================= ===========================================================
+item                              where
+================================= ===========================================================
+RTL                               release 1.1's (``eco/*.patch`` on ``rtl/``)
+testbench and model changes       ``eco/900/tb_copy_rate.patch``,
+                                  ``eco/900/tb_eight_streams.patch``,
+                                  ``eco/900/tb_write_block.patch``, applied by
+                                  ``make grade-src`` to a copy in ``build/cre_900/src``
+constraints                       ``constraints/cre_900_func.sdc``,
+                                  ``constraints/cre_900_shift.sdc``
+pins                              ``flow/pins_release_1_1.txt``, release 1.1's
+extra placement step              ``flow/reset_gates.tcl``
+sign-off configuration            ``signoff/cre_900.toml``, with the grade's locked limits
+                                  and a ``[frozen]`` table on release 1.1's final DEF
+views                             ``make grade``: the same views as release 1.0, in
+                                  ``build/cre_900/layout/final``
+================================= ===========================================================
+
+In run 19 (1cf6dde) the grade's own checks all passed and the sign-off command
+gave SIGNOFF PASS, with setup slack +175.1 ps at SS, hold slack +7.7 ps at FF,
+2.2% SLVT cells, 0.98% of static drop on VSS and 85.9 mW on the workload at TT
+(an estimate, with the macros at 3.375 mW). The bench measured 2.000 requests a
+cycle, a latency of 6 cycles and 14.401 GB/s of copy at PACE 16.
+
+Known limitations of the grade are those of release 1.1, and these:
+
+- The grade has none of release 1.1's spare cells.
+- The power and IR figures take each macro at 3.375 mW, the same energy an
+  access as at 800 MHz, since the macro has no power model.
+
 Release 1.1
 -----------
 

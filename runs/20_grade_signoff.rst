@@ -17,8 +17,8 @@ and the verdicts were:
    frozen_pins: flow/pins_release_1_1.txt holds the 906 pins of build/eco1/layout/final/cre.def
 
 The lock check is not applicable in a clone outside the project's own folder.
-The grade's layout came out as in run 19: setup +175.1 ps at SS and hold +7.7 ps
-at FF.
+The grade's final DEF equals run 19's byte for byte: setup +175.1 ps at SS and
+hold +7.7 ps at FF.
 
 Mutant survivor
 ---------------

@@ -34,7 +34,7 @@ run commit                 stage reached     setup      TNS   hold       overflo
 19a 8763e3a (900 MHz)     sign-off, own     +91.8 (4)  0     +2.1 (4)   0        0     29,720
                            check failed
 19b 1cf6dde (900 MHz)     sign-off, PASS    +175.1 (4) 0     +7.7 (4)   0        0     29,720
-20  066e090, 25e59bf       sign-off, PASS    +175.1 (4) 0     +7.7 (4)   0        0     29,720
+20  066e090, 25e59bf      sign-off, PASS    +175.1 (4) 0     +7.7 (4)   0        0     29,720
     (900 MHz)
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
