@@ -31,10 +31,10 @@ run commit                 stage reached     setup      TNS   hold       overflo
 16  0a558ee (v1.0)         release, PASS     +128.8 (4) 0     +7.0 (4)   0        0     29,720
 17  45a3055 (tree), ECO    sign-off, PASS    +128.9 (4) 0     +7.1 (4)   0        0     29,720
 18  b8b8787 (v1.1), ECO    release, PASS     +128.9 (4) 0     +7.1 (4)   0        0     29,720
-19a 8763e3a (900 MHz)     sign-off, own     +91.8 (4)  0     +2.1 (4)   0        0     29,720
+19a 8763e3a (900 MHz)      sign-off, own     +91.8 (4)  0     +2.1 (4)   0        0     29,720
                            check failed
-19b 1cf6dde (900 MHz)     sign-off, PASS    +175.1 (4) 0     +7.7 (4)   0        0     29,720
-20  066e090, 25e59bf      sign-off, PASS    +175.1 (4) 0     +7.7 (4)   0        0     29,720
+19b 1cf6dde (900 MHz)      sign-off, PASS    +175.1 (4) 0     +7.7 (4)   0        0     29,720
+20  066e090, 25e59bf       sign-off, PASS    +175.1 (4) 0     +7.7 (4)   0        0     29,720
     (900 MHz)
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
