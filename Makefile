@@ -65,8 +65,9 @@ check-feed-points: views
 	python3 scripts/check_feed_points.py $(SIGNOFF_CONFIG) $(BUILD)/layout/final/cre_power.toml
 
 # every stage from a clean checkout to the final layout of release 1.0, its own checks and sign-off,
-# then the ECO of release 1.1 on that layout, its own checks and sign-off, then the 900 MHz grade; the checks all run, and the
-# target fails at the end if any of them failed (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# then the ECO of release 1.1 on that layout, then the 900 MHz grade, each with its own checks and
+# sign-off; the checks all run, and the target fails at the end if any of them failed
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_CHECKS := equivalence scan-flush reset-check check-floorplan check-layout check-views check-feed-points check-withdrawn
 
 signoff:
@@ -96,7 +97,7 @@ final: eco
 
 # continuous integration, one target after the other (.ci/run times each)
 CI_TARGETS := model-test ci-bench ci-eco-bench synth place equivalence early check-floorplan \
-  ci-grade-bench grade-place grade-equivalence grade-early grade-check-floorplan
+  grade-model-test ci-grade-bench grade-place grade-equivalence grade-early grade-check-floorplan
 CI_CHECKS := lock,design,bench,mutants,coverage
 CI_ECO_CHECKS := lock,design,bench,mutants
 
@@ -236,6 +237,12 @@ grade-bench: grade-src
 	mkdir -p $(GRADE_SRC)/tools
 	cp tools/gatesim.mk $(GRADE_SRC)/tools/
 	BUILD=$(abspath $(GRADE_DIR))/bench PERIOD_NS=1.111 $(GRADE_SRC)/tb/run.sh
+
+# the patched model's self-test, and its vectors against tests/cases/copy_rate_bytes.hex, which the
+# grade's bench reads from the project's root
+.PHONY: grade-model-test
+grade-model-test: grade-src
+	cd $(GRADE_SRC) && python3 tests/model/test_cre_model.py && python3 model/cre_model.py check
 
 # the grade's bench, coverage and mutants on its patched sources
 CI_GRADE_CHECKS := lock,design,bench,mutants,coverage
