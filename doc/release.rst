@@ -36,6 +36,15 @@ gave SIGNOFF PASS, with setup slack +175.1 ps at SS, hold slack +7.7 ps at FF,
 (an estimate, with the macros at 3.375 mW). The bench measured 2.000 requests a
 cycle, a latency of 6 cycles and 14.401 GB/s of copy at PACE 16.
 
+Run 20 signed it off again from a clean clone and added the bench patch for a
+control mutant that survived run 19 (:doc:`verification`, Mutants of the
+grade). The grade is commit 0392b7f, tagged ``v1.1-900``. In a clean clone of it with an empty
+HOME, ``make signoff`` rebuilt release 1.0, the ECO of release 1.1 and the
+grade, every own check passed on all three layouts, the sign-off command gave
+SIGNOFF PASS for each configuration, and ``signoff run signoff/cre_900.toml
+--release`` passed with nothing open (run 21). The grade's layout was the same
+in runs 19 to 21, byte for byte.
+
 Known limitations of the grade are those of release 1.1, and these:
 
 - The grade has none of release 1.1's spare cells.

@@ -36,6 +36,7 @@ run commit                 stage reached     setup      TNS   hold       overflo
 19b 1cf6dde (900 MHz)      sign-off, PASS    +175.1 (4) 0     +7.7 (4)   0        0     29,720
 20  066e090, 25e59bf       sign-off, PASS    +175.1 (4) 0     +7.7 (4)   0        0     29,720
     (900 MHz)
+21  0392b7f (900 MHz)      release, PASS     +175.1 (4) 0     +7.7 (4)   0        0     29,720
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.

@@ -5,13 +5,51 @@ processor. It sits between the mesh stop and the channel arbiter, rewrites the
 channel select and channel address of two requests a cycle, and, when a DIMM is
 hot-added to a controller's empty third channel, migrates memory from the
 two-way interleave to the modulo-3 interleave in the background while traffic
-runs. The block `cre` is implemented flat on ASAP7 at 800 MHz, with twelve
-256x64 SRAM macros in place of the withdrawn 256x256 ones. Release 1.1 is the
-current release.
+runs. The block `cre` is implemented flat on ASAP7, with twelve 256x64 SRAM
+macros in place of the withdrawn 256x256 ones. Release 1.1 runs at 800 MHz,
+and its 900 MHz grade, a new layout of the same RTL for controllers paired with
+DDR5-7200, drops into the same place in the controller.
 
-![layout of cre, release 1.1: table rows north and south, write-back buffer block east](runs/layout.png)
+![layout of cre, 900 MHz grade: table rows north and south, write-back buffer block east](runs/layout_900.png)
 
 ## Targets and results
+
+### 900 MHz grade
+
+The grade is release 1.1's RTL with `clk_core` at 1.111 ns, its bench patched
+for the new period (`eco/900`), its own constraints, and release 1.1's outline,
+pins and LEF ([plan](doc/plan.rst), 900 MHz grade). `make signoff` in a clean clone of 0392b7f,
+with an empty HOME, rebuilt release 1.0, the ECO of release 1.1 and the grade,
+passed every own check of each layout and gave SIGNOFF PASS for all three
+configurations, and `signoff run signoff/cre_900.toml --release` passed with
+nothing open (run 21 in [runs/](runs/README.rst)). The grade's layout there
+equals run 19's byte for byte, and the figures below are those of runs 19 to
+21. [doc/release.rst](doc/release.rst) gives the grade's contents and
+limitations.
+
+| target | specification | 900 MHz grade (run 19) |
+|---|---|---|
+| `clk_core` at SS 0.63 V 100 C, setup | 900 MHz (1.111 ns), 35 ps uncertainty, 5% OCV | +175.1 ps slack, TNS 0 (routed, extracted) |
+| same, after global placement | -- | -3.6 ps (the flow's estimate), repaired by the clock tree stage |
+| hold at SS, TT and FF, both modes | 8 ps uncertainty | +7.7 ps worst (FF) |
+| shift mode, both clocks | 100 MHz | +904 ps setup, +7.7 ps hold |
+| port budgets | mesh 498 ps, channel 444 ps, ring 4 ns | `sdc` and `slack` pass; port skew 9.7 ps; the Liberty view leaves every neighbour its budget (own check) |
+| request latency, west to east pins | at most 6 cycles | 6 (bench at 1.111 ns) |
+| throughput | 2 requests a cycle | 2.000 (bench) |
+| copy rate at PACE 16 | 16 bytes a cycle, at most 14.41 GB/s | 14.401 GB/s (bench, bounds in bytes a cycle) |
+| stream free under reads of the stripe | release 1.1's bound | 54 cycles (goal at most 73) |
+| outline, pins, LEF | release 1.1's | 196.56 x 151.20 um; pins and pin order held by the frozen check; LEF equal byte for byte |
+| synthesized utilization | 52% within one point | 51.6% |
+| placed cells | about 48,000 | 48,094 (own check); synthesis 39,776 |
+| SLVT share | at most 32% of cells | 2.2% (1,040 cells) |
+| static IR drop, each rail | within 3%, macros at 3.375 mW | 0.98% (6.89 mV) on VSS, 0.80% on VDD, an estimate |
+| DRC, LVS, router | no error beyond a stock block's | 0 router violations; DRC only in the classes stock blocks break; LVS traced to every cell pin |
+| clock tree (own check) | skew under 111 ps, insertion under 278 ps at SS | 55.7 ps skew and 250.3 ps insertion at SS, derates included |
+| coverage | 90% lines and branches | 100% lines, 99.0% branches |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (run 20) |
+| power, workload at TT | none stated | 85.9 mW, 71.3 mW of it in the macros, an estimate |
+
+### Releases 1.1 and 1.0
 
 Release 1.1 is commit b8b8787 (tag `v1.1`). It is release 1.0 with one change,
 made as a functional ECO on release 1.0's routed layout: a copier stream is now
@@ -60,12 +98,15 @@ known limitations.
 
 ## Status
 
-Closed: release 1.1 (b8b8787) is signed off, with `signoff/pending` empty for
-both configurations, and its hand-off views are built and checked. The stream
-free under steady traffic, open in release 1.0, is closed by it. Release 1.0
-stays signed off and buildable (`make views`, `signoff run signoff/cre.toml`).
-CI (`.ci/run`) passed on 4d2a213 in 438 s with an empty HOME, with the ECO's
-bench and mutants on the patched RTL.
+Closed: the 900 MHz grade is signed off at 0392b7f (tag `v1.1-900`, run 21): SIGNOFF PASS for
+`signoff/cre_900.toml`, also with the release bars, every own check of the
+grade passed, and `signoff/pending` is empty. Its hand-off views are built by
+`make grade` and checked by `make grade-checks`. Release 1.1 (b8b8787) stays
+signed off, and the same run gave SIGNOFF PASS again for releases 1.0 and 1.1
+from this tree. CI (`.ci/run`) passed on a336703 in 772 s with an
+empty HOME, with the grade's bench, coverage and mutants, its model vectors,
+placement, equivalence, early sign-off and floorplan check; the commits after
+it change documents and run records only.
 
 Open or resting on estimates:
 
@@ -92,6 +133,9 @@ Open or resting on estimates:
   [doc/model_check.rst](doc/model_check.rst).
 - The block needs the controller's M8 straps at 21.6 um or closer, as the
   [integration notes](doc/integration.rst) state.
+- The grade has none of release 1.1's spare cells, and its figures of power
+  and IR drop take each macro at 3.375 mW, the same energy an access as at
+  800 MHz.
 
 ## Building
 
@@ -103,8 +147,11 @@ view of the kit without the withdrawn macro.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: bench, mutants and lock checks of both releases, synthesis, placement, equivalence, early sign-off, floorplan check |
-| `make signoff` | both releases from a clean tree: release 1.0 to GDS with its own checks and sign-off, then the ECO with its own checks and sign-off |
+| `.ci/run` | the test command: bench, mutants and lock checks of both releases and the grade, coverage of release 1.0 and the grade, synthesis, placement, equivalence, early sign-off and floorplan check of release 1.0 and the grade |
+| `make signoff` | everything from a clean tree: release 1.0 to GDS with its own checks and sign-off, then the ECO, then the 900 MHz grade, each with its own checks and sign-off |
+| `make grade`, `make grade-checks` | the 900 MHz grade from its synthesis to its hand-off views, and its own checks |
+| `make grade-bench`, `make grade-paths`, `make grade-picture` | the grade's testbench at 1.111 ns, its worst placed paths of every group, and the layout picture above |
+| `make grade-do TARGET=...` | any target of the layout include in the grade's build, with the grade's settings |
 | `make final` | the hand-off views of release 1.1 (GDS, LEF, Liberty per corner, netlist, SPEF, SDC of each mode) and their own check |
 | `make views`, `make check-views` | the same for release 1.0 |
 | `make eco` | the ECO of release 1.1 on release 1.0's routed layout: patched copy of the sources, synthesis, changed registers, layout stage, views |
@@ -112,7 +159,7 @@ view of the kit without the withdrawn macro.
 | `make bench`, `make eco-bench` | the testbench of release 1.0, and of release 1.1 on the patched copy, in Verilator and the simulator |
 | `make unit`, `make eco-unit` | the unit benches of the lane and the copier side, of release 1.0 and 1.1 |
 | `make model`, `make eco-model` | the model check of the ordering protocol, of release 1.0 and 1.1 (outside CI, about 5 minutes) |
-| `make eco-picture` | the layout picture above |
+| `make eco-picture` | the layout picture of release 1.1 (`runs/layout.png`) |
 
 `build/` should be a link to a folder outside the checkout, for example
 `ln -s /var/cache/pudu-build build`.
@@ -124,12 +171,12 @@ view of the kit without the withdrawn macro.
 | `rtl/` | the RTL, one module a file |
 | `tb/` | the self-checking testbench and the macro's simulation model |
 | `model/` | the Python reference model and the ordering model check |
-| `constraints/` | functional and shift-mode constraints |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, repair, functional ECO and view scripts |
-| `scripts/` | kit view, own checks (scan flush, reset, floorplan, layout, views, feed points, withdrawn shape), pin table |
+| `constraints/` | functional and shift-mode constraints, of 800 MHz and of the 900 MHz grade |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, repair, functional ECO and view scripts; the grade's reset branches and release 1.1's pin list |
+| `scripts/` | kit view, own checks (scan flush, reset, floorplan, layout, views, feed points, withdrawn shape, frozen pins), pin table and list |
 | `tools/` | everything that names the tools, their make includes and notes |
-| `signoff/` | sign-off configurations of both releases, the specification's locked limits, open items |
-| `eco/` | release 1.1's patches of the RTL, testbench and model, and its design description |
+| `signoff/` | sign-off configurations of both releases and the 900 MHz grade, the specification's locked limits, open items |
+| `eco/` | release 1.1's patches of the RTL, testbench and model, and its design description; in `eco/900`, the grade's bench patches and design description |
 | `doc/` | [plan](doc/plan.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst), [release](doc/release.rst), [design review](doc/design_review.rst), [verification](doc/verification.rst), [model check](doc/model_check.rst) |
 | `runs/` | run records, the sign-off figures and the layout picture |
 | `tests/` | unit benches, testbench vectors and model cases |
