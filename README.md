@@ -18,8 +18,9 @@ DDR5-7200, drops into the same place in the controller.
 
 The grade is release 1.1's RTL with `clk_core` at 1.111 ns, its bench patched
 for the new period (`eco/900`), its own constraints, and release 1.1's outline,
-pins and LEF ([plan](doc/plan.rst), 900 MHz grade). `make signoff` in a clean clone of 0392b7f,
-with an empty HOME, rebuilt release 1.0, the ECO of release 1.1 and the grade,
+pins and LEF ([plan](doc/plan.rst), 900 MHz grade). `make signoff` in a clean
+clone of 0392b7f, with an empty HOME, rebuilt release 1.0, the ECO of release
+1.1 and the grade,
 passed every own check of each layout and gave SIGNOFF PASS for all three
 configurations, and `signoff run signoff/cre_900.toml --release` passed with
 nothing open (run 21 in [runs/](runs/README.rst)). The grade's layout there
@@ -27,7 +28,7 @@ equals run 19's byte for byte, and the figures below are those of runs 19 to
 21. [doc/release.rst](doc/release.rst) gives the grade's contents and
 limitations.
 
-| target | specification | 900 MHz grade (run 19) |
+| target | specification | 900 MHz grade, 0392b7f (runs 19 to 21) |
 |---|---|---|
 | `clk_core` at SS 0.63 V 100 C, setup | 900 MHz (1.111 ns), 35 ps uncertainty, 5% OCV | +175.1 ps slack, TNS 0 (routed, extracted) |
 | same, after global placement | -- | -3.6 ps (the flow's estimate), repaired by the clock tree stage |
