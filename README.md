@@ -104,10 +104,10 @@ Closed: the 900 MHz grade is signed off at 0392b7f (tag `v1.1-900`, run 21): SIG
 grade passed, and `signoff/pending` is empty. Its hand-off views are built by
 `make grade` and checked by `make grade-checks`. Release 1.1 (b8b8787) stays
 signed off, and the same run gave SIGNOFF PASS again for releases 1.0 and 1.1
-from this tree. CI (`.ci/run`) passed on a336703 in 772 s with an
+from this tree. CI (`.ci/run`) passed on 337f628 in 797 s with an
 empty HOME, with the grade's bench, coverage and mutants, its model vectors,
-placement, equivalence, early sign-off and floorplan check; the commits after
-it change documents and run records only.
+placement, equivalence, early sign-off and floorplan check. The commit after
+it changes only this sentence.
 
 Open or resting on estimates:
 
