@@ -17,14 +17,16 @@ LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PLATFORM_DIR=$(KIT_PLATFORM) FL
   KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_MACRO_LEFS="$(KIT_MACRO_LEFS)" \
   KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" KIT_LIBS_SS="$(KIT_LIBS_SS)" KIT_LIBS_FF="$(KIT_LIBS_FF)" \
   FINAL_STAGE=$(FINAL_STAGE) $(ECO_ENV) $(if $(PIN_FILE),PIN_FILE=$(abspath $(PIN_FILE))) \
-  $(if $(MACRO_POWER_MW),MACRO_POWER_MW=$(MACRO_POWER_MW)) $(if $(PLACE_STEPS),PLACE_STEPS="$(PLACE_STEPS)")
+  $(if $(MACRO_POWER_MW),MACRO_POWER_MW=$(MACRO_POWER_MW)) $(if $(PLACE_STEPS),PLACE_STEPS="$(PLACE_STEPS)") \
+  $(if $(LEGAL_STEPS),LEGAL_STEPS="$(LEGAL_STEPS)")
 
 # stage name, database it reads, scripts it runs
 LAYOUT_STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco
 1_floorplan_FROM := $(LAYOUT_NETLIST)
 1_floorplan_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl $(PIN_FILE)
 2_place_FROM := $(LAYOUT_DIR)/1_floorplan.odb
-2_place_SCRIPTS := flow/place.tcl flow/scan.tcl $(addprefix flow/,$(PLACE_STEPS))
+2_place_SCRIPTS := flow/place.tcl flow/scan.tcl $(addprefix flow/,$(PLACE_STEPS) $(LEGAL_STEPS)) \
+  $(if $(LEGAL_STEPS),flow/spares.tcl)
 3_cts_FROM := $(LAYOUT_DIR)/2_place.odb
 3_cts_SCRIPTS := flow/cts.tcl
 4_route_FROM := $(LAYOUT_DIR)/3_cts.odb
@@ -32,7 +34,7 @@ LAYOUT_STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco
 5_eco_FROM := $(LAYOUT_DIR)/4_route.odb
 5_eco_SCRIPTS := flow/eco.tcl
 $(ECO_STAGE)_FROM := $(ECO_START)
-$(ECO_STAGE)_SCRIPTS := flow/functional_eco.tcl $(ECO_PATCH)
+$(ECO_STAGE)_SCRIPTS := flow/functional_eco.tcl $(ECO_PATCH) flow/spares.tcl
 LAYOUT_STAGES += $(ECO_STAGE)
 
 define layout_stage
