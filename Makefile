@@ -169,6 +169,7 @@ GRADE_RTL = $(addprefix $(GRADE_SRC)/,$(shell python3 -c 'import json; print(" "
 GRADE_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 BUILD=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL)" \
   FUNC_SDC=constraints/$(TOP)_$(GRADE)_func.sdc SHIFT_SDC=constraints/$(TOP)_$(GRADE)_shift.sdc \
   SIGNOFF_CONFIG=$(GRADE_CONFIG) PIN_FILE=$(GRADE_PIN_FILE) MACRO_POWER_MW=3.375 PLACE_STEPS=reset_gates.tcl \
+  LEGAL_STEPS=place_spares.tcl SCAN_FLUSH_FLAGS="--spares spare_" \
   RESET_CHECK_FLAGS="--core-ns 1.111" CHECK_LAYOUT_FLAGS="--core-period-ps 1111" CHECK_VIEWS_FLAGS="--core-period-ps 1111"
 
 ifndef ECO_INNER
@@ -197,12 +198,14 @@ grade-place: grade-synth
 grade: grade-synth
 	$(GRADE_MAKE) views
 
-# own checks of the grade's layout, scan flush and reset simulation on its final netlist
+# own checks of the grade's layout, scan flush and reset simulation on its final netlist; the floorplan
+# check reads the final DEF here, since the spare share counts the clock tree and repair buffers
 GRADE_CHECKS := equivalence scan-flush reset-check check-floorplan check-layout check-views check-feed-points check-withdrawn
 grade-checks: grade
 	failed=""; \
 	for check in $(GRADE_CHECKS); do \
 	  $(GRADE_MAKE) $$check EQ_NETLIST=$(GRADE_DIR)/layout/final/$(TOP).v PLACED_NETLIST=$(GRADE_DIR)/layout/final/$(TOP).v \
+	    CHECK_FLOORPLAN_DEF=$(GRADE_DIR)/layout/final/$(TOP).def CHECK_FLOORPLAN_FLAGS="--spares spare_" \
 	    || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) check-frozen-pins || failed="$$failed check-frozen-pins"; \
@@ -226,6 +229,13 @@ grade-check-floorplan: grade-place
 
 grade-paths: grade-place
 	$(GRADE_MAKE) placed-paths
+
+# the trial: the grade's netlist placed by release 1.1's flow, without the grade's placement steps, in
+# a folder of its own, and its worst placed paths
+.PHONY: grade-trial-paths
+GRADE_TRIAL_DIR := build/$(TOP)_$(GRADE)_trial
+grade-trial-paths: grade-synth
+	$(GRADE_MAKE) placed-paths BUILD=$(GRADE_TRIAL_DIR) LAYOUT_NETLIST=$(GRADE_DIR)/synth/$(TOP).v PLACE_STEPS= LEGAL_STEPS=
 
 # small picture of the grade's layout for runs/ (committed; this target makes it)
 grade-picture: grade

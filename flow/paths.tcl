@@ -3,5 +3,25 @@ source [file join [file dirname [info script]] setup.tcl]
 # worst paths after global placement at the slow corner, functional mode, on placement wires
 open_stage 2_place 0
 estimate_parasitics -placement
-report_checks -path_delay max -scene slow -group_path_count 5 -format end
-report_checks -path_delay max -scene slow -path_group clk_core -fields {fanout} -digits 1
+
+# ten endpoints of every path group, and the worst path over all groups in full
+report_checks -path_delay max -scene slow -group_path_count 10 -format end
+report_checks -path_delay max -scene slow -fields {fanout} -digits 1
+
+# the paths that the plan named from release 1.0's placed paths (run 11): the hold queue's release
+# into each lane's request ready, the L1 route decision into L2, the copier's write-address
+# incrementer, and the lane command valids
+foreach {name pattern} {
+  hold_queue_release u_lane*.mesh_ready_q*/D
+  l1_route_decision u_lane*.l2_old*/D
+  write_address_incrementer u_copier.write_address_next*/D
+} {
+  set pins [get_pins -quiet $pattern]
+  if {[llength $pins] == 0} {
+    error "paths: no pin matches $pattern"
+  }
+  puts "named path $name"
+  report_checks -path_delay max -scene slow -to $pins -format end
+}
+puts "named path command_valids"
+report_checks -path_delay max -scene slow -to [get_ports {chan_l0_valid chan_l1_valid}] -format end

@@ -25,6 +25,14 @@ estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# steps that a later grade adds once every cell is legal
+if {[info exists ::env(LEGAL_STEPS)]} {
+  foreach step $::env(LEGAL_STEPS) {
+    source $flow_dir/$step
+  }
+}
+
 optimize_mirroring
 check_placement
 

@@ -58,4 +58,12 @@ set_dont_touch [get_nets [$reset_net getName]]
 foreach buffer $branches {
   set_dont_touch [get_cells $buffer]
 }
+
+# the edge branches too: with spare cells in the rows, repair rebuffered the east one into a chain of three.
+# insert_buffer numbers the names it is given, so the nets are found from the buffers.
+foreach buffer [lrange $branches 0 1] {
+  set branch_net [[[$block findInst $buffer] findITerm Y] getNet]
+  set_dont_touch [get_nets [$branch_net getName]]
+  puts "reset_gates: [$branch_net getName] kept from repair"
+}
 puts "reset_gates: [llength $others] other loads behind a third buffer"
