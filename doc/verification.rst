@@ -358,6 +358,35 @@ inversion for lane 0. The unmutated RTL passes every run at 1.111 ns and at
 periods from 1.0 to 1.4 ns. With the patch the mutant check gives 28 of 30 and
 20 of 20 (run 20).
 
+The draw with ``--seed 2`` on b7f2a92 caught 27 of 30 general and 19 of 20
+control mutants of release 1.1 at 1.25 ns, with the survivors listed above for
+that draw. On the grade it caught 26 of 30: one more survivor, which release
+1.1's bench caught. It inverts one unrolled copy of the compare in the copier's
+in-flight code, ``flight_entry[2] == 1``, so every table row written while
+stream 2 copies a stripe of that row, at any entry other than 1, marks entry 1
+in flight. A request that misses the copy window is routed by the table alone,
+and in flight then means the old map, so every request to stripe 1 takes the
+old map once stream 2 has started. ``workload`` resumes at stripe 100 and
+reaches stripe 1 only through its far random traffic, which gives each of the
+32,768 stripes less than one request. At 1.25 ns one read fell in stripe 1
+after it had been written on the new map. At 1.111 ns the draws fall
+differently against the ring clock, and none did.
+
+``eco/900/tb_written_rows.patch`` ends ``workload`` with one read from each
+lane in every stripe below the resume point, after row 0 has been rewritten at
+every start with stripes 100 to 107 in flight. Each read must take the new map,
+and the route and data checks judge them. The mutant then fails ``workload`` at
+1.111 ns (``lane 0 read of line 00020100 (stripe 1 offset 00000100) took the
+old map``) and at 1.25 ns. The same inversion for any single stream at entry 1,
+for stream 2 at every entry, and for the whole compare is caught too. Entries
+of the stripes being copied (100 to 107) and above them are not, since the
+copy window routes the first and both codes give the old map for the second.
+Every run passes on the unmutated RTL at both periods with the same figures,
+and ``workload`` runs 107 cycles longer. With the patch the grade's draws give
+28 of 30 and 20 of 20 (default) and 27 of 30 and 19 of 20 (``--seed 2``), the
+survivors of both being release 1.1's (run 23). ``flight_hit[3]`` held at 1
+still survives, since it shows only after stream 3 completes a stripe.
+
 Own checks
 ----------
 
