@@ -207,9 +207,10 @@ GR-1  serious   The sign-off command runs the bench at      ``eco/900/tb_copy_ra
 GR-2  serious   ``signoff run --only lock`` fails for every The locked limits of the grade are    CI's lock check from 09a1e9f on
                 configuration until the grade's locked      copied into ``signoff/`` in the
                 limits are in the project.                  grade's first commit (09a1e9f).
-GR-3  serious   Run 11's placed WNS lies outside the        The grade's trial reports the worst   ``make grade-paths`` (run 19): the worst
-                ``clk_core`` listing, so the worst path of  paths of every group before the       placed path is in ``clk_core``, at
-                the grade would be unnamed.                 levers are ranked.                    +31.7 ps, the other groups +471.8 ps
+GR-3  serious   Run 11's placed WNS lies outside the        The grade's trial reports the worst   ``make grade-trial-paths`` (run 22): ten
+                ``clk_core`` listing, so the worst path of  paths of every group before the       endpoints of every group; the worst
+                the grade would be unnamed.                 levers are ranked.                    placed path is in ``clk_core``, at
+                                                                                                  +31.7 ps, the other groups +471.8 ps
                                                                                                   (scan outputs) and +5,209 ps (ring)
 GR-4  serious   A 56% utilization cap lets a 54% netlist    The grade holds 52% within one point  ``make grade-check-floorplan`` in CI:
                 pass the plan while it misses the           in release 1.1's outline.             synthesized utilization 51.6% (run 19)

@@ -89,7 +89,10 @@ into release 1.1's place:
   SDC is ``cre_900_func.sdc``.
 - The feed is the same: M8 straps of each net every 21.6 um over the M7 pins.
   The drop figures take each macro at 3.375 mW.
-- The block has no spare cells.
+- The block holds release 1.1's spare cells: 59 clusters of the same mix on
+  the same grid (names ``spare_N_KIND``), placed by the grade's own flow, so
+  their places are the grade's. Their outputs drive nothing, and their flops
+  are not in a scan chain.
 - Clocks, resets, the register ring and the software sequences are release
   1.1's. PACE 16 is 16 bytes a cycle, 14.4 GB/s at 900 MHz.
 

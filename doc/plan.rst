@@ -406,8 +406,9 @@ LVT is not enough, and leaves every path with slack in RVT, so leakage rises
 only on the paths that need speed. The SLVT share is measured by the layout
 check against 32%.
 
-The trial at the grade's period (run 19) reported the worst placed paths of
-every group before any other lever was chosen (design review GR-3). With the
+The trial at the grade's period (runs 19 and 22) reported the worst placed
+paths of every group before any other lever was chosen (design review GR-3),
+ten endpoints of each and the paths that this plan named. With the
 1.0 flow unchanged, placement ended at +31.7 ps in ``clk_core`` (the lane's L1
 route decision into L2), +471.8 ps in the bounded scan and crossing paths and
 +5.2 ns on ``clk_ring``, and routing ended at +82.8 ps at SS with 1.1% SLVT
@@ -427,5 +428,18 @@ loads behind a third buffer, and keeps the synchronizer's net and the three
 buffers from repair. The mesh outputs then read 565.7 ps and the channel
 outputs 622.0 ps.
 
-The grade is a new layout, so it has none of release 1.1's spare cells. A
-later metal-only fix of the grade would need them added first.
+The grade places release 1.1's spare cells in its own placement stage, once
+the logic is legal and before the clock tree (``flow/place_spares.tcl``, with
+the clusters of ``flow/spares.tcl`` that the ECO also uses). The mix, the grid
+and the clusters beside the copier and the lanes are release 1.1's, and the
+detailed placer puts them on free sites with every other cell locked. The
+grade's final layout holds 59 clusters (531 cells, 1.08% of 49,017 placed
+cells), judged by the floorplan check on the final DEF, since the share counts
+the tree and repair buffers.
+
+With the spares in the rows, repair rebuffered the east reset branch into a
+chain of three, and ``chan_l1_valid`` read 690.4 ps against 667 in the view
+check. The two edge branch nets are now kept from repair as well. The channel
+outputs then read 662.5 ps and the mesh outputs 561.5 ps, and sign-off setup
+slack at SS fell from +175.1 to +99.0 ps, on the copier's ``lowest_triple``
+adder chain (run 23).

@@ -37,10 +37,16 @@ run commit                 stage reached     setup      TNS   hold       overflo
 20  066e090, 25e59bf       sign-off, PASS    +175.1 (4) 0     +7.7 (4)   0        0     29,720
     (900 MHz)
 21  0392b7f (900 MHz)      release, PASS     +175.1 (4) 0     +7.7 (4)   0        0     29,720
+22  2f4aa1d (900 MHz)      trial placement   +31.7 (2)  0     --         --       --    29,720
+23a 2f4aa1d (tree, 900     views, own check  +67.7 (5)  0     +6.9 (5)   0        0     29,720
+    MHz, spares)           failed
+23b 6ed6f03 (900 MHz,      sign-off, PASS    +99.0 (4)  0     +8.4 (4)   0        0     29,720
+    spares)
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.
 (3) about, from the 186.6 um core. (4) the sign-off command's figure.
+(5) the flow's, after routing.
 ECO: the functional ECO of release 1.1 on run 16's layout.
 900 MHz: the grade at 1.111 ns, a new layout of release 1.1's RTL; its setup
 slack is against the 1.111 ns period.

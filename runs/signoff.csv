@@ -20,19 +20,19 @@ cre_900,bench_free_cycles,54
 cre_900,bench_free_low_cycles,53
 cre_900,bench_latency_cycles,6
 cre_900,bench_requests_per_cycle,2
-cre_900,cell_area_um2,7799.6
+cre_900,cell_area_um2,7864.57
 cre_900,core_area_um2,28236.2
 cre_900,die_area_um2,29719.9
 cre_900,excepted_endpoints,352
 cre_900,exceptions,22
-cre_900,hold_slack_ns,0.0077
+cre_900,hold_slack_ns,0.008375
 cre_900,max_delays_ns,11.111
 cre_900,period_ns,1.111
-cre_900,power_mw,85.9399
-cre_900,setup_slack_ns,0.175056
+cre_900,power_mw,85.8939
+cre_900,setup_slack_ns,0.099006
 cre_900,synth_cells,39776
 cre_900,timed_endpoints,45110
-cre_900,wire_length_um,394626
+cre_900,wire_length_um,400823
 cre_eco1,bench_copy_gbps,12.8
 cre_eco1,bench_free_cycles,54
 cre_eco1,bench_free_low_cycles,53
