@@ -1,16 +1,20 @@
 Releases
 ========
 
-900 MHz grade of release 1.1
-----------------------------
+Release 2.0
+-----------
 
-The 900 MHz grade is a new layout of release 1.1's RTL with ``clk_core`` at
-1.111 ns, for controllers paired with DDR5-7200 (:doc:`plan`, 900 MHz grade).
-It keeps release 1.1's outline, pins, pin order, supply pins and LEF, so it
-drops into the same place in the controller (:doc:`integration`, The 900 MHz
-grade). It has no RTL change: the 800 MHz flow's threshold-voltage swaps by
-slack closed it, and one placement step was added, which gives the reset gates
-of the valid and ready outputs their own buffers.
+Release 2.0 of Pudu-CRE is the 900 MHz grade: a new layout of release 1.1's
+RTL with ``clk_core`` at 1.111 ns, for controllers paired with DDR5-7200
+(:doc:`plan`, 900 MHz grade). It keeps release 1.1's outline, pins, pin
+order, supply pins and LEF, so it drops into the same place in the controller
+(:doc:`integration`, The 900 MHz grade). Release 1.1 stays the 800 MHz
+release.
+
+Release 2.0 has no RTL change. Timing repair's threshold-voltage swaps by slack
+closed it, and the flow adds two placement steps: the reset gates of the valid
+and ready outputs get buffers of their own, and release 1.1's spare cells are
+placed once the logic is legal, before the clock tree.
 
 ================================= ===========================================================
 item                              where
@@ -18,38 +22,70 @@ item                              where
 RTL                               release 1.1's (``eco/*.patch`` on ``rtl/``)
 testbench and model changes       ``eco/900/tb_copy_rate.patch``,
                                   ``eco/900/tb_eight_streams.patch``,
-                                  ``eco/900/tb_write_block.patch``, applied by
+                                  ``eco/900/tb_write_block.patch``,
+                                  ``eco/900/tb_written_rows.patch``, applied by
                                   ``make grade-src`` to a copy in ``build/cre_900/src``
 constraints                       ``constraints/cre_900_func.sdc``,
                                   ``constraints/cre_900_shift.sdc``
 pins                              ``flow/pins_release_1_1.txt``, release 1.1's
-extra placement step              ``flow/reset_gates.tcl``
+extra placement steps             ``flow/reset_gates.tcl``, ``flow/place_spares.tcl`` (with
+                                  ``flow/spares.tcl``)
 sign-off configuration            ``signoff/cre_900.toml``, with the grade's locked limits
                                   and a ``[frozen]`` table on release 1.1's final DEF
 views                             ``make grade``: the same views as release 1.0, in
-                                  ``build/cre_900/layout/final``
+                                  ``build/cre_900/layout/final``, checked by
+                                  ``make grade-checks``
 ================================= ===========================================================
 
-In run 19 (1cf6dde) the grade's own checks all passed and the sign-off command
-gave SIGNOFF PASS, with setup slack +175.1 ps at SS, hold slack +7.7 ps at FF,
-2.2% SLVT cells, 0.98% of static drop on VSS and 85.9 mW on the workload at TT
-(an estimate, with the macros at 3.375 mW). The bench measured 2.000 requests a
-cycle, a latency of 6 cycles and 14.401 GB/s of copy at PACE 16.
+Runs behind the figures
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Run 20 signed it off again from a clean clone and added the bench patch for a
-control mutant that survived run 19 (:doc:`verification`, Mutants of the
-grade). The grade is commit 0392b7f, tagged ``v1.1-900``. In a clean clone of it with an empty
-HOME, ``make signoff`` rebuilt release 1.0, the ECO of release 1.1 and the
-grade, every own check passed on all three layouts, the sign-off command gave
-SIGNOFF PASS for each configuration, and ``signoff run signoff/cre_900.toml
---release`` passed with nothing open (run 21). The grade's layout was the same
-in runs 19 to 21, byte for byte.
+========= ============ ============================================================
+run       commit       what it showed
+========= ============ ============================================================
+run 19    8763e3a,     the first layout at 1.111 ns, a view budget missed by the
+          1cf6dde      reset gating, and its fix; SIGNOFF PASS without spares
+run 20    066e090,     the bench patch for a control mutant; SIGNOFF PASS
+          25e59bf
+run 21    0392b7f      ``make signoff`` from a clean clone, before the spares
+run 22    2f4aa1d      the trial's ten worst placed endpoints of every group and
+                       the paths the plan named
+run 23    2f4aa1d,     spare cells in the grade, the second mutant draw and its
+          6ed6f03      bench step; SIGNOFF PASS with ``--record``
+run 24    v2.0         ``make signoff`` from a clean clone of the tag with an empty
+                       HOME, and ``--release``
+========= ============ ============================================================
 
-Known limitations of the grade are those of release 1.1, and these:
+Against release 1.1 (run 18), from runs 23 and 24:
 
-- The grade has none of release 1.1's spare cells.
+============================ ===================== =====================
+figure                       release 1.1 (800 MHz) release 2.0 (900 MHz)
+============================ ===================== =====================
+period                       1.250 ns              1.111 ns
+setup slack at SS            +128.9 ps             +99.0 ps
+hold slack at FF             +7.1 ps               +8.4 ps
+placed cells                 49,091 (531 spares)   49,017 (531 spares)
+synthesized utilization      51.6%                 51.6%
+SLVT share                   0.1% (65 cells)       0.8% (398 cells)
+IR drop, VSS and VDD         0.88%, 0.71%          0.98%, 0.80%
+power, workload at TT        76.4 mW               85.9 mW
+clock skew, insertion at SS  55 ps, 239 ps         62.4 ps, 256.1 ps
+mutants, default draw        28/30, 20/20          28/30, 20/20
+mutants, ``--seed 2``        27/30, 19/20          27/30, 19/20
+coverage, lines and branches 100%, 99.0%           100%, 99.0%
+copy rate at PACE 16         12.800 GB/s           14.401 GB/s
+============================ ===================== =====================
+
+Known limitations of release 2.0 are those of release 1.1, and these:
+
 - The power and IR figures take each macro at 3.375 mW, the same energy an
   access as at 800 MHz, since the macro has no power model.
+- The channel outputs use 662.5 ps of their 667 ps view budget at the slow
+  corner (``chan_l1_hdr[33]``), so the controller has 4.5 ps less margin there
+  than the budget states.
+- The grade's spare cells stand on the same grid as release 1.1's, but their
+  places are the grade's own, so a metal-only fix written for release 1.1 does
+  not apply to release 2.0 as it stands.
 
 Release 1.1
 -----------
