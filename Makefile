@@ -225,7 +225,7 @@ grade-early: grade-place
 	$(GRADE_MAKE) early
 
 grade-check-floorplan: grade-place
-	$(GRADE_MAKE) check-floorplan
+	$(GRADE_MAKE) check-floorplan CHECK_FLOORPLAN_FLAGS="--spares spare_ --before-tree"
 
 grade-paths: grade-place
 	$(GRADE_MAKE) placed-paths

@@ -424,5 +424,9 @@ equivalence of the placed netlist (``tools/``) a netlist with one AND gate swapp
                                                their budgets
 ``scripts/check_layout.py`` at another period  the grade's layout held to 800 ps: insertion 250.3 ps over
                                                200 ps
+``scripts/check_floorplan.py`` spares before   the grade's placed DEF without ``--spares``: 59 flip-flops
+the tree (``--before-tree``)                   without scan; with it, two cells of cluster 3 removed (spare
+                                               mix). The share is not judged before the tree, and the line
+                                               says so; ``make grade-checks`` judges it on the final DEF
 changed points of the ECO (``tools/``)         the patched netlist against itself: nothing to patch
 ============================================== ==============================================================

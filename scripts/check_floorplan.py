@@ -110,6 +110,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--figures", required=True, help="synthesis figures (JSON), whose cell area sizes the core")
     parser.add_argument("--spares", help="name prefix of the spare cells, which the layout must then hold")
+    parser.add_argument("--before-tree", action="store_true",
+                        help="the DEF is placed but has no clock tree or repair buffers yet, so the spare share is not judged")
     args = parser.parse_args()
 
     sizes = read_lefs(args.lef)
@@ -380,13 +382,13 @@ def main():
     report.check("chain ends", not ends, "no chain ends on a synchronizer's first stage" + (f"; {ends}" if ends else ""))
 
     if args.spares:
-        check_spares(report, args.spares, cells, rows, flow)
+        check_spares(report, args.spares, cells, rows, flow, args.before_tree)
 
     print(f"{'FAIL' if report.failed else 'PASS'}: {report.failed} of the floorplan and scan checks failed")
     return 1 if report.failed else 0
 
 
-def check_spares(report, prefix, cells, rows, flow):
+def check_spares(report, prefix, cells, rows, flow, before_tree):
     """Spare clusters: their share of the placed cells, each cluster's mix, their reach over the rows, and
     one beside the copier and each lane."""
     placed = [cell for cell in cells if not FILL.match(cell.master) and not cell.master.startswith("TAPCELL")]
@@ -396,8 +398,11 @@ def check_spares(report, prefix, cells, rows, flow):
             clusters[cell.name[len(prefix):].split("_")[0]].append(cell)
     count = sum(len(members) for members in clusters.values())
     share = count / len(placed)
-    report.check("spare cells", SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
-                 f"{count} spare cells in {len(clusters)} clusters, {100 * share:.2f}% of {len(placed)} placed cells")
+    detail = f"{count} spare cells in {len(clusters)} clusters, {100 * share:.2f}% of {len(placed)} placed cells"
+    if before_tree:
+        print(f"NOT JUDGED spare cells: {detail}; the share counts the tree and repair buffers, so only the final DEF is held to it")
+    else:
+        report.check("spare cells", SPARE_SHARE[0] <= share <= SPARE_SHARE[1], detail)
     short = [key for key, members in clusters.items()
              if not all(any(re.match(kind + r"x", cell.master) for cell in members) for kind in SPARE_MIX)]
     report.check("spare mix", clusters and not short, f"every cluster holds {', '.join(SPARE_MIX)}" + (f"; short: {short[:5]}" if short else ""))
