@@ -74,9 +74,9 @@ functional ECO on the routed layout of release 1.0. For integration:
 The 900 MHz grade
 -----------------
 
-The 900 MHz grade (``clk_core`` at 1.111 ns, :doc:`plan`, 900 MHz grade) is a
-new layout of release 1.1's RTL for controllers paired with DDR5-7200. It drops
-into release 1.1's place:
+The 900 MHz grade, release 2.0 (``clk_core`` at 1.111 ns, :doc:`plan`, 900 MHz
+grade), is a new layout of release 1.1's RTL for controllers paired with
+DDR5-7200. It drops into release 1.1's place:
 
 - Ports, pins with their layers and places, pin order, the outline and the M7
   supply pins are release 1.1's. The sign-off command's frozen check holds them
@@ -95,6 +95,20 @@ into release 1.1's place:
   are not in a scan chain.
 - Clocks, resets, the register ring and the software sequences are release
   1.1's. PACE 16 is 16 bytes a cycle, 14.4 GB/s at 900 MHz.
+
+What the top must take again:
+
+- The timing views. Each corner's Liberty view is written in a run of its own,
+  from the SDC without its driving cells, so the fast view carries the fast
+  clock-to-output. The channel outputs use 662.5 ps of their 667 ps budget at
+  the slow corner (``chan_l1_hdr[33]``), the mesh outputs 561.5 of 613 ps.
+- The clock insertion. ``clk_core`` reaches the block's registers 256.1 ps
+  after the pin at SS and 152.5 ps at FF (release 1.1: 239 ps at SS), with
+  62.4 ps of skew. The top's tree must balance the block's registers against
+  its own by these figures, which the views' arcs include.
+- The power. The workload at TT draws 85.9 mW (76.4 mW in release 1.1), 71.3 mW
+  of it in the macros, and static drop reads 0.98% on VSS and 0.80% on VDD with
+  the macros at 3.375 mW, both estimates.
 
 Pins
 ----
