@@ -4,7 +4,7 @@ Releases
 Release 2.0
 -----------
 
-Release 2.0 of Pudu-CRE is the 900 MHz grade: a new layout of release 1.1's
+Release 2.0 of Pudu-CRE is commit c86ac95, tagged ``v2.0``, the 900 MHz grade: a new layout of release 1.1's
 RTL with ``clk_core`` at 1.111 ns, for controllers paired with DDR5-7200
 (:doc:`plan`, 900 MHz grade). It keeps release 1.1's outline, pins, pin
 order, supply pins and LEF, so it drops into the same place in the controller
@@ -52,8 +52,9 @@ run 22    2f4aa1d      the trial's ten worst placed endpoints of every group and
                        the paths the plan named
 run 23    2f4aa1d,     spare cells in the grade, the second mutant draw and its
           6ed6f03      bench step; SIGNOFF PASS with ``--record``
-run 24    v2.0         ``make signoff`` from a clean clone of the tag with an empty
-                       HOME, and ``--release``
+run 24    c86ac95      ``make signoff`` from a clean clone of the tag with an empty
+                       HOME, and ``--release``: SIGNOFF PASS for all three
+                       configurations, every own check passed
 ========= ============ ============================================================
 
 Against release 1.1 (run 18), from runs 23 and 24:

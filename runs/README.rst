@@ -42,6 +42,7 @@ run commit                 stage reached     setup      TNS   hold       overflo
     MHz, spares)           failed
 23b 6ed6f03 (900 MHz,      sign-off, PASS    +99.0 (4)  0     +8.4 (4)   0        0     29,720
     spares)
+24  c86ac95 (v2.0)         release, PASS     +99.0 (4)  0     +8.4 (4)   0        0     29,720
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.

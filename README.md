@@ -15,11 +15,11 @@ the same place in the controller.
 
 ## Targets and results
 
-Release 2.0 is tag `v2.0`. It is release 1.1's RTL with `clk_core` at 1.111
-ns, its bench patched for the new period (`eco/900`), its own constraints, and
-release 1.1's outline, pins, LEF and spare-cell mix
-([plan](doc/plan.rst), 900 MHz grade). Its figures below come from run 23
-(6ed6f03), whose layout equals the tag's. Release 1.1 is tag `v1.1` (b8b8787),
+Release 2.0 is commit c86ac95, tag `v2.0`. It is release 1.1's RTL with
+`clk_core` at 1.111 ns, its bench patched for the new period (`eco/900`), its
+own constraints, and release 1.1's outline, pins, LEF and spare-cell mix
+([plan](doc/plan.rst), 900 MHz grade). Its figures below come from runs 23
+(6ed6f03) and 24 (c86ac95), whose layouts are equal byte for byte. Release 1.1 is tag `v1.1` (b8b8787),
 with figures from run 18. Release 1.0 (0a558ee, tag `v1.0`, run 16) still
 builds from this tree to the same layout, byte for byte; its figures are in
 [doc/release.rst](doc/release.rst) and [runs/signoff.csv](runs/signoff.csv).
@@ -49,11 +49,15 @@ builds from this tree to the same layout, byte for byte; its figures are in
 
 ## Status
 
-Closed: release 2.0 gave SIGNOFF PASS for `signoff/cre_900.toml` on 6ed6f03
-with every own check passing and `signoff/pending` empty (run 23). Release 1.1
-(b8b8787) stays signed off, and releases 1.0 and 1.1 rebuild from this tree
-byte for byte. The clean-clone sign-off of the tag is run 24 in
-[runs/](runs/README.rst) once it is recorded.
+Closed: release 2.0 is signed off at c86ac95 (tag `v2.0`, run 24 in
+[runs/](runs/README.rst)). In a clean clone of it with an empty HOME, `make
+signoff` rebuilt releases 1.0 and 1.1 and the grade, passed every own check of
+each layout and gave SIGNOFF PASS for all three configurations, with the record
+checks of releases 1.0 and 1.1 passing, and `signoff run signoff/cre_900.toml
+--release` passed with `signoff/pending` empty. Release 1.1 (b8b8787) stays the
+signed-off 800 MHz release. CI (`.ci/run`) passed on c86ac95 in 766 s from a
+clean clone with an empty HOME. The commits after c86ac95 change only
+documents and run records.
 
 Open or resting on estimates:
 
