@@ -27,7 +27,7 @@ builds from this tree to the same layout, byte for byte; its figures are in
 | target | release 2.0: specification | release 2.0: result | release 1.1: specification | release 1.1: result |
 |---|---|---|---|---|
 | `clk_core` at SS 0.63 V 100 C, setup | 900 MHz (1.111 ns), 35 ps uncertainty, 5% OCV | +99.0 ps, TNS 0 (routed, extracted) | 800 MHz, the same | +128.9 ps, TNS 0 |
-| same, after global placement | WNS no worse than -55 ps | +31.7 ps in the trial (run 22), +91.9 ps in the grade's flow | WNS no worse than -60 ps | +123.8 ps (release 1.0's placement, which the ECO keeps) |
+| same, after global placement | WNS no worse than -55 ps | +31.7 ps in the trial (run 22), +91.9 ps in the grade's flow (run 23) | WNS no worse than -60 ps | +123.8 ps (release 1.0's placement in run 14b, which the ECO keeps) |
 | hold at SS, TT and FF, both modes | 8 ps uncertainty | +8.4 ps worst (FF) | the same | +7.1 ps (FF) |
 | shift mode, both clocks | 100 MHz | +885 ps setup, +8.4 ps hold | the same | +1,016 ps, +7.1 ps |
 | port budgets | mesh 498 ps, channel 444 ps, ring 4 ns | `sdc` and `slack` pass; the Liberty view leaves every neighbour its budget (own check, channel outputs 662.5 of 667 ps) | mesh 560 ps, channel 500 ps, ring 4 ns | the same checks pass |
