@@ -43,6 +43,7 @@ run commit                 stage reached     setup      TNS   hold       overflo
 23b 6ed6f03 (900 MHz,      sign-off, PASS    +99.0 (4)  0     +8.4 (4)   0        0     29,720
     spares)
 24  c86ac95 (v2.0)         release, PASS     +99.0 (4)  0     +8.4 (4)   0        0     29,720
+25  10c13d6 (all three)    rebuild, PASS     +99.0 (4)  0     +8.4 (4)   0        0     29,720
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.
@@ -52,6 +53,8 @@ ECO: the functional ECO of release 1.1 on run 16's layout.
 900 MHz: the grade at 1.111 ns, a new layout of release 1.1's RTL; its setup
 slack is against the 1.111 ns period.
 (tree) the working tree that became that commit.
+(all three) releases 1.0 and 1.1 and the grade rebuilt and signed off; the
+figures are the grade's.
 
 ``runs/signoff.csv`` is written by the sign-off command (``make signoff
 SIGNOFF_FLAGS=--record``), and its ``record`` check holds later runs within 2%

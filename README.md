@@ -57,7 +57,9 @@ checks of releases 1.0 and 1.1 passing, and `signoff run signoff/cre_900.toml
 --release` passed with `signoff/pending` empty. Release 1.1 (b8b8787) stays the
 signed-off 800 MHz release. CI (`.ci/run`) passed on c86ac95 in 766 s from a
 clean clone with an empty HOME. The commits after c86ac95 change only
-documents and run records.
+documents and run records. On a machine set up afresh, `make signoff` on
+10c13d6 rebuilt all three layouts byte for byte and gave SIGNOFF PASS for each,
+and `--release` passed again (run 25).
 
 Open or resting on estimates:
 
