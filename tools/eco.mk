@@ -27,19 +27,23 @@ ifndef ECO_INNER
 eco: $(ECO_START) $(ECO_PATCH)
 	$(ECO_MAKE) views
 
-# patched copy of the locked sources; redone when a source or a patch changes
-$(ECO_SRC)/inputs.sha: FORCE
-	@mkdir -p $(@D)
-	@{ find rtl tb model tests design.json -type f | sort | xargs sha256sum; sha256sum $(ECO_PATCHES); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "ECO sources changed"; fi
+# patched copy of the locked sources in folder $(1), with the patches $(2) applied in order; redone when a
+# source or a patch changes. The 900 MHz grade's copy (Makefile) is made by the same rules.
+define patched_sources
+$(1)/inputs.sha: FORCE
+	@mkdir -p $$(@D)
+	@{ find rtl tb model tests design.json -type f | sort | xargs sha256sum; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): sources changed"; fi
 
-$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
-	find $(ECO_SRC) -mindepth 1 -maxdepth 1 ! -name inputs.sha -exec rm -rf {} +
-	cp -r rtl tb model tests design.json $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "applying $$patch"; patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+$(1)/applied: $(1)/inputs.sha
+	find $(1) -mindepth 1 -maxdepth 1 ! -name inputs.sha -exec rm -rf {} +
+	cp -r rtl tb model tests design.json $(1)/
+	@for patch in $(2); do \
+	  echo "applying $$$$patch"; patch -d $(1) -p1 --no-backup-if-mismatch --quiet < $$$$patch || exit 1; \
 	done
-	touch $@
+	touch $$@
+endef
+$(eval $(call patched_sources,$(ECO_SRC),$(ECO_PATCHES)))
 
 eco-src: $(ECO_SRC)/applied
 
