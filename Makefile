@@ -30,12 +30,14 @@ include tools/synth.mk $(filter-out tools/synth.mk,$(sort $(wildcard tools/*.mk)
 bench:
 	tb/run.sh
 
-# the testbench of release 1.1 on the patched copy; its script takes the simulator's command line from tools/
+# the testbench on a patched copy $(1), built in $(2)/bench, with the settings $(3); its script takes the
+# simulator's command line from tools/
+patched_bench = mkdir -p $(1)/tools && cp tools/gatesim.mk $(1)/tools/ && BUILD=$(abspath $(2))/bench $(3) $(1)/tb/run.sh
+
+# the testbench of release 1.1 on the patched copy
 .PHONY: eco-bench
 eco-bench: eco-src
-	mkdir -p $(ECO_SRC)/tools
-	cp tools/gatesim.mk $(ECO_SRC)/tools/
-	BUILD=$(abspath $(ECO_DIR))/bench $(ECO_SRC)/tb/run.sh
+	$(call patched_bench,$(ECO_SRC),$(ECO_DIR))
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS)
@@ -174,18 +176,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 BUILD=$(GRADE_DIR) RTL_FIL
 
 ifndef ECO_INNER
 .PHONY: grade-src grade-synth grade-place grade grade-checks grade-bench ci-grade-bench grade-early
-$(GRADE_SRC)/inputs.sha: FORCE
-	@mkdir -p $(@D)
-	@{ find rtl tb model tests design.json -type f | sort | xargs sha256sum; sha256sum $(ECO_PATCHES) $(GRADE_PATCHES); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "grade sources changed"; fi
-
-$(GRADE_SRC)/applied: $(GRADE_SRC)/inputs.sha
-	find $(GRADE_SRC) -mindepth 1 -maxdepth 1 ! -name inputs.sha -exec rm -rf {} +
-	cp -r rtl tb model tests design.json $(GRADE_SRC)/
-	@for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do \
-	  echo "applying $$patch"; patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	touch $@
+$(eval $(call patched_sources,$(GRADE_SRC),$(ECO_PATCHES) $(GRADE_PATCHES)))
 
 grade-src: $(GRADE_SRC)/applied
 
@@ -244,9 +235,7 @@ grade-picture: grade
 
 # the grade's testbench at its period on the patched copy, in Verilator and the simulator
 grade-bench: grade-src
-	mkdir -p $(GRADE_SRC)/tools
-	cp tools/gatesim.mk $(GRADE_SRC)/tools/
-	BUILD=$(abspath $(GRADE_DIR))/bench PERIOD_NS=1.111 $(GRADE_SRC)/tb/run.sh
+	$(call patched_bench,$(GRADE_SRC),$(GRADE_DIR),PERIOD_NS=1.111)
 
 # the patched model's self-test, and its vectors against tests/cases/copy_rate_bytes.hex, which the
 # grade's bench reads from the project's root
