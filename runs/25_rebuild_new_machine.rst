@@ -42,3 +42,24 @@ fast view below the slow view's; in this run the fast view's arcs were at most
 ::
 
    PASS liberty fast below slow: clock to output at most 0.52 of the slow view's
+
+Clean clone after the make clean-up (02910d3)
+---------------------------------------------
+
+The grade's patched copy of the sources and both patched benches then moved
+onto one make template each (8c1b531, 02910d3). The copies were unchanged
+byte for byte. In a clean clone of 02910d3 with an empty HOME and only
+``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` set, ``make signoff
+THREADS=8`` took 64 minutes, with CI running beside it. It rebuilt the same
+three final DEFs (``a1d57d60``, ``3f17d73b``, ``da886052``), passed every own
+check, and gave:
+
+::
+
+   SIGNOFF PASS cre: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cre_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cre_900: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The record checks of all three passed. Beside it, in a second clean clone
+with ``THREADS=4``, ``.ci/run`` passed in 1,089 s. Its longest steps were the
+three bench-and-mutant runs, at 191 to 229 s each.

@@ -43,7 +43,8 @@ run commit                 stage reached     setup      TNS   hold       overflo
 23b 6ed6f03 (900 MHz,      sign-off, PASS    +99.0 (4)  0     +8.4 (4)   0        0     29,720
     spares)
 24  c86ac95 (v2.0)         release, PASS     +99.0 (4)  0     +8.4 (4)   0        0     29,720
-25  10c13d6 (all three)    rebuild, PASS     +99.0 (4)  0     +8.4 (4)   0        0     29,720
+25a 10c13d6 (all three)    rebuild, PASS     +99.0 (4)  0     +8.4 (4)   0        0     29,720
+25b 02910d3 (all three)    rebuild, PASS     +99.0 (4)  0     +8.4 (4)   0        0     29,720
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.
