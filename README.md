@@ -56,13 +56,12 @@ each layout and gave SIGNOFF PASS for all three configurations, with the record
 checks of releases 1.0 and 1.1 passing, and `signoff run signoff/cre_900.toml
 --release` passed with `signoff/pending` empty. Release 1.1 (b8b8787) stays the
 signed-off 800 MHz release. CI (`.ci/run`) passed on c86ac95 in 766 s from a
-clean clone with an empty HOME. The commits after c86ac95 change documents,
-run records, and the make rules that copy and patch the sources of release 1.1
-and the grade, which now share one template. On a machine set up afresh, `make
-signoff` on 10c13d6 rebuilt all three layouts byte for byte, gave SIGNOFF PASS
-for each, and `--release` passed again. A clean clone of 02910d3, after the make
-change, gave the same layouts and SIGNOFF PASS for all three, and CI passed on it
-in 1,089 s (run 25).
+clean clone with an empty HOME. After c86ac95 only documents, run records and
+the make rules that copy and patch the sources of release 1.1 and the grade
+(now one template) changed. Run 25 rebuilt all three layouts byte for byte with
+SIGNOFF PASS for each: on a machine set up afresh at 10c13d6 (with `--release`
+again), and in a clean clone of 02910d3 after the make change, where CI passed
+in 1,089 s.
 
 Open or resting on estimates:
 
