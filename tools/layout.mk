@@ -28,7 +28,9 @@ LAYOUT_STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco
 2_place_SCRIPTS := flow/place.tcl flow/scan.tcl $(addprefix flow/,$(PLACE_STEPS) $(LEGAL_STEPS)) \
   $(if $(LEGAL_STEPS),flow/spares.tcl)
 3_cts_FROM := $(LAYOUT_DIR)/2_place.odb
-3_cts_SCRIPTS := flow/cts.tcl
+# a release with gated macro clocks has a clock-tree step of its own
+CTS_SCRIPT ?= flow/cts.tcl
+3_cts_SCRIPTS := $(CTS_SCRIPT)
 4_route_FROM := $(LAYOUT_DIR)/3_cts.odb
 4_route_SCRIPTS := flow/route.tcl
 5_eco_FROM := $(LAYOUT_DIR)/4_route.odb
