@@ -67,13 +67,14 @@ check-feed-points: views
 	python3 scripts/check_feed_points.py $(SIGNOFF_CONFIG) $(BUILD)/layout/final/cre_power.toml
 
 # every stage from a clean checkout to the final layout of release 1.0, its own checks and sign-off,
-# then the ECO of release 1.1 on that layout, then the 900 MHz grade, each with its own checks and
-# sign-off; the checks all run, and the target fails at the end if any of them failed
+# then the ECO of release 1.1 on that layout, then the 900 MHz grade and its release 2.1 with gated
+# macro clocks, each with its own checks and sign-off; the checks all run, and the target fails at the end if any of them failed
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_CHECKS := equivalence scan-flush reset-check check-floorplan check-layout check-views check-feed-points check-withdrawn
 
 signoff:
-	rm -rf $(BUILD) $(KIT_DIR) build/signoff/$(TOP) $(ECO_DIR) build/signoff/$(TOP)_$(ECO_NAME) $(GRADE_DIR) build/signoff/$(TOP)_$(GRADE)
+	rm -rf $(BUILD) $(KIT_DIR) build/signoff/$(TOP) $(ECO_DIR) build/signoff/$(TOP)_$(ECO_NAME) $(GRADE_DIR) build/signoff/$(TOP)_$(GRADE) \
+	  $(POWER_DIR) build/signoff/$(TOP)_$(POWER)
 	$(MAKE) kit
 	$(MAKE) synth
 	$(MAKE) layout
@@ -85,6 +86,9 @@ signoff:
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(ECO_NAME)"; \
 	$(MAKE) grade-checks || failed="$$failed grade-checks"; \
 	signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(GRADE)"; \
+	$(MAKE) power-checks || failed="$$failed power-checks"; \
+	signoff run $(POWER_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(POWER)"; \
+	$(MAKE) power-macro-estimate || failed="$$failed power-macro-estimate"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # the committed [frozen] except list against the ECO's removed and resized cells
@@ -99,7 +103,8 @@ final: eco
 
 # continuous integration, one target after the other (.ci/run times each)
 CI_TARGETS := model-test ci-bench ci-eco-bench synth place equivalence early check-floorplan \
-  grade-model-test ci-grade-bench grade-place grade-equivalence grade-early grade-check-floorplan
+  grade-model-test ci-grade-bench grade-place grade-equivalence grade-early grade-check-floorplan \
+  ci-power-bench power-place power-equivalence power-early power-check-floorplan
 CI_CHECKS := lock,design,bench,mutants,coverage
 CI_ECO_CHECKS := lock,design,bench,mutants
 
@@ -118,7 +123,7 @@ ci-eco-bench: eco-src
 	signoff run $(ECO_CONFIG) --only $(CI_ECO_CHECKS) --out build/signoff/$(TOP)_$(ECO_NAME).ci -j $(THREADS)
 
 clean:
-	rm -rf $(BUILD) $(KIT_DIR) $(ECO_DIR) $(GRADE_DIR)
+	rm -rf $(BUILD) $(KIT_DIR) $(ECO_DIR) $(GRADE_DIR) $(POWER_DIR)
 
 # unit benches of the lane and the copier side
 .PHONY: unit
@@ -255,4 +260,89 @@ check-frozen-pins: eco
 
 pins-release-1-1: eco
 	python3 scripts/frozen_pins.py --def $(ECO_DIR)/layout/final/$(TOP).def --out $(GRADE_PIN_FILE)
+endif
+
+# release 2.1, the 900 MHz grade with one clock gate a macro and one table bank a lookup: the grade's
+# sources with the patches in eco/900_power, the grade's constraints, pins and spare cells, and a
+# clock-tree step of its own that keeps each gate between the tree and its macro
+POWER := 900_power
+POWER_DIR := build/$(TOP)_$(POWER)
+POWER_SRC := $(POWER_DIR)/src
+POWER_PATCHES := $(sort $(wildcard eco/$(POWER)/*.patch))
+POWER_CONFIG := signoff/$(TOP)_$(POWER).toml
+POWER_RTL = $(addprefix $(POWER_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+POWER_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 BUILD=$(POWER_DIR) RTL_FILES="$(POWER_RTL)" \
+  FUNC_SDC=constraints/$(TOP)_$(GRADE)_func.sdc SHIFT_SDC=constraints/$(TOP)_$(GRADE)_shift.sdc \
+  SIGNOFF_CONFIG=$(POWER_CONFIG) PIN_FILE=$(GRADE_PIN_FILE) MACRO_POWER_MW=3.375 PLACE_STEPS=reset_gates.tcl \
+  LEGAL_STEPS=place_spares.tcl CTS_SCRIPT=flow/cts_gated.tcl SCAN_FLUSH_FLAGS="--spares spare_" \
+  RESET_CHECK_FLAGS="--core-ns 1.111" CHECK_LAYOUT_FLAGS="--core-period-ps 1111 --gated-macros" \
+  CHECK_VIEWS_FLAGS="--core-period-ps 1111"
+
+ifndef ECO_INNER
+.PHONY: power-src power-synth power-place power power-checks power-bench ci-power-bench power-early power-do \
+  power-equivalence power-check-floorplan power-paths power-picture power-assertions power-macro-estimate
+$(eval $(call patched_sources,$(POWER_SRC),$(ECO_PATCHES) $(GRADE_PATCHES) $(POWER_PATCHES)))
+
+power-src: $(POWER_SRC)/applied
+
+power-synth: power-src
+	$(POWER_MAKE) synth
+
+power-place: power-synth
+	$(POWER_MAKE) place
+
+power: power-synth
+	$(POWER_MAKE) views
+
+# own checks of release 2.1's layout, as the grade's; the layout check also holds every macro clock
+# pin to a gate of its own, and each bank-enable and gate assertion is seen to fire (about 10 minutes,
+# so outside CI)
+POWER_CHECKS := $(GRADE_CHECKS)
+power-checks: power
+	failed=""; \
+	for check in $(POWER_CHECKS); do \
+	  $(POWER_MAKE) $$check EQ_NETLIST=$(POWER_DIR)/layout/final/$(TOP).v PLACED_NETLIST=$(POWER_DIR)/layout/final/$(TOP).v \
+	    CHECK_FLOORPLAN_DEF=$(POWER_DIR)/layout/final/$(TOP).def CHECK_FLOORPLAN_FLAGS="--spares spare_" \
+	    || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) check-frozen-pins || failed="$$failed check-frozen-pins"; \
+	$(MAKE) power-assertions || failed="$$failed power-assertions"; \
+	if [ -n "$$failed" ]; then echo "release 2.1 checks failed:$$failed"; exit 1; fi
+
+power-do: power-src
+	$(POWER_MAKE) $(TARGET)
+
+power-equivalence: power-place
+	$(POWER_MAKE) equivalence
+
+power-early: power-place
+	$(POWER_MAKE) early
+
+power-check-floorplan: power-place
+	$(POWER_MAKE) check-floorplan CHECK_FLOORPLAN_FLAGS="--spares spare_ --before-tree"
+
+power-paths: power-place
+	$(POWER_MAKE) placed-paths
+
+power-picture: power
+	$(POWER_MAKE) layout-picture
+	convert $(POWER_DIR)/layout/layout.png -resize 560x -colors 48 -strip runs/layout_900_power.png
+
+# the grade's testbench on release 2.1's copy, at 1.111 ns
+power-bench: power-src
+	$(call patched_bench,$(POWER_SRC),$(POWER_DIR),PERIOD_NS=1.111)
+
+# each bank-enable and gate assertion fires on a copy with a deliberately wrong enable
+power-assertions: power-src
+	tests/assertions/run.sh $(POWER_SRC) $(POWER_DIR)/assertions
+
+ci-power-bench: power-src
+	signoff run $(POWER_CONFIG) --only $(CI_GRADE_CHECKS) --out build/signoff/$(TOP)_$(POWER).ci -j $(THREADS)
+
+# the sign-off run's power by unit and kind, and the access-weighted macro power on its workload,
+# an estimate beside the command's figure
+power-macro-estimate:
+	python3 scripts/power_breakdown.py build/signoff/$(TOP)_$(POWER) --macro-mw 3.375
+	python3 scripts/macro_power.py --report build/signoff/$(TOP)_$(POWER)/report.json \
+	  --instances build/signoff/$(TOP)_$(POWER)/power/instances.tsv --macro-mw 3.375
 endif
