@@ -39,7 +39,7 @@ def read_def(path):
     units = None
     die = None
     rows = []
-    masters = []
+    components = []
     in_components = False
     statement = ""
     with open(path) as handle:
@@ -61,14 +61,84 @@ def read_def(path):
                     words = statement.split()
                     if len(words) < 3 or words[0] != "-":
                         raise Unreadable(f"component line {statement.strip()[:80]!r}")
-                    masters.append(words[2])
+                    components.append((words[1], words[2]))
                     statement = ""
-    if units is None or die is None or not rows or not masters:
+    if units is None or die is None or not rows or not components:
         raise Unreadable("the DEF lacks units, die, rows or components")
     die = [value / units for value in die]
     width = max(row[0] + row[2] for row in rows) / units - min(row[0] for row in rows) / units
     height = max(row[1] for row in rows) / units + 0.27 - min(row[1] for row in rows) / units
-    return die, width * height, masters
+    return die, width * height, components
+
+
+def read_nets(path):
+    """{net: [(instance, pin), ...]} from the NETS section, routing left out."""
+    nets = {}
+    declared = None
+    tokens = None
+    with open(path) as handle:
+        for line in handle:
+            if declared is None:
+                if line.startswith("NETS"):
+                    declared = int(line.split()[1])
+                continue
+            if line.startswith("END NETS"):
+                break
+            words = line.split()
+            if words[:1] == ["-"]:
+                if tokens is not None:
+                    raise Unreadable(f"net {name} has no end to its connections")
+                name = words[1]
+                tokens = []
+                words = words[2:]
+            elif tokens is None:
+                continue
+            for index, word in enumerate(words):
+                if word in ("+", ";"):
+                    tokens += words[:index]
+                    break
+            else:
+                tokens += words
+                continue
+            if len(tokens) % 4 or any(tokens[at] != "(" or tokens[at + 3] != ")" for at in range(0, len(tokens), 4)):
+                raise Unreadable(f"connections of net {name}: {' '.join(tokens)[:80]!r}")
+            nets[name] = [(tokens[at + 1], tokens[at + 2]) for at in range(0, len(tokens), 4)]
+            tokens = None
+    if declared is None or tokens is not None or len(nets) != declared:
+        raise Unreadable(f"{len(nets)} nets read, {declared} declared in the NETS section")
+    return nets
+
+
+def gate_offenders(instances, macros, nets):
+    """Macros whose clk pin is not alone on the GCLK net of a gate of its own, fed by a clock buffer."""
+    net_of = {}
+    for net, connections in nets.items():
+        for connection in connections:
+            net_of[connection] = net
+
+    def named(connection):
+        return f"{connection[0]} {connection[1]} ({instances.get(connection[0], 'a port')})"
+
+    offenders = []
+    gates = {}
+    for macro in macros:
+        net = net_of.get((macro, "clk"))
+        if net is None:
+            offenders.append(f"{macro} clk unconnected")
+            continue
+        others = [connection for connection in nets[net] if connection != (macro, "clk")]
+        gate = others[0][0] if len(others) == 1 else None
+        if gate is None or others[0][1] != "GCLK" or not instances.get(gate, "").startswith("ICG"):
+            offenders.append(f"{macro} clk on {net} with {', '.join(map(named, others)) or 'nothing else'}")
+            continue
+        if gate in gates:
+            offenders.append(f"{macro} shares {gate} with {gates[gate]}")
+            continue
+        gates[gate] = macro
+        source = net_of.get((gate, "CLK"))
+        if not any(pin == "Y" and instances.get(driver, "").startswith("BUF") for driver, pin in nets.get(source, [])):
+            offenders.append(f"{gate} CLK on {source or 'no net'}, which no clock buffer drives")
+    return offenders
 
 
 def latencies(path):
@@ -100,10 +170,12 @@ def main():
     parser.add_argument("--clocks", required=True, help="clock latency report of the routed layout")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--core-period-ps", type=float, default=1250.0, help="clk_core's functional period")
+    parser.add_argument("--gated-macros", action="store_true", help="every macro clock behind a clock gate of its own")
     args = parser.parse_args()
 
     sizes = read_lefs(args.lef)
-    die, core_area, masters = read_def(args.def_file)
+    die, core_area, components = read_def(args.def_file)
+    masters = [master for _, master in components]
     unknown = sorted({master for master in masters if master not in sizes})
     if unknown:
         raise Unreadable(f"masters without a LEF size: {unknown[:5]}")
@@ -138,6 +210,18 @@ def main():
                   f"latest arrival {late:.1f} ps, limit {INSERTION_SHARE_MAX * period:.0f} ps")
             check(f"skew {clock} {corner}", late - early <= SKEW_SHARE_MAX * period,
                   f"{late - early:.1f} ps between the earliest and latest sinks, derates included, limit {SKEW_SHARE_MAX * period:.0f} ps")
+
+    if args.gated_macros:
+        instances = dict(components)
+        macros = sorted(name for name, master in components if sizes[master][1] == "BLOCK")
+        offenders = gate_offenders(instances, macros, read_nets(args.def_file))
+        if not macros:
+            check("macro clock gates", False, "no macros in the DEF")
+        elif offenders:
+            check("macro clock gates", False, f"{len(offenders)} of {len(macros)} macros not behind a gate of their own, "
+                  f"first {'; '.join(offenders[:3])}")
+        else:
+            check("macro clock gates", True, f"{len(macros)} macros, each behind a gate of its own")
 
     print(f"{'FAIL' if failed else 'PASS'}: {failed} of the layout checks failed")
     return 1 if failed else 0
