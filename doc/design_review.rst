@@ -216,3 +216,58 @@ GR-4  serious   A 56% utilization cap lets a 54% netlist    The grade holds 52% 
                 pass the plan while it misses the           in release 1.1's outline.             synthesized utilization 51.6% (run 19)
                 specification.
 ===== ========= =========================================== ===================================== ==========================================
+
+
+Release 2.1 (:doc:`plan`, Release 2.1) was reviewed once, before its layout,
+by a reader with no part in the change. The plan was checked against the RTL
+of the table, the buffer and the clock gates, the macro's Liberty view and
+simulation model, the clock-tree script, and the sign-off command's bench and
+power rules. The bank choice, the row write's enable of all four banks, the
+buffer's enable at full pace and the expected figure of about 71.4 mW against
+the 76 mW goal held. Its cases follow.
+
+===== ========= =========================================== ===================================== ==========================================
+id    severity  failing case                                fix                                   test or run
+===== ========= =========================================== ===================================== ==========================================
+PR-1  serious   The shared clock-tree script takes each     Release 2.1 has a clock-tree step of  the layout check with ``--gated-macros``,
+                macro's clock pin off its net, now the      its own (``flow/cts_gated.tcl``) that which fails a macro clock pin not driven
+                gate's output, and finds no register leaf   keeps each gate between the tree and  through its own gate, seen failing on
+                on it, so it stops with                     its macro. The shared script is       release 2.0's layout; the power run's
+                ``no register leaf ... found``. Pointed at  unchanged, so releases 1.0, 1.1 and   instance report, with each gated net
+                the net above the gate instead, it clocks   2.0 rebuild byte for byte.            toggling less than the clock
+                each macro from a buffer on the ungated
+                leaf net. The gates then drive nothing, all
+                twelve macros are clocked in every cycle,
+                power stays at 85.9 mW, and only the late
+                sign-off shows it.
+PR-2  serious   An ICGx1 cannot drive the macro's 25 fF     ``cre_clock_gate`` takes a drive      sign-off slew and hold on the routed
+                clock pin. At SS it gives about 186 ps of   strength, and the hold queue keeps    layout; the own clock-tree check (skew
+                delay and 370 ps of slew, over the kit's    its ICGx1. Each macro gate is an      under 111 ps, insertion under 278 ps at
+                320 ps and the macro's 227 ps. Behind       ``ICGx8DC_ASAP7_75t_R``, takes its    SS) with the macro pins counted
+                release 2.0's BUFx12 the pin would arrive   clock where release 2.0's macro
+                30 to 40 ps later at SS, against 21.9 ps of buffer does and sits beside the
+                insertion left, 50 ps of hold at every      macro. The clock-gating setup check
+                macro input with +8.4 ps worst hold today,  is made with the gate's earlier
+                and a later launch of the table data into   clock.
+                the L1 route decision.
+PR-3  serious   The planned bench check cannot be written.  Immediate assertions in ``cre_table`` ``make power-assertions``: each assertion
+                The bench may not reach inside the design   and ``cre_buffer``, qualified by      fired once on a copy with a
+                and already has its twelve runs. A check    reset and ``scan_en``. The gating on  deliberately wrong enable, in Verilator
+                that no macro is clocked without an access  the netlist is shown by the power     and the simulator; every bench run carries
+                would also fail in every run, since the     run's activity, which also gives the  the assertions
+                gates are held open through the roughly 54  access-weighted estimate. Mutants
+                core cycles of reset at power-up.           that change only a macro's idle pins
+                                                            are set aside by the sign-off
+                                                            command.
+PR-4  minor     Equivalence with release 1.1 cannot hold.   Each netlist is proved equal to       the equivalence proof in CI
+                The patch changes the chip enables of three release 2.1's own patched RTL, and    (``make power-equivalence``); the bench
+                banks on every lookup, and the equivalence  the bench's figures must equal        figures in the release record
+                tool sees those as outputs of the design to release 2.0's.
+                the black-boxed macros.
+PR-5  minor     The plan of release 2.1 took the table as   None in this release (:doc:`plan`,    none; listed in the plan as a later change
+                unread outside a migration, but every valid Not in this release). The             with its hazard
+                lookup enables it in every mode. After the  specification states that the lanes
+                change a lane outside a migration still     read the table in every mode and
+                clocks one bank a request, about 4.8 mW at  ignore the state outside migrate
+                full traffic.                               mode.
+===== ========= =========================================== ===================================== ==========================================

@@ -134,6 +134,11 @@ is ready to leave has left. It then goes to the new map. Requests leave the
 queue in the order in which they were parked, among those whose lines the copy
 has passed.
 
+Each lane looks up the stripe state of every valid request in its copy of the
+table, in every mode, and outside migrate mode the route ignores the state.
+From release 2.1 a lookup reads only the one of the copy's four macros that
+holds the stripe's entry. Nothing at the ports changes.
+
 Latency and throughput
 ----------------------
 

@@ -71,6 +71,9 @@ L4    transport to the east, a released request fills a bubble here
 L5    east output register
 ===== ==================================================================================
 
+The table is read for every valid request in every mode, and outside migrate
+mode the route ignores the state that it returns.
+
 A table write or a release takes a bubble, a cycle in which the lane's input
 ready is low. The table write uses the bubble's L0 cycle, when the macros are
 free, and the release uses its L4 cycle. The hold queue reserves space at the
@@ -311,6 +314,12 @@ lane requests no longer hold the stream free    steady reads of a completed    r
                                                 stripe held its stream for as  tb_stream_free,
                                                 long as they lasted            unit_stream_free,
                                                                                model_stream_free
+table bank enables and macro clock gates        release 2.1, the 900 MHz       900_power/
+                                                grade's macros were clocked    rtl_macro_gates
+                                                in every cycle
+register groups behind gates of their own       release 2.1, registers with    900_power/
+                                                a load enable were clocked in  rtl_register_gates
+                                                every cycle
 =============================================== ============================== =====================
 
 Functional ECO
@@ -443,3 +452,263 @@ check. The two edge branch nets are now kept from repair as well. The channel
 outputs then read 662.5 ps and the mesh outputs 561.5 ps, and sign-off setup
 slack at SS fell from +175.1 to +99.0 ps, on the copier's ``lowest_triple``
 adder chain (run 23).
+
+
+Release 2.1
+-----------
+
+Release 2.0 draws 85.9 mW on the bench's workload at TT (run 24), 71.3 mW of
+it in the twelve macros. Every macro is clocked in every cycle, and each lane's
+lookup enables all four banks of its table copy although the stripe's entry
+lies in one of them. Release 2.1 recovers this power in the 900 MHz grade. A
+lookup enables only the bank that holds its entry, and each macro is clocked
+through a gate of its own that opens only for an access. The function, the
+cycle counts, the constraints, the outline, the pins and the spare-cell mix are
+release 2.0's.
+
+The sign-off command charges each macro three terms:
+
+====================== ========================================== ===============
+term                   basis                                      twelve macros
+====================== ========================================== ===============
+``macro_mw``           3.375 mW in every cycle, accessed or not   40.5 mW
+clock pin              1.345 pJ at each clock edge in the         29.1 mW
+                       Liberty view, whatever the chip enable,
+                       so 2.42 mW a macro at 900 MHz
+leakage                0.13 mW                                    1.5 mW
+====================== ========================================== ===============
+
+Only the clock-pin term follows activity, and it follows the clock at the pin
+rather than the chip enable. Gating the macro clocks is therefore what moves
+the command's figure, and the bank enables decide how many gates open.
+
+Table bank enables
+~~~~~~~~~~~~~~~~~~
+
+A table row holds 128 two-bit entries, 32 in each bank, so bits 6:5 of the
+entry name the bank, as they already do for the read select. From release 2.1
+a read enables only that bank. A row write from the copier still enables all
+four banks, because it writes the whole 256-bit row.
+
+===================== =============================== =======================
+access                banks enabled                   row address
+===================== =============================== =======================
+lookup, lane advances bank ``l0_header[23:22]``       ``l0_header[31:24]``
+re-read, lane held    bank ``held_entry[6:5]``        held row
+row write             all four                        ``tbl_row``
+none                  none                            --
+===================== =============================== =======================
+
+The read select is unchanged. It picks the bank of the held entry, which is
+always the bank that was read.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each of the twelve macros is clocked through a ``cre_clock_gate`` of its own,
+with the test enable on ``scan_en`` and held open in reset, as the hold queue's
+gates are. A table macro's gate is enabled by that macro's chip enable. The
+buffer's four gates are enabled by the buffer's access, which stays independent
+of ``chan_wd_ready``, so at PACE 16 they are open in every cycle of a copy.
+
+``cre_clock_gate`` takes a drive strength. The hold queue keeps its ICGx1,
+which cannot drive a macro's 25 fF clock pin within the kit's 320 ps slew
+limit or the macro's own 227 ps. The macro gates use ``ICGx8DC_ASAP7_75t_R``,
+whose delay and slew are close to those of the BUFx12 that clocks each macro
+in release 2.0, the tree's own buffer cell. The figures below are for a rising output at
+SS, from a 40 ps input slew into 25 fF, by the kit's Liberty tables.
+
+========================= ========= ========= ======================================
+cell                      delay     slew      used for
+========================= ========= ========= ======================================
+``ICGx1_ASAP7_75t_R``     186 ps    370 ps    the hold queue's gates
+``ICGx8DC_ASAP7_75t_R``   48 ps     50 ps     the twelve macro gates
+``BUFx12_ASAP7_75t_L``    44 ps     35 ps     release 2.0's macro buffers, the tree
+========================= ========= ========= ======================================
+
+The macro pin therefore arrives about 4 ps later than behind release 2.0's
+buffer, against 21.9 ps of insertion left at SS (256.1 ps of 278 ps in run 24).
+
+Clock tree
+~~~~~~~~~~
+
+The shared clock-tree step (``flow/cts.tcl``) takes each macro's clock pin off
+its net, builds the tree for the registers, and then gives each macro a buffer
+of its own, fed from the input net of the nearest register leaf buffer and
+placed beside the macro. With the gates in the RTL the macro's net is the
+gate's output, which has no register leaf, so that script cannot place them
+(design review PR-1). It is left as it is, so releases 1.0, 1.1 and 2.0 still
+rebuild byte for byte.
+
+Release 2.1's step (``flow/cts_gated.tcl``) takes each macro gate's clock pin
+off its net instead and builds the tree. It then connects the gate's clock pin
+to the input net of the register leaf buffer nearest the macro, the level at
+which release 2.0's macro buffer takes its clock, and places the gate beside
+the macro's clock pin, so the gated net carries the pin's 25 fF and a short
+wire. The step stops if a macro's clock pin is not driven by a gate of its own,
+and the layout check (``scripts/check_layout.py --gated-macros``) holds every
+macro clock pin to its own gate in the final DEF.
+
+The tree thus has twelve gated sub-trees, one gate deep. The macros' clock
+pins stay balanced with the registers of the lanes and the copier, because the
+table's read data launches into L1 and the buffer's into the write-data queue.
+The clock-tree check counts the macro pins, and its limits are release 2.0's:
+skew under 111 ps and insertion under 278 ps at SS.
+
+Logic power
+~~~~~~~~~~~
+
+The breakdown of release 2.0's power by unit and by kind is made by
+``scripts/power_breakdown.py`` from the sign-off command's power report. Of
+its 85.9 mW, 14.6 mW is logic, and most of that is the clock pins of
+registers. A register with a load enable is still clocked in every cycle, and
+before this release only the hold queue's entries sat behind gates. The groups
+that load without a valid beat, or whose registers share one enable, are put
+behind one ``cre_clock_gate`` (ICGx1, open in reset) each, enabled only when
+the group's value is used:
+
+=============================== ======= ==================================================
+group                           flops   gate enable
+=============================== ======= ==================================================
+lane skid entry (each lane)     106     the lane advances into a stall
+buffer read-return entry        264     ``chan_rd_valid``
+buffer write-data port register 257     a beat moves into the port register
+buffer skid entry               257     a beat arrives while the port register keeps its
+                                        own, or while the skid hands its beat over
+copier table word and row       264     the table word state
+=============================== ======= ==================================================
+
+Each group is read only while it holds a valid beat (the skid entries, the
+port register and the read-return entry) or while the row write that it was
+built for is in progress (the table word), so a value that a closed gate keeps
+from an earlier load is never used. The change is ``eco/900_power/rtl_register_gates.patch``.
+
+Cells that timing repair left at LVT or SLVT all have more slack than the
+block's worst path, but their internal power and leakage at TT come to
+0.17 mW, and swapping the 437 of them with 200 ps or more to RVT would save
+about 0.01 mW while taking setup slack to about +42 ps. None is swapped.
+The copier's stream contexts and slot table, the hold queue's release registers
+and its copies of the completion pointers could take further gates (1.5 to
+2.5 mW by the same breakdown). They are left for a later release, because each
+needs the copier's stream events carried to its gate.
+
+Expected power
+~~~~~~~~~~~~~~
+
+At full traffic each lane reads one bank of its copy a cycle, so at most two
+table macros are clocked in a cycle in place of eight, apart from the row
+writes, which take a bubble. Six fewer clocked macros at 2.42 mW each take
+14.5 mW off the command's figure. The buffer is accessed in every cycle at
+PACE 16 (see Bandwidth), and the workload copies throughout, so the buffer's
+gates save little on it. Its four clocks stop whenever no copy runs, which is
+worth 9.7 mW outside a migration.
+
+=============================== ===================== ===========================
+figure                          release 2.0           release 2.1, expected
+=============================== ===================== ===========================
+clocked table macros a cycle    8                     at most 2
+clocked buffer macros a cycle   4                     4 while copying at PACE 16
+macro clock pins                29.1 mW               14.5 mW
+power, workload at TT           85.9 mW               about 71.4 mW
+=============================== ===================== ===========================
+
+The goal, locked in ``signoff/cre_900_power.limits.toml``, is ``power_mw`` at
+most 76 mW at 1.111 ns. The twelve gates take the place of release 2.0's
+twelve macro buffers in the tree.
+
+The command's ``macro_mw`` term charges 3.375 mW a macro whether it is
+accessed or not, so it stays at 40.5 mW. Beside the command's figure the
+project reports its own access-weighted estimate of macro power, which charges
+each macro 3.375 mW times its clocked cycles over the workload's cycles
+(``scripts/macro_power.py``, ``make power-macro-estimate``). It is labelled as
+an estimate wherever it is quoted.
+
+Hazards
+~~~~~~~
+
+Unknown read data. The macro's simulation model (``tb/models/fakeram_256x64.v``)
+gives unknown data after a clocked cycle with the chip enable low and holds its
+output while its clock is stopped. The outputs of the banks that were not read
+still reach the read select, which uses only the bank that was read. The sign-off command's netlist runs of the bench and the four-state reset check
+must show no unknown value reaching a port, a state register or a clock-gate
+enable.
+
+Gate enable timing. The bank enable comes from the lane's L0 header registers
+through a 2-to-4 decode to the gates beside the table macros at the north and
+south edges. A gate takes its clock one leaf level above the registers, so its
+clock edge comes about one leaf buffer's delay (44 ps at SS) before theirs. The clock-gating
+setup check must be met at SS with the uncertainty and OCV.
+
+Macro hold. Every macro input needs 50 ps of hold, and the worst hold slack of
+release 2.0 is +8.4 ps at FF. The gate takes its clock where release 2.0's
+buffer did and sits beside the macro, so the pin moves only by the difference
+between the two cells (4 ps at SS). The address and enable paths to the macros must keep their hold
+margin at FF.
+
+Visibility to the bench. The bench sees only the ports, so it cannot see a
+bank enable or a macro clock, and it already has its twelve runs. A check that
+no macro is clocked without an access would also fail in every run, because
+the gates are open in reset. ``cre_table`` and ``cre_buffer`` therefore carry
+immediate assertions, qualified by reset and ``scan_en``, that a lookup enables
+exactly the bank of its entry, a row write all four, no bank is enabled without
+a read or a write, and a macro gate opens only for an access. Every bench run
+checks them on the RTL, and ``make power-assertions`` shows each one firing on
+a copy with a deliberately wrong enable. On the netlist the gating is shown by
+the power run's activity.
+
+Mutants. A mutant that changes only a macro's pins while it is idle is set
+aside by the sign-off command, as in earlier releases.
+
+Equivalence. The patch changes the chip enables of three banks on every
+lookup, which the equivalence tool sees as outputs of the design to the
+macros, so release 2.1's RTL cannot be proved equal to release 1.1's. Its
+netlists are proved equal to its own patched RTL. The function is unchanged,
+so the bench's figures (latency, throughput, copy rate and stream-free cycles)
+must equal release 2.0's exactly.
+
+Not in this release
+~~~~~~~~~~~~~~~~~~~
+
+Outside migrate mode the lanes still read the table and ignore the state.
+Stopping those reads would save about 4.8 mW at full traffic in ordinary
+operation (two clocked banks). The workload runs a migration throughout, so
+its figure would not show the saving. A request looked up in the cycle before
+a fill starts would then be routed at L1 from a bank that was not read. The
+change needs the mode carried with each request from L0, and a review of its
+own.
+
+Configuration and build
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL change is ``eco/900_power/rtl_macro_gates.patch`` and
+``eco/900_power/rtl_register_gates.patch`` on release 1.1's sources.
+``make power-src`` applies them after release 1.1's patches (``eco/*.patch``)
+and the grade's bench patches (``eco/900/*.patch``) to a
+copy in ``build/cre_900_power/src``, so the bench is release 2.0's unchanged
+and releases 1.0, 1.1 and 2.0 still rebuild byte for byte. The constraints,
+pin list, reset-gate buffers and spare-cell placement are the grade's, and the
+clock tree is built by ``flow/cts_gated.tcl``. The configuration
+``signoff/cre_900_power.toml`` includes the locked
+``signoff/cre_900_power.limits.toml`` (release 2.0's limits and the power goal)
+and has a ``[frozen]`` table that keeps the ports, pins, pin order and outline
+of release 1.1's final layout. The 800 MHz grade is not rebuilt with this
+change.
+
+=============================== ============================================================
+command                         what it does
+=============================== ============================================================
+``make power``                  release 2.1 from its synthesis to its hand-off views, in
+                                ``build/cre_900_power/layout/final``
+``make power-checks``           the own checks of its layout, as the grade's, with the
+                                layout check's ``--gated-macros`` and the frozen pins
+``make power-bench``            the grade's testbench on release 2.1's copy at 1.111 ns, in
+                                Verilator and the simulator
+``make power-assertions``       each bank-enable and gate assertion on a copy with a wrong
+                                enable (``tests/assertions/run.sh``, cases in
+                                ``tests/cases/wrong_enables.txt``)
+``make ci-power-bench``         the sign-off command's lock, design, bench, mutant and
+                                coverage checks on release 2.1's copy
+``make power-macro-estimate``   the access-weighted macro power from the sign-off run's
+                                power report
+``signoff run``                 sign-off of ``signoff/cre_900_power.toml``
+=============================== ============================================================

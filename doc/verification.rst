@@ -387,6 +387,109 @@ and ``workload`` runs 107 cycles longer. With the patch the grade's draws give
 survivors of both being release 1.1's (run 23). ``flight_hit[3]`` held at 1
 still survives, since it shows only after stream 3 completes a stripe.
 
+Release 2.1
+-----------
+
+Release 2.1 changes only which macros and registers are clocked (:doc:`plan`,
+Release 2.1), so its testbench is release 2.0's, unchanged. ``make power-src``
+applies release 1.1's patches, the grade's bench patches in ``eco/900`` and the
+RTL patches ``eco/900_power/rtl_macro_gates.patch`` and
+``rtl_register_gates.patch`` to a copy in
+``build/cre_900_power/src``, and ``make power-bench`` runs the twelve runs on
+it at 1.111 ns in Verilator and the simulator. The function and the cycle
+counts are unchanged, so every figure must equal release 2.0's (runs 23 and
+24). Every run passed in both simulators on 3ec4439, and the sign-off command's
+bench and netlist runs passed in run 26b.
+
+================================ ================== ==================
+figure                           release 2.0        release 2.1
+================================ ================== ==================
+``FIGURE latency_cycles``        6                  6
+``FIGURE requests_per_cycle``    2.000              2.000
+``FIGURE copy_gbps``             14.401             14.401
+``FIGURE free_cycles``           54                 54
+``FIGURE free_low_cycles``       53                 53
+================================ ================== ==================
+
+Assertions
+~~~~~~~~~~
+
+The bench sees only the ports, so a bank enable or a macro clock is out of its
+reach. ``cre_table`` and ``cre_buffer`` carry immediate assertions, checked at
+every rising edge of ``clk_core`` while the domain is out of reset and
+``scan_en`` is low, since the gates are held open in reset and in shift. They
+are part of the RTL, so every bench run carries them.
+
+============== ==============================================================
+module         assertion
+============== ==============================================================
+``cre_table``  a read (a lookup, or a re-read of a held L1) enables exactly
+               one bank, the bank of its entry
+``cre_table``  a row write enables all four banks
+``cre_table``  no bank is enabled without a read or a write
+``cre_table``  no gate is open for a bank that is not enabled
+``cre_buffer`` the four gates are open exactly when the buffer is accessed
+============== ==============================================================
+
+``make power-assertions`` runs ``tests/assertions/run.sh`` on the cases in
+``tests/cases/wrong_enables.txt``. Each case is a scratch copy of release 2.1's
+sources with one deliberately wrong enable, and the assertion that covers it
+must fire in Verilator and in the simulator. All four fired on 3ec4439, after
+the unchanged copy had passed:
+
+===================== ============================= ==============
+case                  wrong enable                  fired in
+===================== ============================= ==============
+``lookup_two_banks``  a lookup also enables bank 0  ``cre_table``
+``write_three_banks`` a row write leaves bank 3 off ``cre_table``
+``table_gate_open``   a table gate always open      ``cre_table``
+``buffer_gate_open``  a buffer gate always open     ``cre_buffer``
+===================== ============================= ==============
+
+The five register-group gates carry no assertion, since the bench sees their
+effect. A trial with each enable made wrong (the skid entries loading only
+with the skid already full or never, the port register without its skid beat,
+the table word in the wrong state, the read-return entry on the last beat
+only) failed between four and eleven of the twelve runs in Verilator.
+
+Netlist
+~~~~~~~
+
+Every netlist of release 2.1 is proved equal to release 2.1's own patched RTL
+by the equivalence tool (``make power-equivalence`` in CI for the placed
+netlist, ``make power-checks`` for the final one). Release 1.1's RTL cannot
+serve, because the patch changes the chip enables of three banks on every
+lookup (design review PR-4). The final netlist of run 26b was proved equal with
+the twelve macros compared at their pins.
+
+In simulation the banks that were not read hold unknown data, which reaches
+the read select (:doc:`plan`, Release 2.1, Hazards). The sign-off command's
+netlist runs of the bench and the four-state reset check (``scripts/reset_check`` on
+the final netlist) must show no unknown value reaching a port, a state
+register or a clock-gate enable.
+
+The gating itself is shown on the netlist by the sign-off command's power run,
+which takes the workload's activity at TT. Its instance report must show every
+gated macro clock net toggling less than ``clk_core`` (design review PR-1).
+``make power-macro-estimate`` (``scripts/macro_power.py``) takes each macro's
+clocked cycles from the same report and gives the access-weighted estimate of
+macro power, 3.375 mW times the share of cycles clocked. In run 26b the buffer's macros were clocked in 0.89
+of the workload's 33,434 cycles and the table's in 0.10 to 0.39, which gives
+18.7 mW by the estimate, against the command's fixed 40.5 mW.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+``make ci-power-bench`` runs the sign-off command's lock, design, bench, mutant
+and coverage checks on ``signoff/cre_900_power.toml``, the grade's checks on
+release 2.1's copy. The bars are the specification's: 26 of 30 general and 14
+of 20 control mutants, and 90% of lines and branches. A mutant that changes
+only a macro's pins while it is idle is set aside by the sign-off command, as
+in earlier releases. In run 26b, 28 of 30 general and 20 of 20 control mutants were
+caught, and the runs reached 100% of lines and 99.0% of branches. The two
+survivors are release 2.0's: a stuck term of the hold queue's pending vector
+and one bit of the copier's flight vector.
+
 Own checks
 ----------
 
@@ -429,4 +532,12 @@ the tree (``--before-tree``)                   without scan; with it, two cells 
                                                mix). The share is not judged before the tree, and the line
                                                says so; ``make grade-checks`` judges it on the final DEF
 changed points of the ECO (``tools/``)         the patched netlist against itself: nothing to patch
+``scripts/check_layout.py --gated-macros``     release 2.0's layout (12 of 12 macros on buffers); copies of
+                                               release 2.1's DEF with a second pin on a macro clock net, two
+                                               macros on one gate, a gate clock net with no buffer
+``tests/assertions/run.sh``                    a case whose text is missing, and a case whose change the
+                                               workload run does not see
+``scripts/power_breakdown.py``                 a power report with a short line, a word for a number, a
+                                               missing column, a deleted row, no clock listing
+``scripts/macro_power.py``                     an activity file without one macro's clock pin
 ============================================== ==============================================================

@@ -45,6 +45,12 @@ run commit                 stage reached     setup      TNS   hold       overflo
 24  c86ac95 (v2.0)         release, PASS     +99.0 (4)  0     +8.4 (4)   0        0     29,720
 25a 10c13d6 (all three)    rebuild, PASS     +99.0 (4)  0     +8.4 (4)   0        0     29,720
 25b 02910d3 (all three)    rebuild, PASS     +99.0 (4)  0     +8.4 (4)   0        0     29,720
+26  1372de0 (2.1, LVT      views, sign-off   +127.7 (5) 0     +6.9 (5)   0        0     29,720
+    gates)                 stopped
+26a c380b13 (2.1, macro    sign-off, record  +48.5 (4)  0     +6.7 (4)   0        0     29,720
+    gates)                 row missing
+26b 3ec4439 (2.1, macro    sign-off, PASS    +153.4 (4) 0     +8.5 (4)   0        0     29,720
+    and register gates)
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.
@@ -56,8 +62,10 @@ slack is against the 1.111 ns period.
 (tree) the working tree that became that commit.
 (all three) releases 1.0 and 1.1 and the grade rebuilt and signed off; the
 figures are the grade's.
+2.1: release 2.1, the grade with gated macro clocks, at 1.111 ns.
 
 ``runs/signoff.csv`` is written by the sign-off command (``make signoff
 SIGNOFF_FLAGS=--record``), and its ``record`` check holds later runs within 2%
 of it. ``runs/layout.png`` is made by ``make runs-picture`` from release 1.1's
-layout, and ``runs/layout_900.png`` by ``make grade-picture`` from the grade's.
+layout, ``runs/layout_900.png`` by ``make grade-picture`` from the grade's, and
+``runs/layout_900_power.png`` by ``make power-picture`` from release 2.1's.
