@@ -7,68 +7,70 @@ hot-added to a controller's empty third channel, migrates memory from the
 two-way interleave to the modulo-3 interleave in the background while traffic
 runs. The block `cre` is implemented flat on ASAP7, with twelve 256x64 SRAM
 macros in place of the withdrawn 256x256 ones. It comes in two grades of the
-same RTL, pins and outline: release 1.1 runs `clk_core` at 800 MHz, and
-release 2.0 at 900 MHz, for controllers paired with DDR5-7200. Both drop into
-the same place in the controller.
+same function, pins and outline: release 1.1 runs `clk_core` at 800 MHz, and
+releases 2.0 and 2.1 at 900 MHz, for controllers paired with DDR5-7200.
+Release 2.1 is release 2.0 with each macro clocked through a gate of its own,
+one table bank read a lookup and five register groups behind clock gates,
+which takes the workload's power from 85.9 to 68.6 mW. All drop into the same
+place in the controller.
 
-![layout of cre, release 2.0 at 900 MHz: table rows north and south, write-back buffer block east](runs/layout_900.png)
+![layout of cre, release 2.1 at 900 MHz: table rows north and south, write-back buffer block east](runs/layout_900_power.png)
 
 ## Targets and results
 
-Release 2.0 is commit c86ac95, tag `v2.0`. It is release 1.1's RTL with
-`clk_core` at 1.111 ns, its bench patched for the new period (`eco/900`), its
-own constraints, and release 1.1's outline, pins, LEF and spare-cell mix
-([plan](doc/plan.rst), 900 MHz grade). Its figures below come from runs 23
-(6ed6f03) and 24 (c86ac95), whose layouts are equal byte for byte. Release 1.1 is tag `v1.1` (b8b8787),
-with figures from run 18. Release 1.0 (0a558ee, tag `v1.0`, run 16) still
-builds from this tree to the same layout, byte for byte; its figures are in
-[doc/release.rst](doc/release.rst) and [runs/signoff.csv](runs/signoff.csv).
+Release 2.1's figures come from run 26b (3ec4439, SIGNOFF PASS). Release 2.0
+is commit c86ac95, tag `v2.0`, with figures from runs 23 and 24. Release 1.1 is
+tag `v1.1` (b8b8787), with figures from run 18. Release 1.0 (0a558ee, tag
+`v1.0`, run 16) still builds from this tree to the same layout, byte for byte;
+its figures are in [doc/release.rst](doc/release.rst) and
+[runs/signoff.csv](runs/signoff.csv).
 
-| target | release 2.0: specification | release 2.0: result | release 1.1: specification | release 1.1: result |
-|---|---|---|---|---|
-| `clk_core` at SS 0.63 V 100 C, setup | 900 MHz (1.111 ns), 35 ps uncertainty, 5% OCV | +99.0 ps, TNS 0 (routed, extracted) | 800 MHz, the same | +128.9 ps, TNS 0 |
-| same, after global placement | WNS no worse than -55 ps | +31.7 ps in the trial (run 22), +91.9 ps in the grade's flow (run 23) | WNS no worse than -60 ps | +123.8 ps (release 1.0's placement in run 14b, which the ECO keeps) |
-| hold at SS, TT and FF, both modes | 8 ps uncertainty | +8.4 ps worst (FF) | the same | +7.1 ps (FF) |
-| shift mode, both clocks | 100 MHz | +885 ps setup, +8.4 ps hold | the same | +1,016 ps, +7.1 ps |
-| port budgets | mesh 498 ps, channel 444 ps, ring 4 ns | `sdc` and `slack` pass; the Liberty view leaves every neighbour its budget (own check, channel outputs 662.5 of 667 ps) | mesh 560 ps, channel 500 ps, ring 4 ns | the same checks pass |
-| request latency, west to east pins | at most 6 cycles | 6 (bench at 1.111 ns) | the same | 6 |
-| throughput | 2 requests a cycle | 2.000 (bench) | the same | 2.000 |
-| copy rate at PACE 16 | 16 bytes a cycle, at most 14.41 GB/s | 14.401 GB/s (bounds in bytes a cycle) | at most 12.8 GB/s | 12.800 GB/s |
-| stream free under reads of the stripe | within T + 26 (goal at most 73 cycles) | 54 cycles | the same | 54 cycles |
-| memories | twelve 256x64, no 256x256 | 12 `fakeram_256x64`; no `fakeram7_256x256` in the netlists or the GDS (own check) | the same | the same |
-| outline, pins | release 1.1's | 196.56 x 151.20 um; pins and pin order held by the frozen check; LEF equal to 1.1's byte for byte | rectangle, 1.3 : 1, 29,100 to 30,300 um2 | 196.56 x 151.20 um (1.300), 29,720 um2 |
-| synthesized utilization | 52% within one point | 51.6% | 52% | 51.6% |
-| placed cells | about 48,000; ceiling 96,000 | 49,017 (own check), of them 531 spare cells (1.08%); synthesis 39,776 | the same | 49,091, of them 531 spare cells (1.08%); synthesis 39,620 |
-| SLVT share | at most 32% of cells | 0.8% (398 cells) | the same | 0.1% (65 cells) |
-| static IR drop, each rail | within 3%, macros at 3.375 mW | 0.98% on VSS, 0.80% on VDD, an estimate | within 3%, macros at 3 mW | 0.88%, 0.71% |
-| DRC, LVS, router | no error beyond a stock block's | 0 router violations; DRC only in the classes stock blocks break; LVS traced to every cell pin | the same | the same |
-| clock tree (own check) | skew under 111 ps, insertion under 278 ps at SS | 62.4 ps, 256.1 ps | under 125 ps, under 312 ps | 55 ps, 239 ps |
-| coverage | 90% lines and branches | 100% lines, 99.0% branches | the same | 100%, 99.0% |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20; 27 of 30, 19 of 20 with `--seed 2` (run 23) | the same | 28 of 30, 20 of 20; 27 of 30, 19 of 20 with `--seed 2` (b7f2a92, run 23) |
-| power, workload at TT | none stated | 85.9 mW, 71.3 mW of it in the macros, an estimate | none stated | 76.4 mW, 63.5 mW in the macros |
+| target | 900 MHz specification | release 2.1 | release 2.0 | 800 MHz specification | release 1.1 |
+|---|---|---|---|---|---|
+| `clk_core` at SS 0.63 V 100 C, setup | 900 MHz (1.111 ns), 35 ps uncertainty, 5% OCV | +153.4 ps, TNS 0 (routed, extracted) | +99.0 ps, TNS 0 | 800 MHz, the same | +128.9 ps, TNS 0 |
+| same, after global placement | WNS no worse than -55 ps | +45.7 ps (the flow's) | +91.9 ps (run 23) | WNS no worse than -60 ps | +123.8 ps (run 14b) |
+| hold at SS, TT and FF, both modes | 8 ps uncertainty | +8.5 ps worst (FF) | +8.4 ps (FF) | the same | +7.1 ps (FF) |
+| shift mode, both clocks | 100 MHz | +888 ps setup, +8.5 ps hold | +885 ps, +8.4 ps | the same | +1,016 ps, +7.1 ps |
+| port budgets | mesh 498 ps, channel 444 ps, ring 4 ns | `sdc` and `slack` pass; channel outputs 609.0 of 667 ps in the Liberty view (own check) | the same checks; channel outputs 662.5 of 667 ps | mesh 560 ps, channel 500 ps, ring 4 ns | the same checks pass |
+| request latency, west to east pins | at most 6 cycles | 6 (bench at 1.111 ns) | 6 | the same | 6 |
+| throughput | 2 requests a cycle | 2.000 (bench) | 2.000 | the same | 2.000 |
+| copy rate at PACE 16 | 16 bytes a cycle, at most 14.41 GB/s | 14.401 GB/s | 14.401 GB/s | at most 12.8 GB/s | 12.800 GB/s |
+| stream free under reads of the stripe | within T + 26 (goal at most 73 cycles) | 54 cycles | 54 cycles | the same | 54 cycles |
+| power, workload at TT | release 2.1: at most 76 mW; release 2.0: none stated | 68.6 mW, 55.6 mW of it in the macros; access-weighted macro estimate 18.7 mW (own script), all estimates | 85.9 mW, 71.3 mW in the macros | none stated | 76.4 mW, 63.5 mW in the macros |
+| memories | twelve 256x64, no 256x256 | 12 `fakeram_256x64`, each behind its own clock gate (own check); no `fakeram7_256x256` in the netlists or the GDS (own check) | 12, no 256x256 | the same | the same |
+| outline, pins | release 1.1's | 196.56 x 151.20 um; pins and pin order held by the frozen check; LEF equal to 1.1's byte for byte | the same | rectangle, 1.3 : 1, 29,100 to 30,300 um2 | 196.56 x 151.20 um (1.300), 29,720 um2 |
+| synthesized utilization | 52% within one point | 51.2% | 51.6% | 52% | 51.6% |
+| placed cells | about 48,000; ceiling 96,000 | 48,199 (own check), of them 531 spare cells (1.10%); synthesis 38,904 | 49,017; synthesis 39,776 | the same | 49,091; synthesis 39,620 |
+| SLVT share | at most 32% of cells | 0.7% (335 cells) | 0.8% (398 cells) | the same | 0.1% (65 cells) |
+| static IR drop, each rail | within 3%, macros at 3.375 mW | 0.83% on VSS, 0.76% on VDD, an estimate | 0.98%, 0.80% | within 3%, macros at 3 mW | 0.88%, 0.71% |
+| DRC, LVS, router | no error beyond a stock block's | 0 router violations; DRC only in the classes stock blocks break; LVS traced to every cell pin | the same | the same | the same |
+| clock tree (own check) | skew under 111 ps, insertion under 278 ps at SS | 84.1 ps, 272.9 ps (the last macro clock pin) | 62.4 ps, 256.1 ps | under 125 ps, under 312 ps | 55 ps, 239 ps |
+| coverage | 90% lines and branches | 100% lines, 99.0% branches | 100%, 99.0% | the same | 100%, 99.0% |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | the same | 28 of 30, 20 of 20 |
 
 ## Status
 
-Closed: release 2.0 is signed off at c86ac95 (tag `v2.0`, run 24 in
-[runs/](runs/README.rst)). In a clean clone of it with an empty HOME, `make
-signoff` rebuilt releases 1.0 and 1.1 and the grade, passed every own check of
-each layout and gave SIGNOFF PASS for all three configurations, with the record
-checks of releases 1.0 and 1.1 passing, and `signoff run signoff/cre_900.toml
---release` passed with `signoff/pending` empty. Release 1.1 (b8b8787) stays the
-signed-off 800 MHz release. CI (`.ci/run`) passed on c86ac95 in 766 s from a
-clean clone with an empty HOME. After c86ac95 only documents, run records and
-the make rules that copy and patch the sources of release 1.1 and the grade
-(now one template) changed. Run 25 rebuilt all three layouts byte for byte with
-SIGNOFF PASS for each: on a machine set up afresh at 10c13d6 (with `--release`
-again), and in a clean clone of 02910d3 after the make change, where CI passed
-in 1,089 s.
+Closed: release 2.1 gave SIGNOFF PASS in run 26b (3ec4439), with every own
+check of `make power-checks` passing, the assertion test included. The
+rebuild of all four layouts from a clean checkout (`make signoff`) and CI on
+the same tree are run 27. Release 2.0 (c86ac95, tag `v2.0`) stays signed off,
+and so does release 1.1 (b8b8787) at 800 MHz. The record of each run is in
+[runs/](runs/README.rst).
 
 Open or resting on estimates:
 
 - The macro has only a typical timing view and no power model, so paths that
-  touch it, and the power and IR figures, are estimates. The block's port arcs
-  do not touch a macro. Release 2.0 takes each macro at 3.375 mW, the same
-  energy an access as at 800 MHz.
+  touch it, and the power and IR figures, are estimates. The sign-off command
+  charges each macro 3.375 mW whatever its accesses, so its power figure keeps
+  40.5 mW that gating cannot reach; the project's access-weighted estimate of
+  the macros is an estimate of its own.
+- In release 2.1 the last macro clock pin arrives 272.9 ps after the clock pin
+  at SS, 5 ps inside the own check's 278 ps, because each gate (48 ps) and its
+  clock pin's load sit where release 2.0's leaf-level buffer was.
+- Further logic power (the copier's stream contexts and slot table, the hold
+  queue's release registers, about 1.5 to 2.5 mW by the breakdown) and the
+  table reads outside a migration (about 4.8 mW at full traffic, design review
+  PR-5) are left for a later release.
 - The kit has no layout for `fakeram_256x64`. The GDS holds the twelve macros
   as empty cells, to be replaced by the memory's own layout at assembly, and
   the GDS-level checks cover the block without them.
@@ -89,9 +91,8 @@ Open or resting on estimates:
   [doc/model_check.rst](doc/model_check.rst).
 - The block needs the controller's M8 straps at 21.6 um or closer, as the
   [integration notes](doc/integration.rst) state.
-- Release 2.0's channel outputs use 662.5 ps of their 667 ps view budget, and
-  its spare cells stand at the grade's own places, so release 1.1's metal-only
-  fixes do not carry over.
+- The spare cells of releases 2.0 and 2.1 stand at each layout's own places,
+  so release 1.1's metal-only fixes do not carry over.
 
 ## Building
 
@@ -108,16 +109,21 @@ Each release builds from this tree, and from its own tag:
 | 1.0 (`v1.0`) | 800 MHz | `make views` | the own checks of `SIGNOFF_CHECKS` in the Makefile (for example `make check-views`), `signoff run signoff/cre.toml` |
 | 1.1 (`v1.1`) | 800 MHz | `make eco`, then `make final` for the views | `make eco-checks`, `signoff run signoff/cre_eco1.toml` |
 | 2.0 (`v2.0`) | 900 MHz | `make grade` | `make grade-checks`, `signoff run signoff/cre_900.toml` |
+| 2.1 | 900 MHz | `make power` | `make power-checks`, `signoff run signoff/cre_900_power.toml`, `make power-macro-estimate` |
 
-`make signoff` builds all three from a clean tree in that order and runs every
+`make signoff` builds all four from a clean tree in that order and runs every
 own check and the sign-off command on each.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: bench, mutants and lock checks of both releases and the grade, coverage of release 1.0 and the grade, synthesis, placement, equivalence, early sign-off and floorplan check of release 1.0 and the grade |
-| `make signoff` | everything from a clean tree: release 1.0 to GDS with its own checks and sign-off, then the ECO, then the 900 MHz grade, each with its own checks and sign-off |
+| `.ci/run` | the test command: bench, mutants and lock checks of every release, coverage of releases 1.0, 2.0 and 2.1, synthesis, placement, equivalence, early sign-off and floorplan check of releases 1.0, 2.0 and 2.1 |
+| `make signoff` | everything from a clean tree: release 1.0 to GDS with its own checks and sign-off, then the ECO, then the 900 MHz grade, then release 2.1, each with its own checks and sign-off |
+| `make power`, `make power-checks` | release 2.1 from its synthesis to its hand-off views, and its own checks (those of the grade, the gated-macro layout check and the assertion test) |
+| `make power-bench`, `make power-assertions`, `make power-picture` | the testbench on release 2.1's copy at 1.111 ns, each bank-enable and gate assertion firing on a wrong enable, and the layout picture above |
+| `make power-macro-estimate` | release 2.1's power by unit and kind, and the access-weighted macro estimate, from its sign-off run |
+| `make power-do TARGET=...` | any target of the layout include in release 2.1's build, with its settings |
 | `make grade`, `make grade-checks` | release 2.0, the 900 MHz grade, from its synthesis to its hand-off views, and its own checks |
-| `make grade-bench`, `make grade-paths`, `make grade-picture` | the grade's testbench at 1.111 ns, its worst placed paths of every group, and the layout picture above |
+| `make grade-bench`, `make grade-paths`, `make grade-picture` | the grade's testbench at 1.111 ns, its worst placed paths of every group, and its layout picture (`runs/layout_900.png`) |
 | `make grade-trial-paths` | the trial: the grade's netlist placed without the grade's own placement steps, and its worst placed paths |
 | `make grade-do TARGET=...` | any target of the layout include in the grade's build, with the grade's settings |
 | `make final` | the hand-off views of release 1.1 (GDS, LEF, Liberty per corner, netlist, SPEF, SDC of each mode) and their own check |
@@ -140,11 +146,11 @@ own check and the sign-off command on each.
 | `tb/` | the self-checking testbench and the macro's simulation model |
 | `model/` | the Python reference model and the ordering model check |
 | `constraints/` | functional and shift-mode constraints, of 800 MHz and of the 900 MHz grade |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, repair, functional ECO and view scripts; the grade's reset branches and release 1.1's pin list |
-| `scripts/` | kit view, own checks (scan flush, reset, floorplan, layout, views, feed points, withdrawn shape, frozen pins), pin table and list |
+| `flow/` | floorplan, power grid, scan, placement, clock tree (and release 2.1's, with gated macros), routing, repair, functional ECO and view scripts; the grade's reset branches and release 1.1's pin list |
+| `scripts/` | kit view, own checks (scan flush, reset, floorplan, layout, views, feed points, withdrawn shape, frozen pins), pin table and list, power breakdown and macro estimate |
 | `tools/` | everything that names the tools, their make includes and notes |
-| `signoff/` | sign-off configurations of both releases and the 900 MHz grade, the specification's locked limits, open items |
-| `eco/` | release 1.1's patches of the RTL, testbench and model, and its design description; in `eco/900`, the grade's bench patches and design description |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1, 2.0 and 2.1, the specification's locked limits, open items |
+| `eco/` | release 1.1's patches of the RTL, testbench and model, and its design description; in `eco/900`, the grade's bench patches and design description; in `eco/900_power`, release 2.1's RTL patches and design description |
 | `doc/` | [plan](doc/plan.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst), [release](doc/release.rst), [design review](doc/design_review.rst), [verification](doc/verification.rst), [model check](doc/model_check.rst) |
-| `runs/` | run records, the sign-off figures and the layout picture |
-| `tests/` | unit benches, testbench vectors and model cases |
+| `runs/` | run records, the sign-off figures and the layout pictures |
+| `tests/` | unit benches, testbench vectors, model cases and the assertion test with its wrong enables |
