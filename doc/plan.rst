@@ -320,6 +320,9 @@ table bank enables and macro clock gates        release 2.1, the 900 MHz       9
 register groups behind gates of their own       release 2.1, registers with    900_power/
                                                 a load enable were clocked in  rtl_register_gates
                                                 every cycle
+slot table cleared in reset                     release 2.1, the copier's      900_power/
+                                                heads read unknown stream      rtl_stream_slots
+                                                numbers after reset
 =============================================== ============================== =====================
 
 Functional ECO
@@ -633,6 +636,13 @@ still reach the read select, which uses only the bank that was read. The sign-of
 must show no unknown value reaching a port, a state register or a clock-gate
 enable.
 
+Unknown stream numbers. The copier's write and retire heads load the stream
+number of their slot from the slot table in every cycle, full or not, and the
+table had no reset, so after reset both heads held unknown values until every
+slot had been used. Only the head's valid flags guard them. Release 2.1 clears
+the slot table in reset, so the reset check can hold every register with a
+reset to a known value.
+
 Gate enable timing. The bank enable comes from the lane's L0 header registers
 through a 2-to-4 decode to the gates beside the table macros at the north and
 south edges. A gate takes its clock one leaf level above the registers, so its
@@ -680,8 +690,9 @@ own.
 Configuration and build
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL change is ``eco/900_power/rtl_macro_gates.patch`` and
-``eco/900_power/rtl_register_gates.patch`` on release 1.1's sources.
+The RTL change is ``eco/900_power/rtl_macro_gates.patch``,
+``rtl_register_gates.patch`` and ``rtl_stream_slots.patch`` on release 1.1's
+sources.
 ``make power-src`` applies them after release 1.1's patches (``eco/*.patch``)
 and the grade's bench patches (``eco/900/*.patch``) to a
 copy in ``build/cre_900_power/src``, so the bench is release 2.0's unchanged

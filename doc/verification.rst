@@ -466,7 +466,17 @@ In simulation the banks that were not read hold unknown data, which reaches
 the read select (:doc:`plan`, Release 2.1, Hazards). The sign-off command's
 netlist runs of the bench and the four-state reset check (``scripts/reset_check`` on
 the final netlist) must show no unknown value reaching a port, a state
-register or a clock-gate enable.
+register or a clock-gate enable. For release 2.1 the reset check runs with
+``--internal``, which also watches the enable and test-enable pins of every
+clock gate and the output of every register with a reset, at each of the 400
+core edges after reset. Its first run found six unknown registers and no
+unknown enable, in release 2.0's netlist as in release 2.1's: the copier's write
+and retire heads load their stream number from the slot table in every cycle,
+and the table had no reset, so the heads went unknown from the third idle cycle.
+Their values are used only behind ``head_full`` and ``retire_valid``, which stay
+low, so no port showed it. Release 2.1 clears the slot table in reset
+(``eco/900_power/rtl_stream_slots.patch``). Releases 1.0 to 2.0 keep the
+behaviour, which their own reset check (ports only) does not see.
 
 The gating itself is shown on the netlist by the sign-off command's power run,
 which takes the workload's activity at TT. Its instance report must show every
@@ -501,6 +511,9 @@ check                                          seen failing on
 equivalence of the placed netlist (``tools/``) a netlist with one AND gate swapped for an OR
 ``scripts/scan_flush``                         a netlist with two SI connections swapped
 ``scripts/reset_check``                        a netlist whose ``chan_cp_valid`` buffer reads an undriven net
+``scripts/reset_check --internal``             release 2.1's netlist with one macro gate's enable undriven,
+                                               and with one register's reset term tied off; release 2.0's
+                                               and 2.1's first netlists (six unknown head registers)
 ``scripts/check_floorplan.py``                 a mirrored table bank, channels without rows, a missing DEF;
                                                synthesis figures with the cell area cut by a tenth (49.5% of
                                                the core) or missing; a floorplan setting of a 200 um wide die
