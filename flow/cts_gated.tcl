@@ -61,6 +61,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the gate's RVT cell, which the RTL names so that every simulation has its model, puts the
+# macro pin about 20 ps after the registers' leaves; its LVT twin takes back 12 ps at SS
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+
 dict for {inst entry} $macro_gates {
   lassign $entry gate net
   lassign [[$inst findITerm clk] getAvgXY] found x y
@@ -81,6 +85,7 @@ dict for {inst entry} $macro_gates {
     error "no register leaf of [$net getName] found for [$inst getName]"
   }
   [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+  $gate swapMaster $gate_master
   $gate setLocation [expr {$x + ([$inst getOrient] eq "MY" ? 3000 : -3000)}] $y
   $gate setPlacementStatus PLACED
   puts "cts: [$inst getName] gated by [$gate getName] beside [$best getName], [ord::dbu_to_microns $best_distance] um away"
