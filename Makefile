@@ -102,18 +102,24 @@ final: eco
 	$(ECO_MAKE) check-views
 
 # continuous integration, one target after the other (.ci/run times each)
-CI_TARGETS := model-test ci-bench ci-eco-bench synth place equivalence early check-floorplan \
-  grade-model-test ci-grade-bench grade-place grade-equivalence grade-early grade-check-floorplan \
-  ci-power-bench power-place power-equivalence power-early power-check-floorplan
+# three groups that share no build folder, so that .ci/run can take them side by side
+CI_GROUPS := release grade power
+CI_TARGETS_release := model-test ci-bench ci-eco-bench synth place equivalence early check-floorplan
+CI_TARGETS_grade := grade-model-test ci-grade-bench grade-place grade-equivalence grade-early grade-check-floorplan
+CI_TARGETS_power := ci-power-bench power-place power-equivalence power-early power-check-floorplan
+CI_TARGETS := $(foreach group,$(CI_GROUPS),$(CI_TARGETS_$(group)))
 CI_CHECKS := lock,design,bench,mutants,coverage
 CI_ECO_CHECKS := lock,design,bench,mutants
 
-.PHONY: ci-bench ci-eco-bench ci-targets
+.PHONY: ci-bench ci-eco-bench ci-targets ci-groups
 ci:
 	for target in $(CI_TARGETS); do $(MAKE) $$target || exit 1; done
 
 ci-targets:
-	@echo $(CI_TARGETS)
+	@echo $(if $(GROUP),$(CI_TARGETS_$(GROUP)),$(CI_TARGETS))
+
+ci-groups:
+	@echo $(CI_GROUPS)
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/$(TOP).ci -j $(THREADS)
