@@ -18,7 +18,7 @@ LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PLATFORM_DIR=$(KIT_PLATFORM) FL
   KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" KIT_LIBS_SS="$(KIT_LIBS_SS)" KIT_LIBS_FF="$(KIT_LIBS_FF)" \
   FINAL_STAGE=$(FINAL_STAGE) $(ECO_ENV) $(if $(PIN_FILE),PIN_FILE=$(abspath $(PIN_FILE))) \
   $(if $(MACRO_POWER_MW),MACRO_POWER_MW=$(MACRO_POWER_MW)) $(if $(PLACE_STEPS),PLACE_STEPS="$(PLACE_STEPS)") \
-  $(if $(LEGAL_STEPS),LEGAL_STEPS="$(LEGAL_STEPS)")
+  $(if $(LEGAL_STEPS),LEGAL_STEPS="$(LEGAL_STEPS)") $(if $(REPAIR_STEPS),REPAIR_STEPS="$(REPAIR_STEPS)")
 
 # stage name, database it reads, scripts it runs
 LAYOUT_STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco
@@ -34,7 +34,7 @@ CTS_SCRIPT ?= flow/cts.tcl
 4_route_FROM := $(LAYOUT_DIR)/3_cts.odb
 4_route_SCRIPTS := flow/route.tcl
 5_eco_FROM := $(LAYOUT_DIR)/4_route.odb
-5_eco_SCRIPTS := flow/eco.tcl
+5_eco_SCRIPTS := flow/eco.tcl $(addprefix flow/,$(REPAIR_STEPS))
 $(ECO_STAGE)_FROM := $(ECO_START)
 $(ECO_STAGE)_SCRIPTS := flow/functional_eco.tcl $(ECO_PATCH) flow/spares.tcl
 LAYOUT_STAGES += $(ECO_STAGE)
