@@ -280,7 +280,8 @@ POWER_RTL = $(addprefix $(POWER_SRC)/,$(shell python3 -c 'import json; print(" "
 POWER_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 BUILD=$(POWER_DIR) RTL_FILES="$(POWER_RTL)" \
   FUNC_SDC=constraints/$(TOP)_$(GRADE)_func.sdc SHIFT_SDC=constraints/$(TOP)_$(GRADE)_shift.sdc \
   SIGNOFF_CONFIG=$(POWER_CONFIG) PIN_FILE=$(GRADE_PIN_FILE) MACRO_POWER_MW=3.375 PLACE_STEPS=reset_gates.tcl \
-  LEGAL_STEPS=place_spares.tcl CTS_SCRIPT=flow/cts_gated.tcl SCAN_FLUSH_FLAGS="--spares spare_" \
+  LEGAL_STEPS=place_spares.tcl CTS_SCRIPT=flow/cts_gated.tcl REPAIR_STEPS=port_paths.tcl \
+  SCAN_FLUSH_FLAGS="--spares spare_" \
   RESET_CHECK_FLAGS="--core-ns 1.111 --internal" CHECK_LAYOUT_FLAGS="--core-period-ps 1111 --gated-macros" \
   CHECK_VIEWS_FLAGS="--core-period-ps 1111"
 

@@ -25,6 +25,13 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -setup_margin 0 -hold_margin 0
+
+# steps that a later release adds on the repaired layout, before the touched nets are rerouted
+if {[info exists ::env(REPAIR_STEPS)]} {
+  foreach step $::env(REPAIR_STEPS) {
+    source $flow_dir/$step
+  }
+}
 detailed_placement
 set after [cell_state]
 set touched {}
