@@ -248,8 +248,10 @@ PR-2  serious   An ICGx1 cannot drive the macro's 25 fF     ``cre_clock_gate`` t
                 30 to 40 ps later at SS, against 21.9 ps of buffer does and sits beside the
                 insertion left, 50 ps of hold at every      macro. The clock-gating setup check
                 macro input with +8.4 ps worst hold today,  is made with the gate's earlier
-                and a later launch of the table data into   clock.
-                the L1 route decision.
+                and a later launch of the table data into   clock. In the layout each gate takes
+                the L1 route decision.                      the LVT twin of that cell, since the
+                                                            RVT gate left 2.5 ps of insertion
+                                                            (run 26c).
 PR-3  serious   The planned bench check cannot be written.  Immediate assertions in ``cre_table`` ``make power-assertions``: each assertion
                 The bench may not reach inside the design   and ``cre_buffer``, qualified by      fired once on a copy with a
                 and already has its twelve runs. A check    reset and ``scan_en``. The gating on  deliberately wrong enable, in Verilator

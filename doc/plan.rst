@@ -516,21 +516,27 @@ of ``chan_wd_ready``, so at PACE 16 they are open in every cycle of a copy.
 
 ``cre_clock_gate`` takes a drive strength. The hold queue keeps its ICGx1,
 which cannot drive a macro's 25 fF clock pin within the kit's 320 ps slew
-limit or the macro's own 227 ps. The macro gates use ``ICGx8DC_ASAP7_75t_R``,
-whose delay and slew are close to those of the BUFx12 that clocks each macro
-in release 2.0, the tree's own buffer cell. The figures below are for a rising output at
-SS, from a 40 ps input slew into 25 fF, by the kit's Liberty tables.
+limit or the macro's own 227 ps. The RTL names ``ICGx8DC_ASAP7_75t_R`` for the
+macro gates, whose delay and slew are close to those of the BUFx12 that clocks
+each macro in release 2.0, the tree's own buffer cell, and whose simulation
+model every bench loads. The clock-tree step swaps each placed gate to its LVT
+twin. The figures below are for a rising output at SS, from a 40 ps input slew
+into 25 fF, by the kit's Liberty tables.
 
 ========================= ========= ========= ======================================
 cell                      delay     slew      used for
 ========================= ========= ========= ======================================
 ``ICGx1_ASAP7_75t_R``     186 ps    370 ps    the hold queue's gates
-``ICGx8DC_ASAP7_75t_R``   48 ps     50 ps     the twelve macro gates
+``ICGx8DC_ASAP7_75t_R``   48 ps     50 ps     the twelve macro gates in the RTL
+``ICGx8DC_ASAP7_75t_L``   36 ps     41 ps     the twelve macro gates in the layout
 ``BUFx12_ASAP7_75t_L``    44 ps     35 ps     release 2.0's macro buffers, the tree
 ========================= ========= ========= ======================================
 
-The macro pin therefore arrives about 4 ps later than behind release 2.0's
-buffer, against 21.9 ps of insertion left at SS (256.1 ps of 278 ps in run 24).
+With the RVT gate the latest macro pin arrived 275.5 ps after the clock pin at
+SS in run 26c, against the 278 ps limit, about 19 ps later than behind release
+2.0's buffer (256.1 ps in run 24), because the gate's clock pin also loads the
+leaf-level net. The LVT gate takes 12 ps of that back, and the latest sink is
+then a register (262.7 ps in run 26d).
 
 Clock tree
 ~~~~~~~~~~
@@ -651,9 +657,18 @@ setup check must be met at SS with the uncertainty and OCV.
 
 Macro hold. Every macro input needs 50 ps of hold, and the worst hold slack of
 release 2.0 is +8.4 ps at FF. The gate takes its clock where release 2.0's
-buffer did and sits beside the macro, so the pin moves only by the difference
-between the two cells (4 ps at SS). The address and enable paths to the macros must keep their hold
-margin at FF.
+buffer did and sits beside the macro, so the pin stays near its release 2.0
+arrival (Macro clock gates, above). The address and enable paths to the macros
+must keep their hold margin at FF.
+
+Port arcs. The timing views count each output's arc from its own register's
+clock pin, while the SDC's budget counts from the mean arrival, so a port
+register that is clocked late uses budget that the flow's repair does not see.
+In run 26d the arc of ``chan_l0_valid`` read 668.3 ps against 667 ps. The
+repair stage of release 2.1 therefore puts the cells on the valid and ready
+outputs' paths (the register, the reset gate and the port buffer) on LVT
+(``flow/port_paths.tcl``), and the arcs then read 607.5 ps on the channel
+outputs and 439.1 ps on the mesh outputs.
 
 Visibility to the bench. The bench sees only the ports, so it cannot see a
 bank enable or a macro clock, and it already has its twelve runs. A check that
