@@ -51,6 +51,12 @@ run commit                 stage reached     setup      TNS   hold       overflo
     gates)                 row missing
 26b 3ec4439 (2.1, macro    sign-off, PASS    +153.4 (4) 0     +8.5 (4)   0        0     29,720
     and register gates)
+26c d421171 (2.1, slot     views, sign-off   +83.7 (5)  0     +9.9 (5)   0        0     29,720
+    reset)                 stopped
+26d 8c10e9a (2.1, LVT      sign-off, PASS;   +128.8 (4) 0     +9.1 (4)   0        0     29,720
+    macro gates)           own check failed
+26e 9ed8537 (2.1, LVT      views, own        +112.9 (5) 0     +9.3 (5)   0        0     29,720
+    output paths)          checks
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.
