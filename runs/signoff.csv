@@ -38,19 +38,19 @@ cre_900_power,bench_free_cycles,54
 cre_900_power,bench_free_low_cycles,53
 cre_900_power,bench_latency_cycles,6
 cre_900_power,bench_requests_per_cycle,2
-cre_900_power,cell_area_um2,7855.03
+cre_900_power,cell_area_um2,7865.44
 cre_900_power,core_area_um2,28236.2
 cre_900_power,die_area_um2,29719.9
 cre_900_power,excepted_endpoints,352
 cre_900_power,exceptions,22
-cre_900_power,hold_slack_ns,0.008517
+cre_900_power,hold_slack_ns,0.009115
 cre_900_power,max_delays_ns,11.111
 cre_900_power,period_ns,1.111
-cre_900_power,power_mw,68.6386
-cre_900_power,setup_slack_ns,0.153357
-cre_900_power,synth_cells,38904
+cre_900_power,power_mw,68.5942
+cre_900_power,setup_slack_ns,0.127889
+cre_900_power,synth_cells,38476
 cre_900_power,timed_endpoints,45146
-cre_900_power,wire_length_um,405138
+cre_900_power,wire_length_um,402835
 cre_eco1,bench_copy_gbps,12.8
 cre_eco1,bench_free_cycles,54
 cre_eco1,bench_free_low_cycles,53
