@@ -117,17 +117,18 @@ Release 2.1 (:doc:`plan`, Release 2.1) is the 900 MHz grade with one clock
 gate a macro, one table bank a lookup and five register groups behind gates of
 their own. Its function, cycle counts, ports, pins, pin order, outline, supply
 pins and feed are release 2.0's, and its LEF equals release 1.1's byte for
-byte (run 26b). It replaces release 2.0 in the same place.
+byte (run 27). It replaces release 2.0 in the same place.
 
 What the top must take again:
 
 - The timing views, the netlist, the SPEF and the GDS (``make power``, in
-  ``build/cre_900_power/layout/final``). The channel outputs use 609.0 ps of
-  their 667 ps budget at the slow corner, and the mesh outputs 546.2 of 613 ps.
-- The clock insertion. ``clk_core`` reaches the last macro clock pin 272.9 ps
-  after the pin at SS and 159.8 ps at FF, with 84.1 ps between the earliest and
-  latest sinks at SS, derates included (release 2.0: 256.1 ps and 62.4 ps).
-  The macros are now the latest sinks, behind their gates.
+  ``build/cre_900_power/layout/final``). The channel outputs use 607.5 ps of
+  their 667 ps budget at the slow corner, and the mesh outputs 439.1 of 613 ps.
+- The clock insertion. ``clk_core`` reaches the last sink 262.7 ps after the
+  pin at SS and 153.9 ps at FF, with 59.0 ps between the earliest and latest
+  sinks at SS, derates included (release 2.0: 256.1 ps and 62.4 ps). Each
+  macro's clock pin sits behind its own gate, which is open only for an
+  access.
 - The power. The workload at TT draws 68.6 mW (release 2.0: 85.9 mW), 55.6 mW
   of it in the macros as the sign-off command counts them, with every macro
   charged 3.375 mW whatever its accesses. Static drop reads 0.83% on VSS and

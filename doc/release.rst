@@ -1,6 +1,77 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 of Pudu-CRE is the 900 MHz grade with its macro and register
+clocks gated (:doc:`plan`, Release 2.1), for the same controllers as release
+2.0 and in the same place (:doc:`integration`, Release 2.1). Its function,
+cycle counts, constraints, outline, pins, LEF and spare-cell mix are release
+2.0's, and it takes the workload's power from 85.9 to 68.6 mW against the goal
+of 76 mW. Its figures come from run 27, which rebuilt all four releases from a
+clean clone of 9ed8537, the tree whose later commits changed only documents and run records.
+
+================================= ===========================================================
+item                              where
+================================= ===========================================================
+RTL                               release 1.1's with ``eco/900_power/rtl_macro_gates.patch``,
+                                  ``rtl_register_gates.patch`` and ``rtl_stream_slots.patch``
+testbench                         release 2.0's (``eco/900/*.patch``), unchanged
+constraints, pins, spare cells    release 2.0's
+clock-tree step                   ``flow/cts_gated.tcl``, gates swapped to LVT in the layout
+repair step                       ``flow/port_paths.tcl``, LVT valid and ready output paths
+sign-off configuration            ``signoff/cre_900_power.toml``, with the locked limits of
+                                  release 2.0 and the power goal, and a ``[frozen]`` table on
+                                  release 1.1's final DEF
+views                             ``make power``, in ``build/cre_900_power/layout/final``,
+                                  checked by ``make power-checks``
+================================= ===========================================================
+
+Run 26 (``runs/26_release_2_1.rst``) holds the layouts that led to this one,
+and run 27 (``runs/27_rebuild_release_2_1.rst``) the clean rebuild, with
+SIGNOFF PASS for releases 1.0, 1.1, 2.0 and 2.1 and every own check passed.
+
+Against release 2.0 (runs 23 and 24), from run 27:
+
+============================ ===================== =====================
+figure                       release 2.0           release 2.1
+============================ ===================== =====================
+power, workload at TT        85.9 mW               68.6 mW
+macro power (command)        71.3 mW               55.6 mW
+macro power, access-weighted 40.5 mW               18.7 mW
+estimate (own)
+setup slack at SS            +99.0 ps              +127.9 ps
+hold slack at FF             +8.4 ps               +9.1 ps
+placed cells                 49,017 (531 spares)   48,063 (531 spares)
+cells after synthesis        39,776                38,476
+SLVT share                   0.8% (398 cells)      1.2% (558 cells)
+IR drop, VSS and VDD         0.98%, 0.80%          0.83%, 0.76%
+clock skew, insertion at SS  62.4 ps, 256.1 ps     59.0 ps, 262.7 ps
+channel output arc (view)    662.5 of 667 ps       607.5 of 667 ps
+mutants, default draw        28/30, 20/20          27/30, 20/20
+coverage, lines and branches 100%, 99.0%           100%, 99.0%
+bench figures                6 cycles, 2.000,      the same
+                             14.401 GB/s, 54
+============================ ===================== =====================
+
+Known limitations of release 2.1 are those of release 2.0, except the channel
+outputs' narrow view margin, and these:
+
+- The sign-off command charges each macro 3.375 mW whatever its accesses, so
+  40.5 mW of its figure cannot follow the gating. The access-weighted estimate
+  is the project's own and rests on the same 3.375 mW a macro.
+- Outside a migration the lanes still read one table bank a request (design
+  review PR-5).
+- Further register groups (the copier's stream contexts and slot table, the
+  hold queue's release registers) are still clocked in every cycle.
+- The third surviving mutant of release 2.1 sets bit 2 of the slot table's
+  reset value. The value is never read before its slot is written, so no test
+  can catch it (:doc:`verification`, Release 2.1).
+- Releases 1.0 to 2.0 keep the slot table without a reset, so their copier
+  heads hold unknown stream numbers after reset until every slot has been used.
+  Only the heads' valid flags guard them, and no port shows it.
+
 Release 2.0
 -----------
 

@@ -495,10 +495,14 @@ and coverage checks on ``signoff/cre_900_power.toml``, the grade's checks on
 release 2.1's copy. The bars are the specification's: 26 of 30 general and 14
 of 20 control mutants, and 90% of lines and branches. A mutant that changes
 only a macro's pins while it is idle is set aside by the sign-off command, as
-in earlier releases. In run 26b, 28 of 30 general and 20 of 20 control mutants were
-caught, and the runs reached 100% of lines and 99.0% of branches. The two
+in earlier releases. In run 27, 27 of 30 general and 20 of 20 control mutants were
+caught, and the runs reached 100% of lines and 99.0% of branches. Two
 survivors are release 2.0's: a stuck term of the hold queue's pending vector
-and one bit of the copier's flight vector.
+and one bit of the copier's flight vector. The third sets bit 2 of the slot
+table's reset value. A slot's stream number is read into a head before the
+slot is written, but it is used only once the slot is full, so no port can
+show the reset value and no test can catch the mutant. Run 26b, before the
+slot table had a reset, caught 28 of 30.
 
 Own checks
 ----------

@@ -57,6 +57,7 @@ run commit                 stage reached     setup      TNS   hold       overflo
     macro gates)           own check failed
 26e 9ed8537 (2.1, LVT      views, own        +112.9 (5) 0     +9.3 (5)   0        0     29,720
     output paths)          checks
+27  9ed8537 (all four)     rebuild, PASS     +127.9 (4) 0     +9.1 (4)   0        0     29,720
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.
@@ -69,6 +70,8 @@ slack is against the 1.111 ns period.
 (all three) releases 1.0 and 1.1 and the grade rebuilt and signed off; the
 figures are the grade's.
 2.1: release 2.1, the grade with gated macro clocks, at 1.111 ns.
+(all four) releases 1.0, 1.1, 2.0 and 2.1 rebuilt and signed off; the figures
+are release 2.1's.
 
 ``runs/signoff.csv`` is written by the sign-off command (``make signoff
 SIGNOFF_FLAGS=--record``), and its ``record`` check holds later runs within 2%

@@ -18,7 +18,9 @@ place in the controller.
 
 ## Targets and results
 
-Release 2.1's figures come from run 26b (3ec4439, SIGNOFF PASS). Release 2.0
+Release 2.1's figures come from run 27, a clean rebuild of 9ed8537 with SIGNOFF
+PASS for every release; the commits after it changed only documents and run
+records. Release 2.0
 is commit c86ac95, tag `v2.0`, with figures from runs 23 and 24. Release 1.1 is
 tag `v1.1` (b8b8787), with figures from run 18. Release 1.0 (0a558ee, tag
 `v1.0`, run 16) still builds from this tree to the same layout, byte for byte;
@@ -27,11 +29,11 @@ its figures are in [doc/release.rst](doc/release.rst) and
 
 | target | 900 MHz specification | release 2.1 | release 2.0 | 800 MHz specification | release 1.1 |
 |---|---|---|---|---|---|
-| `clk_core` at SS 0.63 V 100 C, setup | 900 MHz (1.111 ns), 35 ps uncertainty, 5% OCV | +153.4 ps, TNS 0 (routed, extracted) | +99.0 ps, TNS 0 | 800 MHz, the same | +128.9 ps, TNS 0 |
-| same, after global placement | WNS no worse than -55 ps | +45.7 ps (the flow's) | +91.9 ps (run 23) | WNS no worse than -60 ps | +123.8 ps (run 14b) |
-| hold at SS, TT and FF, both modes | 8 ps uncertainty | +8.5 ps worst (FF) | +8.4 ps (FF) | the same | +7.1 ps (FF) |
-| shift mode, both clocks | 100 MHz | +888 ps setup, +8.5 ps hold | +885 ps, +8.4 ps | the same | +1,016 ps, +7.1 ps |
-| port budgets | mesh 498 ps, channel 444 ps, ring 4 ns | `sdc` and `slack` pass; channel outputs 609.0 of 667 ps in the Liberty view (own check) | the same checks; channel outputs 662.5 of 667 ps | mesh 560 ps, channel 500 ps, ring 4 ns | the same checks pass |
+| `clk_core` at SS 0.63 V 100 C, setup | 900 MHz (1.111 ns), 35 ps uncertainty, 5% OCV | +127.9 ps, TNS 0 (routed, extracted) | +99.0 ps, TNS 0 | 800 MHz, the same | +128.9 ps, TNS 0 |
+| same, after global placement | WNS no worse than -55 ps | +139.8 ps (the flow's) | +91.9 ps (run 23) | WNS no worse than -60 ps | +123.8 ps (run 14b) |
+| hold at SS, TT and FF, both modes | 8 ps uncertainty | +9.1 ps worst (FF) | +8.4 ps (FF) | the same | +7.1 ps (FF) |
+| shift mode, both clocks | 100 MHz | +878 ps setup, +9.1 ps hold | +885 ps, +8.4 ps | the same | +1,016 ps, +7.1 ps |
+| port budgets | mesh 498 ps, channel 444 ps, ring 4 ns | `sdc` and `slack` pass; channel outputs 607.5 of 667 ps in the Liberty view (own check) | the same checks; channel outputs 662.5 of 667 ps | mesh 560 ps, channel 500 ps, ring 4 ns | the same checks pass |
 | request latency, west to east pins | at most 6 cycles | 6 (bench at 1.111 ns) | 6 | the same | 6 |
 | throughput | 2 requests a cycle | 2.000 (bench) | 2.000 | the same | 2.000 |
 | copy rate at PACE 16 | 16 bytes a cycle, at most 14.41 GB/s | 14.401 GB/s | 14.401 GB/s | at most 12.8 GB/s | 12.800 GB/s |
@@ -40,22 +42,24 @@ its figures are in [doc/release.rst](doc/release.rst) and
 | memories | twelve 256x64, no 256x256 | 12 `fakeram_256x64`, each behind its own clock gate (own check); no `fakeram7_256x256` in the netlists or the GDS (own check) | 12, no 256x256 | the same | the same |
 | outline, pins | release 1.1's | 196.56 x 151.20 um; pins and pin order held by the frozen check; LEF equal to 1.1's byte for byte | the same | rectangle, 1.3 : 1, 29,100 to 30,300 um2 | 196.56 x 151.20 um (1.300), 29,720 um2 |
 | synthesized utilization | 52% within one point | 51.2% | 51.6% | 52% | 51.6% |
-| placed cells | about 48,000; ceiling 96,000 | 48,199 (own check), of them 531 spare cells (1.10%); synthesis 38,904 | 49,017; synthesis 39,776 | the same | 49,091; synthesis 39,620 |
-| SLVT share | at most 32% of cells | 0.7% (335 cells) | 0.8% (398 cells) | the same | 0.1% (65 cells) |
+| placed cells | about 48,000; ceiling 96,000 | 48,063 (own check), of them 531 spare cells (1.10%); synthesis 38,476 | 49,017; synthesis 39,776 | the same | 49,091; synthesis 39,620 |
+| SLVT share | at most 32% of cells | 1.2% (558 cells) | 0.8% (398 cells) | the same | 0.1% (65 cells) |
 | static IR drop, each rail | within 3%, macros at 3.375 mW | 0.83% on VSS, 0.76% on VDD, an estimate | 0.98%, 0.80% | within 3%, macros at 3 mW | 0.88%, 0.71% |
 | DRC, LVS, router | no error beyond a stock block's | 0 router violations; DRC only in the classes stock blocks break; LVS traced to every cell pin | the same | the same | the same |
-| clock tree (own check) | skew under 111 ps, insertion under 278 ps at SS | 84.1 ps, 272.9 ps (the last macro clock pin) | 62.4 ps, 256.1 ps | under 125 ps, under 312 ps | 55 ps, 239 ps |
+| clock tree (own check) | skew under 111 ps, insertion under 278 ps at SS | 59.0 ps, 262.7 ps | 62.4 ps, 256.1 ps | under 125 ps, under 312 ps | 55 ps, 239 ps |
 | coverage | 90% lines and branches | 100% lines, 99.0% branches | 100%, 99.0% | the same | 100%, 99.0% |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | the same | 28 of 30, 20 of 20 |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | the same | 28 of 30, 20 of 20 |
 
 ## Status
 
-Closed: release 2.1 gave SIGNOFF PASS in run 26b (3ec4439), with every own
-check of `make power-checks` passing, the assertion test included. The
-rebuild of all four layouts from a clean checkout (`make signoff`) and CI on
-the same tree are run 27. Release 2.0 (c86ac95, tag `v2.0`) stays signed off,
-and so does release 1.1 (b8b8787) at 800 MHz. The record of each run is in
-[runs/](runs/README.rst).
+Closed: release 2.1 is signed off. In run 27 a clean clone of 9ed8537 with an
+empty HOME rebuilt releases 1.0, 1.1, 2.0 and 2.1 with `make signoff`, passed
+every own check of each layout (for release 2.1 also the gated-macro layout
+check, the internal reset check and the assertion test) and gave SIGNOFF PASS
+for all four configurations. Releases 1.0, 1.1 and 2.0 came out byte for byte
+as in run 25. CI (`.ci/run`) passed on 9ed8537 in 1,128 s from a clean clone,
+beside that run. Release 2.0 (c86ac95, tag `v2.0`) and release 1.1 (b8b8787)
+stay signed off. The record of each run is in [runs/](runs/README.rst).
 
 Open or resting on estimates:
 
@@ -64,9 +68,13 @@ Open or resting on estimates:
   charges each macro 3.375 mW whatever its accesses, so its power figure keeps
   40.5 mW that gating cannot reach; the project's access-weighted estimate of
   the macros is an estimate of its own.
-- In release 2.1 the last macro clock pin arrives 272.9 ps after the clock pin
-  at SS, 5 ps inside the own check's 278 ps, because each gate (48 ps) and its
-  clock pin's load sit where release 2.0's leaf-level buffer was.
+- Release 2.1's macro gates are RVT cells in the RTL, for the benches'
+  models, and LVT cells in the layout: with the RVT cell the last macro clock
+  pin reached 275.5 of the 278 ps insertion limit (run 26c).
+- Releases 1.0 to 2.0 keep the copier's slot table without a reset, so two
+  head registers hold unknown values after reset, guarded by their valid
+  flags; release 2.1 clears it. One mutant of that reset value survives in
+  release 2.1, since no port can show it.
 - Further logic power (the copier's stream contexts and slot table, the hold
   queue's release registers, about 1.5 to 2.5 mW by the breakdown) and the
   table reads outside a migration (about 4.8 mW at full traffic, design review
