@@ -13,7 +13,7 @@ sign-off command on each, in 79 minutes::
    SIGNOFF PASS cre_900_power: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 The lock check has no locked copy to read in a clean clone, and ran in the
-project's own folder instead (below). The final DEFs of releases 1.0, 1.1 and
+project's own folder instead, in the release run below. The final DEFs of releases 1.0, 1.1 and
 2.0 equal run 25's byte for byte (SHA-256 ``a1d57d60``, ``3f17d73b``,
 ``da886052``), and their rows of ``runs/signoff.csv`` came out unchanged.
 Release 2.1's final DEF (``ebe9e0b0``) equals run 26e's. Every own check of
@@ -56,3 +56,10 @@ the slot table's reset value) is listed in the verification page.
 Beside it, in a second clean clone of the same commit, ``THREADS=2 .ci/run``
 passed in 1,128 s with its three groups side by side, ``make signoff`` running
 at the same time.
+
+In the project's own folder, on a build with the same final DEF,
+``signoff run signoff/cre_900_power.toml --release`` then passed, with the lock
+check and the record check against the rows that run 27 wrote::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS cre_900_power: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -57,7 +57,8 @@ empty HOME rebuilt releases 1.0, 1.1, 2.0 and 2.1 with `make signoff`, passed
 every own check of each layout (for release 2.1 also the gated-macro layout
 check, the internal reset check and the assertion test) and gave SIGNOFF PASS
 for all four configurations. Releases 1.0, 1.1 and 2.0 came out byte for byte
-as in run 25. CI (`.ci/run`) passed on 9ed8537 in 1,128 s from a clean clone,
+as in run 25. `signoff run signoff/cre_900_power.toml --release` passed
+on the same layout with `signoff/pending` empty. CI (`.ci/run`) passed on 9ed8537 in 1,128 s from a clean clone,
 beside that run. Release 2.0 (c86ac95, tag `v2.0`) and release 1.1 (b8b8787)
 stay signed off. The record of each run is in [runs/](runs/README.rst).
 
