@@ -4,8 +4,8 @@ Releases
 Release 2.1
 -----------
 
-Release 2.1 of Pudu-CRE is the 900 MHz grade with its macro and register
-clocks gated (:doc:`plan`, Release 2.1), for the same controllers as release
+Release 2.1 of Pudu-CRE is commit c4445b8, tagged ``v2.1``, the 900 MHz
+grade with its macro and register clocks gated (:doc:`plan`, Release 2.1), for the same controllers as release
 2.0 and in the same place (:doc:`integration`, Release 2.1). Its function,
 cycle counts, constraints, outline, pins, LEF and spare-cell mix are release
 2.0's, and it takes the workload's power from 85.9 to 68.6 mW against the goal

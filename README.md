@@ -52,7 +52,7 @@ its figures are in [doc/release.rst](doc/release.rst) and
 
 ## Status
 
-Closed: release 2.1 is signed off. In run 27 a clean clone of 9ed8537 with an
+Closed: release 2.1 is signed off (c4445b8, tag `v2.1`). In run 27 a clean clone of 9ed8537 with an
 empty HOME rebuilt releases 1.0, 1.1, 2.0 and 2.1 with `make signoff`, passed
 every own check of each layout (for release 2.1 also the gated-macro layout
 check, the internal reset check and the assertion test) and gave SIGNOFF PASS
