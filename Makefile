@@ -68,7 +68,8 @@ check-feed-points: views
 
 # every stage from a clean checkout to the final layout of release 1.0, its own checks and sign-off,
 # then the ECO of release 1.1 on that layout, then the 900 MHz grade and its release 2.1 with gated
-# macro clocks, each with its own checks and sign-off; the checks all run, and the target fails at the end if any of them failed
+# macro clocks, each with its own checks and sign-off; the checks all run, and the target fails at the
+# end if any of them failed
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_CHECKS := equivalence scan-flush reset-check check-floorplan check-layout check-views check-feed-points check-withdrawn
 
@@ -101,8 +102,8 @@ check-frozen-except:
 final: eco
 	$(ECO_MAKE) check-views
 
-# continuous integration, one target after the other (.ci/run times each)
-# three groups that share no build folder, so that .ci/run can take them side by side
+# continuous integration in three groups that share no build folder, so that .ci/run can take them
+# side by side and time each target
 CI_GROUPS := release grade power
 CI_TARGETS_release := model-test ci-bench ci-eco-bench synth place equivalence early check-floorplan
 CI_TARGETS_grade := grade-model-test ci-grade-bench grade-place grade-equivalence grade-early grade-check-floorplan
@@ -203,15 +204,20 @@ grade: grade-synth
 # own checks of the grade's layout, scan flush and reset simulation on its final netlist; the floorplan
 # check reads the final DEF here, since the spare share counts the clock tree and repair buffers
 GRADE_CHECKS := equivalence scan-flush reset-check check-floorplan check-layout check-views check-feed-points check-withdrawn
-grade-checks: grade
-	failed=""; \
+
+# the checks of a 900 MHz layout, built by the make command $(1) in folder $(2), then the frozen pins and
+# the further targets $(3); every check runs, and the recipe fails at the end if one failed
+grade_layout_checks = failed=""; \
 	for check in $(GRADE_CHECKS); do \
-	  $(GRADE_MAKE) $$check EQ_NETLIST=$(GRADE_DIR)/layout/final/$(TOP).v PLACED_NETLIST=$(GRADE_DIR)/layout/final/$(TOP).v \
-	    CHECK_FLOORPLAN_DEF=$(GRADE_DIR)/layout/final/$(TOP).def CHECK_FLOORPLAN_FLAGS="--spares spare_" \
+	  $(1) $$check EQ_NETLIST=$(2)/layout/final/$(TOP).v PLACED_NETLIST=$(2)/layout/final/$(TOP).v \
+	    CHECK_FLOORPLAN_DEF=$(2)/layout/final/$(TOP).def CHECK_FLOORPLAN_FLAGS="--spares spare_" \
 	    || failed="$$failed $$check"; \
 	done; \
-	$(MAKE) check-frozen-pins || failed="$$failed check-frozen-pins"; \
-	if [ -n "$$failed" ]; then echo "grade checks failed:$$failed"; exit 1; fi
+	for target in check-frozen-pins $(3); do $(MAKE) $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "checks of $(2) failed:$$failed"; exit 1; fi
+
+grade-checks: grade
+	$(call grade_layout_checks,$(GRADE_MAKE),$(GRADE_DIR))
 
 # one target of the grade's build, for example make grade-do TARGET=check-views
 .PHONY: grade-do
@@ -277,13 +283,10 @@ POWER_SRC := $(POWER_DIR)/src
 POWER_PATCHES := $(sort $(wildcard eco/$(POWER)/*.patch))
 POWER_CONFIG := signoff/$(TOP)_$(POWER).toml
 POWER_RTL = $(addprefix $(POWER_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-POWER_MAKE = $(MAKE) --no-print-directory ECO_INNER=1 BUILD=$(POWER_DIR) RTL_FILES="$(POWER_RTL)" \
-  FUNC_SDC=constraints/$(TOP)_$(GRADE)_func.sdc SHIFT_SDC=constraints/$(TOP)_$(GRADE)_shift.sdc \
-  SIGNOFF_CONFIG=$(POWER_CONFIG) PIN_FILE=$(GRADE_PIN_FILE) MACRO_POWER_MW=3.375 PLACE_STEPS=reset_gates.tcl \
-  LEGAL_STEPS=place_spares.tcl CTS_SCRIPT=flow/cts_gated.tcl REPAIR_STEPS=port_paths.tcl \
-  SCAN_FLUSH_FLAGS="--spares spare_" \
-  RESET_CHECK_FLAGS="--core-ns 1.111 --internal" CHECK_LAYOUT_FLAGS="--core-period-ps 1111 --gated-macros" \
-  CHECK_VIEWS_FLAGS="--core-period-ps 1111"
+# the grade's settings, then release 2.1's own, which win where both name a variable
+POWER_MAKE = $(GRADE_MAKE) BUILD=$(POWER_DIR) RTL_FILES="$(POWER_RTL)" SIGNOFF_CONFIG=$(POWER_CONFIG) \
+  CTS_SCRIPT=flow/cts_gated.tcl REPAIR_STEPS=port_paths.tcl RESET_CHECK_FLAGS="--core-ns 1.111 --internal" \
+  CHECK_LAYOUT_FLAGS="--core-period-ps 1111 --gated-macros"
 
 ifndef ECO_INNER
 .PHONY: power-src power-synth power-place power power-checks power-bench ci-power-bench power-early power-do \
@@ -304,17 +307,8 @@ power: power-synth
 # own checks of release 2.1's layout, as the grade's; the layout check also holds every macro clock
 # pin to a gate of its own, and each bank-enable and gate assertion is seen to fire (about 10 minutes,
 # so outside CI)
-POWER_CHECKS := $(GRADE_CHECKS)
 power-checks: power
-	failed=""; \
-	for check in $(POWER_CHECKS); do \
-	  $(POWER_MAKE) $$check EQ_NETLIST=$(POWER_DIR)/layout/final/$(TOP).v PLACED_NETLIST=$(POWER_DIR)/layout/final/$(TOP).v \
-	    CHECK_FLOORPLAN_DEF=$(POWER_DIR)/layout/final/$(TOP).def CHECK_FLOORPLAN_FLAGS="--spares spare_" \
-	    || failed="$$failed $$check"; \
-	done; \
-	$(MAKE) check-frozen-pins || failed="$$failed check-frozen-pins"; \
-	$(MAKE) power-assertions || failed="$$failed power-assertions"; \
-	if [ -n "$$failed" ]; then echo "release 2.1 checks failed:$$failed"; exit 1; fi
+	$(call grade_layout_checks,$(POWER_MAKE),$(POWER_DIR),power-assertions)
 
 power-do: power-src
 	$(POWER_MAKE) $(TARGET)

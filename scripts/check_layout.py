@@ -6,6 +6,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_floorplan import sections  # noqa: E402
+
 ASPECT = 1.3
 ASPECT_TOLERANCE = 0.01
 # about 48,000 placed cells, taken as within a tenth
@@ -72,40 +75,16 @@ def read_def(path):
 
 
 def read_nets(path):
-    """{net: [(instance, pin), ...]} from the NETS section, routing left out."""
+    """{net: [(instance, pin), ...]} from the NETS section, by the floorplan check's DEF reader."""
     nets = {}
-    declared = None
-    tokens = None
-    with open(path) as handle:
-        for line in handle:
-            if declared is None:
-                if line.startswith("NETS"):
-                    declared = int(line.split()[1])
-                continue
-            if line.startswith("END NETS"):
-                break
-            words = line.split()
-            if words[:1] == ["-"]:
-                if tokens is not None:
-                    raise Unreadable(f"net {name} has no end to its connections")
-                name = words[1]
-                tokens = []
-                words = words[2:]
-            elif tokens is None:
-                continue
-            for index, word in enumerate(words):
-                if word in ("+", ";"):
-                    tokens += words[:index]
-                    break
-            else:
-                tokens += words
-                continue
-            if len(tokens) % 4 or any(tokens[at] != "(" or tokens[at + 3] != ")" for at in range(0, len(tokens), 4)):
-                raise Unreadable(f"connections of net {name}: {' '.join(tokens)[:80]!r}")
-            nets[name] = [(tokens[at + 1], tokens[at + 2]) for at in range(0, len(tokens), 4)]
-            tokens = None
-    if declared is None or tokens is not None or len(nets) != declared:
-        raise Unreadable(f"{len(nets)} nets read, {declared} declared in the NETS section")
+    for statement in sections(path)["NETS"]:
+        words = statement.split()
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split(" + ")[0].rstrip(" ;"))
+        if len(words) < 2 or words[0] != "-":
+            raise Unreadable(f"net statement {statement[:80]!r}")
+        nets[words[1]] = connections
+    if not nets:
+        raise Unreadable(f"no NETS section in {path}")
     return nets
 
 
