@@ -63,3 +63,11 @@ check and the record check against the rows that run 27 wrote::
 
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS cre_900_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+After the run, 2af6bfe built release 2.1's make settings on the grade's,
+gave the grade's and release 2.1's own checks one recipe, and let the
+gated-macro layout check read its nets with the floorplan check's DEF reader.
+No build input changed. ``make grade-checks`` and ``make power-checks`` passed
+again on the same layouts, the layout check failed as before on release 2.0's
+DEF and on a copy of release 2.1's with two macros on one gate, and
+``THREADS=2 .ci/run`` passed on 2af6bfe from a clean clone in 1,125 s.

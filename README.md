@@ -30,7 +30,7 @@ its figures are in [doc/release.rst](doc/release.rst) and
 | target | 900 MHz specification | release 2.1 | release 2.0 | 800 MHz specification | release 1.1 |
 |---|---|---|---|---|---|
 | `clk_core` at SS 0.63 V 100 C, setup | 900 MHz (1.111 ns), 35 ps uncertainty, 5% OCV | +127.9 ps, TNS 0 (routed, extracted) | +99.0 ps, TNS 0 | 800 MHz, the same | +128.9 ps, TNS 0 |
-| same, after global placement | WNS no worse than -55 ps | +139.8 ps (the flow's) | +91.9 ps (run 23) | WNS no worse than -60 ps | +123.8 ps (run 14b) |
+| same, after global placement | WNS no worse than -55 ps | +139.8 ps (the flow's, run 27) | +91.9 ps (run 23) | WNS no worse than -60 ps | +123.8 ps (run 14b) |
 | hold at SS, TT and FF, both modes | 8 ps uncertainty | +9.1 ps worst (FF) | +8.4 ps (FF) | the same | +7.1 ps (FF) |
 | shift mode, both clocks | 100 MHz | +878 ps setup, +9.1 ps hold | +885 ps, +8.4 ps | the same | +1,016 ps, +7.1 ps |
 | port budgets | mesh 498 ps, channel 444 ps, ring 4 ns | `sdc` and `slack` pass; channel outputs 607.5 of 667 ps in the Liberty view (own check) | the same checks; channel outputs 662.5 of 667 ps | mesh 560 ps, channel 500 ps, ring 4 ns | the same checks pass |
@@ -59,7 +59,8 @@ check, the internal reset check and the assertion test) and gave SIGNOFF PASS
 for all four configurations. Releases 1.0, 1.1 and 2.0 came out byte for byte
 as in run 25. `signoff run signoff/cre_900_power.toml --release` passed
 on the same layout with `signoff/pending` empty. CI (`.ci/run`) passed on 9ed8537 in 1,128 s from a clean clone,
-beside that run. Release 2.0 (c86ac95, tag `v2.0`) and release 1.1 (b8b8787)
+beside that run, and again on 2af6bfe, the last change to the make rules and
+checks, in 1,125 s. Release 2.0 (c86ac95, tag `v2.0`) and release 1.1 (b8b8787)
 stay signed off. The record of each run is in [runs/](runs/README.rst).
 
 Open or resting on estimates:
