@@ -116,3 +116,17 @@ placed-paths: $(LAYOUT_DIR)/2_place.odb
 	  || { tail -20 $(LAYOUT_DIR)/logs/placed_paths.log; exit 1; }
 	@grep -q '^Endpoint' $(LAYOUT_DIR)/logs/placed_paths.log || { echo "placed-paths: no path report"; exit 1; }
 	@grep -v '^\[' $(LAYOUT_DIR)/logs/placed_paths.log | sed -n '/^Endpoint/,$$p'
+
+# the clock-tree trial on a stage's database, before routing unless TRIAL_STAGE names a later stage:
+# clock-gating setup, insertion and skew with the macro pins counted, hold into the macros, and with
+# TRIAL_ACTIVITY the layout's power at TT; fails when a figure is missing
+TRIAL_STAGE ?= 3_cts
+TRIAL_LOG = $(LAYOUT_DIR)/logs/trial_$(TRIAL_STAGE).log
+.PHONY: cts-trial
+cts-trial: $(LAYOUT_DIR)/$(TRIAL_STAGE).odb flow/cts_trial.tcl
+	@$(LAYOUT_ENV) KIT_LIBS_TT="$(KIT_LIBS_TT)" TRIAL_STAGE=$(TRIAL_STAGE) \
+	  $(if $(TRIAL_ACTIVITY),TRIAL_ACTIVITY=$(abspath $(TRIAL_ACTIVITY))) laypnr -threads $(LAYOUT_THREADS) \
+	  -no_splash -exit -log $(TRIAL_LOG) flow/cts_trial.tcl > /dev/null 2>&1 || { tail -20 $(TRIAL_LOG); exit 1; }
+	@grep -q '^trial setup_slow' $(TRIAL_LOG) || { echo "cts-trial: no timing figures in $(TRIAL_LOG)"; exit 1; }
+	@$(if $(TRIAL_ACTIVITY),grep -q '^trial power typical' $(TRIAL_LOG) || { echo "cts-trial: no power figure"; exit 1; })
+	@grep '^trial' $(TRIAL_LOG)
