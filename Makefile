@@ -346,4 +346,20 @@ power-macro-estimate:
 	python3 scripts/power_breakdown.py build/signoff/$(TOP)_$(POWER) --macro-mw 3.375
 	python3 scripts/macro_power.py --report build/signoff/$(TOP)_$(POWER)/report.json \
 	  --instances build/signoff/$(TOP)_$(POWER)/power/instances.tsv --macro-mw 3.375
+
+# the clock-tree trial (flow/cts_trial.tcl) of release 2.1, and of release 2.0 beside it, each with the
+# workload's activity from its own sign-off power run; TRIAL_STAGE=5_eco judges the routed layouts
+.PHONY: power-cts-trial grade-cts-trial grade-power-run
+POWER_ACTIVITY := build/signoff/$(TOP)_$(POWER)/activity/activity.tcl
+GRADE_ACTIVITY := build/signoff/$(TOP)_$(GRADE).power/activity/activity.tcl
+power-cts-trial: power-synth
+	@test -f $(POWER_ACTIVITY) || { echo "power-cts-trial: no $(POWER_ACTIVITY), which make signoff writes"; exit 1; }
+	$(POWER_MAKE) cts-trial TRIAL_ACTIVITY=$(POWER_ACTIVITY)
+
+grade-power-run: grade
+	signoff run $(GRADE_CONFIG) --only power --out build/signoff/$(TOP)_$(GRADE).power -j $(THREADS)
+
+grade-cts-trial: grade-synth
+	@test -f $(GRADE_ACTIVITY) || { echo "grade-cts-trial: no $(GRADE_ACTIVITY), which make grade-power-run writes"; exit 1; }
+	$(GRADE_MAKE) cts-trial TRIAL_ACTIVITY=$(GRADE_ACTIVITY)
 endif
