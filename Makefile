@@ -348,18 +348,20 @@ power-macro-estimate:
 	  --instances build/signoff/$(TOP)_$(POWER)/power/instances.tsv --macro-mw 3.375
 
 # the clock-tree trial (flow/cts_trial.tcl) of release 2.1, and of release 2.0 beside it, each with the
-# workload's activity from its own sign-off power run; TRIAL_STAGE=5_eco judges the routed layouts
+# workload's activity from its own sign-off run (make signoff's, or for release 2.0 make
+# grade-power-run's); TRIAL_STAGE=5_eco judges the routed layouts
 .PHONY: power-cts-trial grade-cts-trial grade-power-run
 POWER_ACTIVITY := build/signoff/$(TOP)_$(POWER)/activity/activity.tcl
-GRADE_ACTIVITY := build/signoff/$(TOP)_$(GRADE).power/activity/activity.tcl
+GRADE_ACTIVITY := $(firstword $(wildcard build/signoff/$(TOP)_$(GRADE)/activity/activity.tcl \
+  build/signoff/$(TOP)_$(GRADE).power/activity/activity.tcl))
 power-cts-trial: power-synth
-	@test -f $(POWER_ACTIVITY) || { echo "power-cts-trial: no $(POWER_ACTIVITY), which make signoff writes"; exit 1; }
+	@test -f "$(POWER_ACTIVITY)" || { echo "power-cts-trial: no $(POWER_ACTIVITY), which make signoff writes"; exit 1; }
 	$(POWER_MAKE) cts-trial TRIAL_ACTIVITY=$(POWER_ACTIVITY)
 
 grade-power-run: grade
 	signoff run $(GRADE_CONFIG) --only power --out build/signoff/$(TOP)_$(GRADE).power -j $(THREADS)
 
 grade-cts-trial: grade-synth
-	@test -f $(GRADE_ACTIVITY) || { echo "grade-cts-trial: no $(GRADE_ACTIVITY), which make grade-power-run writes"; exit 1; }
+	@test -f "$(GRADE_ACTIVITY)" || { echo "grade-cts-trial: no activity of release 2.0, which make signoff or make grade-power-run writes"; exit 1; }
 	$(GRADE_MAKE) cts-trial TRIAL_ACTIVITY=$(GRADE_ACTIVITY)
 endif
