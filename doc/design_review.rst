@@ -243,10 +243,10 @@ PR-1  serious   The shared clock-tree script takes each     Release 2.1 has a cl
 PR-2  serious   An ICGx1 cannot drive the macro's 25 fF     ``cre_clock_gate`` takes a drive      sign-off slew and hold on the routed
                 clock pin. At SS it gives about 186 ps of   strength, and the hold queue keeps    layout; the own clock-tree check (skew
                 delay and 370 ps of slew, over the kit's    its ICGx1. Each macro gate is an      under 111 ps, insertion under 278 ps at
-                320 ps and the macro's 227 ps. Behind       ``ICGx8DC_ASAP7_75t_R``, takes its    SS) with the macro pins counted
-                release 2.0's BUFx12 the pin would arrive   clock where release 2.0's macro
-                30 to 40 ps later at SS, against 21.9 ps of buffer does and sits beside the
-                insertion left, 50 ps of hold at every      macro. The clock-gating setup check
+                320 ps and the macro's 227 ps. Behind       ``ICGx8DC_ASAP7_75t_R``, takes its    SS) with the macro pins counted; the
+                release 2.0's BUFx12 the pin would arrive   clock where release 2.0's macro       clock-tree trial before routing (run 28):
+                30 to 40 ps later at SS, against 21.9 ps of buffer does and sits beside the       gating setup, macro pins' arrival and
+                insertion left, 50 ps of hold at every      macro. The clock-gating setup check   hold at FF into the macros
                 macro input with +8.4 ps worst hold today,  is made with the gate's earlier
                 and a later launch of the table data into   clock. In the layout each gate takes
                 the L1 route decision.                      the LVT twin of that cell, since the

@@ -564,6 +564,12 @@ table's read data launches into L1 and the buffer's into the write-data queue.
 The clock-tree check counts the macro pins, and its limits are release 2.0's:
 skew under 111 ps and insertion under 278 ps at SS.
 
+The tree is judged before routing by the clock-tree trial (``flow/cts_trial.tcl``,
+``make power-cts-trial``, release 2.0's beside it with ``make grade-cts-trial``):
+clock-gating setup of every gate at SS, insertion and skew with the macro pins
+at SS and FF, hold at FF into the macros, and the layout's logic power at TT on
+the workload's activity of the last sign-off run. Run 28 gives its figures.
+
 Logic power
 ~~~~~~~~~~~
 

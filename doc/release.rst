@@ -31,6 +31,8 @@ views                             ``make power``, in ``build/cre_900_power/layou
 Run 26 (``runs/26_release_2_1.rst``) holds the layouts that led to this one,
 and run 27 (``runs/27_rebuild_release_2_1.rst``) the clean rebuild, with
 SIGNOFF PASS for releases 1.0, 1.1, 2.0 and 2.1 and every own check passed.
+Run 28 (``runs/28_clock_tree_trial.rst``), made after the release on the same
+layouts, judges release 2.1's clock tree before routing beside release 2.0's.
 
 Against release 2.0 (runs 23 and 24), from run 27:
 

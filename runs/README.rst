@@ -58,11 +58,14 @@ run commit                 stage reached     setup      TNS   hold       overflo
 26e 9ed8537 (2.1, LVT      views, own        +112.9 (5) 0     +9.3 (5)   0        0     29,720
     output paths)          checks
 27  9ed8537 (all four)     rebuild, PASS     +127.9 (4) 0     +9.1 (4)   0        0     29,720
+28  52df3ae (2.1 and 2.0   clock-tree trial  +96.5 (6)  0     +7.0 (6)   --       --    29,720
+    on run 27's layouts)
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.
 (3) about, from the 186.6 um core. (4) the sign-off command's figure.
-(5) the flow's, after routing.
+(5) the flow's, after routing. (6) release 2.1's, on the clock tree before
+routing, with placement wires.
 ECO: the functional ECO of release 1.1 on run 16's layout.
 900 MHz: the grade at 1.111 ns, a new layout of release 1.1's RTL; its setup
 slack is against the 1.111 ns period.

@@ -131,6 +131,7 @@ own check and the sign-off command on each.
 | `make power`, `make power-checks` | release 2.1 from its synthesis to its hand-off views, and its own checks (those of the grade, the gated-macro layout check and the assertion test) |
 | `make power-bench`, `make power-assertions`, `make power-picture` | the testbench on release 2.1's copy at 1.111 ns, each bank-enable and gate assertion firing on a wrong enable, and the layout picture above |
 | `make power-macro-estimate` | release 2.1's power by unit and kind, and the access-weighted macro estimate, from its sign-off run |
+| `make power-cts-trial`, `make grade-cts-trial` | the clock-tree trial of release 2.1 and of release 2.0 before routing (`TRIAL_STAGE=5_eco` for the routed layout): gating setup, insertion and skew with the macros, hold into the macros, logic power on the workload (run 28) |
 | `make power-do TARGET=...` | any target of the layout include in release 2.1's build, with its settings |
 | `make grade`, `make grade-checks` | release 2.0, the 900 MHz grade, from its synthesis to its hand-off views, and its own checks |
 | `make grade-bench`, `make grade-paths`, `make grade-picture` | the grade's testbench at 1.111 ns, its worst placed paths of every group, and its layout picture (`runs/layout_900.png`) |
