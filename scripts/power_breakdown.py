@@ -9,7 +9,10 @@ import sys
 from pathlib import Path
 
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
-KINDS = ("clock network", "registers", "combinational", "macros")
+# macro pins: the macro views' internal power (nearly all at the clock pin); macro access: the
+# command's fixed charge a macro, which the table adds as a column of its own
+KINDS = ("clock network", "registers", "combinational", "macro pins")
+ACCESS = "macro access"
 # the report's figure for each kind holds that kind's leakage too
 KIND_FIGURES = {
     "clock network": "clock_power_mw",
@@ -124,7 +127,7 @@ def read_macro_views(folder):
 
 def kind_of(name, cell, groups, macro_cells):
     if cell in macro_cells:
-        return "macros"
+        return "macro pins"
     found = groups.get(name, ())
     if "clock" in found:
         return "clock network"
@@ -135,7 +138,7 @@ def kind_of(name, cell, groups, macro_cells):
 
 def unit_of(name, kind):
     for label, prefixes, macros_only in UNITS:
-        if name.startswith(prefixes) and (kind == "macros") == macros_only:
+        if name.startswith(prefixes) and (kind == "macro pins") == macros_only:
             return label
     if any(name.startswith(prefixes) for _, prefixes, _ in UNITS):
         return OTHER
@@ -174,7 +177,7 @@ def main():
 
     # sums in mW
     labels = [label for label, _, _ in UNITS] + [CLOCK_TREE, SPARES, OTHER]
-    sums = {label: dict.fromkeys(KINDS + ("leakage",), 0.0) for label in labels}
+    sums = {label: dict.fromkeys(KINDS + (ACCESS, "leakage"), 0.0) for label in labels}
     by_kind = dict.fromkeys(KINDS, 0.0)
     macros = []
     macro_types = set()
@@ -185,18 +188,17 @@ def main():
         sums[unit][kind] += dynamic
         sums[unit]["leakage"] += values["leakage_w"] * 1e3
         by_kind[kind] += values["total_w"] * 1e3
-        if kind == "macros":
+        if kind == "macro pins":
             macros.append(unit)
             macro_types.add(cell)
 
     # the command adds a fixed charge to each macro instance beyond its Liberty power
-    charge = figures["macro_power_mw"] - by_kind["macros"]
+    charge = figures["macro_power_mw"] - by_kind["macro pins"]
     if len(macro_types) > 1:
         raise Unreadable(f"macros of {len(macro_types)} kinds, whose fixed charges the report does not separate")
     if macros:
         for unit in macros:
-            sums[unit]["macros"] += charge / len(macros)
-        by_kind["macros"] += charge
+            sums[unit][ACCESS] += charge / len(macros)
     elif abs(charge) > TOLERANCE_MW:
         raise Unreadable(f"macro_power_mw is {figures['macro_power_mw']:.3f} mW with no macro in the table "
                          f"(macro views: {', '.join(sorted(macro_cells)) or 'none'})")
@@ -205,22 +207,23 @@ def main():
 
     rows = []
     for label in labels:
-        values = [sums[label][kind] for kind in KINDS + ("leakage",)]
+        values = [sums[label][kind] for kind in KINDS + (ACCESS, "leakage")]
         rows.append([label, *values, sum(values)])
     totals = [sum(row[column] for row in rows) for column in range(1, len(rows[0]))]
     rows.append(["total", *totals])
-    print(table(rows, ["unit", *KINDS, "leakage", "total"]))
+    print(table(rows, ["unit", *KINDS, ACCESS, "leakage", "total"]))
     print()
     if macros:
-        print(f"Macros include the command's fixed charge of {charge / len(macros):.3f} mW on each of "
-              f"{len(macros)} instances, macro_power_mw less their Liberty power.")
+        print(f"Macro access is the command's fixed charge of {charge / len(macros):.3f} mW on each of "
+              f"{len(macros)} instances, macro_power_mw less their Liberty power; macro pins is the Liberty "
+              f"views' dynamic power of the macros.")
 
     # agreement with the report
     failures = []
     total = totals[-1]
     if abs(total - figures["power_mw"]) > TOLERANCE_MW:
         failures.append(f"total {total:.4f} mW against power_mw {figures['power_mw']:.4f} mW")
-    leakage = sum(row[len(KINDS) + 1] for row in rows[:-1])
+    leakage = sum(row[len(KINDS) + 2] for row in rows[:-1])
     if abs(leakage - figures["leakage_power_mw"]) > TOLERANCE_MW:
         failures.append(f"leakage {leakage:.4f} mW against leakage_power_mw {figures['leakage_power_mw']:.4f} mW")
     for kind, figure in KIND_FIGURES.items():
