@@ -65,8 +65,9 @@ stay signed off. The record of each run is in [runs/](runs/README.rst).
 
 Open or resting on estimates:
 
-- The macro has only a typical timing view and no power model, so paths that
-  touch it, and the power and IR figures, are estimates. The sign-off command
+- The macro has only a typical timing view, whose power tables give a flat
+  energy at each clock edge and no model of an access, so paths that touch
+  it, and the power and IR figures, are estimates. The sign-off command
   charges each macro 3.375 mW whatever its accesses, so its power figure keeps
   40.5 mW that gating cannot reach; the project's access-weighted estimate of
   the macros is an estimate of its own.
