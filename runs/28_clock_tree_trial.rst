@@ -1,5 +1,5 @@
-Run 28: clock-tree trial of releases 2.0 and 2.1
-================================================
+Run 28: power table and clock-tree trial of releases 2.0 and 2.1
+================================================================
 
 The plan of release 2.1 asks for its clock tree to be judged before routing:
 clock-gating setup at SS with each gate's earlier clock, insertion and skew
@@ -10,13 +10,86 @@ routed layout. This run makes the judgement at the clock-tree stage, with a
 script of its own (``flow/cts_trial.tcl``), and sets release 2.0's tree beside
 it. It decided nothing in release 2.1, whose layout was already closed, and
 stays as ``make power-cts-trial`` and ``make grade-cts-trial`` for later
-releases.
+releases. The power table of both releases by unit and by class, on which the
+logic changes of release 2.1 rest, comes first.
+
+Power table
+-----------
+
+``scripts/power_breakdown.py`` sorts the sign-off command's power report of
+each instance by unit and by class, and checks its sums against the report's
+figures. Run 26 quoted only its logic rows. Both tables here are from the
+sign-off runs of run 29 (clean clone of 52df3ae; the layouts equal run 27's),
+read with the script of a6ebeab, in mW at TT on the workload. *Macro access*
+is the command's fixed 3.375 mW a macro; *macro pins* is the macro view's
+energy at each clock edge, which follows the clock at the pin. The gates of
+release 2.1 count as clock network in their units' rows.
+
+Release 2.0::
+
+   ============================  =============  =========  =============  ==========  ============  =======  ======
+   unit                          clock network  registers  combinational  macro pins  macro access  leakage   total
+   ============================  =============  =========  =============  ==========  ============  =======  ======
+   u_lane0.u_table macros                0.000      0.000          0.000       9.695        13.500    0.516  23.711
+   u_lane0.u_hold                        0.025      0.635          0.000       0.000         0.000    0.003   0.663
+   u_lane0, other                        0.000      1.133          0.000       0.000         0.000    0.000   1.133
+   u_lane1.u_table macros                0.000      0.000          0.000       9.693        13.500    0.516  23.709
+   u_lane1.u_hold                        0.024      0.636          0.000       0.000         0.000    0.002   0.662
+   u_lane1, other                        0.000      1.141          0.000       0.000         0.000    0.000   1.142
+   u_copier.u_buffer macros              0.000      0.000          0.000       9.822        13.500    0.516  23.838
+   u_copier.u_buffer, other              0.000      1.080          0.000       0.000         0.000    0.000   1.080
+   u_copier, other                       0.000      2.789          0.000       0.000         0.000    0.001   2.790
+   u_ring                                0.000      0.110          0.000       0.000         0.000    0.000   0.110
+   reset synchronizers                   0.000      0.003          0.000       0.000         0.000    0.000   0.003
+   clock tree buffers and gates          3.537      0.000          0.000       0.000         0.000    0.007   3.544
+   spare cells                           0.000      0.000          0.000       0.000         0.000    0.000   0.000
+   everything else                       0.000      0.000          3.501       0.000         0.000    0.008   3.509
+   total                                 3.586      7.527          3.501      29.211        40.500    1.569  85.894
+   ============================  =============  =========  =============  ==========  ============  =======  ======
+
+Release 2.1::
+
+   ============================  =============  =========  =============  ==========  ============  =======  ======
+   unit                          clock network  registers  combinational  macro pins  macro access  leakage   total
+   ============================  =============  =========  =============  ==========  ============  =======  ======
+   u_lane0.u_table macros                0.000      0.000          0.000       2.401        13.500    0.516  16.416
+   u_lane0.u_hold                        0.025      0.635          0.000       0.000         0.000    0.003   0.664
+   u_lane0, other                        0.021      0.988          0.000       0.000         0.000    0.000   1.009
+   u_lane1.u_table macros                0.000      0.000          0.000       2.398        13.500    0.516  16.413
+   u_lane1.u_hold                        0.017      0.637          0.000       0.000         0.000    0.001   0.655
+   u_lane1, other                        0.021      0.991          0.000       0.000         0.000    0.000   1.013
+   u_copier.u_buffer macros              0.000      0.000          0.000       8.772        13.500    0.516  22.787
+   u_copier.u_buffer, other              0.071      0.554          0.000       0.000         0.000    0.001   0.626
+   u_copier, other                       0.001      2.512          0.000       0.000         0.000    0.001   2.514
+   u_ring                                0.000      0.110          0.000       0.000         0.000    0.000   0.110
+   reset synchronizers                   0.000      0.003          0.000       0.000         0.000    0.000   0.003
+   clock tree buffers and gates          3.070      0.000          0.000       0.000         0.000    0.008   3.078
+   spare cells                           0.000      0.000          0.000       0.000         0.000    0.000   0.000
+   everything else                       0.000      0.000          3.297       0.000         0.000    0.009   3.305
+   total                                 3.226      6.432          3.297      13.570        40.500    1.570  68.594
+   ============================  =============  =========  =============  ==========  ============  =======  ======
+
+By class, from release 2.0 to release 2.1:
+
+=============================== ============ ============ =========================================
+class                           release 2.0  release 2.1  rows that moved it
+=============================== ============ ============ =========================================
+macro access (fixed)            40.500       40.500       none: the command charges every macro
+macro pins                      29.211       13.570       bank enables, macro gates
+registers                       7.527        6.432        register gates (lane, buffer, copier)
+clock network                   3.586        3.226        register gates: their leaf buffers idle
+combinational                   3.501        3.297        38,476 cells after synthesis, not 39,776
+leakage                         1.569        1.570        --
+total                           85.894       68.594
+=============================== ============ ============ =========================================
 
 What was run
 ------------
 
 In the project's folder at 52df3ae, on the layouts of run 27 (release 2.1's
-final DEF ``ebe9e0b0``, release 2.0's ``da886052``)::
+final DEF ``ebe9e0b0``, release 2.0's ``da886052``), and again in run 29's
+clean clone of the same commit after its ``make signoff``, with the same
+figures::
 
    make power-cts-trial                      # release 2.1, clock-tree stage, placement wires
    make grade-cts-trial                      # release 2.0, the same
