@@ -34,19 +34,27 @@ SIGNOFF PASS for releases 1.0, 1.1, 2.0 and 2.1 and every own check passed.
 Run 28 (``runs/28_clock_tree_trial.rst``), made after the release on the same
 layouts, judges release 2.1's clock tree before routing beside release 2.0's.
 
-Against release 2.0 (runs 23 and 24), from run 27:
+Against release 2.0 (runs 23 and 24), from run 27, with power by class from
+run 28's table:
 
 ============================ ===================== =====================
 figure                       release 2.0           release 2.1
 ============================ ===================== =====================
 power, workload at TT        85.9 mW               68.6 mW
 macro power (command)        71.3 mW               55.6 mW
+  macro access (fixed)       40.5 mW               40.5 mW
+  macro pins                 29.2 mW               13.6 mW
+  macro leakage              1.5 mW                1.5 mW
+registers                    7.5 mW                6.4 mW
+clock network                3.6 mW                3.2 mW
+combinational                3.5 mW                3.3 mW
 macro power, access-weighted 40.5 mW               18.7 mW
 estimate (own)
 setup slack at SS            +99.0 ps              +127.9 ps
 hold slack at FF             +8.4 ps               +9.1 ps
 placed cells                 49,017 (531 spares)   48,063 (531 spares)
 cells after synthesis        39,776                38,476
+synthesized utilization      51.6%                 51.2%
 SLVT share                   0.8% (398 cells)      1.2% (558 cells)
 IR drop, VSS and VDD         0.98%, 0.80%          0.83%, 0.76%
 clock skew, insertion at SS  62.4 ps, 256.1 ps     59.0 ps, 262.7 ps

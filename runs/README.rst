@@ -60,6 +60,7 @@ run commit                 stage reached     setup      TNS   hold       overflo
 27  9ed8537 (all four)     rebuild, PASS     +127.9 (4) 0     +9.1 (4)   0        0     29,720
 28  52df3ae (2.1 and 2.0   clock-tree trial  +96.5 (6)  0     +7.0 (6)   --       --    29,720
     on run 27's layouts)
+29  52df3ae (all four)     rebuild, PASS     +127.9 (4) 0     +9.1 (4)   0        0     29,720
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.

@@ -19,8 +19,9 @@ place in the controller.
 ## Targets and results
 
 Release 2.1's figures come from run 27, a clean rebuild of 9ed8537 with SIGNOFF
-PASS for every release; the commits after it changed only documents and run
-records. Release 2.0
+PASS for every release, repeated byte for byte by run 29 on 52df3ae; the
+commits since added the clock-tree trial, the power table's classes and
+records, and changed no input of a layout or of the sign-off runs. Release 2.0
 is commit c86ac95, tag `v2.0`, with figures from runs 23 and 24. Release 1.1 is
 tag `v1.1` (b8b8787), with figures from run 18. Release 1.0 (0a558ee, tag
 `v1.0`, run 16) still builds from this tree to the same layout, byte for byte;
@@ -52,16 +53,20 @@ its figures are in [doc/release.rst](doc/release.rst) and
 
 ## Status
 
-Closed: release 2.1 is signed off (c4445b8, tag `v2.1`). In run 27 a clean clone of 9ed8537 with an
-empty HOME rebuilt releases 1.0, 1.1, 2.0 and 2.1 with `make signoff`, passed
-every own check of each layout (for release 2.1 also the gated-macro layout
-check, the internal reset check and the assertion test) and gave SIGNOFF PASS
-for all four configurations. Releases 1.0, 1.1 and 2.0 came out byte for byte
-as in run 25. `signoff run signoff/cre_900_power.toml --release` passed
-on the same layout with `signoff/pending` empty. CI (`.ci/run`) passed on 9ed8537 in 1,128 s from a clean clone,
-beside that run, and again on 2af6bfe, the last change to the make rules and
-checks, in 1,125 s. Release 2.0 (c86ac95, tag `v2.0`) and release 1.1 (b8b8787)
-stay signed off. The record of each run is in [runs/](runs/README.rst).
+Closed: release 2.1 is signed off (c4445b8, tag `v2.1`). In run 29 a clean
+clone of 52df3ae with an empty HOME rebuilt releases 1.0, 1.1, 2.0 and 2.1
+with `make signoff`, passed every own check of each layout (for release 2.1
+also the gated-macro layout check, the internal reset check and the assertion
+test) and gave SIGNOFF PASS for all four configurations. All four layouts came
+out byte for byte as in run 27, whose figures the table gives.
+`signoff run signoff/cre_900_power.toml --release` passed on the same layout
+with `signoff/pending` empty (run 27, and again in run 29). Run 28 holds the
+power table of releases 2.0 and 2.1 by unit and by class, and the clock-tree
+trial of both before routing (`make power-cts-trial`). CI (`.ci/run`) passed
+on 52df3ae from a clean clone in 1,204 s beside that run, and in 781 s alone
+on the machine when 908331e landed. Release 2.0 (c86ac95, tag `v2.0`) and
+release 1.1 (b8b8787) stay signed off. The record of each run is in
+[runs/](runs/README.rst).
 
 Open or resting on estimates:
 
