@@ -33,7 +33,8 @@ sign-off runs.
 Beside it, in a second clean clone of the same commit, ``THREADS=2 .ci/run``
 passed in 1,204 s, 4 s over the 20 minutes that CI aims at, with ``make
 signoff`` taking 8 of the machine's 15 cores at the same time. Alone on the
-machine the landed CI took 781 s.
+machine, from a clean clone of 918f0c5 with an empty HOME, CI passed in
+675 s.
 
 In the project's own folder, on layouts with the same final DEFs,
 ``signoff run signoff/cre_900_power.toml --release`` then passed again on

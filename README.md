@@ -63,8 +63,8 @@ out byte for byte as in run 27, whose figures the table gives.
 with `signoff/pending` empty (run 27, and again in run 29). Run 28 holds the
 power table of releases 2.0 and 2.1 by unit and by class, and the clock-tree
 trial of both before routing (`make power-cts-trial`). CI (`.ci/run`) passed
-on 52df3ae from a clean clone in 1,204 s beside that run, and in 781 s alone
-on the machine when 908331e landed. Release 2.0 (c86ac95, tag `v2.0`) and
+on 52df3ae from a clean clone in 1,204 s beside that run, and in 675 s alone
+on the machine on 918f0c5, the commit that records run 29. Release 2.0 (c86ac95, tag `v2.0`) and
 release 1.1 (b8b8787) stay signed off. The record of each run is in
 [runs/](runs/README.rst).
 
