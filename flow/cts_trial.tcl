@@ -102,11 +102,11 @@ foreach inst $macros {
 }
 puts "trial gated_macros $gated of [llength $macros]"
 if {[llength $clock_gates] > 0} {
-  lassign [worst_to [get_pins [lmap gate $clock_gates {string cat $gate /ENA}]] max slow] slack endpoint
+  set enables [get_pins [lmap gate $clock_gates {string cat $gate /ENA}]]
+  lassign [worst_to $enables max slow] slack endpoint
   puts "trial gating_setup_slow_worst $slack at $endpoint"
+  report_checks -path_delay max -scene slow -to $enables -format full_clock_expanded -digits 1
 }
-report_checks -path_delay max -scene slow -to [get_pins [lmap gate $clock_gates {string cat $gate /ENA}]] \
-  -format full_clock_expanded -digits 1
 
 # insertion and skew: every sink of each clock, macro clock pins among them, derates included
 foreach scene {slow fast} {
