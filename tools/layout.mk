@@ -6,7 +6,10 @@ LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(FUNC_SDC)
 LAYOUT_SHIFT_SDC ?= $(SHIFT_SDC)
 LAYOUT_THREADS ?= 6
-LAYOUT_COMMON := flow/setup.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)
+# a release in another slot names its own settings, whose folder's scripts count into every stage
+LAYOUT_SETTINGS ?=
+LAYOUT_COMMON := flow/setup.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
+  $(if $(LAYOUT_SETTINGS),$(sort $(wildcard $(dir $(LAYOUT_SETTINGS))*.tcl)))
 
 # the stage whose database the views, checks and picture take: 5_eco for release 1.0, the functional
 # ECO's stage for a later release (tools/eco.mk)
@@ -18,7 +21,8 @@ LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PLATFORM_DIR=$(KIT_PLATFORM) FL
   KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" KIT_LIBS_SS="$(KIT_LIBS_SS)" KIT_LIBS_FF="$(KIT_LIBS_FF)" \
   FINAL_STAGE=$(FINAL_STAGE) $(ECO_ENV) $(if $(PIN_FILE),PIN_FILE=$(abspath $(PIN_FILE))) \
   $(if $(MACRO_POWER_MW),MACRO_POWER_MW=$(MACRO_POWER_MW)) $(if $(PLACE_STEPS),PLACE_STEPS="$(PLACE_STEPS)") \
-  $(if $(LEGAL_STEPS),LEGAL_STEPS="$(LEGAL_STEPS)") $(if $(REPAIR_STEPS),REPAIR_STEPS="$(REPAIR_STEPS)")
+  $(if $(LEGAL_STEPS),LEGAL_STEPS="$(LEGAL_STEPS)") $(if $(REPAIR_STEPS),REPAIR_STEPS="$(REPAIR_STEPS)") \
+  $(if $(LAYOUT_SETTINGS),LAYOUT_SETTINGS=$(abspath $(LAYOUT_SETTINGS)))
 
 # stage name, database it reads, scripts it runs
 LAYOUT_STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco
@@ -82,15 +86,16 @@ $(FINAL_DIR)/views.done: $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/final.tcl $(LAYOU
 	done
 	touch $@
 
-# own checks and the picture
+# own checks and the picture; the outline's aspect (west-east over north-south) is a setting of each release
+OUTLINE_ASPECT ?= 1.3
 CHECK_FLOORPLAN_DEF ?= $(LAYOUT_DIR)/2_place.def
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
 check-floorplan: $(CHECK_FLOORPLAN_DEF) $(SYNTH_DIR)/figures.json
 	python3 scripts/check_floorplan.py --def $(CHECK_FLOORPLAN_DEF) --chains $(SCAN_CHAINS) $(CHECK_FLOORPLAN_FLAGS) \
-	  --flow flow --figures $(SYNTH_DIR)/figures.json --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
+	  --aspect $(OUTLINE_ASPECT) --flow flow $(if $(LAYOUT_SETTINGS),--settings $(LAYOUT_SETTINGS)) --figures $(SYNTH_DIR)/figures.json --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
 check-layout: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
-	python3 scripts/check_layout.py --def $(LAYOUT_DIR)/$(FINAL_STAGE).def $(CHECK_LAYOUT_FLAGS) \
+	python3 scripts/check_layout.py --def $(LAYOUT_DIR)/$(FINAL_STAGE).def $(CHECK_LAYOUT_FLAGS) --aspect $(OUTLINE_ASPECT) \
 	  --clocks $(LAYOUT_DIR)/reports/$(FINAL_STAGE)_clocks.txt --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
 # the stream is read with the klayout module, which this Python has
