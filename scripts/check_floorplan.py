@@ -8,7 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-ASPECT = 1.3
+ASPECT_TOLERANCE = 0.02
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
 UTILIZATION_PLACED_MAX = 0.68
@@ -77,9 +77,11 @@ def sections(path):
     return found
 
 
-def settings(folder):
+def settings(folder, release=None):
+    """The flow's settings, and over them those of a release in another slot."""
     values = {}
-    for path in sorted(Path(folder).glob("*.tcl")):
+    paths = sorted(Path(folder).glob("*.tcl")) + ([Path(release)] if release else [])
+    for path in paths:
         for name, value in re.findall(r"^\s*set\s+(\w+)\s+(\S+|\{[^}]*\})\s*$", path.read_text(), re.M):
             values[name] = value.strip("{}")
     return values
@@ -107,6 +109,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--flow", required=True)
+    parser.add_argument("--settings", help="settings of a release in another slot, which replace the flow's")
+    parser.add_argument("--aspect", type=float, required=True, help="the release's outline, west-east over north-south")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--figures", required=True, help="synthesis figures (JSON), whose cell area sizes the core")
     parser.add_argument("--spares", help="name prefix of the spare cells, which the layout must then hold")
@@ -116,7 +120,7 @@ def main():
 
     sizes = read_lefs(args.lef)
     found = sections(args.def_file)
-    flow = settings(args.flow)
+    flow = settings(args.flow, args.settings)
     report = Report()
 
     units = float(re.search(r"MICRONS\s+(\d+)", " ".join(found["HEAD"]))[1])
@@ -146,8 +150,8 @@ def main():
         raise Unreadable(f"masters without a LEF size: {unknown[:5]}")
 
     # outline and utilization
-    report.check("outline", abs(die_width / die_height - ASPECT) <= 0.02,
-                 f"die {die_width:.2f} x {die_height:.2f} um, west-east {die_width / die_height:.3f} times north-south")
+    report.check("outline", abs(die_width / die_height - args.aspect) <= ASPECT_TOLERANCE,
+                 f"die {die_width:.2f} x {die_height:.2f} um, west-east {die_width / die_height:.3f} times north-south, target {args.aspect}")
     macros = [component for component in components if sizes[component.master][2] == "BLOCK"]
     cells = [component for component in components if sizes[component.master][2] != "BLOCK"]
     area = sum(sizes[component.master][0] * sizes[component.master][1] for component in components if not FILL.match(component.master))

@@ -9,7 +9,6 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_floorplan import sections  # noqa: E402
 
-ASPECT = 1.3
 ASPECT_TOLERANCE = 0.01
 # about 48,000 placed cells, taken as within a tenth
 PLANNED_CELLS = 48000
@@ -149,6 +148,7 @@ def main():
     parser.add_argument("--clocks", required=True, help="clock latency report of the routed layout")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--core-period-ps", type=float, default=1250.0, help="clk_core's functional period")
+    parser.add_argument("--aspect", type=float, required=True, help="the release's outline, west-east over north-south")
     parser.add_argument("--gated-macros", action="store_true", help="every macro clock behind a clock gate of its own")
     args = parser.parse_args()
 
@@ -169,8 +169,8 @@ def main():
     print(f"NOTE routed utilization: {placed:.3f} of the core (cells, taps and macros)")
 
     width, height = die[2] - die[0], die[3] - die[1]
-    check("outline", abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
-          f"{width:.2f} x {height:.2f} um, west-east {width / height:.3f} times north-south, target {ASPECT}")
+    check("outline", abs(width / height - args.aspect) <= args.aspect * ASPECT_TOLERANCE,
+          f"{width:.2f} x {height:.2f} um, west-east {width / height:.3f} times north-south, target {args.aspect}")
 
     logic = [master for master in masters if sizes[master][1] != "BLOCK" and not PHYSICAL.match(master)]
     slvt = sum(master.endswith("_SL") for master in logic)
