@@ -11,6 +11,12 @@ read_constraints
 # DEF's aspect and the synthesized utilization of the core
 set die_width 196.56
 set die_height 151.20
+set rows_over_buffer 0
+set pin_script pins.tcl
+# a release in another slot replaces the outline and pins with its own
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  source $::env(LAYOUT_SETTINGS)
+}
 set core_margin 2.16
 set m $core_margin
 set core_width [expr {$die_width - 2.0 * $m}]
@@ -90,8 +96,18 @@ set table_channel 16.5
 set table_width [expr {4 * $macro_width + 2 * $table_channel}]
 set table_left [expr {0.054 * floor(min($core_left + $table_offset * $core_width, \
   $west_x - $table_channel - $table_width) / 0.054)}]
+# a core too narrow for the rows west of the buffer block takes them from its west edge, north
+# and south of the block, which must then leave a channel to each row
 if {$table_left < $core_left + 15.0} {
-  error "the core is too narrow for the table rows west of the buffer block"
+  if {!$rows_over_buffer} {
+    error "the core is too narrow for the table rows west of the buffer block"
+  }
+  set table_left $core_left
+  set clearance [expr {min($core_top - $macro_height - $upper_y - $macro_height, $lower_y - $core_bottom - $macro_height)}]
+  if {$clearance < $buffer_clearance} {
+    error "the buffer block leaves [format %.2f $clearance] um to a table row, under $buffer_clearance um"
+  }
+  puts [format "floorplan: table rows from the west core edge, %.2f um between the buffer block and each row" $clearance]
 }
 set table_columns [list \
   [list $table_left MY] \
@@ -161,7 +177,7 @@ dict for {gap ys} $gaps {
 }
 puts "floorplan: $blockages placement blockages where no row is left"
 
-source $flow_dir/pins.tcl
+source $flow_dir/$pin_script
 source $flow_dir/pdn.tcl
 source $flow_dir/scan.tcl
 scan_swap
