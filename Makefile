@@ -365,3 +365,74 @@ grade-cts-trial: grade-synth
 	@test -f "$(GRADE_ACTIVITY)" || { echo "grade-cts-trial: no activity of release 2.0, which make signoff or make grade-power-run writes"; exit 1; }
 	$(GRADE_MAKE) cts-trial TRIAL_ACTIVITY=$(GRADE_ACTIVITY)
 endif
+
+# release 3.0, release 2.1 in the derivative's narrow slot: release 2.1's sources, constraints, pins in
+# their order and checks, with its own outline, pin places, feed points and clock tree
+NARROW := 900_narrow
+NARROW_DIR := build/$(TOP)_$(NARROW)
+NARROW_SRC := $(NARROW_DIR)/src
+NARROW_CONFIG := signoff/$(TOP)_$(NARROW).toml
+NARROW_RTL = $(addprefix $(NARROW_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+NARROW_MAKE = $(POWER_MAKE) BUILD=$(NARROW_DIR) RTL_FILES="$(NARROW_RTL)" SIGNOFF_CONFIG=$(NARROW_CONFIG) \
+  LAYOUT_SETTINGS=flow/narrow/settings.tcl OUTLINE_ASPECT=0.769
+
+ifndef ECO_INNER
+.PHONY: narrow-src narrow-synth narrow-place narrow narrow-checks narrow-do narrow-equivalence narrow-early \
+  narrow-check-floorplan narrow-paths narrow-picture narrow-bench ci-narrow-bench narrow-macro-estimate \
+  narrow-cts-trial narrow-feed-points
+$(eval $(call patched_sources,$(NARROW_SRC),$(ECO_PATCHES) $(GRADE_PATCHES) $(POWER_PATCHES)))
+
+narrow-src: $(NARROW_SRC)/applied
+
+narrow-synth: narrow-src
+	$(NARROW_MAKE) synth
+
+narrow-place: narrow-synth
+	$(NARROW_MAKE) place
+
+narrow: narrow-synth
+	$(NARROW_MAKE) views
+
+# own checks of release 3.0's layout, as release 2.1's
+narrow-checks: narrow
+	$(call grade_layout_checks,$(NARROW_MAKE),$(NARROW_DIR))
+
+narrow-do: narrow-src
+	$(NARROW_MAKE) $(TARGET)
+
+narrow-equivalence: narrow-place
+	$(NARROW_MAKE) equivalence
+
+narrow-early: narrow-place
+	$(NARROW_MAKE) early
+
+narrow-check-floorplan: narrow-place
+	$(NARROW_MAKE) check-floorplan CHECK_FLOORPLAN_FLAGS="--spares spare_ --before-tree"
+
+narrow-paths: narrow-place
+	$(NARROW_MAKE) placed-paths
+
+narrow-picture: narrow
+	$(NARROW_MAKE) layout-picture
+	convert $(NARROW_DIR)/layout/layout.png -resize x560 -colors 48 -strip runs/layout_900_narrow.png
+
+narrow-bench: narrow-src
+	$(call patched_bench,$(NARROW_SRC),$(NARROW_DIR),PERIOD_NS=1.111)
+
+ci-narrow-bench: narrow-src
+	signoff run $(NARROW_CONFIG) --only $(CI_GRADE_CHECKS) --out build/signoff/$(TOP)_$(NARROW).ci -j $(THREADS)
+
+narrow-macro-estimate:
+	python3 scripts/power_breakdown.py build/signoff/$(TOP)_$(NARROW) --macro-mw 3.375
+	python3 scripts/macro_power.py --report build/signoff/$(TOP)_$(NARROW)/report.json \
+	  --instances build/signoff/$(TOP)_$(NARROW)/power/instances.tsv --macro-mw 3.375
+
+# the clock-tree trial of release 3.0's first placed floorplan, with release 2.1's activity where
+# make signoff has written it
+narrow-cts-trial: narrow-synth
+	$(NARROW_MAKE) cts-trial $(if $(wildcard $(POWER_ACTIVITY)),TRIAL_ACTIVITY=$(POWER_ACTIVITY))
+
+# the feed points of the configuration, copied from the layout's (the configuration is committed)
+narrow-feed-points: narrow
+	python3 scripts/check_feed_points.py $(NARROW_CONFIG) $(NARROW_DIR)/layout/final/cre_power.toml --write
+endif
