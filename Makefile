@@ -67,15 +67,15 @@ check-feed-points: views
 	python3 scripts/check_feed_points.py $(SIGNOFF_CONFIG) $(BUILD)/layout/final/cre_power.toml
 
 # every stage from a clean checkout to the final layout of release 1.0, its own checks and sign-off,
-# then the ECO of release 1.1 on that layout, then the 900 MHz grade and its release 2.1 with gated
-# macro clocks, each with its own checks and sign-off; the checks all run, and the target fails at the
-# end if any of them failed
+# then the ECO of release 1.1 on that layout, then the 900 MHz grade, its release 2.1 with gated
+# macro clocks and release 3.0 in the narrow slot, each with its own checks and sign-off; the checks
+# all run, and the target fails at the end if any of them failed
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_CHECKS := equivalence scan-flush reset-check check-floorplan check-layout check-views check-feed-points check-withdrawn
 
 signoff:
 	rm -rf $(BUILD) $(KIT_DIR) build/signoff/$(TOP) $(ECO_DIR) build/signoff/$(TOP)_$(ECO_NAME) $(GRADE_DIR) build/signoff/$(TOP)_$(GRADE) \
-	  $(POWER_DIR) build/signoff/$(TOP)_$(POWER)
+	  $(POWER_DIR) build/signoff/$(TOP)_$(POWER) $(NARROW_DIR) build/signoff/$(TOP)_$(NARROW)
 	$(MAKE) kit
 	$(MAKE) synth
 	$(MAKE) layout
@@ -90,6 +90,9 @@ signoff:
 	$(MAKE) power-checks || failed="$$failed power-checks"; \
 	signoff run $(POWER_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(POWER)"; \
 	$(MAKE) power-macro-estimate || failed="$$failed power-macro-estimate"; \
+	$(MAKE) narrow-checks || failed="$$failed narrow-checks"; \
+	signoff run $(NARROW_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(NARROW)"; \
+	$(MAKE) narrow-macro-estimate || failed="$$failed narrow-macro-estimate"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # the committed [frozen] except list against the ECO's removed and resized cells
@@ -102,12 +105,13 @@ check-frozen-except:
 final: eco
 	$(ECO_MAKE) check-views
 
-# continuous integration in three groups that share no build folder, so that .ci/run can take them
+# continuous integration in four groups that share no build folder, so that .ci/run can take them
 # side by side and time each target
-CI_GROUPS := release grade power
+CI_GROUPS := release grade power narrow
 CI_TARGETS_release := model-test ci-bench ci-eco-bench synth place equivalence early check-floorplan
 CI_TARGETS_grade := grade-model-test ci-grade-bench grade-place grade-equivalence grade-early grade-check-floorplan
 CI_TARGETS_power := ci-power-bench power-place power-equivalence power-early power-check-floorplan
+CI_TARGETS_narrow := ci-narrow-bench narrow-place narrow-equivalence narrow-early narrow-check-floorplan
 CI_TARGETS := $(foreach group,$(CI_GROUPS),$(CI_TARGETS_$(group)))
 CI_CHECKS := lock,design,bench,mutants,coverage
 CI_ECO_CHECKS := lock,design,bench,mutants
@@ -130,7 +134,7 @@ ci-eco-bench: eco-src
 	signoff run $(ECO_CONFIG) --only $(CI_ECO_CHECKS) --out build/signoff/$(TOP)_$(ECO_NAME).ci -j $(THREADS)
 
 clean:
-	rm -rf $(BUILD) $(KIT_DIR) $(ECO_DIR) $(GRADE_DIR) $(POWER_DIR)
+	rm -rf $(BUILD) $(KIT_DIR) $(ECO_DIR) $(GRADE_DIR) $(POWER_DIR) $(NARROW_DIR)
 
 # unit benches of the lane and the copier side
 .PHONY: unit
@@ -379,7 +383,7 @@ NARROW_MAKE = $(POWER_MAKE) BUILD=$(NARROW_DIR) RTL_FILES="$(NARROW_RTL)" SIGNOF
 ifndef ECO_INNER
 .PHONY: narrow-src narrow-synth narrow-place narrow narrow-checks narrow-do narrow-equivalence narrow-early \
   narrow-check-floorplan narrow-paths narrow-picture narrow-bench ci-narrow-bench narrow-macro-estimate \
-  narrow-cts-trial narrow-feed-points
+  narrow-cts-trial narrow-feed-points narrow-pin-table
 $(eval $(call patched_sources,$(NARROW_SRC),$(ECO_PATCHES) $(GRADE_PATCHES) $(POWER_PATCHES)))
 
 narrow-src: $(NARROW_SRC)/applied
@@ -419,8 +423,10 @@ narrow-picture: narrow
 narrow-bench: narrow-src
 	$(call patched_bench,$(NARROW_SRC),$(NARROW_DIR),PERIOD_NS=1.111)
 
+# release 2.1's sources and bench unchanged, whose mutants and coverage release 2.1's group runs
+CI_NARROW_CHECKS := lock,design,bench
 ci-narrow-bench: narrow-src
-	signoff run $(NARROW_CONFIG) --only $(CI_GRADE_CHECKS) --out build/signoff/$(TOP)_$(NARROW).ci -j $(THREADS)
+	signoff run $(NARROW_CONFIG) --only $(CI_NARROW_CHECKS) --out build/signoff/$(TOP)_$(NARROW).ci -j $(THREADS)
 
 narrow-macro-estimate:
 	python3 scripts/power_breakdown.py build/signoff/$(TOP)_$(NARROW) --macro-mw 3.375
@@ -431,6 +437,11 @@ narrow-macro-estimate:
 # make signoff has written it
 narrow-cts-trial: narrow-synth
 	$(NARROW_MAKE) cts-trial $(if $(wildcard $(POWER_ACTIVITY)),TRIAL_ACTIVITY=$(POWER_ACTIVITY))
+
+# pin table of release 3.0 for the integration notes (committed; this target makes it)
+narrow-pin-table: narrow
+	python3 scripts/pin_table.py --def $(NARROW_DIR)/layout/final/$(TOP).def --out doc/pins_900_narrow.rst \
+	  --mesh-ps 498 --channel-ps 444
 
 # the feed points of the configuration, copied from the layout's (the configuration is committed)
 narrow-feed-points: narrow
