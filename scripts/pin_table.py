@@ -7,13 +7,15 @@ import re
 import sys
 from pathlib import Path
 
-# neighbour's budget of each port group, against the mean clock arrival at the registers
-BUDGETS = [
-    (re.compile(r"mesh_"), "clk_core", "560 ps"),
-    (re.compile(r"chan_"), "clk_core", "500 ps"),
-    (re.compile(r"ring_"), "clk_ring", "4 ns"),
-    (re.compile(r"scan_"), "both, shift", "4 ns"),
-]
+# neighbour's budget of each port group, against the mean clock arrival at the registers; the mesh
+# and channel budgets are those of the release's grade
+def budgets(mesh_ps, channel_ps):
+    return [
+        (re.compile(r"mesh_"), "clk_core", f"{mesh_ps} ps"),
+        (re.compile(r"chan_"), "clk_core", f"{channel_ps} ps"),
+        (re.compile(r"ring_"), "clk_ring", "4 ns"),
+        (re.compile(r"scan_"), "both, shift", "4 ns"),
+    ]
 
 
 class Unreadable(Exception):
@@ -52,7 +54,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--mesh-ps", type=int, default=560)
+    parser.add_argument("--channel-ps", type=int, default=500)
     args = parser.parse_args()
+    BUDGETS = budgets(args.mesh_ps, args.channel_ps)
     width, height, pins = read_pins(args.def_file)
 
     groups = collections.OrderedDict()
