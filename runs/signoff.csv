@@ -33,6 +33,24 @@ cre_900,setup_slack_ns,0.099006
 cre_900,synth_cells,39776
 cre_900,timed_endpoints,45110
 cre_900,wire_length_um,400823
+cre_900_narrow,bench_copy_gbps,14.401
+cre_900_narrow,bench_free_cycles,54
+cre_900_narrow,bench_free_low_cycles,53
+cre_900_narrow,bench_latency_cycles,6
+cre_900_narrow,bench_requests_per_cycle,2
+cre_900_narrow,cell_area_um2,7789.29
+cre_900_narrow,core_area_um2,28236.2
+cre_900_narrow,die_area_um2,29719.9
+cre_900_narrow,excepted_endpoints,352
+cre_900_narrow,exceptions,22
+cre_900_narrow,hold_slack_ns,0.008819
+cre_900_narrow,max_delays_ns,11.111
+cre_900_narrow,period_ns,1.111
+cre_900_narrow,power_mw,68.2862
+cre_900_narrow,setup_slack_ns,0.054872
+cre_900_narrow,synth_cells,38476
+cre_900_narrow,timed_endpoints,45146
+cre_900_narrow,wire_length_um,370630
 cre_900_power,bench_copy_gbps,14.401
 cre_900_power,bench_free_cycles,54
 cre_900_power,bench_free_low_cycles,53
