@@ -273,3 +273,37 @@ PR-5  minor     The plan of release 2.1 took the table as   None in this release
                 clocks one bank a request, about 4.8 mW at  ignore the state outside migrate
                 full traffic.                               mode.
 ===== ========= =========================================== ===================================== ==========================================
+
+
+Release 3.0, release 2.1 in the narrow slot (:doc:`plan`, Release 3.0), was
+reviewed once by a reader with no part in its plan. The outline, the
+floorplan, the pins, the power grid, the clock tree and the ``[frozen]`` list
+were worked through by arithmetic against release 2.1's scripts and the
+macro's size. The core of 146.88 by 192.24 um with 712 rows and 2,720 sites,
+the row arithmetic with no row piece under 14 um, the buffer block's 11.6 um
+gaps to the rows, the pin counts and their room on each edge, the spare grid of
+59 clusters, the feed points (126 VDD and 117 VSS) and the keep list held. The
+reader also found the copier's farthest table pin nearly unchanged (about 165
+against 162 um), where the plan had quoted only the distance to the rows'
+inner edges, and the plan now gives both. Its cases follow.
+
+===== ========= =========================================== ===================================== ==========================================
+id    severity  failing case                                fix                                   test or run
+===== ========= =========================================== ===================================== ==========================================
+NS-1  serious   The plan put the farthest sink about 260 um ``clk_core`` at the centre of the     the clock-tree trial of the first placed
+                from ``clk_core``, but from any point of    south edge, inside its slot in the    floorplan (``make narrow-cts-trial``, run
+                the south edge a north corner of the narrow edge's order. The clock-tree trial    30); the own clock-tree check on the
+                core is at least 267.8 um away, and 270 to  runs on the first placed floorplan    routed layout (``make narrow-checks``);
+                285 um with the pin at x = 58 to 74 um. At  before the pins are fixed, and the    the view check of the channel outputs'
+                1.07 ps/um even 267.8 um gives about 285 ps levers are named in order: the root   Liberty budget
+                of insertion, against 278 ps. The latest    and trunk placed towards the die's
+                sinks are lane 0's output registers in the  centre, the trunk on M6 and M7 with
+                north-east corner, inside the channel       its own wire model, and short leaves
+                outputs' 59.5 ps of margin in the Liberty   for the north row's macro gates.
+                view, and the plan named no lever.
+NS-2  minor     The floorplan and layout checks hold every  The plan states that the slot         each check passes on its own release's DEF
+                outline to 1.3 west-east, so a correct      replaces the orientation for release  and was seen failing on the other
+                layout of 151.20 by 196.56 um (0.769) fails 3.0 alone. Both checks take the       release's (run 30)
+                both. The plan did not say that the slot    aspect as a setting of each release,
+                replaces the requirements' orientation.     and release 2.1's value is unchanged.
+===== ========= =========================================== ===================================== ==========================================

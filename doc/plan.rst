@@ -744,3 +744,249 @@ command                         what it does
                                 power report
 ``signoff run``                 sign-off of ``signoff/cre_900_power.toml``
 =============================== ============================================================
+
+
+Release 3.0
+-----------
+
+A derivative die places each memory controller in a narrower column, so the
+engine's slot there is 1.3 times as tall (north-south) as it is wide
+(west-east), at the same area. The mesh stop is still to the west, the channel
+arbiter to the east and the register ring to the north. Release 3.0 is release
+2.1 placed in that slot. Its function, RTL, testbench, constraints, clocks,
+modes, port budgets, power goal (at most 76 mW on the workload) and spare-cell
+mix are release 2.1's. The outline, the floorplan, the pin positions, the power
+grid's feed points, the clock tree and the LEF are new.
+
+The RTL is release 1.1's sources with release 2.1's patches. The bench's
+figures (latency, throughput, copy rate and stream-free cycles) must therefore
+equal release 2.1's exactly, and the sign-off command's equivalence checks
+prove release 3.0's netlists equal to release 2.1's patched RTL.
+
+Slot and outline
+~~~~~~~~~~~~~~~~
+
+The slot replaces the requirements' orientation of the outline (west-east 1.3
+times north-south) for release 3.0 alone. Releases 1.0 to 2.1 keep theirs.
+
+The area is release 2.1's, so the synthesized utilization stays at 51.2%.
+Turning release 2.1's outline through 90 degrees gives a die of 151.20 by
+196.56 um (29,720 um2, 196.56 / 151.20 = 1.3). Inside the 2.16 um core margin
+the core is 146.88 by 192.24 um, which is 2,720 sites of 0.054 um by 712 rows
+of 0.27 um and the same core area as release 2.1. The sign-off goal on die area
+stays at 29,100 to 30,300 um2.
+
+The floorplan check and the layout check (``scripts/check_floorplan.py``,
+``scripts/check_layout.py``) take the outline's aspect, west-east over
+north-south, as a setting of each release (``OUTLINE_ASPECT``). It is 1.3 for
+releases 1.0 to 2.1 and 0.769 for release 3.0. The floorplan check also reads
+release 3.0's own settings (``flow/narrow/settings.tcl``) over the flow's. Each
+check passes on its own release's DEF and was seen to fail on the other
+release's (design review NS-2).
+
+Floorplan
+~~~~~~~~~
+
+The macro is 16.72 um wide and 42.0 um tall. A table row is release 2.1's:
+four macros with two 16.5 um pin channels, 4 x 16.72 + 2 x 16.5 = 99.88 um
+wide. Banks 0 and 2 are mirrored with their pins east and banks 1 and 3 are
+not, so each pair faces one channel. The buffer is release 2.1's 2 by 2 block,
+west column R0 and east column mirrored, with a 16.5 um channel east of it to
+the core edge. It is 2 x 16.72 + 16.5 = 49.94 um wide and 2 x 42 + 0.96 =
+84.96 um tall.
+
+Release 2.1 places the rows west of the buffer block with a channel between
+them, which takes 99.88 + 16.5 + 49.94 = 166.3 um of core width. The narrow
+core is 146.88 um wide, so that arrangement does not fit. The floorplan script
+stops on it unless the release's settings let the rows pass the block
+(``rows_over_buffer``).
+
+In release 3.0 both rows start at the west core edge (x = 2.16 to 102.04 um).
+Lane 0's table copy is flush with the north core edge (y = 152.40 to
+194.40 um) and lane 1's with the south core edge (y = 2.16 to 44.16 um). The
+buffer block is centred on the east side between the rows, at x = 99.10 to
+132.54 um and y = 55.82 to 140.78 um. It overlaps the rows' east ends by about
+2.9 um in x and leaves 11.62 um of channel to each row, and the script stops if
+that channel is under 10 um (``buffer_clearance``).
+
+The band between the rows is about 108 um tall (y = 44.16 to 152.40 um). Lane
+0's logic is placed in its north half and lane 1's in its south half, with the
+copier and the pacer beside the buffer's west column. The region east of the
+north row, above the block, holds lane 0's command outputs, and the one east
+of the south row holds lane 1's.
+
+::
+
+   north: ring pins
+   +--------------------------------------+------------+
+   | table copy 0, 4 macros               | lane 0 out |
+   +--------------------------------------+            |
+   | lane 0 input, window compare,        +------------+
+   | divide, hold queue 0                 |            |
+   |                              copier, | buffer     |
+   |                              pacer   | 2 x 2      |
+   | lane 1 input, window compare,        |            |
+   | divide, hold queue 1                 +------------+
+   +--------------------------------------+            |
+   | table copy 1, 4 macros               | lane 1 out |
+   +--------------------------------------+------------+
+   south: clocks, resets, scan
+
+Rows beside the macros follow release 2.1's rule, at least 14 um wide or
+blocked, and the row arithmetic of this floorplan leaves no piece under 14 um.
+The table copies stay on the north and south edges and the buffer keeps its 2
+by 2 block and orientations, so the rebank table under Memories holds
+unchanged. The spare cells keep release 2.1's grid and mix, which gives 59
+clusters on this core as well.
+
+Pins
+~~~~
+
+Every signal port keeps release 2.1's edge, layer, pin shape and order along
+its edge, as ``flow/pins_release_1_1.txt`` lists them. ``make
+check-frozen-pins`` holds that list equal to release 1.1's final layout, and
+release 2.1 copies it exactly. Release 3.0's pin script
+(``flow/narrow/pins.tcl``) moves the pins of each edge along the edge by whole
+tracks, in multiples of 192 nm. That step is four M4 and M5 pitches (48 nm) and
+three M6 pitches (64 nm), so every pin stays on its layer's track.
+
+====== =========== ==============================================================
+edge   signal pins place along the edge
+====== =========== ==============================================================
+west   148         each lane's 74 request pins centred in its half of the band,
+                   lane 0's about 125.3 um and lane 1's about 71.2 um from the
+                   south edge
+east   717         all shifted 22.656 um north with the buffer block
+north  4           shifted 22.656 um west, still in the east half
+south  37          mapped piecewise-linearly so that ``clk_core`` lands at the
+                   edge's centre (x = 75.612 um, the M5 track nearest 75.6 um)
+all    906
+====== =========== ==============================================================
+
+The middle of the band is at y = 98.28 um, so the west pins of lane 0 are
+centred at (98.28 + 152.40) / 2 = 125.34 um and those of lane 1 at
+(44.16 + 98.28) / 2 = 71.22 um. The buffer block's centre moves from
+y = 75.60 um in release 2.1 to 98.28 um, and the east pins move with it by
+22.68 um rounded to the step (22.656 um). The read-return and write-data pins
+therefore keep their place against the buffer macros' bit slices, and the
+lanes' commands stay above and below the block. The die is 45.36 um
+narrower, and the ring pins move west by half of that, rounded in the same way.
+The south edge holds the clocks, the resets, ``scan_en`` and 16 scan-in and
+scan-out pairs. Its pins are mapped so that ``clk_core`` is at the edge's
+centre (Clock tree, below), while pins within a micron of each other keep
+their exact spacing. The script stops if a pin would leave its order or come
+within a track pitch of its neighbour on the same layer.
+
+Power grid and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid script (``flow/pdn.tcl``) is release 2.1's, unchanged: M1 and M2
+follow-pin rails, M5 and M6 straps, and M7 straps that are the block's supply
+pins and run to the die's edges. The controller's M8 straps, one of each net
+every 21.6 um, cross the M7 pins, and the feed points are the crossings. A die
+196.56 um tall takes nine straps of each net (VDD at y = 5.4 to 178.2 um, VSS
+at y = 16.2 to 189.0 um), and a width of 151.20 um holds 14 VDD and 13 VSS M7
+pins, which gives 126 VDD and 117 VSS feed points. They move with the outline,
+so ``make narrow-feed-points`` copies them into the sign-off configuration from
+the layout's own list, and the feed-point check
+(``scripts/check_feed_points.py``) holds the two equal. Each rail must stay
+within 3% static IR drop with each macro at 3.375 mW.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built by release 2.1's step (``flow/cts_gated.tcl``) unchanged.
+Each macro sits behind a clock gate of its own, which takes its clock beside
+the nearest register leaf and is placed beside the macro's clock pin. The gate
+is the LVT cell, the clock wires are modelled on M5 and a leaf spans at most
+20 um. Insertion must stay under 278 ps and skew under 111 ps at SS, with the
+macro pins counted.
+
+The narrow core puts the north corners further from the clock pin. In release
+2.1 ``clk_core`` is at x = 96.40 um and its farthest reach is 246.6 um, for
+262.7 ps of insertion at SS, about 1.07 ps a micron. Where release 2.1's evenly
+spaced scan stretches would put the pin (x = 58 to 74 um), a north corner of
+the narrow core is 270 to 285 um away. From any point of the south edge a north
+corner is at least 267.8 um away, which is 73.4 um across and 194.4 um up from
+the edge's centre. At 1.07 ps a micron that is about 285 ps or more, against
+the 278 ps limit. The latest sinks would be lane 0's output registers in the
+north-east corner, and a late clock there is taken from the channel outputs'
+59.5 ps of margin in the Liberty view. Scaling by distance is only a rough
+estimate, so a trial decides:
+
+- ``clk_core`` is placed at the centre of the south edge (x = 75.612 um),
+  inside its slot in the edge's order, so that both north corners are equally
+  far from it.
+- The clock-tree trial (``make narrow-cts-trial``) runs on the first placed
+  floorplan, before the pins are fixed. It reports the clock-gating setup of
+  every gate at SS, insertion and skew with the macro pins counted, hold into
+  the macros at FF, and the logic power at TT on release 2.1's workload
+  activity.
+- If the trial misses, the levers are taken in this order: the tree's root and
+  trunk placed from the pin towards the die's centre, the trunk on M6 and M7
+  with a wire model of its own, and leaf clustering that keeps the north row's
+  macro gates on short leaves.
+
+Run 30 gives the trial's figures.
+
+Hazards
+~~~~~~~
+
+Clock reach. The north corners lie further from ``clk_core`` than any sink of
+release 2.1 (Clock tree, above).
+
+Long vertical paths. The copier's stream pointers fan out to both lanes'
+window compares, and its row writes reach both table copies. The copier sits
+beside the middle of the east side, about 52 um from each row's inner edge
+against about 32 um in release 2.1, and about 165 um from its farthest table
+pin against 162 um. Lane 0's input registers are about 13 um further from the
+farthest address pin of the north row (147 against 134 um). The worst placed
+paths of each group are reported (``make narrow-paths``) before routing.
+
+Port paths. Release 2.1's channel outputs use 607.5 ps of their 667 ps in the
+Liberty view. The output registers must stay beside their pins, and the view
+check runs on release 3.0's own Liberty views.
+
+Routing. The lanes' wires run about 150 um from west to east through a band
+108 um tall, which is about 97 um wide west of the buffer block. Detailed
+routing starts only when global routing leaves no overflow and timing is
+nearly met.
+
+IR drop. The feed points move with the outline, so the IR check must be fed at
+release 3.0's own crossings (Power grid and feed points, above).
+
+Configuration and build
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL and the testbench are release 2.1's patched copy, made again from the
+same patches in ``build/cre_900_narrow/src``. Release 3.0's settings are in
+``flow/narrow/settings.tcl``: the outline, ``rows_over_buffer``,
+``buffer_clearance`` and the pin script. ``flow/floorplan.tcl`` reads them when
+the build names the file (``LAYOUT_SETTINGS``), and after that change releases
+1.0 and 2.1 gave the same floorplan DEF byte for byte. The constraints and
+every other stage of the flow are release 2.1's. The configuration
+``signoff/cre_900_narrow.toml`` includes the locked
+``signoff/cre_900_narrow.limits.toml`` (release 2.1's limits, with the area
+goal of 29,100 to 30,300 um2 and the power goal of 76 mW). Its ``[frozen]``
+table on release 2.1's final DEF keeps the ports and the pin order (edge and
+order), since the outline and the pins' places are new.
+
+=============================== ============================================================
+command                         what it does
+=============================== ============================================================
+``make narrow``                 release 3.0 from its synthesis to its hand-off views, in
+                                ``build/cre_900_narrow/layout/final``
+``make narrow-checks``          the own checks of its layout, as release 2.1's, with the
+                                frozen pin list
+``make narrow-cts-trial``       the clock-tree trial on the first placed floorplan
+``make narrow-paths``           the worst placed paths of each group
+``make narrow-bench``           release 2.1's testbench on release 3.0's copy at 1.111 ns
+``make ci-narrow-bench``        the sign-off command's lock, design and bench checks on
+                                release 3.0's copy (mutants and coverage are release 2.1's,
+                                on the same sources)
+``make narrow-feed-points``     copies the layout's feed points into the configuration
+``make narrow-picture``         the layout picture, ``runs/layout_900_narrow.png``
+``make narrow-pin-table``       the pin table of :doc:`integration`,
+                                ``doc/pins_900_narrow.rst``, from the final DEF
+``signoff run``                 sign-off of ``signoff/cre_900_narrow.toml``
+=============================== ============================================================
