@@ -136,6 +136,46 @@ What the top must take again:
   buffer's four macros are not clocked, and the table's banks are clocked only
   for lookups.
 
+Release 3.0
+-----------
+
+Release 3.0 (:doc:`plan`, Release 3.0) is release 2.1 placed in the narrow
+slot of a derivative die, whose controllers sit in narrower columns. It is a
+hard macro of 151.20 by 196.56 um, 1.3 times as tall (north-south) as it is
+wide (west-east), at release 2.1's area. The mesh stop is to the west, the
+channel arbiter to the east and the register ring to the north, as before. Its
+function, cycle counts, ports, constraints, clocks, resets, register ring and
+software sequences are release 2.1's. It does not replace release 2.1, which
+stays the block of the wider slot.
+
+Every signal pin keeps release 2.1's edge, layer, shape and order along its
+edge and takes a new place along that edge, and ``clk_core`` enters at the
+centre of the south edge. The table has the same form as the one under Pins.
+
+.. include:: pins_900_narrow.rst
+
+What the top must take again (figures from runs 30 and 31):
+
+- The LEF, with the new outline and pin places. The sign-off command's frozen
+  check holds the ports and their order along each edge to release 2.1's final
+  DEF.
+- The timing views, the netlist, the SPEF and the GDS (``make narrow``, in
+  ``build/cre_900_narrow/layout/final``). The neighbours' budgets are release
+  2.1's: 498 ps on ``mesh_*`` and 444 ps on ``chan_*``, in and out, and 4 ns
+  on ``ring_*``. The channel outputs use 572.9 ps of their 667 ps budget at
+  the slow corner, and the mesh outputs 468.6 of 613 ps.
+- The clock insertion. ``clk_core`` reaches the last sink 266.9 ps after the
+  pin at SS and 160.1 ps at FF, with 72.3 ps between the earliest and latest
+  sinks at SS (release 2.1: 262.7 ps and 59.0 ps). The top's tree must balance
+  the block's registers against its own by these figures.
+- The feed. The controller's M8 straps keep their pitch and tracks (Power,
+  below), and on this outline they cross the block's M7 pins at 126 VDD and
+  117 VSS points, each of which needs its vias. The sign-off IR check is fed
+  at exactly those crossings.
+- The power. The workload at TT draws 68.3 mW (release 2.1: 68.6 mW), and
+  static drop reads 0.90% on VSS and 0.69% on VDD with the macros at 3.375 mW.
+  Both are estimates.
+
 Pins
 ----
 

@@ -1,6 +1,76 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0 of Pudu-CRE is release 2.1 in the narrow slot of a derivative die
+(:doc:`plan`, Release 3.0), for controllers that sit in narrower columns
+(:doc:`integration`, Release 3.0). Its function, cycle counts, RTL,
+constraints, ports, pin order, power goal and spare-cell mix are release
+2.1's. Its outline (151.20 by 196.56 um), floorplan, pin places, feed points,
+clock tree and LEF are its own. Release 2.1 stays the block of the wider slot.
+Its figures come from run 30 and from run 31, which rebuilt all five
+configurations from a clean clone of 71be2c2.
+
+================================= ===========================================================
+item                              where
+================================= ===========================================================
+RTL and testbench                 release 2.1's patched copy, made again in
+                                  ``build/cre_900_narrow/src``
+constraints, spare cells          release 2.1's
+outline, floorplan, pin places    ``flow/narrow/settings.tcl`` and ``flow/narrow/pins.tcl``,
+                                  read by ``flow/floorplan.tcl``
+clock-tree and repair steps       release 2.1's (``flow/cts_gated.tcl``,
+                                  ``flow/port_paths.tcl``)
+sign-off configuration            ``signoff/cre_900_narrow.toml``, with the locked limits of
+                                  release 2.1 and the area and power goals, its own feed
+                                  points and a ``[frozen]`` table on release 2.1's final DEF
+                                  (ports and pin order)
+views                             ``make narrow``, in ``build/cre_900_narrow/layout/final``,
+                                  checked by ``make narrow-checks``
+================================= ===========================================================
+
+Against release 2.1 (run 27):
+
+============================ ===================== =====================
+figure                       release 2.1           release 3.0
+============================ ===================== =====================
+die                          196.56 x 151.20 um    151.20 x 196.56 um
+power, workload at TT        68.6 mW               68.3 mW
+macro power (command)        55.6 mW               55.6 mW
+macro power, access-weighted 18.7 mW               18.7 mW
+estimate (own)
+setup slack at SS            +127.9 ps             +54.9 ps
+hold slack at FF             +9.1 ps               +8.8 ps
+setup slack after placement  +139.8 ps             +73.6 ps
+placed cells                 48,063 (531 spares)   47,409 (531 spares)
+cells after synthesis        38,476                38,476
+synthesized utilization      51.2%                 51.2%
+SLVT share                   1.2% (558 cells)      0.1% (61 cells)
+IR drop, VSS and VDD         0.83%, 0.76%          0.90%, 0.69%
+feed points, VDD and VSS     126 and 119           126 and 117
+clock skew, insertion at SS  59.0 ps, 262.7 ps     72.3 ps, 266.9 ps
+channel output arc (view)    607.5 of 667 ps       572.9 of 667 ps
+mutants, default draw        27/30, 20/20          27/30, 20/20
+coverage, lines and branches 100%, 99.0%           100%, 99.0%
+bench figures                6 cycles, 2.000,      the same
+                             14.401 GB/s, 54
+============================ ===================== =====================
+
+The lower setup slack is not the slot's. Release 2.1's placement started
+inside the margin that timing repair keeps, which then swapped 2,473 cells to
+a faster threshold on the way to +150 ps. Release 3.0's started 16 ps better
+and the repair changed nothing (run 30). The latest clock sinks are the north
+row's macro clock pins, 11 ps inside the 278 ps limit.
+
+Known limitations of release 3.0 are release 2.1's, and these:
+
+- Its spare cells stand at its own places, so release 2.1's metal-only fixes
+  do not carry over.
+- The assertion test and the model checks were not run again on its copy,
+  whose RTL is release 2.1's unchanged.
+
 Release 2.1
 -----------
 

@@ -504,6 +504,23 @@ slot is written, but it is used only once the slot is full, so no port can
 show the reset value and no test can catch the mutant. Run 26b, before the
 slot table had a reset, caught 28 of 30.
 
+Release 3.0
+-----------
+
+Release 3.0 has release 2.1's RTL, testbench and model, copied again into
+``build/cre_900_narrow/src`` from the same patches, so every test above applies
+to it unchanged. Synthesis of the copy gives release 2.1's netlist byte for
+byte. The sign-off command's bench, coverage and mutant checks ran on
+``signoff/cre_900_narrow.toml`` in run 30 with release 2.1's results: the
+bench's figures (6 cycles, 2.000 requests a cycle, 14.401 GB/s, 54 and 53
+stream-free cycles), 100% of lines and 99.0% of branches, 27 of 30 general
+and 20 of 20 control mutants, with release 2.1's three survivors. Its
+equivalence and gate-level checks ran on release 3.0's own netlists. CI runs
+only the lock, design and bench checks on release 3.0 (``make
+ci-narrow-bench``) and leaves its mutants and coverage to release 2.1's group,
+whose sources are the same. The assertion test and the model checks were not
+run again.
+
 Own checks
 ----------
 

@@ -61,6 +61,10 @@ run commit                 stage reached     setup      TNS   hold       overflo
 28  52df3ae (2.1 and 2.0   clock-tree trial  +96.5 (6)  0     +7.0 (6)   --       --    29,720
     on run 27's layouts)
 29  52df3ae (all four)     rebuild, PASS     +127.9 (4) 0     +9.1 (4)   0        0     29,720
+30a b12e6a9 (3.0)          trial placement   +73.6 (2)  0     -5.3 (2)   0 (7)    --    29,720
+30b b12e6a9 (3.0)          sign-off, record  +54.9 (4)  0     +8.8 (4)   0        0     29,720
+                           row missing
+31  71be2c2 (all five)     rebuild, PASS     +54.9 (4)  0     +8.8 (4)   0        0     29,720
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.
@@ -76,9 +80,15 @@ figures are the grade's.
 2.1: release 2.1, the grade with gated macro clocks, at 1.111 ns.
 (all four) releases 1.0, 1.1, 2.0 and 2.1 rebuilt and signed off; the figures
 are release 2.1's.
+3.0: release 3.0, release 2.1 in the narrow slot (151.20 x 196.56 um), at
+1.111 ns. (7) global routing of the clock-tree database.
+(all five) the four releases above and release 3.0 rebuilt and signed off;
+the figures are release 3.0's.
 
 ``runs/signoff.csv`` is written by the sign-off command (``make signoff
 SIGNOFF_FLAGS=--record``), and its ``record`` check holds later runs within 2%
 of it. ``runs/layout.png`` is made by ``make runs-picture`` from release 1.1's
-layout, ``runs/layout_900.png`` by ``make grade-picture`` from the grade's, and
-``runs/layout_900_power.png`` by ``make power-picture`` from release 2.1's.
+layout, ``runs/layout_900.png`` by ``make grade-picture`` from the grade's,
+``runs/layout_900_power.png`` by ``make power-picture`` from release 2.1's,
+and ``runs/layout_900_narrow.png`` by ``make narrow-picture`` from release
+3.0's.
