@@ -12,61 +12,65 @@ releases 2.0 and 2.1 at 900 MHz, for controllers paired with DDR5-7200.
 Release 2.1 is release 2.0 with each macro clocked through a gate of its own,
 one table bank read a lookup and five register groups behind clock gates,
 which takes the workload's power from 85.9 to 68.6 mW. All drop into the same
-place in the controller.
+place in the controller. Release 3.0 is release 2.1 for a derivative die whose
+controllers sit in narrower columns: the same function, ports and pin order on
+a die of 151.20 by 196.56 um, 1.3 times as tall as it is wide.
 
-![layout of cre, release 2.1 at 900 MHz: table rows north and south, write-back buffer block east](runs/layout_900_power.png)
+![layout of cre, release 3.0 in the narrow slot: table rows north and south, write-back buffer block on the east side between them](runs/layout_900_narrow.png)
 
 ## Targets and results
 
-Release 2.1's figures come from run 27, a clean rebuild of 9ed8537 with SIGNOFF
-PASS for every release, repeated byte for byte by run 29 on 52df3ae; the
-commits since added the clock-tree trial, the power table's classes and
-records, and changed no input of a layout or of the sign-off runs. Release 2.0
-is commit c86ac95, tag `v2.0`, with figures from runs 23 and 24. Release 1.1 is
-tag `v1.1` (b8b8787), with figures from run 18. Release 1.0 (0a558ee, tag
-`v1.0`, run 16) still builds from this tree to the same layout, byte for byte;
-its figures are in [doc/release.rst](doc/release.rst) and
+Release 3.0's figures come from run 30, repeated byte for byte by run 31, a
+clean rebuild of 71be2c2 with SIGNOFF PASS for every release; the commits since
+added its records and documents and changed no input of a layout or of the
+sign-off runs. Release 2.1's figures come from run 27, a clean rebuild of
+9ed8537, repeated byte for byte by runs 29 and 31. Release 2.0 is commit
+c86ac95, tag `v2.0`, with figures from runs 23 and 24. Release 1.1 is tag
+`v1.1` (b8b8787), with figures from run 18. Release 1.0 (0a558ee, tag `v1.0`,
+run 16) still builds from this tree to the same layout, byte for byte; its
+figures are in [doc/release.rst](doc/release.rst) and
 [runs/signoff.csv](runs/signoff.csv).
 
-| target | 900 MHz specification | release 2.1 | release 2.0 | 800 MHz specification | release 1.1 |
-|---|---|---|---|---|---|
-| `clk_core` at SS 0.63 V 100 C, setup | 900 MHz (1.111 ns), 35 ps uncertainty, 5% OCV | +127.9 ps, TNS 0 (routed, extracted) | +99.0 ps, TNS 0 | 800 MHz, the same | +128.9 ps, TNS 0 |
-| same, after global placement | WNS no worse than -55 ps | +139.8 ps (the flow's, run 27) | +91.9 ps (run 23) | WNS no worse than -60 ps | +123.8 ps (run 14b) |
-| hold at SS, TT and FF, both modes | 8 ps uncertainty | +9.1 ps worst (FF) | +8.4 ps (FF) | the same | +7.1 ps (FF) |
-| shift mode, both clocks | 100 MHz | +878 ps setup, +9.1 ps hold | +885 ps, +8.4 ps | the same | +1,016 ps, +7.1 ps |
-| port budgets | mesh 498 ps, channel 444 ps, ring 4 ns | `sdc` and `slack` pass; channel outputs 607.5 of 667 ps in the Liberty view (own check) | the same checks; channel outputs 662.5 of 667 ps | mesh 560 ps, channel 500 ps, ring 4 ns | the same checks pass |
-| request latency, west to east pins | at most 6 cycles | 6 (bench at 1.111 ns) | 6 | the same | 6 |
-| throughput | 2 requests a cycle | 2.000 (bench) | 2.000 | the same | 2.000 |
-| copy rate at PACE 16 | 16 bytes a cycle, at most 14.41 GB/s | 14.401 GB/s | 14.401 GB/s | at most 12.8 GB/s | 12.800 GB/s |
-| stream free under reads of the stripe | within T + 26 (goal at most 73 cycles) | 54 cycles | 54 cycles | the same | 54 cycles |
-| power, workload at TT | release 2.1: at most 76 mW; release 2.0: none stated | 68.6 mW, 55.6 mW of it in the macros; access-weighted macro estimate 18.7 mW (own script), all estimates | 85.9 mW, 71.3 mW in the macros | none stated | 76.4 mW, 63.5 mW in the macros |
-| memories | twelve 256x64, no 256x256 | 12 `fakeram_256x64`, each behind its own clock gate (own check); no `fakeram7_256x256` in the netlists or the GDS (own check) | 12, no 256x256 | the same | the same |
-| outline, pins | release 1.1's | 196.56 x 151.20 um; pins and pin order held by the frozen check; LEF equal to 1.1's byte for byte | the same | rectangle, 1.3 : 1, 29,100 to 30,300 um2 | 196.56 x 151.20 um (1.300), 29,720 um2 |
-| synthesized utilization | 52% within one point | 51.2% | 51.6% | 52% | 51.6% |
-| placed cells | about 48,000; ceiling 96,000 | 48,063 (own check), of them 531 spare cells (1.10%); synthesis 38,476 | 49,017; synthesis 39,776 | the same | 49,091; synthesis 39,620 |
-| SLVT share | at most 32% of cells | 1.2% (558 cells) | 0.8% (398 cells) | the same | 0.1% (65 cells) |
-| static IR drop, each rail | within 3%, macros at 3.375 mW | 0.83% on VSS, 0.76% on VDD, an estimate | 0.98%, 0.80% | within 3%, macros at 3 mW | 0.88%, 0.71% |
-| DRC, LVS, router | no error beyond a stock block's | 0 router violations; DRC only in the classes stock blocks break; LVS traced to every cell pin | the same | the same | the same |
-| clock tree (own check) | skew under 111 ps, insertion under 278 ps at SS | 59.0 ps, 262.7 ps | 62.4 ps, 256.1 ps | under 125 ps, under 312 ps | 55 ps, 239 ps |
-| coverage | 90% lines and branches | 100% lines, 99.0% branches | 100%, 99.0% | the same | 100%, 99.0% |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | the same | 28 of 30, 20 of 20 |
+| target | 900 MHz specification | release 3.0 | release 2.1 | release 2.0 | 800 MHz specification | release 1.1 |
+|---|---|---|---|---|---|---|
+| `clk_core` at SS 0.63 V 100 C, setup | 900 MHz (1.111 ns), 35 ps uncertainty, 5% OCV | +54.9 ps, TNS 0 | +127.9 ps, TNS 0 (routed, extracted) | +99.0 ps, TNS 0 | 800 MHz, the same | +128.9 ps, TNS 0 |
+| same, after global placement | WNS no worse than -55 ps | +73.6 ps (the flow's, run 30) | +139.8 ps (the flow's, run 27) | +91.9 ps (run 23) | WNS no worse than -60 ps | +123.8 ps (run 14b) |
+| hold at SS, TT and FF, both modes | 8 ps uncertainty | +8.8 ps (FF) | +9.1 ps worst (FF) | +8.4 ps (FF) | the same | +7.1 ps (FF) |
+| shift mode, both clocks | 100 MHz | +906 ps, +8.8 ps | +878 ps setup, +9.1 ps hold | +885 ps, +8.4 ps | the same | +1,016 ps, +7.1 ps |
+| port budgets | mesh 498 ps, channel 444 ps, ring 4 ns | the same checks; channel outputs 572.9 of 667 ps | `sdc` and `slack` pass; channel outputs 607.5 of 667 ps in the Liberty view (own check) | the same checks; channel outputs 662.5 of 667 ps | mesh 560 ps, channel 500 ps, ring 4 ns | the same checks pass |
+| request latency, west to east pins | at most 6 cycles | 6 | 6 (bench at 1.111 ns) | 6 | the same | 6 |
+| throughput | 2 requests a cycle | 2.000 | 2.000 (bench) | 2.000 | the same | 2.000 |
+| copy rate at PACE 16 | 16 bytes a cycle, at most 14.41 GB/s | 14.401 GB/s | 14.401 GB/s | 14.401 GB/s | at most 12.8 GB/s | 12.800 GB/s |
+| stream free under reads of the stripe | within T + 26 (goal at most 73 cycles) | 54 cycles | 54 cycles | 54 cycles | the same | 54 cycles |
+| power, workload at TT | release 2.1: at most 76 mW; release 2.0: none stated | 68.3 mW, 55.6 mW in the macros; access-weighted estimate 18.7 mW | 68.6 mW, 55.6 mW of it in the macros; access-weighted macro estimate 18.7 mW (own script), all estimates | 85.9 mW, 71.3 mW in the macros | none stated | 76.4 mW, 63.5 mW in the macros |
+| memories | twelve 256x64, no 256x256 | 12, each behind its own gate; no 256x256 | 12 `fakeram_256x64`, each behind its own clock gate (own check); no `fakeram7_256x256` in the netlists or the GDS (own check) | 12, no 256x256 | the same | the same |
+| outline, pins | release 1.1's | 151.20 x 196.56 um (0.769, the narrow slot); ports and pin order of release 2.1 held by the frozen check | 196.56 x 151.20 um; pins and pin order held by the frozen check; LEF equal to 1.1's byte for byte | the same | rectangle, 1.3 : 1, 29,100 to 30,300 um2 | 196.56 x 151.20 um (1.300), 29,720 um2 |
+| synthesized utilization | 52% within one point | 51.2% | 51.2% | 51.6% | 52% | 51.6% |
+| placed cells | about 48,000; ceiling 96,000 | 47,409, of them 531 spare cells (1.12%); synthesis 38,476 | 48,063 (own check), of them 531 spare cells (1.10%); synthesis 38,476 | 49,017; synthesis 39,776 | the same | 49,091; synthesis 39,620 |
+| SLVT share | at most 32% of cells | 0.1% (61 cells) | 1.2% (558 cells) | 0.8% (398 cells) | the same | 0.1% (65 cells) |
+| static IR drop, each rail | within 3%, macros at 3.375 mW | 0.90% on VSS, 0.69% on VDD, an estimate | 0.83% on VSS, 0.76% on VDD, an estimate | 0.98%, 0.80% | within 3%, macros at 3 mW | 0.88%, 0.71% |
+| DRC, LVS, router | no error beyond a stock block's | the same | 0 router violations; DRC only in the classes stock blocks break; LVS traced to every cell pin | the same | the same | the same |
+| clock tree (own check) | skew under 111 ps, insertion under 278 ps at SS | 72.3 ps, 266.9 ps | 59.0 ps, 262.7 ps | 62.4 ps, 256.1 ps | under 125 ps, under 312 ps | 55 ps, 239 ps |
+| coverage | 90% lines and branches | 100%, 99.0% | 100% lines, 99.0% branches | 100%, 99.0% | the same | 100%, 99.0% |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | the same | 28 of 30, 20 of 20 |
 
 ## Status
 
-Closed: release 2.1 is signed off (c4445b8, tag `v2.1`). In run 29 a clean
-clone of 52df3ae with an empty HOME rebuilt releases 1.0, 1.1, 2.0 and 2.1
-with `make signoff`, passed every own check of each layout (for release 2.1
-also the gated-macro layout check, the internal reset check and the assertion
-test) and gave SIGNOFF PASS for all four configurations. All four layouts came
-out byte for byte as in run 27, whose figures the table gives.
-`signoff run signoff/cre_900_power.toml --release` passed on the same layout
-with `signoff/pending` empty (run 27, and again in run 29). Run 28 holds the
-power table of releases 2.0 and 2.1 by unit and by class, and the clock-tree
-trial of both before routing (`make power-cts-trial`). CI (`.ci/run`) passed
-on 52df3ae from a clean clone in 1,204 s beside that run, and in 675 s alone
-on the machine on 918f0c5, the commit that records run 29. Release 2.0 (c86ac95, tag `v2.0`) and
-release 1.1 (b8b8787) stay signed off. The record of each run is in
-[runs/](runs/README.rst).
+Closed: release 3.0 is signed off. In run 31 a clean clone of 71be2c2 with an
+empty HOME rebuilt releases 1.0, 1.1, 2.0, 2.1 and 3.0 with `make signoff`,
+passed every own check of each layout (for release 3.0 those of release 2.1
+but the assertion test, with its own outline aspect) and gave SIGNOFF PASS for
+all five configurations. Releases 1.0 to 2.1 came out byte for byte as in run
+27, and release 3.0 as in run 30, whose figures its column gives.
+`signoff run signoff/cre_900_narrow.toml --release` passed on the same layout
+in the project's folder, lock and record checks included, with
+`signoff/pending` empty. CI
+(`.ci/run`) passed on 71be2c2 from a clean clone in 1,051 s beside that run.
+Run 30 holds release 3.0's first floorplan, its placed paths beside release
+2.1's and its clock-tree trial. Release 2.1 (c4445b8, tag `v2.1`) stays the
+signed-off block of the wider slot, with the figures of runs 27 to 29, and
+release 2.0 (c86ac95, tag `v2.0`) and release 1.1 (b8b8787) stay signed off.
+The record of each run is in [runs/](runs/README.rst).
 
 Open or resting on estimates:
 
@@ -107,8 +111,16 @@ Open or resting on estimates:
   [doc/model_check.rst](doc/model_check.rst).
 - The block needs the controller's M8 straps at 21.6 um or closer, as the
   [integration notes](doc/integration.rst) state.
-- The spare cells of releases 2.0 and 2.1 stand at each layout's own places,
-  so release 1.1's metal-only fixes do not carry over.
+- The spare cells of releases 2.0, 2.1 and 3.0 stand at each layout's own
+  places, so an earlier release's metal-only fixes do not carry over.
+- Release 3.0 keeps +54.9 ps of setup against release 2.1's +127.9 ps. The
+  slot did not cost it: its placement started better, so timing repair, which
+  acts only inside its margin, changed no cell, where release 2.1's swapped
+  2,473 cells to a faster threshold (run 30). Its latest clock sinks, the
+  north row's macro pins, reach 266.9 ps of the 278 ps limit.
+- The assertion test and the model checks were not run again on release 3.0,
+  whose RTL is release 2.1's unchanged; CI leaves its mutants and coverage to
+  release 2.1's group.
 
 ## Building
 
@@ -126,14 +138,18 @@ Each release builds from this tree, and from its own tag:
 | 1.1 (`v1.1`) | 800 MHz | `make eco`, then `make final` for the views | `make eco-checks`, `signoff run signoff/cre_eco1.toml` |
 | 2.0 (`v2.0`) | 900 MHz | `make grade` | `make grade-checks`, `signoff run signoff/cre_900.toml` |
 | 2.1 | 900 MHz | `make power` | `make power-checks`, `signoff run signoff/cre_900_power.toml`, `make power-macro-estimate` |
+| 3.0 | 900 MHz | `make narrow` | `make narrow-checks`, `signoff run signoff/cre_900_narrow.toml`, `make narrow-macro-estimate` |
 
-`make signoff` builds all four from a clean tree in that order and runs every
+`make signoff` builds all five from a clean tree in that order and runs every
 own check and the sign-off command on each.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: bench, mutants and lock checks of every release, coverage of releases 1.0, 2.0 and 2.1, synthesis, placement, equivalence, early sign-off and floorplan check of releases 1.0, 2.0 and 2.1 |
-| `make signoff` | everything from a clean tree: release 1.0 to GDS with its own checks and sign-off, then the ECO, then the 900 MHz grade, then release 2.1, each with its own checks and sign-off |
+| `.ci/run` | the test command: bench and lock checks of every release, mutants of releases 1.0 to 2.1, coverage of releases 1.0, 2.0 and 2.1, synthesis, placement, equivalence, early sign-off and floorplan check of releases 1.0, 2.0, 2.1 and 3.0 |
+| `make signoff` | everything from a clean tree: release 1.0 to GDS with its own checks and sign-off, then the ECO, then the 900 MHz grade, then releases 2.1 and 3.0, each with its own checks and sign-off |
+| `make narrow`, `make narrow-checks` | release 3.0 from its synthesis to its hand-off views, and its own checks (those of release 2.1 but the assertion test, with its own aspect and settings) |
+| `make narrow-cts-trial`, `make narrow-paths`, `make narrow-picture`, `make narrow-pin-table` | release 3.0's clock-tree trial, its worst placed paths, the layout picture above and the pin table of the integration notes |
+| `make narrow-feed-points` | copies release 3.0's feed points from its layout into its sign-off configuration |
 | `make power`, `make power-checks` | release 2.1 from its synthesis to its hand-off views, and its own checks (those of the grade, the gated-macro layout check and the assertion test) |
 | `make power-bench`, `make power-assertions`, `make power-picture` | the testbench on release 2.1's copy at 1.111 ns, each bank-enable and gate assertion firing on a wrong enable, and the layout picture above |
 | `make power-macro-estimate` | release 2.1's power by unit and kind, and the access-weighted macro estimate, from its sign-off run |
@@ -163,11 +179,11 @@ own check and the sign-off command on each.
 | `tb/` | the self-checking testbench and the macro's simulation model |
 | `model/` | the Python reference model and the ordering model check |
 | `constraints/` | functional and shift-mode constraints, of 800 MHz and of the 900 MHz grade |
-| `flow/` | floorplan, power grid, scan, placement, clock tree (and release 2.1's, with gated macros), routing, repair, functional ECO and view scripts; the grade's reset branches and release 1.1's pin list |
+| `flow/` | floorplan, power grid, scan, placement, clock tree (and release 2.1's, with gated macros), routing, repair, functional ECO and view scripts; the grade's reset branches and release 1.1's pin list; in `flow/narrow`, release 3.0's outline settings and pin script |
 | `scripts/` | kit view, own checks (scan flush, reset, floorplan, layout, views, feed points, withdrawn shape, frozen pins), pin table and list, power breakdown and macro estimate |
 | `tools/` | everything that names the tools, their make includes and notes |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1, 2.0 and 2.1, the specification's locked limits, open items |
-| `eco/` | release 1.1's patches of the RTL, testbench and model, and its design description; in `eco/900`, the grade's bench patches and design description; in `eco/900_power`, release 2.1's RTL patches and design description |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1, 2.0, 2.1 and 3.0, the specification's locked limits, open items |
+| `eco/` | release 1.1's patches of the RTL, testbench and model, and its design description; in `eco/900`, the grade's bench patches and design description; in `eco/900_power`, release 2.1's RTL patches and design description; in `eco/900_narrow`, release 3.0's design description |
 | `doc/` | [plan](doc/plan.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst), [release](doc/release.rst), [design review](doc/design_review.rst), [verification](doc/verification.rst), [model check](doc/model_check.rst) |
 | `runs/` | run records, the sign-off figures and the layout pictures |
 | `tests/` | unit benches, testbench vectors, model cases and the assertion test with its wrong enables |
