@@ -4,7 +4,8 @@ Releases
 Release 3.0
 -----------
 
-Release 3.0 of Pudu-CRE is release 2.1 in the narrow slot of a derivative die
+Release 3.0 of Pudu-CRE is commit e541849, tagged ``v3.0``, release 2.1 in
+the narrow slot of a derivative die
 (:doc:`plan`, Release 3.0), for controllers that sit in narrower columns
 (:doc:`integration`, Release 3.0). Its function, cycle counts, RTL,
 constraints, ports, pin order, power goal and spare-cell mix are release

@@ -56,7 +56,7 @@ figures are in [doc/release.rst](doc/release.rst) and
 
 ## Status
 
-Closed: release 3.0 is signed off. In run 31 a clean clone of 71be2c2 with an
+Closed: release 3.0 is signed off (e541849, tag `v3.0`). In run 31 a clean clone of 71be2c2 with an
 empty HOME rebuilt releases 1.0, 1.1, 2.0, 2.1 and 3.0 with `make signoff`,
 passed every own check of each layout (for release 3.0 those of release 2.1
 but the assertion test, with its own outline aspect) and gave SIGNOFF PASS for
