@@ -346,10 +346,10 @@ ci-power-bench: power-src
 
 # the sign-off run's power by unit and kind, and the access-weighted macro power on its workload,
 # an estimate beside the command's figure
+macro_estimate = python3 scripts/power_breakdown.py $(1) --macro-mw 3.375 && \
+	python3 scripts/macro_power.py --report $(1)/report.json --instances $(1)/power/instances.tsv --macro-mw 3.375
 power-macro-estimate:
-	python3 scripts/power_breakdown.py build/signoff/$(TOP)_$(POWER) --macro-mw 3.375
-	python3 scripts/macro_power.py --report build/signoff/$(TOP)_$(POWER)/report.json \
-	  --instances build/signoff/$(TOP)_$(POWER)/power/instances.tsv --macro-mw 3.375
+	$(call macro_estimate,build/signoff/$(TOP)_$(POWER))
 
 # the clock-tree trial (flow/cts_trial.tcl) of release 2.1, and of release 2.0 beside it, each with the
 # workload's activity from its own sign-off run (make signoff's, or for release 2.0 make
@@ -429,14 +429,13 @@ ci-narrow-bench: narrow-src
 	signoff run $(NARROW_CONFIG) --only $(CI_NARROW_CHECKS) --out build/signoff/$(TOP)_$(NARROW).ci -j $(THREADS)
 
 narrow-macro-estimate:
-	python3 scripts/power_breakdown.py build/signoff/$(TOP)_$(NARROW) --macro-mw 3.375
-	python3 scripts/macro_power.py --report build/signoff/$(TOP)_$(NARROW)/report.json \
-	  --instances build/signoff/$(TOP)_$(NARROW)/power/instances.tsv --macro-mw 3.375
+	$(call macro_estimate,build/signoff/$(TOP)_$(NARROW))
 
-# the clock-tree trial of release 3.0's first placed floorplan, with release 2.1's activity where
-# make signoff has written it
+# the clock-tree trial of release 3.0 (the first placed floorplan unless TRIAL_STAGE names another),
+# with the workload's activity from its own sign-off run, else from release 2.1's, where one exists
+NARROW_ACTIVITY = $(firstword $(wildcard build/signoff/$(TOP)_$(NARROW)/activity/activity.tcl $(POWER_ACTIVITY)))
 narrow-cts-trial: narrow-synth
-	$(NARROW_MAKE) cts-trial $(if $(wildcard $(POWER_ACTIVITY)),TRIAL_ACTIVITY=$(POWER_ACTIVITY))
+	$(NARROW_MAKE) cts-trial $(if $(NARROW_ACTIVITY),TRIAL_ACTIVITY=$(NARROW_ACTIVITY))
 
 # pin table of release 3.0 for the integration notes (committed; this target makes it)
 narrow-pin-table: narrow

@@ -57,7 +57,7 @@ def main():
     parser.add_argument("--mesh-ps", type=int, default=560)
     parser.add_argument("--channel-ps", type=int, default=500)
     args = parser.parse_args()
-    BUDGETS = budgets(args.mesh_ps, args.channel_ps)
+    rules = budgets(args.mesh_ps, args.channel_ps)
     width, height, pins = read_pins(args.def_file)
 
     groups = collections.OrderedDict()
@@ -74,8 +74,8 @@ def main():
         edge = edges.pop()
         along = [m[3] if edge in ("west", "east") else m[2] for m in members]
         layers = "/".join(sorted({m[1] for m in members}))
-        budget = next((b for pattern, _, b in BUDGETS if pattern.match(base)), "none")
-        clock = next((c for pattern, c, _ in BUDGETS if pattern.match(base)), "--")
+        budget = next((b for pattern, _, b in rules if pattern.match(base)), "none")
+        clock = next((c for pattern, c, _ in rules if pattern.match(base)), "--")
         name = f"``{base}[{len(members) - 1}:0]``" if len(members) > 1 else f"``{base}``"
         axis = "y" if edge in ("west", "east") else "x"
         span = f"{axis} {min(along):.2f}" if len(members) == 1 else f"{axis} {min(along):.2f} to {max(along):.2f}"

@@ -42,21 +42,11 @@ foreach line $listed {
   }
 }
 
-# pitch of a layer's tracks across the edge
-proc track_pitch {layer_name vertical} {
+# offset and pitch of a layer's tracks along the edge
+proc track_pattern {layer_name vertical} {
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
-  if {$vertical} {
-    return [lindex [$grid getGridPatternX 0] 2]
-  }
-  return [lindex [$grid getGridPatternY 0] 2]
-}
-
-proc track_offset {layer_name vertical} {
-  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
-  if {$vertical} {
-    return [lindex [$grid getGridPatternX 0] 0]
-  }
-  return [lindex [$grid getGridPatternY 0] 0]
+  set pattern [expr {$vertical ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}]
+  return [list [lindex $pattern 0] [lindex $pattern 2]]
 }
 
 # a shift that keeps every pin on its track: a multiple of the M4, M5 and M6 pitches (48 and 64 nm)
@@ -90,14 +80,13 @@ proc place_edge {pins anchors vertical edge_name} {
     if {$previous_listed ne "" && $centre - $previous_listed < 1000} {
       set new [expr {$previous_new + $centre - $previous_listed}]
     } else {
-      set pitch [track_pitch $layer $vertical]
-      set offset [track_offset $layer $vertical]
+      lassign [track_pattern $layer $vertical] offset pitch
       set new [expr {$offset + $pitch * round(([map_through $anchors $centre] - $offset) / double($pitch))}]
     }
     if {$new <= $previous_new && $previous_listed ne ""} {
       error "pins: $name would leave its order on the $edge_name edge"
     }
-    if {[dict exists $last_on_layer $layer] && $new - [dict get $last_on_layer $layer] < [track_pitch $layer $vertical]} {
+    if {[dict exists $last_on_layer $layer] && $new - [dict get $last_on_layer $layer] < [lindex [track_pattern $layer $vertical] 1]} {
       error "pins: $name would sit under a track's pitch from its neighbour on $layer"
     }
     dict set last_on_layer $layer $new
@@ -109,9 +98,8 @@ proc place_edge {pins anchors vertical edge_name} {
 }
 
 proc centre_of {pins} {
-  set low [lindex [lsort -integer -index 2 $pins] 0 2]
-  set high [lindex [lsort -integer -index 2 $pins] end 2]
-  return [expr {($low + $high) / 2}]
+  set sorted [lsort -integer -index 2 $pins]
+  return [expr {([lindex $sorted 0 2] + [lindex $sorted end 2]) / 2}]
 }
 
 proc group_of {pins pattern} {
