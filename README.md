@@ -31,7 +31,7 @@ run 16) still builds from this tree to the same layout, byte for byte; its
 figures are in [doc/release.rst](doc/release.rst) and
 [runs/signoff.csv](runs/signoff.csv).
 
-| target | 900 MHz specification | release 3.0 | release 2.1 | release 2.0 | 800 MHz specification | release 1.1 |
+| target | 900 MHz specification | release 3.0 (runs 30, 31) | release 2.1 (run 27) | release 2.0 (runs 23, 24) | 800 MHz specification | release 1.1 (run 18) |
 |---|---|---|---|---|---|---|
 | `clk_core` at SS 0.63 V 100 C, setup | 900 MHz (1.111 ns), 35 ps uncertainty, 5% OCV | +54.9 ps, TNS 0 | +127.9 ps, TNS 0 (routed, extracted) | +99.0 ps, TNS 0 | 800 MHz, the same | +128.9 ps, TNS 0 |
 | same, after global placement | WNS no worse than -55 ps | +73.6 ps (the flow's, run 30) | +139.8 ps (the flow's, run 27) | +91.9 ps (run 23) | WNS no worse than -60 ps | +123.8 ps (run 14b) |
