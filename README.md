@@ -65,7 +65,9 @@ all five configurations. Releases 1.0 to 2.1 came out byte for byte as in run
 `signoff run signoff/cre_900_narrow.toml --release` passed on the same layout
 in the project's folder, lock and record checks included, with
 `signoff/pending` empty. CI
-(`.ci/run`) passed on 71be2c2 from a clean clone in 1,051 s beside that run.
+(`.ci/run`) passed on 71be2c2 from a clean clone in 1,051 s beside that run,
+and in 865 s alone on 1d42db5, after the last change to a script (adb155f,
+which left release 3.0's final DEF byte for byte as it was).
 Run 30 holds release 3.0's first floorplan, its placed paths beside release
 2.1's and its clock-tree trial. Release 2.1 (c4445b8, tag `v2.1`) stays the
 signed-off block of the wider slot, with the figures of runs 27 to 29, and
