@@ -383,7 +383,7 @@ NARROW_MAKE = $(POWER_MAKE) BUILD=$(NARROW_DIR) RTL_FILES="$(NARROW_RTL)" SIGNOF
 ifndef ECO_INNER
 .PHONY: narrow-src narrow-synth narrow-place narrow narrow-checks narrow-do narrow-equivalence narrow-early \
   narrow-check-floorplan narrow-paths narrow-picture narrow-bench ci-narrow-bench narrow-macro-estimate \
-  narrow-cts-trial narrow-feed-points narrow-pin-table
+  narrow-assertions narrow-cts-trial narrow-feed-points narrow-pin-table
 $(eval $(call patched_sources,$(NARROW_SRC),$(ECO_PATCHES) $(GRADE_PATCHES) $(POWER_PATCHES)))
 
 narrow-src: $(NARROW_SRC)/applied
@@ -397,9 +397,9 @@ narrow-place: narrow-synth
 narrow: narrow-synth
 	$(NARROW_MAKE) views
 
-# own checks of release 3.0's layout, as release 2.1's
+# own checks of release 3.0's layout, as release 2.1's, the assertion test on its own copy included
 narrow-checks: narrow
-	$(call grade_layout_checks,$(NARROW_MAKE),$(NARROW_DIR))
+	$(call grade_layout_checks,$(NARROW_MAKE),$(NARROW_DIR),narrow-assertions)
 
 narrow-do: narrow-src
 	$(NARROW_MAKE) $(TARGET)
@@ -422,6 +422,10 @@ narrow-picture: narrow
 
 narrow-bench: narrow-src
 	$(call patched_bench,$(NARROW_SRC),$(NARROW_DIR),PERIOD_NS=1.111)
+
+# each bank-enable and gate assertion fires on a copy of release 3.0's sources with a wrong enable
+narrow-assertions: narrow-src
+	tests/assertions/run.sh $(NARROW_SRC) $(NARROW_DIR)/assertions
 
 # release 2.1's sources and bench unchanged, whose mutants and coverage release 2.1's group runs
 CI_NARROW_CHECKS := lock,design,bench
