@@ -113,6 +113,22 @@ layout-picture: $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
 	  openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 
+# congestion map of the placed layout: OpenROAD's global router on the flow's layers and its heat map,
+# which needs the GUI, offscreen; the summary leaves out the gcells over the macros
+.PHONY: congestion-picture
+CONGESTION_PICTURE ?= $(LAYOUT_DIR)/congestion.png
+congestion-picture: $(LAYOUT_DIR)/2_place.odb flow/congestion.tcl scripts/congestion.py
+	$(LAYOUT_ENV) CONGESTION_DEF=$(abspath $(LAYOUT_DIR)/2_place.def) CONGESTION_PNG=$(abspath $(CONGESTION_PICTURE)) \
+	CONGESTION_CSV=$(abspath $(LAYOUT_DIR)/reports/congestion_map.csv) \
+	CONGESTION_MACROS=$(abspath $(LAYOUT_DIR)/reports/congestion_macros.txt) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -exit flow/congestion.tcl > $(LAYOUT_DIR)/logs/congestion.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/congestion.log; exit 1; }
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(LAYOUT_DIR)/logs/congestion.log | grep -q '^Total ' \
+	  || { echo "congestion-picture: no congestion report in $(LAYOUT_DIR)/logs/congestion.log"; exit 1; }
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(LAYOUT_DIR)/logs/congestion.log
+	python3 scripts/congestion.py --map $(LAYOUT_DIR)/reports/congestion_map.csv \
+	  --macros $(LAYOUT_DIR)/reports/congestion_macros.txt --name $(notdir $(abspath $(BUILD)))
+
 # worst paths after global placement at the slow corner; fails when the report is missing
 .PHONY: placed-paths
 placed-paths: $(LAYOUT_DIR)/2_place.odb
