@@ -294,7 +294,7 @@ POWER_MAKE = $(GRADE_MAKE) BUILD=$(POWER_DIR) RTL_FILES="$(POWER_RTL)" SIGNOFF_C
 
 ifndef ECO_INNER
 .PHONY: power-src power-synth power-place power power-checks power-bench ci-power-bench power-early power-do \
-  power-equivalence power-check-floorplan power-paths power-picture power-assertions power-macro-estimate
+  power-equivalence power-check-floorplan power-paths power-picture power-congestion power-assertions power-macro-estimate
 $(eval $(call patched_sources,$(POWER_SRC),$(ECO_PATCHES) $(GRADE_PATCHES) $(POWER_PATCHES)))
 
 power-src: $(POWER_SRC)/applied
@@ -332,6 +332,11 @@ power-paths: power-place
 power-picture: power
 	$(POWER_MAKE) layout-picture
 	convert $(POWER_DIR)/layout/layout.png -resize 560x -colors 48 -strip runs/layout_900_power.png
+
+# the same congestion map of release 2.1's placed layout, beside release 3.0's
+power-congestion: power-place
+	$(POWER_MAKE) congestion-picture
+	convert $(POWER_DIR)/layout/congestion.png -trim +repage -resize 560x560 -colors 48 -strip runs/congestion_900_power.png
 
 # the grade's testbench on release 2.1's copy, at 1.111 ns
 power-bench: power-src
@@ -382,7 +387,7 @@ NARROW_MAKE = $(POWER_MAKE) BUILD=$(NARROW_DIR) RTL_FILES="$(NARROW_RTL)" SIGNOF
 
 ifndef ECO_INNER
 .PHONY: narrow-src narrow-synth narrow-place narrow narrow-checks narrow-do narrow-equivalence narrow-early \
-  narrow-check-floorplan narrow-paths narrow-picture narrow-bench ci-narrow-bench narrow-macro-estimate \
+  narrow-check-floorplan narrow-paths narrow-picture narrow-congestion narrow-bench ci-narrow-bench narrow-macro-estimate \
   narrow-assertions narrow-cts-trial narrow-feed-points narrow-pin-table
 $(eval $(call patched_sources,$(NARROW_SRC),$(ECO_PATCHES) $(GRADE_PATCHES) $(POWER_PATCHES)))
 
@@ -419,6 +424,11 @@ narrow-paths: narrow-place
 narrow-picture: narrow
 	$(NARROW_MAKE) layout-picture
 	convert $(NARROW_DIR)/layout/layout.png -resize x560 -colors 48 -strip runs/layout_900_narrow.png
+
+# congestion map of release 3.0's placed layout, for runs/ (committed; this target makes it)
+narrow-congestion: narrow-place
+	$(NARROW_MAKE) congestion-picture
+	convert $(NARROW_DIR)/layout/congestion.png -trim +repage -resize 560x560 -colors 48 -strip runs/congestion_900_narrow.png
 
 narrow-bench: narrow-src
 	$(call patched_bench,$(NARROW_SRC),$(NARROW_DIR),PERIOD_NS=1.111)

@@ -549,6 +549,8 @@ equivalence of the placed netlist (``tools/``) a netlist with one AND gate swapp
                                                klayout, a LEF 9 um taller, a LEF with VDD on M6, a LEF
                                                without obstructions
 ``scripts/check_feed_points.py``               a configuration with one VDD feed point moved
+``scripts/congestion.py``                      a heat map with a row of three values, an empty macro list,
+                                               a missing heat map
 ``model/murphi/run.sh``                        planted ordering bugs, a missing model, a time-out
 ``scripts/check_withdrawn.py``                 a netlist and a GDS holding ``fakeram7_256x256``, a missing GDS
 ``scripts/check_floorplan.py`` spare cells     the ECO layout with one cluster's NOR2 removed (spare mix), and
