@@ -149,8 +149,10 @@ own check and the sign-off command on each.
 |---|---|
 | `.ci/run` | the test command: bench and lock checks of every release, mutants of releases 1.0 to 2.1, coverage of releases 1.0, 2.0 and 2.1, synthesis, placement, equivalence, early sign-off and floorplan check of releases 1.0, 2.0, 2.1 and 3.0 |
 | `make signoff` | everything from a clean tree: release 1.0 to GDS with its own checks and sign-off, then the ECO, then the 900 MHz grade, then releases 2.1 and 3.0, each with its own checks and sign-off |
-| `make narrow`, `make narrow-checks` | release 3.0 from its synthesis to its hand-off views, and its own checks (those of release 2.1 but the assertion test, with its own aspect and settings) |
+| `make narrow`, `make narrow-checks` | release 3.0 from its synthesis to its hand-off views, and its own checks (those of release 2.1, the assertion test on its own copy included, with its own aspect and settings) |
 | `make narrow-cts-trial`, `make narrow-paths`, `make narrow-picture`, `make narrow-pin-table` | release 3.0's clock-tree trial, its worst placed paths, the layout picture above and the pin table of the integration notes |
+| `make narrow-assertions` | each bank-enable and gate assertion firing on a wrong enable, on release 3.0's copy |
+| `make narrow-congestion`, `make power-congestion` | the congestion map of release 3.0's and of release 2.1's placed layout (`runs/congestion_900_narrow.png`, `runs/congestion_900_power.png`): OpenROAD's global router on the flow's layers and its routing heat map, with the router's table and a summary outside the macros |
 | `make narrow-feed-points` | copies release 3.0's feed points from its layout into its sign-off configuration |
 | `make power`, `make power-checks` | release 2.1 from its synthesis to its hand-off views, and its own checks (those of the grade, the gated-macro layout check and the assertion test) |
 | `make power-bench`, `make power-assertions`, `make power-picture` | the testbench on release 2.1's copy at 1.111 ns, each bank-enable and gate assertion firing on a wrong enable, and the layout picture above |
@@ -182,10 +184,10 @@ own check and the sign-off command on each.
 | `model/` | the Python reference model and the ordering model check |
 | `constraints/` | functional and shift-mode constraints, of 800 MHz and of the 900 MHz grade |
 | `flow/` | floorplan, power grid, scan, placement, clock tree (and release 2.1's, with gated macros), routing, repair, functional ECO and view scripts; the grade's reset branches and release 1.1's pin list; in `flow/narrow`, release 3.0's outline settings and pin script |
-| `scripts/` | kit view, own checks (scan flush, reset, floorplan, layout, views, feed points, withdrawn shape, frozen pins), pin table and list, power breakdown and macro estimate |
+| `scripts/` | kit view, own checks (scan flush, reset, floorplan, layout, views, feed points, withdrawn shape, frozen pins), pin table and list, power breakdown and macro estimate, congestion summary |
 | `tools/` | everything that names the tools, their make includes and notes |
 | `signoff/` | sign-off configurations of releases 1.0, 1.1, 2.0, 2.1 and 3.0, the specification's locked limits, open items |
 | `eco/` | release 1.1's patches of the RTL, testbench and model, and its design description; in `eco/900`, the grade's bench patches and design description; in `eco/900_power`, release 2.1's RTL patches and design description; in `eco/900_narrow`, release 3.0's design description |
 | `doc/` | [plan](doc/plan.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst), [release](doc/release.rst), [design review](doc/design_review.rst), [verification](doc/verification.rst), [model check](doc/model_check.rst) |
-| `runs/` | run records, the sign-off figures and the layout pictures |
+| `runs/` | run records, the sign-off figures, the layout pictures and the congestion maps |
 | `tests/` | unit benches, testbench vectors, model cases and the assertion test with its wrong enables |
