@@ -12,7 +12,7 @@ The own checks of the grade:
 
 ::
 
-   Verdict: EQUIVALENT (exit 0)
+   equivalence: passed (exit 0)
    SCAN FLUSH PASS
    RESET CHECK PASS
    PASS: 0 of the floorplan and scan checks failed

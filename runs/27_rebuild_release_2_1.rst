@@ -19,7 +19,7 @@ project's own folder instead, in the release run below. The final DEFs of releas
 Release 2.1's final DEF (``ebe9e0b0``) equals run 26e's. Every own check of
 ``make power-checks`` passed on it::
 
-   Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 12
+   equivalence: passed (exit 0), the 12 macros compared at their pins alone
    SCAN FLUSH PASS
    reset_check: 124 ENA and SE pins of 62 clock gates at 400 core edges, 0 unknown after reset
    reset_check: 1693 of 10578 flip-flops with a synchronous reset (469 SDFF, 1224 SDFFE) at 400 core edges, 0 unknown after reset

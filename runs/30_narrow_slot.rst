@@ -83,7 +83,7 @@ them to a faster threshold) on the way to +150.5 ps. Release 3.0's placement
 started from +24.7 ps and the repair changed no cell::
 
    release 2.1:  0 | ... |    8.609 | ... | u_copier.write_same$_SDFFE_PP0P_/D
-                 [INFO RSZ-0051] Resized 4095 instances: 1094 up, 0 up match, 528 down, 2473 VT
+                 repair: 4,095 cells resized, 1,094 up, 528 down, 2,473 to a faster threshold
    release 3.0:  0 | ... |   24.715 | ... | u_lane0.l2_old$_DFFE_PP_/D
                30f |       0 |       0 | ... |   69.102 | ... | u_lane1.mesh_ready_q$_SDFF_PP0_/D
 

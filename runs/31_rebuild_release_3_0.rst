@@ -24,7 +24,7 @@ change to the floorplan script and the checks left them as they were. Release
 3.0's final DEF (``fc7cf1b3``) equals run 30's, whose figures therefore stand.
 Every own check of ``make narrow-checks`` passed on it::
 
-   Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 12
+   equivalence: passed (exit 0), the 12 macros compared at their pins alone
    SCAN FLUSH PASS
    reset_check: 124 ENA and SE pins of 62 clock gates at 400 core edges, 0 unknown after reset
    reset_check: 1693 of 10578 flip-flops with a synchronous reset (469 SDFF, 1224 SDFFE) at 400 core edges, 0 unknown after reset
