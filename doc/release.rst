@@ -11,8 +11,8 @@ the narrow slot of a derivative die
 constraints, ports, pin order, power goal and spare-cell mix are release
 2.1's. Its outline (151.20 by 196.56 um), floorplan, pin places, feed points,
 clock tree and LEF are its own. Release 2.1 stays the block of the wider slot.
-Its figures come from run 30 and from run 31, which rebuilt all five
-configurations from a clean clone of 71be2c2.
+Its figures come from run 30 and from runs 31 and 32, which rebuilt all five
+configurations from clean clones of 71be2c2 and 970e76f to the same layouts.
 
 ================================= ===========================================================
 item                              where
@@ -69,8 +69,9 @@ Known limitations of release 3.0 are release 2.1's, and these:
 
 - Its spare cells stand at its own places, so release 2.1's metal-only fixes
   do not carry over.
-- The assertion test and the model checks were not run again on its copy,
-  whose RTL is release 2.1's unchanged.
+- The model checks were not run again on its copy, whose models are release
+  1.1's (``make eco-model``). The assertion test was first run on its copy
+  after the tag, in run 32, and passed.
 
 Release 2.1
 -----------

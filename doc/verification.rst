@@ -518,8 +518,10 @@ and 20 of 20 control mutants, with release 2.1's three survivors. Its
 equivalence and gate-level checks ran on release 3.0's own netlists. CI runs
 only the lock, design and bench checks on release 3.0 (``make
 ci-narrow-bench``) and leaves its mutants and coverage to release 2.1's group,
-whose sources are the same. The assertion test and the model checks were not
-run again.
+whose sources are the same. The assertion test runs on release 3.0's own copy
+in ``make narrow-checks`` since 970e76f, and passed there in run 32 with every
+case of ``tests/cases/wrong_enables.txt``. The model checks were not run again:
+the copy's models are release 1.1's, which ``make eco-model`` checks.
 
 Own checks
 ----------

@@ -65,6 +65,7 @@ run commit                 stage reached     setup      TNS   hold       overflo
 30b b12e6a9 (3.0)          sign-off, record  +54.9 (4)  0     +8.8 (4)   0        0     29,720
                            row missing
 31  71be2c2 (all five)     rebuild, PASS     +54.9 (4)  0     +8.8 (4)   0        0     29,720
+32  970e76f (all five)     rebuild, PASS     +54.9 (4)  0     +8.8 (4)   0        0     29,720
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.
@@ -91,4 +92,6 @@ of it. ``runs/layout.png`` is made by ``make runs-picture`` from release 1.1's
 layout, ``runs/layout_900.png`` by ``make grade-picture`` from the grade's,
 ``runs/layout_900_power.png`` by ``make power-picture`` from release 2.1's,
 and ``runs/layout_900_narrow.png`` by ``make narrow-picture`` from release
-3.0's.
+3.0's. The congestion maps of the placed layouts, ``runs/congestion_900_narrow.png``
+and ``runs/congestion_900_power.png``, are made by ``make narrow-congestion``
+and ``make power-congestion`` (run 32).

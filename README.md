@@ -20,18 +20,19 @@ a die of 151.20 by 196.56 um, 1.3 times as tall as it is wide.
 
 ## Targets and results
 
-Release 3.0's figures come from run 30, repeated byte for byte by run 31, a
-clean rebuild of 71be2c2 with SIGNOFF PASS for every release; the commits since
-added its records and documents and changed no input of a layout or of the
-sign-off runs. Release 2.1's figures come from run 27, a clean rebuild of
-9ed8537, repeated byte for byte by runs 29 and 31. Release 2.0 is commit
+Release 3.0's figures come from run 30, repeated byte for byte by runs 31 and
+32, clean rebuilds of 71be2c2 and 970e76f with SIGNOFF PASS for every release;
+the commits since 970e76f added the congestion maps, records and documents and
+changed no input of a layout or of the sign-off runs. Release 2.1's figures
+come from run 27, a clean rebuild of 9ed8537, repeated byte for byte by runs
+29, 31 and 32. Release 2.0 is commit
 c86ac95, tag `v2.0`, with figures from runs 23 and 24. Release 1.1 is tag
 `v1.1` (b8b8787), with figures from run 18. Release 1.0 (0a558ee, tag `v1.0`,
 run 16) still builds from this tree to the same layout, byte for byte; its
 figures are in [doc/release.rst](doc/release.rst) and
 [runs/signoff.csv](runs/signoff.csv).
 
-| target | 900 MHz specification | release 3.0 (runs 30, 31) | release 2.1 (run 27) | release 2.0 (runs 23, 24) | 800 MHz specification | release 1.1 (run 18) |
+| target | 900 MHz specification | release 3.0 (runs 30 to 32) | release 2.1 (run 27) | release 2.0 (runs 23, 24) | 800 MHz specification | release 1.1 (run 18) |
 |---|---|---|---|---|---|---|
 | `clk_core` at SS 0.63 V 100 C, setup | 900 MHz (1.111 ns), 35 ps uncertainty, 5% OCV | +54.9 ps, TNS 0 | +127.9 ps, TNS 0 (routed, extracted) | +99.0 ps, TNS 0 | 800 MHz, the same | +128.9 ps, TNS 0 |
 | same, after global placement | WNS no worse than -55 ps | +73.6 ps (the flow's, run 30) | +139.8 ps (the flow's, run 27) | +91.9 ps (run 23) | WNS no worse than -60 ps | +123.8 ps (run 14b) |
@@ -56,18 +57,19 @@ figures are in [doc/release.rst](doc/release.rst) and
 
 ## Status
 
-Closed: release 3.0 is signed off (e541849, tag `v3.0`). In run 31 a clean clone of 71be2c2 with an
-empty HOME rebuilt releases 1.0, 1.1, 2.0, 2.1 and 3.0 with `make signoff`,
-passed every own check of each layout (for release 3.0 those of release 2.1
-but the assertion test, with its own outline aspect) and gave SIGNOFF PASS for
-all five configurations. Releases 1.0 to 2.1 came out byte for byte as in run
-27, and release 3.0 as in run 30, whose figures its column gives.
-`signoff run signoff/cre_900_narrow.toml --release` passed on the same layout
-in the project's folder, lock and record checks included, with
-`signoff/pending` empty. CI
-(`.ci/run`) passed on 71be2c2 from a clean clone in 1,051 s beside that run,
-and in 865 s alone on 1d42db5, after the last change to a script (adb155f,
-which left release 3.0's final DEF byte for byte as it was).
+Closed: release 3.0 is signed off (e541849, tag `v3.0`). In run 32 a clean
+clone of 970e76f with an empty HOME, on a machine whose build folders started
+empty, rebuilt releases 1.0, 1.1, 2.0, 2.1 and 3.0 with `make signoff` in 110
+minutes, passed every own check of each layout (for release 3.0 those of
+release 2.1 with its own outline aspect, the assertion test on its own copy
+now included) and gave SIGNOFF PASS for all five configurations. All five
+final DEFs came out byte for byte as in runs 27 and 30, as they had in run 31
+(71be2c2). `signoff run signoff/cre_900_narrow.toml --release` passed on the
+same layout in the project's folder (b96fde2), lock, frozen and record checks
+included, with `signoff/pending` empty. CI (`.ci/run`) passed on d46ec03 from
+a clean clone in 980 s beside that run. The congestion maps of release 3.0's
+and release 2.1's placed layouts are under [runs/](runs/32_rebuild_congestion.rst):
+no overflow in either, and 5.4% less global-route wire in the narrow slot.
 Run 30 holds release 3.0's first floorplan, its placed paths beside release
 2.1's and its clock-tree trial. Release 2.1 (c4445b8, tag `v2.1`) stays the
 signed-off block of the wider slot, with the figures of runs 27 to 29, and
@@ -120,9 +122,12 @@ Open or resting on estimates:
   acts only inside its margin, changed no cell, where release 2.1's swapped
   2,473 cells to a faster threshold (run 30). Its latest clock sinks, the
   north row's macro pins, reach 266.9 ps of the 278 ps limit.
-- The assertion test and the model checks were not run again on release 3.0,
-  whose RTL is release 2.1's unchanged; CI leaves its mutants and coverage to
-  release 2.1's group.
+- The model checks were not run again on release 3.0, whose models are
+  release 1.1's (`make eco-model`); CI leaves its mutants and coverage to
+  release 2.1's group, whose sources are the same.
+- The congestion maps are OpenROAD's global router's reading of the placed
+  DEFs, not the router's of the flow, whose reading of release 3.0 is run
+  30's.
 
 ## Building
 
