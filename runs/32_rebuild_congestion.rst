@@ -78,7 +78,9 @@ global router on the flow's layers (signals M2 to M7, clocks M4 to M7) and its
 routing heat map, written as a table of gcells and as the pictures below, with
 ``scripts/congestion.py`` summing up the gcells whose centres lie outside the
 macros. Over the macros the map shows the macros' own routing blockages, in
-red, and these gcells are left out of the figures. This is a second reading of
+red, and these gcells are left out of the figures. A gcell across a macro's
+edge counts when its centre lies outside: release 3.0's worst gcell is one,
+0.07 um of its 0.57 um width over buffer bank 1. This is a second reading of
 the same placed DEFs, by another global router; the router's own reading stays
 run 30's. Both ran in the project's folder on d46ec03, first on placements made at four
 threads and then on those made at seven, which equal this run's byte for byte;
