@@ -112,7 +112,11 @@ gcells above 80%, 90%, 100%   316, 18, 0           383, 15, 0
 The narrow layout needs 5.4% less wire. Its hottest gcell lies at the west
 edge of the buffer block, beside the west column's macro pins, where the plan
 puts the copier; release 2.1's lies in the pin channel of lane 0's table bank
-1. Neither map shows a gcell over its capacity, as run 30's reading found.
+1. Neither map shows a gcell over its capacity. The router's own reading in
+run 30 put its tightest spot elsewhere, at (52.4, 61.6) um in the band's south
+half, asking 103% of what detailed routing can fill, with no overflow after
+rip-up. The two readings were not matched gcell by gcell; both find no
+overflow, and release 3.0 less loaded than release 2.1.
 
 Not run in this run: the model checks (their models are release 1.1's, which
 ``make eco-model`` checks), and the clock-tree trials, which run 30 made on the

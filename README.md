@@ -126,8 +126,8 @@ Open or resting on estimates:
   release 1.1's (`make eco-model`); CI leaves its mutants and coverage to
   release 2.1's group, whose sources are the same.
 - The congestion maps are OpenROAD's global router's reading of the placed
-  DEFs, not the router's of the flow, whose reading of release 3.0 is run
-  30's.
+  DEFs, not the flow's router's, whose reading of release 3.0 (run 30) puts
+  its tightest spot elsewhere; the two were not matched gcell by gcell.
 
 ## Building
 
