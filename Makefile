@@ -402,8 +402,9 @@ narrow-place: narrow-synth
 narrow: narrow-synth
 	$(NARROW_MAKE) views
 
-# own checks of release 3.0's layout, as release 2.1's, the assertion test on its own copy included
-narrow-checks: narrow
+# own checks of release 3.0's layout, as release 2.1's, the assertion test on its own copy included;
+# release 2.1's final DEF is built too, since release 3.0's sign-off holds its ports and pin order to it
+narrow-checks: narrow power
 	$(call grade_layout_checks,$(NARROW_MAKE),$(NARROW_DIR),narrow-assertions)
 
 narrow-do: narrow-src

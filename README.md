@@ -20,7 +20,7 @@ a die of 151.20 by 196.56 um, 1.3 times as tall as it is wide.
 
 ## Targets and results
 
-Release 3.0's figures come from run 30, repeated byte for byte by runs 31 and
+Release 3.0's figures come from run 30 (b12e6a9), repeated byte for byte by runs 31 and
 32, clean rebuilds of 71be2c2 and 970e76f with SIGNOFF PASS for every release;
 the commits since 970e76f added the congestion maps, records and documents and
 changed no input of a layout or of the sign-off runs. Release 2.1's figures
@@ -154,7 +154,7 @@ own check and the sign-off command on each.
 |---|---|
 | `.ci/run` | the test command: bench and lock checks of every release, mutants of releases 1.0 to 2.1, coverage of releases 1.0, 2.0 and 2.1, synthesis, placement, equivalence, early sign-off and floorplan check of releases 1.0, 2.0, 2.1 and 3.0 |
 | `make signoff` | everything from a clean tree: release 1.0 to GDS with its own checks and sign-off, then the ECO, then the 900 MHz grade, then releases 2.1 and 3.0, each with its own checks and sign-off |
-| `make narrow`, `make narrow-checks` | release 3.0 from its synthesis to its hand-off views, and its own checks (those of release 2.1, the assertion test on its own copy included, with its own aspect and settings) |
+| `make narrow`, `make narrow-checks` | release 3.0 from its synthesis to its hand-off views, and its own checks (those of release 2.1, the assertion test on its own copy included, with its own aspect and settings); `make narrow-checks` also builds release 2.1's final DEF, which the sign-off command's frozen check of release 3.0 reads |
 | `make narrow-cts-trial`, `make narrow-paths`, `make narrow-picture`, `make narrow-pin-table` | release 3.0's clock-tree trial, its worst placed paths, the layout picture above and the pin table of the integration notes |
 | `make narrow-assertions` | each bank-enable and gate assertion firing on a wrong enable, on release 3.0's copy |
 | `make narrow-congestion`, `make power-congestion` | the congestion map of release 3.0's and of release 2.1's placed layout (`runs/congestion_900_narrow.png`, `runs/congestion_900_power.png`): OpenROAD's global router on the flow's layers and its routing heat map, with the router's table and a summary outside the macros |
