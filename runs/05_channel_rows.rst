@@ -8,9 +8,9 @@ flow now leaves ``scan_en`` free in the functional mode so that repair sees it
 (a8e4c5c), and the ECO stage runs slew repair on extracted wires.
 
 The second change was to fit a hold queue of 16 entries, whose smaller core of
-186.6 um made the table rows run into the buffer block, as the macro placement reported. The buffer
-block was placed first and the table rows ended a channel west of it, with
-18 um channels. Placement then read -149 ps of setup, and legalization moved
+186.6 um made the table rows run into the buffer block, as the macro placement
+reported. The buffer block was placed first and the table rows ended a channel
+west of it, with 18 um channels. Placement then read -149 ps of setup, and legalization moved
 cells 44 um at most (18.8 um before).
 
 The layout picture and the rows showed the cause. 18 um channels less two 2 um
