@@ -59,7 +59,8 @@ names as its start::
    ERROR frozen       0 of 1 items passed, 0 s
            error run: frozen.start: there is no file build/cre_900_power/layout/final/cre.def
 
-After ``make power`` had built it (``ebe9e0b0``, as above), the same command
+Since b4d1ecc ``make narrow-checks`` builds that DEF first. Here, after
+``make power`` had built it (``ebe9e0b0``, as above), the same command
 ran again with ``signoff/pending`` empty and passed, 16 minutes from 15:48
 UTC::
 

@@ -22,8 +22,9 @@ a die of 151.20 by 196.56 um, 1.3 times as tall as it is wide.
 
 Release 3.0's figures come from run 30 (b12e6a9), repeated byte for byte by runs 31 and
 32, clean rebuilds of 71be2c2 and 970e76f with SIGNOFF PASS for every release;
-the commits since 970e76f added the congestion maps, records and documents and
-changed no input of a layout or of the sign-off runs. Release 2.1's figures
+the commits since 970e76f added the congestion maps, records, documents and
+release 2.1's DEF as a prerequisite of `make narrow-checks`, and changed no
+input of a layout or of the sign-off runs. Release 2.1's figures
 come from run 27, a clean rebuild of 9ed8537, repeated byte for byte by runs
 29, 31 and 32. Release 2.0 is commit
 c86ac95, tag `v2.0`, with figures from runs 23 and 24. Release 1.1 is tag
