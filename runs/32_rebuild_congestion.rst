@@ -45,7 +45,8 @@ CI
 In a second clean clone, of d46ec03, with an empty HOME, ``THREADS=2
 .ci/run`` passed in 980 s beside the rebuild. Release 3.0's group took 392 s
 (bench 40 s, placement 73 s, equivalence 15 s, early sign-off 260 s, floorplan
-check 4 s).
+check 4 s). After the last change to the Makefile (b4d1ecc), ``THREADS=3
+.ci/run`` passed alone in 804 s from a clean clone of 6dcaf07.
 
 Release check
 -------------

@@ -68,7 +68,8 @@ final DEFs came out byte for byte as in runs 27 and 30, as they had in run 31
 (71be2c2). `signoff run signoff/cre_900_narrow.toml --release` passed on the
 same layout in the project's folder (b96fde2), lock, frozen and record checks
 included, with `signoff/pending` empty. CI (`.ci/run`) passed on d46ec03 from
-a clean clone in 980 s beside that run. The congestion maps of release 3.0's
+a clean clone in 980 s beside that run, and in 804 s alone on 6dcaf07, after
+the last change to the Makefile. The congestion maps of release 3.0's
 and release 2.1's placed layouts are under [runs/](runs/32_rebuild_congestion.rst):
 no overflow in either, and 5.4% less global-route wire in the narrow slot.
 Run 30 holds release 3.0's first floorplan, its placed paths beside release
