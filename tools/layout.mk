@@ -22,7 +22,8 @@ LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PLATFORM_DIR=$(KIT_PLATFORM) FL
   FINAL_STAGE=$(FINAL_STAGE) $(ECO_ENV) $(if $(PIN_FILE),PIN_FILE=$(abspath $(PIN_FILE))) \
   $(if $(MACRO_POWER_MW),MACRO_POWER_MW=$(MACRO_POWER_MW)) $(if $(PLACE_STEPS),PLACE_STEPS="$(PLACE_STEPS)") \
   $(if $(LEGAL_STEPS),LEGAL_STEPS="$(LEGAL_STEPS)") $(if $(REPAIR_STEPS),REPAIR_STEPS="$(REPAIR_STEPS)") \
-  $(if $(LAYOUT_SETTINGS),LAYOUT_SETTINGS=$(abspath $(LAYOUT_SETTINGS)))
+  $(if $(LAYOUT_SETTINGS),LAYOUT_SETTINGS=$(abspath $(LAYOUT_SETTINGS))) \
+  $(if $(TREE_SETTINGS),TREE_SETTINGS=$(abspath $(TREE_SETTINGS)))
 
 # stage name, database it reads, scripts it runs
 LAYOUT_STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco
@@ -34,7 +35,9 @@ LAYOUT_STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco
 3_cts_FROM := $(LAYOUT_DIR)/2_place.odb
 # a release with gated macro clocks has a clock-tree step of its own
 CTS_SCRIPT ?= flow/cts.tcl
-3_cts_SCRIPTS := $(CTS_SCRIPT)
+# a release with a tree of its own names its cells and wire model in a settings file
+TREE_SETTINGS ?=
+3_cts_SCRIPTS := $(CTS_SCRIPT) $(TREE_SETTINGS)
 4_route_FROM := $(LAYOUT_DIR)/3_cts.odb
 4_route_SCRIPTS := flow/route.tcl
 5_eco_FROM := $(LAYOUT_DIR)/4_route.odb
