@@ -1,7 +1,17 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 open_stage 2_place 0
-set_wire_rc -clock -layer M5
+
+# the tree's cells and wire model; a release with a tree of its own names them in TREE_SETTINGS
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+# the gate's RVT cell, which the RTL names so that every simulation has its model, puts the
+# macro pin about 20 ps after the registers' leaves; its LVT twin takes back 12 ps at SS
+set macro_gate_cell ICGx8DC_ASAP7_75t_L
+if {[info exists ::env(TREE_SETTINGS)] && $::env(TREE_SETTINGS) ne ""} {
+  source $::env(TREE_SETTINGS)
+}
+set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
 proc driver_of {net} {
@@ -34,7 +44,6 @@ foreach inst [$block getInsts] {
 
 # leaves are kept small: the routed leaf wires, which run below M5, reach twice the slew that
 # the tree builder expects from its M5 estimate
-set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
   -sink_clustering_max_diameter 20 -max_sink_slew 40
 
@@ -61,9 +70,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the gate's RVT cell, which the RTL names so that every simulation has its model, puts the
-# macro pin about 20 ps after the registers' leaves; its LVT twin takes back 12 ps at SS
-set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster $macro_gate_cell]
 
 dict for {inst entry} $macro_gates {
   lassign $entry gate net

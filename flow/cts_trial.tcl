@@ -132,6 +132,37 @@ foreach scene {slow fast} {
   }
 }
 
+# the latest register clock pin and the latest macro clock pin of clk_core at SS, apart: faster
+# leaves alone would make the macro pins the latest sinks
+set latest [dict create register {-1 ""} macro {-1 ""}]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    set kind macro
+    set pin_name clk
+  } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+    set kind register
+    set pin_name CLK
+  } else {
+    continue
+  }
+  set pin [get_pins -quiet "[$inst getName]/$pin_name"]
+  if {$pin eq "" || [lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk_core] < 0} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival > [lindex [dict get $latest $kind] 0]} {
+    dict set latest $kind [list $arrival [get_full_name $pin]]
+  }
+}
+dict for {kind entry} $latest {
+  lassign $entry arrival pin
+  if {$pin eq ""} {
+    error "trial: no $kind clock pin of clk_core found"
+  }
+  puts "trial clock clk_core latest_$kind [ps $arrival] at $pin"
+}
+
 # hold at FF into the macros' address, data, enable and mask pins
 lassign [worst_to $macro_inputs min fast] slack endpoint
 puts "trial macro_input_hold_fast $slack at $endpoint"

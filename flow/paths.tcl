@@ -25,3 +25,25 @@ foreach {name pattern} {
 }
 puts "named path command_valids"
 report_checks -path_delay max -scene slow -to [get_ports {chan_l0_valid chan_l1_valid}] -format end
+
+# endpoints listed in the file PATH_ENDPOINTS, one register D pin or port a line, for a table beside
+# another layout's
+if {[info exists ::env(PATH_ENDPOINTS)] && $::env(PATH_ENDPOINTS) ne ""} {
+  set in [open $::env(PATH_ENDPOINTS)]
+  set names [split [string trim [read $in]] "\n"]
+  close $in
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "paths: no pin or port $name"
+    }
+    set path [lindex [find_timing_paths -path_delay max -scene slow -to $pin] 0]
+    if {$path eq ""} {
+      error "paths: no path to $name"
+    }
+    puts "endpoint $name slack [format %.1f [get_property $path slack]]"
+  }
+}
