@@ -68,14 +68,16 @@ check-feed-points: views
 
 # every stage from a clean checkout to the final layout of release 1.0, its own checks and sign-off,
 # then the ECO of release 1.1 on that layout, then the 900 MHz grade, its release 2.1 with gated
-# macro clocks and release 3.0 in the narrow slot, each with its own checks and sign-off; the checks
+# macro clocks, release 3.0 in the narrow slot and release 4.0 at 1 GHz, each with its own checks and
+# sign-off; the checks
 # all run, and the target fails at the end if any of them failed
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_CHECKS := equivalence scan-flush reset-check check-floorplan check-layout check-views check-feed-points check-withdrawn
 
 signoff:
 	rm -rf $(BUILD) $(KIT_DIR) build/signoff/$(TOP) $(ECO_DIR) build/signoff/$(TOP)_$(ECO_NAME) $(GRADE_DIR) build/signoff/$(TOP)_$(GRADE) \
-	  $(POWER_DIR) build/signoff/$(TOP)_$(POWER) $(NARROW_DIR) build/signoff/$(TOP)_$(NARROW)
+	  $(POWER_DIR) build/signoff/$(TOP)_$(POWER) $(NARROW_DIR) build/signoff/$(TOP)_$(NARROW) \
+	  $(FAST_DIR) build/signoff/$(TOP)_$(FAST)
 	$(MAKE) kit
 	$(MAKE) synth
 	$(MAKE) layout
@@ -93,6 +95,9 @@ signoff:
 	$(MAKE) narrow-checks || failed="$$failed narrow-checks"; \
 	signoff run $(NARROW_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(NARROW)"; \
 	$(MAKE) narrow-macro-estimate || failed="$$failed narrow-macro-estimate"; \
+	$(MAKE) fast-checks || failed="$$failed fast-checks"; \
+	signoff run $(FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(FAST)"; \
+	$(MAKE) fast-macro-estimate || failed="$$failed fast-macro-estimate"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # the committed [frozen] except list against the ECO's removed and resized cells
@@ -107,11 +112,12 @@ final: eco
 
 # continuous integration in four groups that share no build folder, so that .ci/run can take them
 # side by side and time each target
-CI_GROUPS := release grade power narrow
+CI_GROUPS := release grade power narrow fast
 CI_TARGETS_release := model-test ci-bench ci-eco-bench synth place equivalence early check-floorplan
 CI_TARGETS_grade := grade-model-test ci-grade-bench grade-place grade-equivalence grade-early grade-check-floorplan
 CI_TARGETS_power := ci-power-bench power-place power-equivalence power-early power-check-floorplan
 CI_TARGETS_narrow := ci-narrow-bench narrow-place narrow-equivalence narrow-early narrow-check-floorplan
+CI_TARGETS_fast := ci-fast-bench fast-place fast-equivalence fast-early fast-check-floorplan
 CI_TARGETS := $(foreach group,$(CI_GROUPS),$(CI_TARGETS_$(group)))
 CI_CHECKS := lock,design,bench,mutants,coverage
 CI_ECO_CHECKS := lock,design,bench,mutants
@@ -134,7 +140,7 @@ ci-eco-bench: eco-src
 	signoff run $(ECO_CONFIG) --only $(CI_ECO_CHECKS) --out build/signoff/$(TOP)_$(ECO_NAME).ci -j $(THREADS)
 
 clean:
-	rm -rf $(BUILD) $(KIT_DIR) $(ECO_DIR) $(GRADE_DIR) $(POWER_DIR) $(NARROW_DIR)
+	rm -rf $(BUILD) $(KIT_DIR) $(ECO_DIR) $(GRADE_DIR) $(POWER_DIR) $(NARROW_DIR) $(FAST_DIR)
 
 # unit benches of the lane and the copier side
 .PHONY: unit
@@ -351,8 +357,8 @@ ci-power-bench: power-src
 
 # the sign-off run's power by unit and kind, and the access-weighted macro power on its workload,
 # an estimate beside the command's figure
-macro_estimate = python3 scripts/power_breakdown.py $(1) --macro-mw 3.375 && \
-	python3 scripts/macro_power.py --report $(1)/report.json --instances $(1)/power/instances.tsv --macro-mw 3.375
+macro_estimate = python3 scripts/power_breakdown.py $(1) --macro-mw $(or $(2),3.375) && \
+	python3 scripts/macro_power.py --report $(1)/report.json --instances $(1)/power/instances.tsv --macro-mw $(or $(2),3.375)
 power-macro-estimate:
 	$(call macro_estimate,build/signoff/$(TOP)_$(POWER))
 
@@ -460,4 +466,96 @@ narrow-pin-table: narrow
 # the feed points of the configuration, copied from the layout's (the configuration is committed)
 narrow-feed-points: narrow
 	python3 scripts/check_feed_points.py $(NARROW_CONFIG) $(NARROW_DIR)/layout/final/cre_power.toml --write
+endif
+
+# release 4.0, the 1 GHz grade of release 2.1: release 2.1's sources and layout steps with the bench
+# patch of eco/1000 (the period only), the grade's constraints, period and budgets, release 1.1's
+# outline, pins and pin order, and a layout of its own
+FAST := 1000
+FAST_DIR := build/$(TOP)_$(FAST)
+FAST_SRC := $(FAST_DIR)/src
+FAST_PATCHES := $(sort $(wildcard eco/$(FAST)/*.patch))
+FAST_CONFIG := signoff/$(TOP)_$(FAST).toml
+FAST_RTL = $(addprefix $(FAST_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+FAST_MAKE = $(POWER_MAKE) BUILD=$(FAST_DIR) RTL_FILES="$(FAST_RTL)" SIGNOFF_CONFIG=$(FAST_CONFIG) \
+  FUNC_SDC=constraints/$(TOP)_$(FAST)_func.sdc SHIFT_SDC=constraints/$(TOP)_$(FAST)_shift.sdc MACRO_POWER_MW=3.75 \
+  RESET_CHECK_FLAGS="--core-ns 1.0 --internal" CHECK_LAYOUT_FLAGS="--core-period-ps 1000 --gated-macros" \
+  CHECK_VIEWS_FLAGS="--core-period-ps 1000" TREE_SETTINGS="$(FAST_TREE_SETTINGS)" REPAIR_STEPS="$(FAST_REPAIR_STEPS)"
+# the plan's first two levers, the tree (SLVT buffers and macro gates) and the channel and mesh output
+# paths; run 33's first layout, release 2.1's steps alone, is
+#   make fast FAST_DIR=build/cre_1000_first FAST_TREE_SETTINGS= FAST_REPAIR_STEPS=port_paths.tcl
+FAST_TREE_SETTINGS ?= flow/fast/tree.tcl
+FAST_REPAIR_STEPS ?= port_paths.tcl fast/port_paths.tcl
+
+ifndef ECO_INNER
+.PHONY: fast-src fast-synth fast-place fast fast-checks fast-do fast-equivalence fast-early fast-check-floorplan \
+  fast-paths fast-picture fast-congestion fast-bench ci-fast-bench fast-assertions fast-macro-estimate fast-cts-trial \
+  check-fast-lef
+$(eval $(call patched_sources,$(FAST_SRC),$(ECO_PATCHES) $(GRADE_PATCHES) $(POWER_PATCHES) $(FAST_PATCHES)))
+
+fast-src: $(FAST_SRC)/applied
+
+fast-synth: fast-src
+	$(FAST_MAKE) synth
+
+fast-place: fast-synth
+	$(FAST_MAKE) place
+
+fast: fast-synth
+	$(FAST_MAKE) views
+
+# own checks of release 4.0's layout, as release 2.1's, with the assertion test on its own copy and
+# its LEF held to release 1.1's, byte for byte
+fast-checks: fast
+	$(call grade_layout_checks,$(FAST_MAKE),$(FAST_DIR),fast-assertions check-fast-lef)
+
+fast-do: fast-src
+	$(FAST_MAKE) $(TARGET)
+
+fast-equivalence: fast-place
+	$(FAST_MAKE) equivalence
+
+fast-early: fast-place
+	$(FAST_MAKE) early
+
+fast-check-floorplan: fast-place
+	$(FAST_MAKE) check-floorplan CHECK_FLOORPLAN_FLAGS="--spares spare_ --before-tree"
+
+fast-paths: fast-place
+	$(FAST_MAKE) placed-paths
+
+fast-picture: fast
+	$(FAST_MAKE) layout-picture
+	convert $(FAST_DIR)/layout/layout.png -resize 560x -colors 48 -strip runs/layout_1000.png
+
+# congestion map of release 4.0's placed layout, for runs/ (committed; this target makes it)
+fast-congestion: fast-place
+	$(FAST_MAKE) congestion-picture
+	convert $(FAST_DIR)/layout/congestion.png -trim +repage -resize 560x560 -colors 48 -strip runs/congestion_1000.png
+
+# the grade's testbench at 1.000 ns on its patched copy, in Verilator and the simulator
+fast-bench: fast-src
+	$(call patched_bench,$(FAST_SRC),$(FAST_DIR))
+
+# each bank-enable and gate assertion fires on a copy of release 4.0's sources with a wrong enable
+fast-assertions: fast-src
+	tests/assertions/run.sh $(FAST_SRC) $(FAST_DIR)/assertions
+
+# the bench at the new period, its mutants and coverage
+ci-fast-bench: fast-src
+	signoff run $(FAST_CONFIG) --only $(CI_GRADE_CHECKS) --out build/signoff/$(TOP)_$(FAST).ci -j $(THREADS)
+
+fast-macro-estimate:
+	$(call macro_estimate,build/signoff/$(TOP)_$(FAST),3.75)
+
+# the clock-tree trial of release 4.0 (the first placed floorplan unless TRIAL_STAGE names another),
+# with the workload's activity from its own sign-off run, else from release 2.1's, where one exists
+FAST_ACTIVITY = $(firstword $(wildcard build/signoff/$(TOP)_$(FAST)/activity/activity.tcl $(POWER_ACTIVITY)))
+fast-cts-trial: fast-synth
+	$(FAST_MAKE) cts-trial $(if $(FAST_ACTIVITY),TRIAL_ACTIVITY=$(FAST_ACTIVITY))
+
+# release 4.0 drops into release 1.1's place: its LEF equals release 1.1's byte for byte
+check-fast-lef: fast eco
+	cmp $(ECO_DIR)/layout/final/$(TOP).lef $(FAST_DIR)/layout/final/$(TOP).lef && \
+	  echo "PASS LEF of $(FAST_DIR) equals release 1.1's"
 endif
