@@ -15,6 +15,24 @@ cre,setup_slack_ns,0.128828
 cre,synth_cells,39905
 cre,timed_endpoints,45110
 cre,wire_length_um,393824
+cre_1000,bench_copy_gbps,16
+cre_1000,bench_free_cycles,54
+cre_1000,bench_free_low_cycles,53
+cre_1000,bench_latency_cycles,6
+cre_1000,bench_requests_per_cycle,2
+cre_1000,cell_area_um2,7803.1
+cre_1000,core_area_um2,28236.2
+cre_1000,die_area_um2,29719.9
+cre_1000,excepted_endpoints,352
+cre_1000,exceptions,22
+cre_1000,hold_slack_ns,0.004685
+cre_1000,max_delays_ns,11
+cre_1000,period_ns,1
+cre_1000,power_mw,76.5655
+cre_1000,setup_slack_ns,0.078585
+cre_1000,synth_cells,38756
+cre_1000,timed_endpoints,45146
+cre_1000,wire_length_um,411475
 cre_900,bench_copy_gbps,14.401
 cre_900,bench_free_cycles,54
 cre_900,bench_free_low_cycles,53
