@@ -307,3 +307,50 @@ NS-2  minor     The floorplan and layout checks hold every  The plan states that
                 both. The plan did not say that the slot    aspect as a setting of each release,
                 replaces the requirements' orientation.     and release 2.1's value is unchanged.
 ===== ========= =========================================== ===================================== ==========================================
+
+
+Release 4.0, release 2.1 at 1 GHz (:doc:`plan`, Release 4.0), was reviewed
+once by a reader with no part in its plan, who worked its budgets through
+against release 2.1's records and views: the port budgets (448, 400 and
+4,000 ps), the register-to-register loss (111 ps), skew (59.0 of 100 ps),
+insertion at FF (153.9 of 250 ps), the gating checks (about +97 ps on the
+macro gates, +86 ps on all gates), hold into the macros (about +13 ps with
+faster leaves at FF), IR drop (about 0.97%), the SLVT share, utilization,
+latency and the limits file's modes, periods and budgets held. Its cases
+follow; run 33 is recorded under ``runs/``.
+
+===== ========= =========================================== ===================================== ==========================================
+id    severity  failing case                                fix                                   test or run
+===== ========= =========================================== ===================================== ==========================================
+FG-1  serious   The plan gave the channel outputs to the    The channel outputs are a lever of    the view check at 1,000 ps on each routed
+                clock tree. The view check counts each      their own, closed on their paths:     layout of run 33: the first layout read
+                output arc from the earliest clock arrival, each BUFx2 port buffer of a channel   646.2 ps, the faster tree alone 649.9 ps
+                so release 2.1's channel outputs read 837.2 or mesh output becomes a BUFx3 at     (the tree did not help, as the case says),
+                ps less 229.7 ps, 607.5 ps, against the new SLVT, whose largest load (92 fF, the  and the output lever 395.8 ps of 600;
+                600 ps, and a tree that is uniformly faster view's last table point) is the same, inputs 536.1 of 600 (channel) and 383.7 of
+                lowers both terms alike. Release 2.1's own  and every cell on the worst paths to  552 (mesh)
+                step from 668.3 to 607.5 ps came from port- each such output takes its SLVT twin
+                path cells, with the tree unchanged. The    (flow/fast/port_paths.tcl, after
+                plan's input hazard had the same mistake.   release 2.1's step). The input hazard
+                                                            is restated in the plan.
+FG-2  minor     16 bytes a cycle at 1.000 ns is exactly     The locked goal is at most 16.0 GB/s, the sign-off command's goals check on the
+                16.000 GB/s, so a goal of 16.01 GB/s would  and the plan says so.                 bench's figure, 16.000 GB/s (run 33)
+                pass a pacer 0.06% too fast.
+FG-3  minor     The stream-free goals allowed 73 cycles;    signoff/cre_1000.toml holds           the goals check of run 33: 54 and 53
+                release 2.1 reads 54 and 53, and a reading  bench_free_cycles at exactly 54 and   cycles, latency 6, 2.000 requests a cycle
+                of 70 would pass although the function is   bench_free_low_cycles at exactly 53
+                unchanged.                                  (min and max), beside the locked
+                                                            latency and throughput goals.
+FG-4  minor     cells = 96000 with the command's size ratio None in the lock: the ceiling is      the layout check's count in the release
+                of 1.5 stops a synthesized netlist only     twice the estimate by rule. Growth is record: 47,135 placed cells against
+                above 144,000 cells, 3.7 times release      held by the project's layout check    release 2.1's 48,063 (run 33); synthesis
+                2.1's.                                      against the planned 48,000 cells.     38,756 against 38,476
+FG-5  minor     Routed release 2.1's latest sink is a       The plan names the latest sinks       the clock-tree trial lists the latest
+                register at 262.7 ps and its macro clock    correctly, and release 4.0's tree     register and the latest macro pin apart
+                pins span 242.5 to 260.1 ps. SLVT clock     (flow/fast/tree.tcl) takes the SLVT   (make fast-cts-trial, run 33), then the
+                buffers alone would speed the register      BUFx12 and the SLVT ICGx8DC together; layout check's 250 ps limit on the routed
+                leaves 6 to 8 ps more than the macro pins   both count within the SLVT share.     layout
+                behind LVT ICGx8DC gates, so the macros
+                would become the latest sinks and the L1
+                route decision would lose that margin.
+===== ========= =========================================== ===================================== ==========================================

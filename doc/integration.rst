@@ -176,6 +176,44 @@ What the top must take again (figures from runs 30 and 31):
   static drop reads 0.90% on VSS and 0.69% on VDD with the macros at 3.375 mW.
   Both are estimates.
 
+Release 4.0
+-----------
+
+Release 4.0 (:doc:`plan`, Release 4.0) is release 2.1 at 1 GHz, for
+controllers paired with DDR5-8000, whose core clock is a quarter of the
+4,000 MHz DRAM clock. Its function, cycle counts, ports, pins, pin order,
+outline, M7 supply pins, feed points, resets, register ring and software
+sequences are release 2.1's, and its LEF equals release 1.1's byte for byte
+(``make check-fast-lef``, run 33). It drops into the same place as releases
+1.1, 2.0 and 2.1. PACE 16 copies at 16.0 GB/s.
+
+What the top must take again (figures from run 33):
+
+- The timing views, the netlist, the SPEF and the GDS (``make fast``, in
+  ``build/cre_1000/layout/final``). ``clk_core`` is 1.000 ns. The neighbours'
+  budgets keep their share of the period: 448 ps on ``mesh_*`` and 400 ps on
+  ``chan_*``, in and out, and 4 ns on ``ring_*`` and, in shift mode,
+  ``scan_*``. In the slow Liberty view the channel outputs use 401.9 ps of
+  their 600 ps, the mesh outputs 366.4 of 552 ps, the channel inputs 530.7 of
+  600 ps and the mesh inputs 383.7 of 552 ps. Each channel and mesh output is
+  driven by an SLVT BUFx3.
+- The clock insertion. ``clk_core`` reaches the last sink 233.4 ps after the
+  pin at SS and 157.6 ps at FF, with 58.0 ps between the earliest and latest
+  sinks at SS, derates included (release 2.1: 262.7 ps and 59.0 ps). The
+  macro clock pins arrive at 215.1 to 227.7 ps at SS, inside the registers'
+  spread. The top's tree must balance the block's registers against its own
+  by these figures.
+- Hold. The block keeps +7.9 ps of hold at FF in the functional mode and
+  +4.7 ps in shift mode, the latter from ``scan_in[8]`` to the first flop of
+  its chain. A top that reads the block flat may read hold inside it a few
+  picoseconds worse than the block alone, so the scan-in paths from the top's
+  chain logic need that margin on the top's side.
+- The power. The workload at TT draws 76.6 mW (release 2.1: 68.6 mW at
+  900 MHz), 61.6 mW of it in the macros as the sign-off command counts them,
+  with every macro charged 3.75 mW whatever its accesses; the access-weighted
+  estimate of the macros is 20.7 mW. Static drop reads 0.91% on VSS and 0.86%
+  on VDD. All are estimates.
+
 Pins
 ----
 

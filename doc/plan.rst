@@ -990,3 +990,127 @@ command                         what it does
                                 ``doc/pins_900_narrow.rst``, from the final DEF
 ``signoff run``                 sign-off of ``signoff/cre_900_narrow.toml``
 =============================== ============================================================
+
+
+Release 4.0
+-----------
+
+Controllers paired with DDR5-8000 run their core clock at a quarter of the
+4,000 MHz DRAM clock, so a third grade of the block closes ``clk_core`` at
+1 GHz (1.000 ns) at SS, with hold at FF. Release 4.0 is release 2.1 at that
+clock: the same function and RTL (release 1.1's sources with release 2.1's
+patches), the same testbench (with a patch of its own for the period), and
+release 1.1's outline, pins, pin order, M7 supply pins and spare-cell mix, so
+that it drops into the same place in the controller and its LEF differs only in
+its timing views. Latency stays at 6 cycles (6 ns) and throughput at 2
+requests a cycle. PACE 16 is 16 bytes a cycle, exactly 16.0 GB/s at 1.000 ns,
+and the goal is at most 16.0 GB/s. The bench's figures in cycles (latency 6,
+2.000 requests a cycle, stream free 54 and 53 cycles) must equal release
+2.1's, and the release's configuration holds the stream-free figures at those
+values. Release 3.0 stays at 900 MHz.
+
+Budgets
+~~~~~~~
+
+The ports keep their share of the period: ``mesh_*`` 448 ps (560/1250 of
+1.000 ns), ``chan_*`` 400 ps (500/1250), ``ring_*`` 4 ns, ``scan_*`` 4 ns in
+shift mode, with 35 ps of setup and 8 ps of hold uncertainty and 5% OCV. Each
+macro is taken at 3.75 mW (3 mW x 1000/800) for IR drop and power. The power
+goal is at most 84 mW on the workload at TT, release 2.1's 76 mW goal at the
+same energy a cycle. The clock-tree check scales with the period: insertion
+under 250 ps and skew under 100 ps at SS. SLVT stays at or below 32% of the
+cells and the synthesized utilization at 52% within one point.
+
+Where release 2.1 stands
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register-to-register path loses 111 ps. The paths that start worst are
+the hold queues' release compares into ``entry_passed`` and the lanes' request
+ready, the L1 route decision into ``l2_old`` and ``l2_new``, the copier's
+write checks into the buffer (``write_same``, ``write_ok``, ``write_rule``) and
+``chan_wd_ready`` into the buffer's read pointer. Release 2.1's routed tree
+reaches its latest register at 262.7 ps, 12.7 ps over the new insertion limit,
+and its macro clock pins at 242.5 to 260.1 ps (run 28). The view check counts
+each output arc from the earliest clock arrival, so the channel outputs read
+607.5 ps in the slow Liberty view (837.2 ps of arc less 229.7 ps of earliest
+arrival) against 600 ps (1,000 - 400), and a uniformly faster tree leaves that
+figure unchanged (design review FG-1). The check adds the latest arrival back
+onto each input's setup arc, so a faster tree does not move the inputs'
+figures either; release 2.0's inputs read 491.1 ps of 600 (channel) and 379.6
+ps of 552 (mesh).
+
+Levers
+~~~~~~
+
+In this order, each taken only where a trial shows it is needed:
+
+1. The clock tree, for the insertion limit: the tree's buffers at SLVT and the
+   macro gates at SLVT with them (``ICGx8DC`` has an SLVT twin), since faster
+   leaf buffers alone would make the macro clock pins the latest sinks and take
+   margin from the L1 route decision (design review FG-5); then the root and
+   trunk placed from the pin towards the die's centre, the trunk's wire model
+   on the layers it is routed on, and leaves that keep each macro gate beside
+   its macro. The macro clock pins stay balanced with the registers, since
+   their read data launches into L1 and the buffer's write-data queue.
+2. The channel outputs, on their own paths: each output register, its reset
+   gate and its port buffer beside the pin, the port-path repair allowed to
+   take SLVT cells, and the output registers clocked no later than the tree's
+   earliest sinks where the paths into them allow.
+3. A Vt plan by slack within the SLVT share, and placement that keeps each hold
+   queue beside its lane's ready and output registers and the copier beside the
+   buffer.
+4. RTL timing patches on release 2.1's patched sources that keep every cycle
+   count and register, each proved equal to release 2.1's RTL. One that moves
+   logic between pipeline stages, changes a cycle count that the ports can see
+   or re-chooses the hold queue's depth is reviewed before it is written.
+
+Hazards: hold, since a faster tree is faster at FF too (release 2.1 keeps
++9.1 ps and needs 50 ps at each macro input); the port paths, read in the view
+check after every change to the tree; the gating check of each gate at SS; the
+power of SLVT cells and upsizing, read on the same workload; and IR drop with
+the macros at 3.75 mW. If three different, well-founded attempts miss a
+target, the best figure stands in ``signoff/pending`` with its cause.
+
+Run 33 took the first two levers: the tree's alone brought insertion to
+233.4 ps and left the channel outputs at 649.9 ps, and the output paths' lever
+brought them to 395.8 ps. Levers 3 and 4 were not needed.
+
+Configuration and build
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sources are release 2.1's patched copy with ``eco/1000/tb_period.patch``,
+made in ``build/cre_1000/src``. The patch sets the bench's default period to
+1.0 ns and gives the ``ring_resets`` run, which the 10 ns ring clock paces, a
+watchdog of the same 56.25 us at any period (45,000 cycles at 1.25 ns; at
+1.0 ns the run takes 46,543 cycles). The constraints are
+``constraints/cre_1000_func.sdc`` and ``constraints/cre_1000_shift.sdc``, with
+the period and budgets above. The flow is release 2.1's with two settings of
+its own: ``flow/fast/tree.tcl`` (the tree's cells, read by
+``flow/cts_gated.tcl``) and ``flow/fast/port_paths.tcl`` (a repair step after
+release 2.1's). The configuration ``signoff/cre_1000.toml`` includes the
+locked ``signoff/cre_1000.limits.toml``, holds the stream-free figures at 54
+and 53 cycles, and has a ``[frozen]`` table that keeps the ports, pins, pin
+order and outline of release 1.1's final layout.
+
+=============================== ============================================================
+command                         what it does
+=============================== ============================================================
+``make fast``                   release 4.0 from its synthesis to its hand-off views, in
+                                ``build/cre_1000/layout/final``
+``make fast-checks``            the own checks of its layout, as release 2.1's, with the
+                                frozen pin list, the assertion test on its own copy and its
+                                LEF against release 1.1's
+``make fast-cts-trial``         the clock-tree trial, with the latest register and the
+                                latest macro clock pin apart
+``make fast-paths``             the worst placed paths of each group (``PATH_ENDPOINTS``
+                                names a file of endpoints to read as well)
+``make fast-bench``             the testbench on release 4.0's copy at 1.0 ns
+``make ci-fast-bench``          the sign-off command's lock, design, bench, mutant and
+                                coverage checks on release 4.0's copy
+``make fast-congestion``        the congestion map of the placed layout,
+                                ``runs/congestion_1000.png``
+``make fast-picture``           the layout picture, ``runs/layout_1000.png``
+``make fast-macro-estimate``    the power by unit and class and the access-weighted macro
+                                estimate, from the sign-off run, at 3.75 mW a macro
+``signoff run``                 sign-off of ``signoff/cre_1000.toml``
+=============================== ============================================================

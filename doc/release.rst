@@ -1,6 +1,96 @@
 Releases
 ========
 
+Release 4.0
+-----------
+
+Release 4.0 of Pudu-CRE is the commit tagged ``v4.0``, release 2.1 at 1 GHz
+(:doc:`plan`, Release 4.0), for controllers paired with DDR5-8000
+(:doc:`integration`, Release 4.0). Its function, cycle counts, RTL, outline,
+pins, pin order, M7 supply pins, feed points and spare-cell mix are release
+2.1's, and its LEF equals release 1.1's byte for byte. Its constraints,
+layout, clock tree and timing views are its own. Its figures come from run 33
+(configuration of b940e3a) and run 34, which rebuilt all six configurations
+from a clean clone of 4b63661 to the same layouts.
+
+================================= ===========================================================
+item                              where
+================================= ===========================================================
+RTL                               release 2.1's patched copy, made again in
+                                  ``build/cre_1000/src``
+testbench                         release 2.1's with ``eco/1000/tb_period.patch`` (the
+                                  period, and the ring-paced run's watchdog in time)
+constraints                       ``constraints/cre_1000_func.sdc``,
+                                  ``constraints/cre_1000_shift.sdc``: 1.000 ns, 448 and
+                                  400 ps port budgets
+clock tree                        release 2.1's step with ``flow/fast/tree.tcl`` (SLVT
+                                  buffers and macro gates)
+repair steps                      release 2.1's and ``flow/fast/port_paths.tcl`` (channel and
+                                  mesh outputs at SLVT, BUFx3 port buffers)
+sign-off configuration            ``signoff/cre_1000.toml``, with the locked limits of the
+                                  grade, stream free held at 54 and 53 cycles, and a
+                                  ``[frozen]`` table on release 1.1's final DEF
+views                             ``make fast``, in ``build/cre_1000/layout/final``, checked
+                                  by ``make fast-checks``
+================================= ===========================================================
+
+Against release 2.1 (run 27, at 1.111 ns):
+
+============================ ===================== =====================
+figure                       release 2.1           release 4.0
+============================ ===================== =====================
+clk_core                     1.111 ns              1.000 ns
+power, workload at TT        68.6 mW               76.6 mW (goal 84)
+macro power (command)        55.6 mW               61.6 mW
+macro power, access-weighted 18.7 mW               20.7 mW
+estimate (own)
+setup slack at SS            +127.9 ps             +78.6 ps
+hold slack, worst            +9.1 ps               +4.7 ps (shift, FF);
+                                                   +7.9 ps functional
+shift mode setup             +878 ps               +753 ps
+setup slack after placement  +139.8 ps             +38.1 ps
+placed cells                 48,063 (531 spares)   48,288 (531 spares)
+cells after synthesis        38,476                38,756
+synthesized utilization      51.2%                 51.3%
+SLVT share                   1.2% (558 cells)      6.9% (3,349 cells)
+IR drop, VSS and VDD         0.83%, 0.76%          0.91%, 0.86%
+clock skew, insertion at SS  59.0 ps, 262.7 ps     58.0 ps, 233.4 ps
+channel output arc (view)    607.5 of 667 ps       401.9 of 600 ps
+mutants, default draw        27/30, 20/20          27/30, 20/20
+coverage, lines and branches 100%, 99.0%           100%, 99.0%
+bench figures                6 cycles, 2.000,      6 cycles, 2.000,
+                             14.401 GB/s, 54, 53   16.000 GB/s, 54, 53
+============================ ===================== =====================
+
+Two of the plan's levers were taken (run 33): the clock tree's buffers and
+macro gates at SLVT, which took insertion from 265.6 to 233.4 ps, and the
+channel and mesh outputs on their own paths, which took the channel outputs
+from 646.2 to 401.9 ps in the view check. No RTL patch was needed.
+
+Known limitations of release 4.0 are release 2.1's, and these:
+
+- Its hold margin is thinner than release 2.1's: +4.7 ps in shift mode from
+  ``scan_in[8]`` to its chain's first flop, +7.9 ps in the functional mode.
+  The layout tool reads the scan-in path at +8.6 ps; the difference was not
+  traced.
+- Its 3,349 SLVT cells (6.9%) raise leakage by about 0.1 mW at TT against
+  release 2.1.
+- The model checks were not run again on its copy, whose models are release
+  1.1's.
+
+Runs behind the figures
+~~~~~~~~~~~~~~~~~~~~~~~
+
+========= ============ ============================================================
+run       commit       what it showed
+========= ============ ============================================================
+run 33    b940e3a      the first layout at 1.000 ns (insertion and channel outputs
+                       over the own limits), the tree lever, the output-path lever
+                       and the hold margin; SIGNOFF PASS, recorded
+run 34    4b63661      ``make signoff`` from a clean clone: all six configurations
+                       rebuilt, every own check and SIGNOFF PASS
+========= ============ ============================================================
+
 Release 3.0
 -----------
 
@@ -400,3 +490,246 @@ Known limitations
   open lies in its stripe. Traffic into a just-completed stripe in every cycle
   delays the free for as long as it lasts. Release 1.1 removes this.
 - The mutant survivors and their analysis are in :doc:`verification`.
+
+Figures of releases 1.1 to 3.0
+------------------------------
+
+Release 3.0's figures come from run 30 (b12e6a9), repeated byte for byte by
+runs 31 and 32, clean rebuilds of 71be2c2 and 970e76f with SIGNOFF PASS for
+every release; the commits since 970e76f added the congestion maps, records,
+documents and release 2.1's DEF as a prerequisite of ``make narrow-checks``,
+and changed no input of a layout or of the sign-off runs. Release 2.1's
+figures come from run 27, a clean rebuild of 9ed8537, repeated byte for byte
+by runs 29, 31 and 32. Release 2.0 is commit c86ac95, tag ``v2.0``, with
+figures from runs 23 and 24. Release 1.1 is tag ``v1.1`` (b8b8787), with
+figures from run 18. Release 1.0 (0a558ee, tag ``v1.0``, run 16) still builds
+from this tree to the same layout, byte for byte; its figures are in
+doc/release.rst and runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - target
+     - 900 MHz specification
+     - release 3.0 (runs 30 to 32)
+     - release 2.1 (run 27)
+     - release 2.0 (runs 23, 24)
+     - 800 MHz specification
+     - release 1.1 (run 18)
+   * - ``clk_core`` at SS 0.63 V 100 C, setup
+     - 900 MHz (1.111 ns), 35 ps uncertainty, 5% OCV
+     - +54.9 ps, TNS 0
+     - +127.9 ps, TNS 0 (routed, extracted)
+     - +99.0 ps, TNS 0
+     - 800 MHz, the same
+     - +128.9 ps, TNS 0
+   * - same, after global placement
+     - WNS no worse than -55 ps
+     - +73.6 ps (the flow's, run 30)
+     - +139.8 ps (the flow's, run 27)
+     - +91.9 ps (run 23)
+     - WNS no worse than -60 ps
+     - +123.8 ps (run 14b)
+   * - hold at SS, TT and FF, both modes
+     - 8 ps uncertainty
+     - +8.8 ps (FF)
+     - +9.1 ps worst (FF)
+     - +8.4 ps (FF)
+     - the same
+     - +7.1 ps (FF)
+   * - shift mode, both clocks
+     - 100 MHz
+     - +906 ps, +8.8 ps
+     - +878 ps setup, +9.1 ps hold
+     - +885 ps, +8.4 ps
+     - the same
+     - +1,016 ps, +7.1 ps
+   * - port budgets
+     - mesh 498 ps, channel 444 ps, ring 4 ns
+     - the same checks; channel outputs 572.9 of 667 ps
+     - ``sdc`` and ``slack`` pass; channel outputs 607.5 of 667 ps in the Liberty view (own check)
+     - the same checks; channel outputs 662.5 of 667 ps
+     - mesh 560 ps, channel 500 ps, ring 4 ns
+     - the same checks pass
+   * - request latency, west to east pins
+     - at most 6 cycles
+     - 6
+     - 6 (bench at 1.111 ns)
+     - 6
+     - the same
+     - 6
+   * - throughput
+     - 2 requests a cycle
+     - 2.000
+     - 2.000 (bench)
+     - 2.000
+     - the same
+     - 2.000
+   * - copy rate at PACE 16
+     - 16 bytes a cycle, at most 14.41 GB/s
+     - 14.401 GB/s
+     - 14.401 GB/s
+     - 14.401 GB/s
+     - at most 12.8 GB/s
+     - 12.800 GB/s
+   * - stream free under reads of the stripe
+     - within T + 26 (goal at most 73 cycles)
+     - 54 cycles
+     - 54 cycles
+     - 54 cycles
+     - the same
+     - 54 cycles
+   * - power, workload at TT
+     - release 2.1: at most 76 mW; release 2.0: none stated
+     - 68.3 mW, 55.6 mW in the macros; access-weighted estimate 18.7 mW
+     - 68.6 mW, 55.6 mW of it in the macros; access-weighted macro estimate 18.7 mW (own script), all estimates
+     - 85.9 mW, 71.3 mW in the macros
+     - none stated
+     - 76.4 mW, 63.5 mW in the macros
+   * - memories
+     - twelve 256x64, no 256x256
+     - 12, each behind its own gate; no 256x256
+     - 12 ``fakeram_256x64``, each behind its own clock gate (own check); no ``fakeram7_256x256`` in the netlists or the GDS (own check)
+     - 12, no 256x256
+     - the same
+     - the same
+   * - outline, pins
+     - release 1.1's
+     - 151.20 x 196.56 um (0.769, the narrow slot); ports and pin order of release 2.1 held by the frozen check
+     - 196.56 x 151.20 um; pins and pin order held by the frozen check; LEF equal to 1.1's byte for byte
+     - the same
+     - rectangle, 1.3 : 1, 29,100 to 30,300 um2
+     - 196.56 x 151.20 um (1.300), 29,720 um2
+   * - synthesized utilization
+     - 52% within one point
+     - 51.2%
+     - 51.2%
+     - 51.6%
+     - 52%
+     - 51.6%
+   * - placed cells
+     - about 48,000; ceiling 96,000
+     - 47,409, of them 531 spare cells (1.12%); synthesis 38,476
+     - 48,063 (own check), of them 531 spare cells (1.10%); synthesis 38,476
+     - 49,017; synthesis 39,776
+     - the same
+     - 49,091; synthesis 39,620
+   * - SLVT share
+     - at most 32% of cells
+     - 0.1% (61 cells)
+     - 1.2% (558 cells)
+     - 0.8% (398 cells)
+     - the same
+     - 0.1% (65 cells)
+   * - static IR drop, each rail
+     - within 3%, macros at 3.375 mW
+     - 0.90% on VSS, 0.69% on VDD, an estimate
+     - 0.83% on VSS, 0.76% on VDD, an estimate
+     - 0.98%, 0.80%
+     - within 3%, macros at 3 mW
+     - 0.88%, 0.71%
+   * - DRC, LVS, router
+     - no error beyond a stock block's
+     - the same
+     - 0 router violations; DRC only in the classes stock blocks break; LVS traced to every cell pin
+     - the same
+     - the same
+     - the same
+   * - clock tree (own check)
+     - skew under 111 ps, insertion under 278 ps at SS
+     - 72.3 ps, 266.9 ps
+     - 59.0 ps, 262.7 ps
+     - 62.4 ps, 256.1 ps
+     - under 125 ps, under 312 ps
+     - 55 ps, 239 ps
+   * - coverage
+     - 90% lines and branches
+     - 100%, 99.0%
+     - 100% lines, 99.0% branches
+     - 100%, 99.0%
+     - the same
+     - 100%, 99.0%
+   * - mutants
+     - 26 of 30, 14 of 20 control
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+     - the same
+     - 28 of 30, 20 of 20
+
+Release 3.0 at its landing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed: release 3.0 is signed off (e541849, tag ``v3.0``). In run 32 a clean
+clone of 970e76f with an empty HOME, on a machine whose build folders started
+empty, rebuilt releases 1.0, 1.1, 2.0, 2.1 and 3.0 with ``make signoff`` in
+110 minutes, passed every own check of each layout (for release 3.0 those of
+release 2.1 with its own outline aspect, the assertion test on its own copy
+now included) and gave SIGNOFF PASS for all five configurations. All five
+final DEFs came out byte for byte as in runs 27 and 30, as they had in run 31
+(71be2c2). ``signoff run signoff/cre_900_narrow.toml --release`` passed on the
+same layout in the project's folder (b96fde2), lock, frozen and record checks
+included, with ``signoff/pending`` empty. CI (``.ci/run``) passed on d46ec03
+from a clean clone in 980 s beside that run, and in 804 s alone on 6dcaf07,
+after the last change to the Makefile. The congestion maps of release 3.0's
+and release 2.1's placed layouts are under runs/: no overflow in either, and
+5.4% less global-route wire in the narrow slot. Run 30 holds release 3.0's
+first floorplan, its placed paths beside release 2.1's and its clock-tree
+trial. Release 2.1 (c4445b8, tag ``v2.1``) stays the signed-off block of the
+wider slot, with the figures of runs 27 to 29, and release 2.0 (c86ac95, tag
+``v2.0``) and release 1.1 (b8b8787) stay signed off. The record of each run is
+in runs/.
+
+Open items and estimates, as of release 3.0 (release 4.0 adds its own above):
+
+- The macro has only a typical timing view, whose power tables give a flat
+  energy at each clock edge and no model of an access, so paths that touch
+  it, and the power and IR figures, are estimates. The sign-off command
+  charges each macro 3.375 mW whatever its accesses, so its power figure
+  keeps 40.5 mW that gating cannot reach; the project's access-weighted
+  estimate of the macros is an estimate of its own.
+- Release 2.1's macro gates are RVT cells in the RTL, for the benches' models,
+  and LVT cells in the layout: with the RVT cell the last macro clock pin
+  reached 275.5 of the 278 ps insertion limit (run 26c).
+- Releases 1.0 to 2.0 keep the copier's slot table without a reset, so two
+  head registers hold unknown values after reset, guarded by their valid
+  flags; release 2.1 clears it. One mutant of that reset value survives in
+  release 2.1, since no port can show it.
+- Further logic power (the copier's stream contexts and slot table, the hold
+  queue's release registers, about 1.5 to 2.5 mW by the breakdown) and the
+  table reads outside a migration (about 4.8 mW at full traffic, design
+  review PR-5) are left for a later release.
+- The kit has no layout for ``fakeram_256x64``. The GDS holds the twelve
+  macros as empty cells, to be replaced by the memory's own layout at
+  assembly, and the GDS-level checks cover the block without them.
+- The kit has no LVS deck: the sign-off command traces the GDS to the cells'
+  pins and extracts no devices, and its DRC reads 64 of the die's 320
+  windows.
+- After a core reset during a migration no mode describes memory until the
+  resumed migration's fill ends, so the controller must hold the mesh stop's
+  requests, other than the reload, until then (design review SR-6 and RR-2).
+- The stream-free bound is judged at the ports, where a free up to about 25
+  cycles late would pass; the exact free cycle was seen only by a probe.
+  Four stripes completing close together are out of reach of the bench, so
+  the four-stripe case reads one just-completed and three complete stripes.
+  A command ready low before the completing transfer (design review ER-5) is
+  covered by the specification's condition, not by a test. The pipeline
+  model cannot reach a held L1, which the bench covers.
+- Mutant survivors and the parts of the protocol that the model check leaves
+  out are listed in doc/verification.rst and doc/model_check.rst.
+- The block needs the controller's M8 straps at 21.6 um or closer, as the
+  integration notes state.
+- The spare cells of releases 2.0, 2.1 and 3.0 stand at each layout's own
+  places, so an earlier release's metal-only fixes do not carry over.
+- Release 3.0 keeps +54.9 ps of setup against release 2.1's +127.9 ps. The
+  slot did not cost it: its placement started better, so timing repair,
+  which acts only inside its margin, changed no cell, where release 2.1's
+  swapped 2,473 cells to a faster threshold (run 30). Its latest clock
+  sinks, the north row's macro pins, reach 266.9 ps of the 278 ps limit.
+- The model checks were not run again on release 3.0, whose models are release
+  1.1's (``make eco-model``); CI leaves its mutants and coverage to release
+  2.1's group, whose sources are the same.
+- The congestion maps are OpenROAD's global router's reading of the placed
+  DEFs, not the flow's router's, whose reading of release 3.0 (run 30) puts
+  its tightest spot elsewhere; the two were not matched gcell by gcell.

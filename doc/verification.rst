@@ -523,6 +523,27 @@ in ``make narrow-checks`` since 970e76f, and passed there in run 32 with every
 case of ``tests/cases/wrong_enables.txt``. The model checks were not run again:
 the copy's models are release 1.1's, which ``make eco-model`` checks.
 
+Release 4.0
+-----------
+
+Release 4.0 has release 2.1's RTL and model, copied again into
+``build/cre_1000/src`` from the same patches, and release 2.1's testbench
+with one patch of its own, ``eco/1000/tb_period.patch``. The patch sets the
+bench's default period to 1.0 ns (the sign-off command passes the period
+anyway) and gives the ``ring_resets`` run a watchdog in time rather than in
+core cycles: that run is paced by the 10 ns ring clock, and with the period
+alone it was stopped by its 45,000-cycle watchdog at 1.0 ns (run 33); it
+takes 46,543 cycles there. The sign-off command's bench, coverage and mutant
+checks ran on ``signoff/cre_1000.toml`` in run 33: latency 6 cycles, 2.000
+requests a cycle, 16.000 GB/s at PACE 16, stream free 54 and 53 cycles (held
+exactly by the configuration, design review FG-3), 100% of lines and 99.0% of
+branches, 27 of 30 general and 20 of 20 control mutants. CI runs all five
+checks on release 4.0 (``make ci-fast-bench``), since its bench runs at a
+period of its own. The assertion test runs on its own copy in ``make
+fast-checks``. No RTL patch was written, so the netlist's equivalence to the
+copy's RTL is equivalence to release 2.1's RTL. The model checks were not run
+again; the copy's models are release 1.1's.
+
 Own checks
 ----------
 
@@ -578,4 +599,10 @@ changed points of the ECO (``tools/``)         the patched netlist against itsel
 ``scripts/power_breakdown.py``                 a power report with a short line, a word for a number, a
                                                missing column, a deleted row, no clock listing
 ``scripts/macro_power.py``                     an activity file without one macro's clock pin
+``scripts/check_views.py`` at 1,000 ps         release 4.0's first layout (run 33a): three channel outputs
+                                               over 600 ps, the worst 646.2 ps
+``scripts/check_layout.py`` at 1,000 ps        release 4.0's first layout (run 33a): insertion 265.6 ps over
+                                               250 ps
+``make check-fast-lef``                        release 3.0's LEF against release 1.1's: they differ at byte
+                                               201, line 12
 ============================================== ==============================================================

@@ -66,6 +66,14 @@ run commit                 stage reached     setup      TNS   hold       overflo
                            row missing
 31  71be2c2 (all five)     rebuild, PASS     +54.9 (4)  0     +8.8 (4)   0        0     29,720
 32  970e76f (all five)     rebuild, PASS     +54.9 (4)  0     +8.8 (4)   0        0     29,720
+33a b940e3a (4.0, first    sign-off PASS;    +69.7 (4)  0     +8.6 (4)   0        0     29,720
+    layout, (8))           own checks failed
+33b b940e3a (4.0, tree     views, own check  +63.6 (5)  0     +9.5 (5)   0        0     29,720
+    lever, (9))            failed
+33c b940e3a (4.0, output   sign-off PASS;    +78.6 (4)  0     +4.3 (4)   0        0     29,720
+    lever, (10))           hold margin thin
+33d b940e3a (4.0)          sign-off, PASS,   +78.6 (4)  0     +4.7 (4)   0        0     29,720
+                           recorded
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.
@@ -85,6 +93,11 @@ are release 2.1's.
 1.111 ns. (7) global routing of the clock-tree database.
 (all five) the four releases above and release 3.0 rebuilt and signed off;
 the figures are release 3.0's.
+4.0: release 4.0, release 2.1 at 1.000 ns. (8) ``FAST_TREE_SETTINGS=
+FAST_REPAIR_STEPS=port_paths.tcl``, release 2.1's tree and steps. (9)
+``FAST_REPAIR_STEPS=port_paths.tcl``, the SLVT tree without the output step.
+(10) the output step's hold repair without the flow's 4 ps margin, as in the
+working tree before 5d6f975.
 
 ``runs/signoff.csv`` is written by the sign-off command (``make signoff
 SIGNOFF_FLAGS=--record``), and its ``record`` check holds later runs within 2%
@@ -94,4 +107,6 @@ layout, ``runs/layout_900.png`` by ``make grade-picture`` from the grade's,
 and ``runs/layout_900_narrow.png`` by ``make narrow-picture`` from release
 3.0's. The congestion maps of the placed layouts, ``runs/congestion_900_narrow.png``
 and ``runs/congestion_900_power.png``, are made by ``make narrow-congestion``
-and ``make power-congestion`` (run 32).
+and ``make power-congestion`` (run 32). Release 4.0's picture and map,
+``runs/layout_1000.png`` and ``runs/congestion_1000.png``, are made by
+``make fast-picture`` and ``make fast-congestion`` (run 33).
