@@ -68,9 +68,8 @@ check-feed-points: views
 
 # every stage from a clean checkout to the final layout of release 1.0, its own checks and sign-off,
 # then the ECO of release 1.1 on that layout, then the 900 MHz grade, its release 2.1 with gated
-# macro clocks, release 3.0 in the narrow slot and release 4.0 at 1 GHz, each with its own checks and
-# sign-off; the checks
-# all run, and the target fails at the end if any of them failed
+# macro clocks, release 3.0 in the narrow slot and release 4.0 at 1 GHz, each with its own checks
+# and sign-off; the checks all run, and the target fails at the end if any of them failed
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_CHECKS := equivalence scan-flush reset-check check-floorplan check-layout check-views check-feed-points check-withdrawn
 

@@ -326,10 +326,10 @@ FG-1  serious   The plan gave the channel outputs to the    The channel outputs 
                 clock tree. The view check counts each      their own, closed on their paths:     layout of run 33: the first layout read
                 output arc from the earliest clock arrival, each BUFx2 port buffer of a channel   646.2 ps, the faster tree alone 649.9 ps
                 so release 2.1's channel outputs read 837.2 or mesh output becomes a BUFx3 at     (the tree did not help, as the case says),
-                ps less 229.7 ps, 607.5 ps, against the new SLVT, whose largest load (92 fF, the  and the output lever 395.8 ps of 600;
-                600 ps, and a tree that is uniformly faster view's last table point) is the same, inputs 536.1 of 600 (channel) and 383.7 of
-                lowers both terms alike. Release 2.1's own  and every cell on the worst paths to  552 (mesh)
-                step from 668.3 to 607.5 ps came from port- each such output takes its SLVT twin
+                ps less 229.7 ps, 607.5 ps, against the new SLVT, whose largest load (92 fF, the  and the output lever 395.8 ps of 600,
+                600 ps, and a tree that is uniformly faster view's last table point) is the same, 401.9 ps in the final layout; there the
+                lowers both terms alike. Release 2.1's own  and every cell on the worst paths to  inputs read 530.7 of 600 (channel) and
+                step from 668.3 to 607.5 ps came from port- each such output takes its SLVT twin  383.7 of 552 (mesh)
                 path cells, with the tree unchanged. The    (flow/fast/port_paths.tcl, after
                 plan's input hazard had the same mistake.   release 2.1's step). The input hazard
                                                             is restated in the plan.
@@ -342,7 +342,7 @@ FG-3  minor     The stream-free goals allowed 73 cycles;    signoff/cre_1000.tom
                 unchanged.                                  (min and max), beside the locked
                                                             latency and throughput goals.
 FG-4  minor     cells = 96000 with the command's size ratio None in the lock: the ceiling is      the layout check's count in the release
-                of 1.5 stops a synthesized netlist only     twice the estimate by rule. Growth is record: 47,135 placed cells against
+                of 1.5 stops a synthesized netlist only     twice the estimate by rule. Growth is record: 48,288 placed cells against
                 above 144,000 cells, 3.7 times release      held by the project's layout check    release 2.1's 48,063 (run 33); synthesis
                 2.1's.                                      against the planned 48,000 cells.     38,756 against 38,476
 FG-5  minor     Routed release 2.1's latest sink is a       The plan names the latest sinks       the clock-tree trial lists the latest

@@ -1071,9 +1071,10 @@ power of SLVT cells and upsizing, read on the same workload; and IR drop with
 the macros at 3.75 mW. If three different, well-founded attempts miss a
 target, the best figure stands in ``signoff/pending`` with its cause.
 
-Run 33 took the first two levers: the tree's alone brought insertion to
-233.4 ps and left the channel outputs at 649.9 ps, and the output paths' lever
-brought them to 395.8 ps. Levers 3 and 4 were not needed.
+Run 33 took the first two levers: the tree's alone brought insertion to 233.4
+ps and left the channel outputs at 649.9 ps, and the output paths' lever
+brought them to 395.8 ps (401.9 ps after the hold repair that followed).
+Levers 3 and 4 were not needed.
 
 Configuration and build
 ~~~~~~~~~~~~~~~~~~~~~~~
