@@ -258,10 +258,33 @@ total                              68.594       76.565       +7.971
 access-weighted macro estimate     18.7         20.697       +2.0
 ================================== ============ ============ ============
 
-The fixed charge grows with the 3.75 mW a macro, and the macro pins, registers
-and clock network with the clock. The plan's scaling of release 2.1 to 1 GHz
-gave about 76 mW; release 4.0 reads 76.6 mW. Leakage rose by 0.1 mW with
-3,349 SLVT cells against 558.
+By unit (release 2.1's from run 28; the gates count as clock network in their units' rows):
+
+============================== ============ ============ ==========
+unit, mW at TT on the workload release 2.1  release 4.0  ratio
+============================== ============ ============ ==========
+u_lane0.u_table macros         16.416       18.183       1.11
+u_lane0.u_hold                 0.664        0.737        1.11
+u_lane0, other                 1.009        1.140        1.13
+u_lane1.u_table macros         16.413       18.183       1.11
+u_lane1.u_hold                 0.655        0.739        1.13
+u_lane1, other                 1.013        1.146        1.13
+u_copier.u_buffer macros       22.787       25.221       1.11
+u_copier.u_buffer, other       0.626        0.738        1.18
+u_copier, other                2.514        2.807        1.12
+u_ring                         0.110        0.122        1.11
+reset synchronizers            0.003        0.004        1.33
+clock tree buffers and gates   3.078        3.860        1.25
+spare cells                    0.000        0.000        --
+everything else                3.305        3.685        1.11
+total                          68.594       76.565       1.12
+============================== ============ ============ ==========
+
+Of the rows above 0.1 mW, the clock tree's grows most (1.25 times the power at
+1.11 times the clock), with its SLVT buffers. The fixed charge grows with the
+3.75 mW a macro, and the macro pins, registers and clock network with the
+clock. The plan's scaling of release 2.1 to 1 GHz gave about 76 mW; release
+4.0 reads 76.6 mW. Leakage rose by 0.1 mW with 3,349 SLVT cells against 558.
 
 Not done in this run
 --------------------
