@@ -44,6 +44,26 @@ if {[info exists ::env(PATH_ENDPOINTS)] && $::env(PATH_ENDPOINTS) ne ""} {
     if {$path eq ""} {
       error "paths: no path to $name"
     }
-    puts "endpoint $name slack [format %.1f [get_property $path slack]]"
+    # the path's start, its cell stages and their thresholds, and its data arrival
+    set stages 0
+    set flavours {R 0 L 0 SL 0}
+    set start ""
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin is_port]} {
+        continue
+      }
+      set inst [get_property $point_pin instance]
+      if {$start eq ""} {
+        set start [get_full_name $inst]
+      }
+      if {[get_property $point_pin direction] eq "output"
+          && [regexp {_ASAP7_75t_(R|L|SL)$} [get_full_name [get_property $inst liberty_cell]] -> flavour]} {
+        incr stages
+        dict incr flavours $flavour
+      }
+    }
+    puts "endpoint $name slack [format %.1f [get_property $path slack]] arrival [format %.1f [get_property $path arrival]]\
+      stages $stages flavours $flavours from $start"
   }
 }
