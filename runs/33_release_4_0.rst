@@ -72,25 +72,28 @@ endpoint, release 2.1's ten worst          4.0       2.1       change    data pa
 ========================================== ========= ========= ========= =============
 
 Every endpoint moved by more than 20 ps, since every path lost the 111 ps of
-period. Past that, the data paths moved by more than 20 ps at eleven of the
-sixteen endpoints, for two reasons read from the paths (``flow/paths.tcl``
-with ``PATH_ENDPOINTS``; start register, stage count and thresholds of each
-path in both layouts):
+period. Past that, the data paths moved by more than 20 ps at twelve of the
+sixteen endpoints. ``make fast-paths`` and ``make power-paths`` with
+``PATH_ENDPOINTS=runs/33_endpoints.txt`` give each worst path's start
+register, cell stages and thresholds in both layouts, and they name two
+causes:
 
-- Slower in release 4.0 (+18 to +100 ps): lane 1's hold-queue release
-  compares (``entry_passed[4]``, ``[18]``), the request ready of lane 1, the
-  L1 route decision of lane 0 and ``l2_match``. Each starts at the same
-  register in both layouts with the same number of stages; release 2.1's
-  carry more SLVT cells (``entry_passed[18]``: 5 SLVT and 14 LVT against 1 and
-  14). Release 2.1's placement repair started inside its margin and swapped
-  2,473 cells to a faster threshold (run 30); release 4.0's started outside it
-  and swapped none.
-- Faster in release 4.0 (-29 to -187 ps): ``entry_passed[10]``,
-  ``stream_pending``, ``write_same``, ``l2_new`` and lane 0's request ready.
-  Synthesis at the shorter period restructured them: ``stream_pending`` and
-  ``write_same`` now start at another register (``l3_header`` for
-  ``l3_valid``, ``write_pointer`` for ``head_stream``), and
-  ``entry_passed[10]``'s path holds 7 SLVT cells against 4.
+- The same path, with other thresholds. ``entry_passed[18]`` of lane 1 starts
+  at the same hold-queue entry in both layouts, through 19 and 20 stages, and
+  is 99.8 ps slower in release 4.0, whose path holds 1 SLVT cell against 5.
+  Release 2.1's placement repair started inside its margin and swapped 2,473
+  cells to a faster threshold (run 30); release 4.0's found no setup
+  violation and swapped none. ``entry_passed[10]`` of lane 0 is the reverse:
+  the same start, 7 SLVT cells against 4, and 187.2 ps faster, as synthesis
+  at the shorter period mapped it.
+- Another worst path. At ``entry_passed[4]``, the request readies of both
+  lanes, ``l2_old`` of lane 0, ``l2_match``, ``l2_new``, ``write_same`` and
+  ``stream_pending``, the worst path starts at another register in each
+  layout (for example ``l1_header[16]`` through 14 stages against the
+  copier's ``live[4]`` through 20 for lane 0's ``l2_old``, and ``l3_header``
+  against ``l3_valid`` for ``stream_pending``). Synthesis at 1.000 ns and a new
+  placement rebuilt these cones, so the two figures compare different paths
+  into one register, and the change is not one path's.
 
 In the ``clk_ring`` group every endpoint keeps over 5 ns. The named paths of
 ``flow/paths.tcl``: the write-address incrementer +127.5 ps, the command

@@ -74,6 +74,7 @@ run commit                 stage reached     setup      TNS   hold       overflo
     lever, (10))           hold margin thin
 33d b940e3a (4.0)          sign-off, PASS,   +78.6 (4)  0     +4.7 (4)   0        0     29,720
                            recorded
+34  4b63661 (all six)      rebuild, PASS     +78.6 (4)  0     +4.7 (4)   0        0     29,720
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.
@@ -98,6 +99,8 @@ FAST_REPAIR_STEPS=port_paths.tcl``, release 2.1's tree and steps. (9)
 ``FAST_REPAIR_STEPS=port_paths.tcl``, the SLVT tree without the output step.
 (10) the output step's hold repair without the flow's 4 ps margin, as in the
 working tree before 5d6f975.
+(all six) the five releases above and release 4.0 rebuilt and signed off; the
+figures are release 4.0's.
 
 ``runs/signoff.csv`` is written by the sign-off command (``make signoff
 SIGNOFF_FLAGS=--record``), and its ``record`` check holds later runs within 2%

@@ -65,17 +65,20 @@ in [doc/release.rst](doc/release.rst) and [runs/signoff.csv](runs/signoff.csv).
 
 Closed:
 
-- Release 4.0 is signed off: SIGNOFF PASS on `signoff/cre_1000.toml` with its
-  own checks (run 33, configuration of b940e3a, figures above). The plan's
+- Release 4.0 is signed off (tag `v4.0`): SIGNOFF PASS on
+  `signoff/cre_1000.toml` with its own checks (run 33, configuration of
+  b940e3a, figures above), and `--release` PASS with `signoff/pending` empty.
+  In run 34 a clean clone of 4b63661 with an empty HOME rebuilt all six
+  configurations with `make signoff` in 170 minutes, gave SIGNOFF PASS and
+  every own check for each, and came to the same final DEFs byte for byte
+  (release 4.0 `212e9874`; 1.0 to 3.0 as before). The plan's
   first two levers closed it: the tree's buffers and macro gates at SLVT
   (insertion 265.6 to 233.4 ps) and the channel and mesh outputs on their own
   paths (channel outputs 646.2 to 401.9 ps in the view check); no RTL patch
   was needed.
 - Release 3.0 (e541849, tag `v3.0`, runs 30 to 32), release 2.1 (c4445b8,
   tag `v2.1`, runs 27 and 29), release 2.0 (c86ac95, tag `v2.0`) and release
-  1.1 (b8b8787) stay signed off; after the clock-tree script took its settings
-  hook, release 2.1's and 3.0's final DEFs are still `ebe9e0b0` and
-  `fc7cf1b3`.
+  1.1 (b8b8787) stay signed off, their figures unchanged in run 34.
 - CI (`.ci/run`) passed on 4b63661 from a clean clone in 1,193 s, with two
   threads a group beside a `make signoff` run.
 
