@@ -68,19 +68,23 @@ Closed:
 - Release 4.0 is signed off (tag `v4.0`): SIGNOFF PASS on
   `signoff/cre_1000.toml` with its own checks (run 33, configuration of
   b940e3a, figures above), and `--release` PASS with `signoff/pending` empty.
-  In run 34 a clean clone of 4b63661 with an empty HOME rebuilt all six
+  The plan's first two levers closed it: the tree's buffers and macro gates at
+  SLVT (insertion 265.6 to 233.4 ps) and the channel and mesh outputs on their
+  own paths (channel outputs 646.2 to 401.9 ps in the view check); no RTL
+  patch was needed.
+- In run 34 a clean clone of 4b63661 with an empty HOME rebuilt all six
   configurations with `make signoff` in 170 minutes, gave SIGNOFF PASS and
   every own check for each, and came to the same final DEFs byte for byte
-  (release 4.0 `212e9874`; 1.0 to 3.0 as before). The plan's
-  first two levers closed it: the tree's buffers and macro gates at SLVT
-  (insertion 265.6 to 233.4 ps) and the channel and mesh outputs on their own
-  paths (channel outputs 646.2 to 401.9 ps in the view check); no RTL patch
-  was needed.
+  (release 4.0 `212e9874`; releases 1.0 to 3.0 as in runs 27 to 32). The
+  commits after 4b63661 changed records, documents and the placed-path report,
+  and no input of a layout or of a sign-off run.
 - Release 3.0 (e541849, tag `v3.0`, runs 30 to 32), release 2.1 (c4445b8,
   tag `v2.1`, runs 27 and 29), release 2.0 (c86ac95, tag `v2.0`) and release
   1.1 (b8b8787) stay signed off, their figures unchanged in run 34.
-- CI (`.ci/run`) passed on 4b63661 from a clean clone in 1,193 s, with two
-  threads a group beside a `make signoff` run.
+- CI (`.ci/run`, five groups, release 4.0's new) passed alone from a clean
+  clone of 480efbf in 963 s at three threads a group, release 4.0's group
+  taking 716 s; on 4b63661 it passed in 1,193 s at two threads a group beside
+  a `make signoff` run.
 
 The record of each run is in [runs/](runs/README.rst).
 
