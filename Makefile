@@ -109,7 +109,7 @@ check-frozen-except:
 final: eco
 	$(ECO_MAKE) check-views
 
-# continuous integration in four groups that share no build folder, so that .ci/run can take them
+# continuous integration in five groups that share no build folder, so that .ci/run can take them
 # side by side and time each target
 CI_GROUPS := release grade power narrow fast
 CI_TARGETS_release := model-test ci-bench ci-eco-bench synth place equivalence early check-floorplan
@@ -468,8 +468,8 @@ narrow-feed-points: narrow
 endif
 
 # release 4.0, the 1 GHz grade of release 2.1: release 2.1's sources and layout steps with the bench
-# patch of eco/1000 (the period only), the grade's constraints, period and budgets, release 1.1's
-# outline, pins and pin order, and a layout of its own
+# patch of eco/1000 (the period, and the ring-paced run's watchdog in time), the grade's constraints,
+# period and budgets, release 1.1's outline, pins and pin order, and a layout of its own
 FAST := 1000
 FAST_DIR := build/$(TOP)_$(FAST)
 FAST_SRC := $(FAST_DIR)/src
@@ -547,7 +547,7 @@ ci-fast-bench: fast-src
 fast-macro-estimate:
 	$(call macro_estimate,build/signoff/$(TOP)_$(FAST),3.75)
 
-# the clock-tree trial of release 4.0 (the first placed floorplan unless TRIAL_STAGE names another),
+# the clock-tree trial of release 4.0 (the clock-tree stage unless TRIAL_STAGE names another),
 # with the workload's activity from its own sign-off run, else from release 2.1's, where one exists
 FAST_ACTIVITY = $(firstword $(wildcard build/signoff/$(TOP)_$(FAST)/activity/activity.tcl $(POWER_ACTIVITY)))
 fast-cts-trial: fast-synth
