@@ -47,7 +47,8 @@ In a second clean clone, of 4b63661, with an empty HOME, ``THREADS=2
 886 s: bench, mutants and coverage 445 s, placement 99 s, equivalence 17 s,
 early sign-off 321 s, floorplan check 4 s.
 
-Alone, after the last change to the Makefile, ``.ci/run`` (three threads a
+Alone, after the last change to the Makefile's rules (a later commit changed
+only its comments), ``.ci/run`` (three threads a
 group, the default on 15 cores) passed from a clean clone of 480efbf with an
 empty HOME in 963 s. Release 4.0's group took 716 s: bench, mutants and
 coverage 363 s, placement 73 s, equivalence 15 s, early sign-off 261 s,
