@@ -2,9 +2,12 @@
 # against the mean arrival does not see; the valid and ready outputs' paths, one register, a
 # reset gate and a port buffer each, take LVT cells so that every arc keeps the neighbours' budget;
 # the reset branch buffers stay as they are, kept from repair
-set port_pattern {mesh_req?_ready chan_*_valid}
-set swapped 0
-foreach port [get_ports $port_pattern] {
+
+# every cell on the four worst paths at SS to one port that has a twin of flavour $to, from one of the
+# flavours $from, takes that twin, unless it is kept from repair; returns how many were swapped.
+# Release 4.0's output step (flow/fast/port_paths.tcl) runs after this one and takes it too
+proc swap_port_paths {port from to} {
+  set swapped 0
   foreach path [find_timing_paths -to $port -path_delay max -group_path_count 4 -scene slow] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -13,17 +16,24 @@ foreach port [get_ports $port_pattern] {
       }
       set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
       set master [[$inst getMaster] getName]
-      if {![string match *_ASAP7_75t_R $master] || [$inst isDoNotTouch]} {
+      if {[$inst isDoNotTouch] || ![regexp "^(.*_ASAP7_75t_)([join $from |])\$" $master -> stem]} {
         continue
       }
-      set twin [[ord::get_db] findMaster [string range $master 0 end-1]L]
+      set twin [[ord::get_db] findMaster $stem$to]
       if {$twin eq "NULL"} {
-        error "port_paths: no LVT twin of $master"
+        error "port_paths: no $to twin of $master"
       }
       $inst swapMaster $twin
       incr swapped
     }
   }
+  return $swapped
+}
+
+set port_pattern {mesh_req?_ready chan_*_valid}
+set swapped 0
+foreach port [get_ports $port_pattern] {
+  incr swapped [swap_port_paths $port {R} L]
 }
 puts "port_paths: $swapped cells on the valid and ready output paths swapped to LVT"
 if {$swapped == 0} {

@@ -1,10 +1,10 @@
 # release 4.0's channel and mesh outputs on their own paths (the plan, The 1 GHz grade, lever 2).
 # The timing view counts each output arc up to the port buffer's largest load (92 fF for a BUFx2),
-# from the earliest clock arrival, so a faster tree leaves the figure as it is (design review
-# FG-1). After release 2.1's step, every cell on the worst paths to each clocked output goes to
-# its SLVT twin, and each BUFx2 port buffer to BUFx3 at SLVT, whose largest load is the same
-# 92 fF: 147 ps at that load at SS, against 318 ps for the RVT BUFx2. The reset branch buffers,
-# kept from repair, stay as they are
+# from the earliest clock arrival, so a faster tree leaves the figure as it is (design review FG-1).
+# After release 2.1's step, whose swap_port_paths it uses, every cell on the worst paths to each
+# clocked output goes to its SLVT twin, and each BUFx2 port buffer to BUFx3 at SLVT, whose largest
+# load is the same 92 fF: 147 ps at that load at SS, against 318 ps for the RVT BUFx2. The reset
+# branch buffers, kept from repair, stay as they are
 set port_pattern {mesh_req?_ready chan_*_valid chan_l?_hdr* chan_cp_hdr* chan_wd_last chan_wd_data*}
 set port_buffer BUFx3_ASAP7_75t_SL
 set swapped 0
@@ -25,25 +25,7 @@ foreach port [get_ports $port_pattern] {
       }
     }
   }
-  foreach path [find_timing_paths -to $port -path_delay max -group_path_count 4 -scene slow] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port]} {
-        continue
-      }
-      set inst [$block findInst [get_full_name [get_property $pin instance]]]
-      set master [[$inst getMaster] getName]
-      if {[$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
-        continue
-      }
-      set twin [[ord::get_db] findMaster ${stem}SL]
-      if {$twin eq "NULL"} {
-        error "fast port_paths: no SLVT twin of $master"
-      }
-      $inst swapMaster $twin
-      incr swapped
-    }
-  }
+  incr swapped [swap_port_paths $port {R L} SL]
 }
 puts "fast port_paths: $buffers port buffers to $port_buffer, $swapped cells on the output paths to SLVT"
 if {$buffers == 0 || $swapped == 0} {
