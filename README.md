@@ -34,9 +34,12 @@ The 800 MHz specification against release 1.1 (b8b8787, tag `v1.1`, run 18):
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 99.0%; 28 of 30, 20 of 20 |
 
 The grades and the derivative now offered, each against its own
-specification (900 MHz for releases 2.1 and 3.0, 1 GHz for release 4.0):
+specification (900 MHz for releases 2.1 and 3.0, 1 GHz for release 4.0). Each
+column's figures come from the run and commit in its heading; runs 29, 31, 32
+and 34 rebuilt the same layouts byte for byte, and the placed-setup figures are
+the flow's at global placement in those runs:
 
-| target (900 MHz; 1 GHz) | release 2.1 (run 27) | release 3.0 (run 30) | release 4.0 (run 33) |
+| target (900 MHz; 1 GHz) | release 2.1 (run 27, 9ed8537) | release 3.0 (run 30, b12e6a9) | release 4.0 (run 33, b940e3a) |
 |---|---|---|---|
 | `clk_core` setup at SS | 1.111 ns; 1.000 ns | +127.9 ps | +54.9 ps | +78.6 ps |
 | setup after global placement (the flow's) | no worse than -55 ps; none stated | +139.8 ps | +73.6 ps | +38.1 ps |
