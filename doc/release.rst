@@ -75,6 +75,10 @@ Known limitations of release 4.0 are release 2.1's, and these:
   traced.
 - Its 3,349 SLVT cells (6.9%) raise leakage by about 0.1 mW at TT against
   release 2.1.
+- Its build runs release 2.1's output step, which swaps 18 cells of the valid
+  and ready paths to LVT and repairs hold, before its own, which takes the
+  same cells on to SLVT. The first is redundant for release 4.0, but dropping
+  it would change the signed-off layout.
 - The model checks were not run again on its copy, whose models are release
   1.1's.
 

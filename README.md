@@ -36,8 +36,8 @@ The 800 MHz specification against release 1.1 (b8b8787, tag `v1.1`, run 18):
 The grades and the derivative now offered, each against its own
 specification (900 MHz for releases 2.1 and 3.0, 1 GHz for release 4.0). Each
 column's figures come from the run and commit in its heading; runs 29, 31, 32
-and 34 rebuilt the same layouts byte for byte, and the placed-setup figures are
-the flow's at global placement in those runs:
+and 34 rebuilt the same layouts byte for byte. Setup after global placement is
+the flow's own figure, the rest the sign-off command's or the own checks':
 
 | target (900 MHz; 1 GHz) | release 2.1 (run 27, 9ed8537) | release 3.0 (run 30, b12e6a9) | release 4.0 (run 33, b940e3a) |
 |---|---|---|---|
@@ -102,6 +102,9 @@ Open or resting on estimates (the full list is in
 - Release 4.0's hold margin, +4.7 ps in shift mode on `scan_in[8]`, is
   thinner than release 2.1's +9.1 ps; the layout tool reads that path at
   +8.6 ps, and the gap was not traced.
+- Release 4.0 runs release 2.1's output step, which swaps 18 cells of the
+  valid and ready paths to LVT, before its own, which takes the same cells on
+  to SLVT; dropping the first would change the signed-off layout, so it stays.
 - The model checks were not run again on the copies of releases 3.0 and 4.0,
   whose models are release 1.1's.
 - After a core reset during a migration the controller must hold the mesh
