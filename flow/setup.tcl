@@ -96,3 +96,8 @@ proc report_stage {name} {
   report_design_area
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# port delays referred to clock arrivals on the wires, for later releases
+if {[info exists ::env(PORT_REFERENCE_ON_WIRES)] && $::env(PORT_REFERENCE_ON_WIRES)} {
+  source $flow_dir/port_reference.tcl
+}
