@@ -9,7 +9,10 @@ LAYOUT_THREADS ?= 6
 # a release in another slot names its own settings, whose folder's scripts count into every stage
 LAYOUT_SETTINGS ?=
 LAYOUT_COMMON := flow/setup.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
-  $(if $(LAYOUT_SETTINGS),$(sort $(wildcard $(dir $(LAYOUT_SETTINGS))*.tcl)))
+  $(if $(LAYOUT_SETTINGS),$(sort $(wildcard $(dir $(LAYOUT_SETTINGS))*.tcl))) \
+  $(if $(filter 1,$(PORT_REFERENCE_ON_WIRES)),flow/port_reference.tcl)
+# PORT_REFERENCE_ON_WIRES=1 reads the constraints again on each stage's wires (runs/35); no release sets it
+PORT_REFERENCE_ON_WIRES ?=
 
 # the stage whose database the views, checks and picture take: 5_eco for release 1.0, the functional
 # ECO's stage for a later release (tools/eco.mk)
@@ -23,7 +26,8 @@ LAYOUT_ENV = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PLATFORM_DIR=$(KIT_PLATFORM) FL
   $(if $(MACRO_POWER_MW),MACRO_POWER_MW=$(MACRO_POWER_MW)) $(if $(PLACE_STEPS),PLACE_STEPS="$(PLACE_STEPS)") \
   $(if $(LEGAL_STEPS),LEGAL_STEPS="$(LEGAL_STEPS)") $(if $(REPAIR_STEPS),REPAIR_STEPS="$(REPAIR_STEPS)") \
   $(if $(LAYOUT_SETTINGS),LAYOUT_SETTINGS=$(abspath $(LAYOUT_SETTINGS))) \
-  $(if $(TREE_SETTINGS),TREE_SETTINGS=$(abspath $(TREE_SETTINGS)))
+  $(if $(TREE_SETTINGS),TREE_SETTINGS=$(abspath $(TREE_SETTINGS))) \
+  $(if $(filter 1,$(PORT_REFERENCE_ON_WIRES)),PORT_REFERENCE_ON_WIRES=1)
 
 # stage name, database it reads, scripts it runs
 LAYOUT_STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco
