@@ -71,8 +71,15 @@ Known limitations of release 4.0 are release 2.1's, and these:
 
 - Its hold margin is thinner than release 2.1's: +4.7 ps in shift mode from
   ``scan_in[8]`` to its chain's first flop, +7.9 ps in the functional mode.
-  The layout tool reads the scan-in path at +8.6 ps; the difference was not
-  traced.
+  The layout tool reads the scan-in path at +10.0 ps (run 33's +8.6 ps was
+  another path). Run 35 traced the 5.3 ps: the layout stages read the
+  constraints before their wires, so each port delay is referred to a
+  register clocked 4.3 ps later at FF than the one sign-off picks, and their
+  extraction gives the clock about 1 ps less. Every port path among the 20
+  worst reads 4.6 to 8.5 ps optimistic in the layout tool, so its hold repair
+  left them at sign-off's thinner figures. ``PORT_REFERENCE_ON_WIRES=1``
+  corrects this for a later release; no release sets it, and the released
+  layouts keep their sign-off figures.
 - Its 3,349 SLVT cells (6.9%) raise leakage by about 0.1 mW at TT against
   release 2.1.
 - Its build runs release 2.1's output step, which swaps 18 cells of the valid
@@ -93,6 +100,8 @@ run 33    b940e3a      the first layout at 1.000 ns (insertion and channel outpu
                        and the hold margin; SIGNOFF PASS, recorded
 run 34    4b63661      ``make signoff`` from a clean clone: all six configurations
                        rebuilt, every own check and SIGNOFF PASS
+run 35    eb4e8c2      the hold correlation of the layout tool and sign-off on the
+                       port paths, and the setting for later releases
 ========= ============ ============================================================
 
 Release 3.0

@@ -75,6 +75,8 @@ run commit                 stage reached     setup      TNS   hold       overflo
 33d b940e3a (4.0)          sign-off, PASS,   +78.6 (4)  0     +4.7 (4)   0        0     29,720
                            recorded
 34  4b63661 (all six)      rebuild, PASS     +78.6 (4)  0     +4.7 (4)   0        0     29,720
+35  eb4e8c2 (4.0, trial    sign-off timing   +72.0 (4)  0     +7.4 (4)   --       --    29,720
+    with the port setting) checks pass
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.

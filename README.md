@@ -100,8 +100,10 @@ Open or resting on estimates (the full list is in
 - The kit has no layout for the macro and no LVS deck; the GDS holds the
   macros as empty cells, and the DRC reads 64 of the die's 320 windows.
 - Release 4.0's hold margin, +4.7 ps in shift mode on `scan_in[8]`, is
-  thinner than release 2.1's +9.1 ps; the layout tool reads that path at
-  +8.6 ps, and the gap was not traced.
+  thinner than release 2.1's +9.1 ps. The layout tool reads that path at
+  +10.0 ps, because its stages refer the port delays to a register picked
+  before the wires are loaded (run 35). `PORT_REFERENCE_ON_WIRES=1` corrects
+  this for a later release; the released layouts keep it.
 - Release 4.0 runs release 2.1's output step, which swaps 18 cells of the
   valid and ready paths to LVT, before its own, which takes the same cells on
   to SLVT; dropping the first would change the signed-off layout, so it stays.
