@@ -175,9 +175,9 @@ ER-4  none      Both command readies low from the           No fault: neither la
                 completing transfer on, then high again in  row until it advances, and the free
                 either order.                               follows the later write. The bound
                                                             for a low command ready is stated.
-ER-5  minor     Readies low before T, while the row write   Specification: the bound needs both   none: specification only
-                of a stripe completed earlier is still      readies high from T - 64 on.
-                waiting and a start is queued behind it,
+ER-5  minor     Readies low before T, while the row write   Specification: the bound needs both   ``er5`` in the copier's unit bench (run
+                of a stripe completed earlier is still      readies high from T - 64 on.          37): the free came at T + 20, within
+                waiting and a start is queued behind it,                                          T + 26; T + 28 was not reached
                 delay the free to T + 28.
 ER-6  serious   The specification, the testbench and the    Fixed: the specification states the   ``eight_streams`` on the patched RTL;
                 pipeline model still state the 1.0 rule,    1.1 rule and marks the 1.0 one, and   ``make eco-model``

@@ -126,8 +126,10 @@ into a check that the stream is freed while the probe is held, which fails on
 the 1.0 RTL (``stream of stripe 40 not freed while an undecided request of its
 stripe is held``) and passes on the patched one (``make eco-unit``).
 
-Not tested: command ready low before the completing transfer (ER-5), and lanes
-whose traffic leaves them partly empty during the row write.
+Not tested here: command ready low before the completing transfer (ER-5), and
+lanes whose traffic leaves them partly empty during the row write. The
+copier's unit bench takes the first, and close completions, at the copier's
+own free signal (below).
 
 Resets are checked against a model of each two-stage synchronizer. Every valid
 and ready output must work normally at the first two edges after its reset pin
@@ -544,6 +546,37 @@ fast-checks``. No RTL patch was written, so the netlist's equivalence to the
 copy's RTL is equivalence to release 2.1's RTL. The model checks were not run
 again; the copy's models are release 1.1's.
 
+Stream frees in the copier's unit bench
+---------------------------------------
+
+``eco/frees/unit_frees.patch`` adds three cases to the copier's unit bench,
+which drives the copier's inputs directly and so judges each free at the
+copier's own signal, where the top-level bench can judge it only at the ports.
+``make frees-unit`` runs the unit set with the patch on copies of release
+1.1's and release 2.1's sources. The copier's channel ports are the block's,
+so T is counted there. The lanes' row-write acknowledges are modelled from the
+specification: a lane takes its row only in a cycle in which it advances with
+L0 empty, and never in a cycle of low command ready.
+
+========== =====================================================================
+case       contents
+========== =====================================================================
+``bound``  single completions with both readies high from T - 64, some with
+           readies low after T: every free within [T + 15, T + 26] plus the
+           low cycles of each lane, and the start rule's example (a start 9
+           cycles and a first read 14 cycles after the completion)
+``er5``    readies low before T while the row write of a stripe completed
+           earlier waits and a start is queued behind it (design review ER-5)
+``close``  four stripes completing within 9 to 11 cycles of each other, their
+           last reads sent in one turn after a start at PACE 0
+========== =====================================================================
+
+In run 37 every free lay within the bound where its conditions hold, on both
+copies. The ER-5 case freed its stream at T + 20, and the four close
+completions at T + 16 to T + 25. The ER-5 case meets no condition of the upper
+bound, so it checks only the lower bound and that the free comes. A core reset
+in the cycle of the free is not simulated.
+
 Own checks
 ----------
 
@@ -605,4 +638,8 @@ changed points of the ECO (``tools/``)         the patched netlist against itsel
                                                250 ps
 ``make check-fast-lef``                        release 3.0's LEF against release 1.1's: they differ at byte
                                                201, line 12
+copier unit cases of ``eco/frees``             each bound tightened by one cycle; the free dated a cycle early
+                                               or late; a pending bit held high (never freed); the low cycles
+                                               left uncounted; the close case without its bucket-emptying
+                                               migration or at PACE 16 throughout (run 37)
 ============================================== ==============================================================
