@@ -558,3 +558,28 @@ check-fast-lef: fast eco
 	cmp $(ECO_DIR)/layout/final/$(TOP).lef $(FAST_DIR)/layout/final/$(TOP).lef && \
 	  echo "PASS LEF of $(FAST_DIR) equals release 1.1's"
 endif
+
+# recovery after a core reset in a migration (eco/recovery) and close stream frees in the copier's unit
+# bench (eco/frees): bench patches on copies of release 1.1's sources and of release 4.0's, whose RTL is
+# release 2.1's; the top bench runs at 1.25 ns and at 1.000 ns, since the ring-to-core ratio sets the
+# recovery's wait
+RECOVERY_PATCHES := $(sort $(wildcard eco/recovery/*.patch))
+FREES_PATCHES := $(sort $(wildcard eco/frees/*.patch))
+CASES_DIR := build/cases
+CASES_1_1 := $(CASES_DIR)/1_1/src
+CASES_2_1 := $(CASES_DIR)/2_1/src
+RECOVERY_JOBS ?= $(THREADS)
+
+ifndef ECO_INNER
+.PHONY: cases-src frees-unit
+$(eval $(call patched_sources,$(CASES_1_1),$(ECO_PATCHES) $(RECOVERY_PATCHES) $(FREES_PATCHES)))
+$(eval $(call patched_sources,$(CASES_2_1),$(ECO_PATCHES) $(GRADE_PATCHES) $(POWER_PATCHES) $(FAST_PATCHES) \
+  $(RECOVERY_PATCHES) $(FREES_PATCHES)))
+
+cases-src: $(CASES_1_1)/applied $(CASES_2_1)/applied
+
+# the copier's unit benches, close frees included, on both copies
+frees-unit: cases-src
+	cd $(CASES_1_1) && BUILD=$(abspath $(CASES_DIR))/1_1/unit tests/unit/copier/run.sh "$(GATESIM)"
+	cd $(CASES_2_1) && BUILD=$(abspath $(CASES_DIR))/2_1/unit tests/unit/copier/run.sh "$(GATESIM)"
+endif
