@@ -69,14 +69,15 @@ check-feed-points: views
 # every stage from a clean checkout to the final layout of release 1.0, its own checks and sign-off,
 # then the ECO of release 1.1 on that layout, then the 900 MHz grade, its release 2.1 with gated
 # macro clocks, release 3.0 in the narrow slot and release 4.0 at 1 GHz, each with its own checks
-# and sign-off; the checks all run, and the target fails at the end if any of them failed
+# and sign-off, then the copier's unit cases and the recovery runs on copies of releases 1.1 and 2.1;
+# the checks all run, and the target fails at the end if any of them failed
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_CHECKS := equivalence scan-flush reset-check check-floorplan check-layout check-views check-feed-points check-withdrawn
 
 signoff:
 	rm -rf $(BUILD) $(KIT_DIR) build/signoff/$(TOP) $(ECO_DIR) build/signoff/$(TOP)_$(ECO_NAME) $(GRADE_DIR) build/signoff/$(TOP)_$(GRADE) \
 	  $(POWER_DIR) build/signoff/$(TOP)_$(POWER) $(NARROW_DIR) build/signoff/$(TOP)_$(NARROW) \
-	  $(FAST_DIR) build/signoff/$(TOP)_$(FAST)
+	  $(FAST_DIR) build/signoff/$(TOP)_$(FAST) $(CASES_DIR)
 	$(MAKE) kit
 	$(MAKE) synth
 	$(MAKE) layout
@@ -97,6 +98,8 @@ signoff:
 	$(MAKE) fast-checks || failed="$$failed fast-checks"; \
 	signoff run $(FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(FAST)"; \
 	$(MAKE) fast-macro-estimate || failed="$$failed fast-macro-estimate"; \
+	$(MAKE) frees-unit || failed="$$failed frees-unit"; \
+	$(MAKE) recovery-bench || failed="$$failed recovery-bench"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # the committed [frozen] except list against the ECO's removed and resized cells
@@ -109,14 +112,15 @@ check-frozen-except:
 final: eco
 	$(ECO_MAKE) check-views
 
-# continuous integration in five groups that share no build folder, so that .ci/run can take them
+# continuous integration in six groups that share no build folder, so that .ci/run can take them
 # side by side and time each target
-CI_GROUPS := release grade power narrow fast
+CI_GROUPS := release grade power narrow fast cases
 CI_TARGETS_release := model-test ci-bench ci-eco-bench synth place equivalence early check-floorplan
 CI_TARGETS_grade := grade-model-test ci-grade-bench grade-place grade-equivalence grade-early grade-check-floorplan
 CI_TARGETS_power := ci-power-bench power-place power-equivalence power-early power-check-floorplan
 CI_TARGETS_narrow := ci-narrow-bench narrow-place narrow-equivalence narrow-early narrow-check-floorplan
 CI_TARGETS_fast := ci-fast-bench fast-place fast-equivalence fast-early fast-check-floorplan
+CI_TARGETS_cases := frees-unit recovery-bench
 CI_TARGETS := $(foreach group,$(CI_GROUPS),$(CI_TARGETS_$(group)))
 CI_CHECKS := lock,design,bench,mutants,coverage
 CI_ECO_CHECKS := lock,design,bench,mutants
@@ -139,7 +143,7 @@ ci-eco-bench: eco-src
 	signoff run $(ECO_CONFIG) --only $(CI_ECO_CHECKS) --out build/signoff/$(TOP)_$(ECO_NAME).ci -j $(THREADS)
 
 clean:
-	rm -rf $(BUILD) $(KIT_DIR) $(ECO_DIR) $(GRADE_DIR) $(POWER_DIR) $(NARROW_DIR) $(FAST_DIR)
+	rm -rf $(BUILD) $(KIT_DIR) $(ECO_DIR) $(GRADE_DIR) $(POWER_DIR) $(NARROW_DIR) $(FAST_DIR) $(CASES_DIR)
 
 # unit benches of the lane and the copier side
 .PHONY: unit
@@ -571,12 +575,23 @@ CASES_2_1 := $(CASES_DIR)/2_1/src
 RECOVERY_JOBS ?= $(THREADS)
 
 ifndef ECO_INNER
-.PHONY: cases-src frees-unit
+.PHONY: cases-src recovery-bench frees-unit
 $(eval $(call patched_sources,$(CASES_1_1),$(ECO_PATCHES) $(RECOVERY_PATCHES) $(FREES_PATCHES)))
 $(eval $(call patched_sources,$(CASES_2_1),$(ECO_PATCHES) $(GRADE_PATCHES) $(POWER_PATCHES) $(FAST_PATCHES) \
   $(RECOVERY_PATCHES) $(FREES_PATCHES)))
 
 cases-src: $(CASES_1_1)/applied $(CASES_2_1)/applied
+
+# the recovery runs of both copies at both periods, each set JOBS runs at a time
+RECOVERY_PERIODS := 1.25 1.0
+recovery-bench: cases-src
+	@status=0; \
+	for copy in 1_1 2_1; do for period in $(RECOVERY_PERIODS); do \
+	  echo "== recovery on the $$copy copy at $$period ns"; \
+	  (cd $(CASES_DIR)/$$copy/src && BUILD=$(abspath $(CASES_DIR))/$$copy/recovery PERIOD_NS=$$period \
+	    JOBS=$(RECOVERY_JOBS) tb/run_recovery.sh) || status=1; \
+	done; done; \
+	exit $$status
 
 # the copier's unit benches, close frees included, on both copies
 frees-unit: cases-src

@@ -88,10 +88,11 @@ SR-1  serious   A read R parks behind a queued write W to   Already handled: a r
                 and its stream was freed. R has no stream,  its passed bit set, and a stream is   completed with the queue held)
                 so its passed bit could never latch.        freed only when no request parking
                                                             on it is unpassed.
-SR-2  serious   After a core reset in a migration no        The specification states when a       none: specification only
-                single resume point describes eight partly  resume point is valid, and that the
-                copied stripes, and resuming loses writes.  stripes in flight are lost to the
-                                                            engine after a core reset.
+SR-2  serious   After a core reset in a migration no        The specification states when a       ``bad_resume`` and ``narrow_reload``
+                single resume point describes eight partly  resume point is valid, and that the   report lost lines (run 36); the
+                copied stripes, and resuming loses writes.  stripes in flight are lost to the     recovery cases read every written line
+                                                            engine after a core reset, and since  back after the reload and resume
+                                                            run 36 which stripes to reload.
 SR-3  serious   After a core reset the lanes accept         Fixed after the freeze: both request  ``resets`` (core reset alone in two-way
                 requests in two-way mode although memory    readies stay low after a core reset   memory, in migrate mode and after a
                 may be in the modulo-3 layout. A read of    until the first CONTROL write reaches completed migration, and both resets, with
@@ -109,11 +110,11 @@ SR-4  minor     Valid and ready fall asynchronously with    Fixed after the free
 SR-5  fatal     Lines 0 and 1 are their own M, so their     Fixed: neither wait applies to lines  ``start_zero`` (start at line 0 with
                 writes wait for themselves, or for steady   0 and 1 (5f1fa67).                    line 0, then line 1, read every cycle)
                 reads of the line, and the copy stalls.
-SR-6  serious   Found while testing SR-3: after a core      Specification: the recovery sequence  none: specification only; ``resets``
-                reset during a migration, two-way and fill  is stated, and the controller must    offers only lines at or above the resume
-                modes route lines below the resume point by hold every request but the reload's   point before the restart
-                the old map, though they are in the new     from the core reset until STATUS
-                map, so a request waiting at the mesh stop  shows migrate mode. No RTL change.
+SR-6  serious   Found while testing SR-3: after a core      Specification: the recovery sequence  the recovery cases of run 36 hold
+                reset during a migration, two-way and fill  is stated, and the controller must    requests below, inside and above the
+                modes route lines below the resume point by hold every request but the reload's   stripes in flight and release them in
+                the old map, though they are in the new     from the core reset until STATUS      migrate mode with no misroute;
+                map, so a request waiting at the mesh stop  shows migrate mode. No RTL change.    ``early_release`` reports the misroute
                 for such a line is misrouted once CONTROL
                 opens the lanes.
 ===== ========= =========================================== ===================================== ==========================================
@@ -130,19 +131,19 @@ RR-1  none      A CONTROL write applied just before a core  No fault: after a re
                 applied again after the reset, with RESUME  request that is already high, and
                 0.                                          takes a new one only after seeing the
                                                             request low.
-RR-2  fatal     After a core reset in migrate mode, STATUS  Specification: the wait is for        none: specification only
-                keeps showing migrate mode until the core's migrate mode in a STATUS read sent at
-                first mode change, so a controller waiting  least 24 ring cycles after the
-                for migrate mode releases traffic during    starting CONTROL write. STATUS keeps
-                the recovery.                               the stripe that the recovery needs.
+RR-2  fatal     After a core reset in migrate mode, STATUS  Specification: the wait is for        ``early_release`` (run 36): released on
+                keeps showing migrate mode until the core's migrate mode in a STATUS read sent at the stale STATUS, the held reads are
+                first mode change, so a controller waiting  least 24 ring cycles after the        misrouted; the recovery cases read
+                for migrate mode releases traffic during    starting CONTROL write. STATUS keeps  STATUS exactly at the bound, with the
+                the recovery.                               the stripe that the recovery needs.   write's arrival swept across a cycle
 RR-3  serious   At power-up with each pin held only for its Specification: at power-up both pins  ``resets``, ``ring_resets`` and every
                 own minimum, the core leaves reset while    are low together for at least 6       run's power-up hold both pins for 6 ring
                 the ring's registers are still unknown, and ``clk_ring`` cycles with both clocks  cycles
                 unknown settings can cross as the first     running.
                 CONTROL write.
-RR-4  minor     After a core reset the ring reads back PACE Specification and the integration     none: specification only
-                and RESUME values that the core no longer   notes' sequences: PACE is written
-                uses.                                       again after a core reset.
+RR-4  minor     After a core reset the ring reads back PACE Specification and the integration     ``stale_pace`` (run 36) reports PACE
+                and RESUME values that the core no longer   notes' sequences: PACE is written     16's rate against PACE 12 read back;
+                uses.                                       again after a core reset.             the recovery cases copy at PACE 12
 ===== ========= =========================================== ===================================== ==========================================
 
 Release 1.1 changes the stream free (interface, Copier): lane requests no

@@ -355,8 +355,9 @@ ring does not resend its registers after a core reset, so no start can reach
 the core without a write from software. The ring keeps its registers, so PACE
 and RESUME then read the values last written while the core runs at PACE 16
 and RESUME 0 until they are written again. STATUS keeps the last value that
-the core reported, which shows the lowest incomplete stripe at the reset, until
-the core reports again. Every core reset, power-up with both pins included, is
+the core reported until the core reports again. That value shows the core as
+it was up to 12 ring cycles before the reset, so its stripe can be lower than
+the lowest incomplete stripe at the reset. Every core reset, power-up with both pins included, is
 followed by this CONTROL write before traffic.
 
 A ring reset alone returns the ring registers to their reset values and drops
@@ -370,19 +371,30 @@ RESUME is valid only when every line below it is in the new map and every line
 at or above it is in the old map. That holds for a new migration (RESUME 0). A
 core reset during a migration with stripes in flight leaves no such point:
 lines of those stripes that were copied and then written through the new map,
-and lines not yet copied, both exist. The memory contents of the stripes at or
-above STATUS's lowest incomplete stripe are then lost to the engine, and
+and lines not yet copied, both exist. The memory contents of the stripes that
+had started and were incomplete at the reset are then lost to the engine, and
 software must reload them and start again from a valid resume point. Before a
 start, requests to lines below the resume point use the old map, so software
 must not send any.
+
+Software knows only the stripe k that STATUS shows. Every stripe below k is
+complete. Stripe s starts only after every stripe below min(s,
+ceil(2(s+1)/3)) is complete, so with stripe k incomplete no stripe above
+max(k, floor(3k/2) - 1) has started. STATUS can show the core as it was up to
+12 ring cycles before the reset, and starts lie 64 or more ``clk_core`` cycles
+apart, so at most two more stripes can have started in that time. The stripes
+to reload are therefore k to min(32767, max(k, floor(3k/2) - 1) + 2), and every
+stripe above them is untouched in the old map. The range is largest at k =
+21,844, with 10,924 stripes (85 GiB).
 
 No mode describes memory between such a core reset and the end of the resumed
 migration's fill: the lines below the lowest incomplete stripe are in the new
 map, while two-way and fill modes route every line by the old map. The
 recovery is therefore CONTROL with ``three`` clear, the reload of the stripes
-at and above the lowest incomplete stripe through the block in the old map,
-RESUME at that stripe's first line, and CONTROL with ``three`` and ``start``
-set, with PACE written again if it is not 16. STATUS shows the mode before the
+above through the block in the old map, RESUME at stripe k's first line, and
+CONTROL with ``three`` and ``start`` set, with PACE written again if it is not
+16. Software takes stripe k from a STATUS read before the start, because a read
+just after the start can show fill mode with stripe 0. STATUS shows the mode before the
 reset until the core's first mode change, so the controller must hold every
 other request at the mesh stop from the core reset until STATUS shows migrate
 mode in a read frame whose header reaches the block at least 24 ring cycles

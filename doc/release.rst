@@ -721,14 +721,16 @@ Open items and estimates, as of release 3.0 (release 4.0 adds its own above):
   windows.
 - After a core reset during a migration no mode describes memory until the
   resumed migration's fill ends, so the controller must hold the mesh stop's
-  requests, other than the reload, until then (design review SR-6 and RR-2).
-- The stream-free bound is judged at the ports, where a free up to about 25
-  cycles late would pass; the exact free cycle was seen only by a probe.
-  Four stripes completing close together are out of reach of the bench, so
-  the four-stripe case reads one just-completed and three complete stripes.
-  A command ready low before the completing transfer (design review ER-5) is
-  covered by the specification's condition, not by a test. The pipeline
-  model cannot reach a held L1, which the bench covers.
+  requests, other than the reload, until then (design review SR-6 and RR-2),
+  and reload stripes k to min(32767, max(k, floor(3k/2) - 1) + 2). Run 36 ran
+  the sequence in simulation on releases 1.1 and 2.1; a metastable crossing, a
+  reset during the reload and a completed migration below stripe 32766 were
+  not simulated.
+- The top-level bench judges the stream free at the ports, where a free up to
+  about 25 cycles late would pass. The copier's unit bench judges it at the
+  copier's own signal, with four close completions and a command ready low
+  before the completing transfer (design review ER-5), in run 37. The
+  pipeline model cannot reach a held L1, which the bench covers.
 - Mutant survivors and the parts of the protocol that the model check leaves
   out are listed in doc/verification.rst and doc/model_check.rst.
 - The block needs the controller's M8 straps at 21.6 um or closer, as the

@@ -546,6 +546,97 @@ fast-checks``. No RTL patch was written, so the netlist's equivalence to the
 copy's RTL is equivalence to release 2.1's RTL. The model checks were not run
 again; the copy's models are release 1.1's.
 
+Recovery after a core reset
+---------------------------
+
+``eco/recovery/tb_recovery.patch`` adds the recovery sequence of
+:doc:`integration` to the top-level bench as ten cases of their own
+(``tb/cre_tb_recovery.sv``, run by ``tb/run_recovery.sh``), written from the
+specification and the integration notes. ``make recovery-bench`` applies it to
+copies of release 1.1's and release 2.1's sources and runs every case on both
+at 1.25 ns and at 1.000 ns, since the ring-to-core ratio sets the 24-ring-cycle
+wait. The twelve runs of the bench are untouched.
+
+In each case the bench acts as controller software. The mesh stop holds every
+request from the fall of the reset pin, requests to lines below, inside and
+above the stripes in flight among them. The bench writes CONTROL = 0, takes k
+from STATUS, reloads stripes k to min(32767, max(k, floor(3k/2) - 1) + 2)
+through the lanes in two-way mode, writes PACE again (12 before the reset),
+RESUME at stripe k's first line and CONTROL = 3, and sends a STATUS read whose
+header reaches the block exactly 24 ring cycles after the CONTROL frame's end,
+then polls until migrate mode and releases the held requests with traffic on.
+
+A shadow of the channels' contents holds the layout of every line the bench
+touches. Unlike the arbiter model, which lays memory out again at a core
+reset, the shadow keeps what the copier and the lanes left. A lane write that lands off the line's
+layout is a misroute, except the reload's writes, which make the old map the
+layout. A read must go to the layout, or to the old copy if it entered before
+the copy passed its line. A copier move that carries a value other than the
+line's last written one is a lost line. At the end every written line is read
+back through the block against its last written value. Lane writes still
+inside the block at the reset are lost with the pipeline, as the
+specification states, and the scoreboard keeps the line's previous value. The
+copier's reads are held to the bucket of the PACE that the ring reads back.
+
+================= ===============================================================
+case              contents
+================= ===============================================================
+``streams``       eight streams (stripes 16 to 23) with write data held so that
+                  copy windows stay open, writes parked on both lanes and landing;
+                  k = 16 at the start rule's bound; reload of stripes 16 to 25,
+                  1,310,720 lines; read back in migrate mode
+``last_write``    the last line of stripe 32766 with its write command taken and
+                  no data; completed and read back in three-way mode
+``last_done``     the reset pin falling 1.5 cycles after that line's last beat
+``queue_full``    lane 0's hold queue full (22 parked) with its command ready low
+``crossing_a``,   five recoveries each, the ring clock's phase moved before each
+``crossing_b``    starting CONTROL write so that it arrives at ten points across
+                  one core cycle; read back in migrate mode
+``early_release`` expects a misroute: the held requests released at the first
+                  STATUS that shows migrate mode, the stale one (design review
+                  RR-2)
+``stale_pace``    expects PACE 16's rate: PACE not written again (RR-4)
+``bad_resume``    expects lost lines: RESUME at the old resume point (SR-2)
+``narrow_reload`` expects lost lines: the reload stops one stripe short of the
+                  start rule's bound
+================= ===============================================================
+
+A case that expects a failure passes only when the bench reports that failure,
+and with the fault removed each one ended ``BENCH FAIL``. In run 36 all forty
+runs passed, with the same figures on both copies at each period. No positive
+case failed on the released RTL. The runs showed two statements of the
+documents to be wrong, now corrected:
+
+===== ============================================= ==============================
+id    finding                                       outcome
+===== ============================================= ==============================
+R1    ``last_done``: after the reset STATUS showed  :doc:`interface`, Resets: the
+      stripe 32766 while 32767 was the lowest       value can be up to 12 ring
+      incomplete stripe; the specification said     cycles old, and the reload
+      STATUS shows the lowest incomplete stripe at  range takes two more stripes
+      the reset
+R2    the integration notes asked for a reload of   the range is stated from the
+      the stripes at and above k, every stripe to   start rule, with its cost
+      32767, and counted the 24 ring cycles from
+      the CONTROL write rather than to the read's
+      header
+R3    a STATUS read just after the start showed     software takes k before the
+      fill mode with stripe 0                       start
+===== ============================================= ==============================
+
+Left out: a metastable one-cycle-late sample in the crossing (the RTL has no
+delays, so the sweep moves the arrival in time but gives one outcome a phase);
+a second reset during the reload, a reset in fill mode and a ring reset during
+the recovery; completion of a migration below stripe 32766, which is too slow
+to simulate. On this RTL the 24-ring-cycle wait has slack (the earliest read
+after the start, at 9 cycles, already shows fill mode), so ``early_release``
+catches a release on the stale STATUS from before the start, the case of
+design review RR-2. The two extra stripes of the range were never needed on
+this RTL and rest on the specification's 12-ring-cycle age. The shadow knows
+only lines the bench touched. A probe outside the patch saw request ready stay
+high through the fill with idle lanes, where the specification lists one low
+cycle for each row write; no check covers it. The cases run in Verilator only.
+
 Stream frees in the copier's unit bench
 ---------------------------------------
 
@@ -638,6 +729,10 @@ changed points of the ECO (``tools/``)         the patched netlist against itsel
                                                250 ps
 ``make check-fast-lef``                        release 3.0's LEF against release 1.1's: they differ at byte
                                                201, line 12
+``tb/run_recovery.sh`` and its expecting      each expecting case with its fault removed (no misroute, rate
+cases                                          or lost line detected); a case past its time limit; an unknown
+                                               case; the STATUS read placed before the start and the STATUS
+                                               age set to 0 (run 36)
 copier unit cases of ``eco/frees``             each bound tightened by one cycle; the free dated a cycle early
                                                or late; a pending bit held high (never freed); the low cycles
                                                left uncounted; the close case without its bucket-emptying

@@ -89,6 +89,13 @@ Closed:
   taking 716 s; on 4b63661 it passed in 1,193 s at two threads a group beside
   a `make signoff` run.
 
+- The recovery after a core reset in a migration (run 36) and the stream
+  frees at the copier's own signal, four close completions and design review
+  ER-5 among them (run 37), passed on releases 1.1 and 2.1; no run failed on
+  released RTL. Run 36 corrected two statements of the specification and the
+  integration notes (the age of STATUS at a reset and the reload range). Both
+  join CI and `make signoff`.
+
 The record of each run is in [runs/](runs/README.rst).
 
 Open or resting on estimates (the full list is in
@@ -110,8 +117,11 @@ Open or resting on estimates (the full list is in
 - The model checks were not run again on the copies of releases 3.0 and 4.0,
   whose models are release 1.1's.
 - After a core reset during a migration the controller must hold the mesh
-  stop's requests until the resumed migration's fill ends (design review SR-6
-  and RR-2).
+  stop's requests and reload stripes k to min(32767, max(k, floor(3k/2) - 1)
+  + 2), where k is STATUS's stripe (up to 10,924 stripes), before it resumes. Run 36 ran that sequence in
+  simulation on releases 1.1 and 2.1 at 1.25 and 1.000 ns; a metastable
+  crossing, a reset during the reload and a completed migration below stripe
+  32766 were not simulated.
 - The congestion maps are OpenROAD's global router's reading of the placed
   DEFs, not the flow's router's.
 
