@@ -44,10 +44,10 @@ Each release builds from this tree, and from its own tag:
      - 900 MHz
      - ``make narrow``
      - ``make narrow-checks``, ``signoff run signoff/cre_900_narrow.toml``, ``make narrow-macro-estimate``
-   * - 4.0 (```v4.0```)
+   * - 4.0 (``v4.0``)
      - 1 GHz
-     - ```make fast```
-     - ```make fast-checks````, ````signoff run signoff/cre_1000.toml````, ````make fast-macro-estimate```
+     - ``make fast``
+     - ``make fast-checks``, ``signoff run signoff/cre_1000.toml``, ``make fast-macro-estimate``
 
 ``make signoff`` builds all six from a clean tree in that order and runs every
 own check and the sign-off command on each.
@@ -62,20 +62,26 @@ Commands
    * - command
      - what it does
    * - ``.ci/run``
-     - the test command: bench and lock checks of every release, mutants of releases 1.0 to 2.1 and 4.0, coverage of releases 1.0, 2.0, 2.1 and 4.0, synthesis, placement, equivalence, early sign-off and floorplan check of releases 1.0, 2.0, 2.1, 3.0 and 4.0, five groups side by side
+     - the test command: bench and lock checks of every release, mutants of releases 1.0 to 2.1 and 4.0, coverage of releases 1.0, 2.0, 2.1 and 4.0, synthesis, placement, equivalence, early sign-off and floorplan check of releases 1.0, 2.0, 2.1, 3.0 and 4.0, the copier's unit cases and the recovery runs, six groups side by side
    * - ``make signoff``
-     - everything from a clean tree: release 1.0 to GDS with its own checks and sign-off, then the ECO, then the 900 MHz grade, then releases 2.1, 3.0 and 4.0, each with its own checks and sign-off
-   * - ```make fast````, ````make fast-checks```
-     - release 4.0 from its synthesis to its hand-off views, and its own checks (those of release 2.1, the assertion test on its own copy, and its LEF against release 1.1's, ```make check-fast-lef```)
-   * - ```make fast-cts-trial````, ````make fast-paths````, ````make fast-picture````, ````make fast-congestion```
-     - release 4.0's clock-tree trial (latest register and latest macro clock pin apart; ```TRIAL_STAGE=5_eco```` for the routed layout), its worst placed paths (````PATH_ENDPOINTS```` names a file of endpoints to read as well), the layout picture (````runs/layout_1000.png````) and the congestion map (````runs/congestion_1000.png```)
-   * - ```make fast-bench````, ````make ci-fast-bench````, ````make fast-assertions```
+     - everything from a clean tree: release 1.0 to GDS with its own checks and sign-off, then the ECO, then the 900 MHz grade, then releases 2.1, 3.0 and 4.0, each with its own checks and sign-off, then the copier's unit cases and the recovery runs
+   * - ``make recovery-bench``
+     - the recovery cases after a core reset (``eco/recovery``) on copies of release 1.1's and release 2.1's sources (``build/cases``), at 1.25 and 1.000 ns, ``RECOVERY_JOBS`` at a time (``THREADS`` unless set); one copy, period or case by hand: ``BUILD=DIR PERIOD_NS=P JOBS=N tb/run_recovery.sh [CASE ...]`` in the copy
+   * - ``make frees-unit``
+     - the copier's and ring's unit benches with the stream-free cases of ``eco/frees`` on the same two copies, in the simulator and Verilator
+   * - ``PORT_REFERENCE_ON_WIRES=1``
+     - a make setting for a later release: every layout stage reads its constraints again once its wires are in, so that port delays take the same reference register as sign-off (run 35); no release sets it
+   * - ``make fast``, ``make fast-checks``
+     - release 4.0 from its synthesis to its hand-off views, and its own checks (those of release 2.1, the assertion test on its own copy, and its LEF against release 1.1's, ``make check-fast-lef``)
+   * - ``make fast-cts-trial``, ``make fast-paths``, ``make fast-picture``, ``make fast-congestion``
+     - release 4.0's clock-tree trial (latest register and latest macro clock pin apart; ``TRIAL_STAGE=5_eco`` for the routed layout), its worst placed paths (``PATH_ENDPOINTS`` names a file of endpoints to read as well), the layout picture (``runs/layout_1000.png``) and the congestion map (``runs/congestion_1000.png``)
+   * - ``make fast-bench``, ``make ci-fast-bench``, ``make fast-assertions``
      - the testbench on release 4.0's copy at 1.0 ns; the sign-off command's lock, design, bench, mutant and coverage checks on it; the assertion test on its copy
-   * - ```make fast-macro-estimate```
+   * - ``make fast-macro-estimate``
      - release 4.0's power by unit and class and the access-weighted macro estimate at 3.75 mW a macro, from its sign-off run
-   * - ```make fast FAST_DIR=build/cre_1000_first FAST_TREE_SETTINGS= FAST_REPAIR_STEPS=port_paths.tcl```
+   * - ``make fast FAST_DIR=build/cre_1000_first FAST_TREE_SETTINGS= FAST_REPAIR_STEPS=port_paths.tcl``
      - release 4.0's first layout of run 33, with release 2.1's tree and steps, in a folder of its own
-   * - ```make fast-do TARGET=...```
+   * - ``make fast-do TARGET=...``
      - any target of the layout include in release 4.0's build, with its settings
    * - ``make narrow``, ``make narrow-checks``
      - release 3.0 from its synthesis to its hand-off views, and its own checks (those of release 2.1, the assertion test on its own copy included, with its own aspect and settings); ``make narrow-checks`` also builds release 2.1's final DEF, which the sign-off command's frozen check of release 3.0 reads
@@ -126,9 +132,10 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` installs the system packages it uses, checks that the tools are
-on the path, builds the kit view and runs five groups side by side, each at
-``THREADS`` (the machine's cores over five, at least 2): release 1.0 and 1.1,
-the 900 MHz grade (release 2.0), release 2.1, release 3.0 and release 4.0.
+on the path, builds the kit view and runs six groups side by side, each at
+``THREADS`` (the machine's cores over six, at least 2): release 1.0 and 1.1,
+the 900 MHz grade (release 2.0), release 2.1, release 3.0, release 4.0, and
+the bench cases (``make frees-unit`` and ``make recovery-bench``).
 Each group runs the sign-off command's lock, design and bench checks (with
 mutants and coverage where the group's sources or bench are its own), the
 flow through global placement, the equivalence check of the placed netlist,
@@ -153,7 +160,7 @@ Repository
    * - ``constraints/``
      - functional and shift-mode constraints of 800 MHz, of the 900 MHz grade and of the 1 GHz grade
    * - ``flow/``
-     - floorplan, power grid, scan, placement, clock tree (and release 2.1's, with gated macros), routing, repair, functional ECO and view scripts; the grade's reset branches and release 1.1's pin list; in ``flow/narrow``, release 3.0's outline settings and pin script; in ```flow/fast```, release 4.0's tree settings and output-path step
+     - floorplan, power grid, scan, placement, clock tree (and release 2.1's, with gated macros), routing, repair, functional ECO and view scripts; the grade's reset branches and release 1.1's pin list; in ``flow/narrow``, release 3.0's outline settings and pin script; in ``flow/fast``, release 4.0's tree settings and output-path step; ``flow/port_reference.tcl``, the port-reference setting of later releases
    * - ``scripts/``
      - kit view, own checks (scan flush, reset, floorplan, layout, views, feed points, withdrawn shape, frozen pins), pin table and list, power breakdown and macro estimate, congestion summary
    * - ``tools/``
@@ -161,7 +168,7 @@ Repository
    * - ``signoff/``
      - sign-off configurations of releases 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0, the specification's locked limits, open items
    * - ``eco/``
-     - release 1.1's patches of the RTL, testbench and model, and its design description; in ``eco/900``, the grade's bench patches and design description; in ``eco/900_power``, release 2.1's RTL patches and design description; in ``eco/900_narrow``, release 3.0's design description; in ```eco/1000```, release 4.0's bench patch and design description
+     - release 1.1's patches of the RTL, testbench and model, and its design description; in ``eco/900``, the grade's bench patches and design description; in ``eco/900_power``, release 2.1's RTL patches and design description; in ``eco/900_narrow``, release 3.0's design description; in ``eco/1000``, release 4.0's bench patch and design description; in ``eco/recovery`` and ``eco/frees``, the bench patches of the recovery cases and of the copier's unit cases
    * - ``doc/``
      - the plan, interface, integration notes, release notes, this build page, design review, verification and model check
    * - ``runs/``
