@@ -132,10 +132,12 @@ RR-1  none      A CONTROL write applied just before a core  No fault: after a re
                 0.                                          takes a new one only after seeing the
                                                             request low.
 RR-2  fatal     After a core reset in migrate mode, STATUS  Specification: the wait is for        ``early_release`` (run 36): released on
-                keeps showing migrate mode until the core's migrate mode in a STATUS read sent at the stale STATUS, the held reads are
-                first mode change, so a controller waiting  least 24 ring cycles after the        misrouted; the recovery cases read
-                for migrate mode releases traffic during    starting CONTROL write. STATUS keeps  STATUS exactly at the bound, with the
-                the recovery.                               the stripe that the recovery needs.   write's arrival swept across a cycle
+                keeps showing migrate mode until the core's migrate (or three-way) mode in a      the stale STATUS, the held reads are
+                first mode change, so a controller waiting  STATUS read whose header reaches the  misrouted; the recovery cases read
+                for migrate mode releases traffic during    block at least 24 ring cycles after   STATUS exactly at the bound, with the
+                the recovery.                               the starting CONTROL frame ended.     write's arrival swept across a cycle
+                                                            STATUS keeps the stripe that the
+                                                            recovery needs.
 RR-3  serious   At power-up with each pin held only for its Specification: at power-up both pins  ``resets``, ``ring_resets`` and every
                 own minimum, the core leaves reset while    are low together for at least 6       run's power-up hold both pins for 6 ring
                 the ring's registers are still unknown, and ``clk_ring`` cycles with both clocks  cycles

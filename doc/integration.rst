@@ -319,30 +319,47 @@ new map, or after a core reset
 once migrated
 back to two channels             CONTROL = 0 in three-way mode
 resume after a core reset in a   the mesh stop holds every request but the reload's from
-migration                        the reset; CONTROL = 0; read STATUS for its stripe k;
-                                 reload stripes k to min(32767, max(k, floor(3k/2) - 1) + 2)
+migration                        the reset; CONTROL = 0; k from STATUS (below); reload
+                                 stripes k to min(32767, max(k, floor(3k/2) - 1) + 2)
                                  through the block; PACE again if it reads back other than
                                  16; RESUME = k x 131,072; CONTROL = 3; release the held
-                                 requests once STATUS shows mode 2 in a read frame whose
-                                 header reaches the block 24 ring cycles or more after the
-                                 CONTROL frame's last bit (a frame that starts 17 or more
-                                 ring cycles after it)
+                                 requests once STATUS shows mode 2 or 3 in a read frame
+                                 whose header reaches the block 24 ring cycles or more
+                                 after the CONTROL = 3 frame's last bit (a frame that
+                                 starts 17 or more ring cycles after it)
 copy rate                        PACE at any time, in bytes a cycle, at most 16 (12.8 GB/s)
 ================================ ==========================================================
 
 A write reaches the core within 12 ring cycles after its frame ends. After a
 core reset the core runs at PACE 16 and RESUME 0 while the ring reads back the
 values last written, so software writes PACE again where it is not 16.
+Software must start a migration only from a valid resume point (every line
+below RESUME in the new map and every line at or above it in the old map):
+started otherwise, for memory already in the modulo-3 layout for example, the
+copier would copy old-map lines over newer data.
+
+After a core reset in a migration, software takes k from STATUS while it
+shows migrate mode. CONTROL = 0 changes no mode after a core reset, so STATUS
+keeps its value until the start. If STATUS shows fill mode, the reset came
+during the fill of a migration, no stripe has been copied since its start, and
+k is the stripe of RESUME as the ring reads it back (RESUME[31:17]). Mode 0
+means that no migration was running, and mode 3 that it had completed, which
+take the power-up and the modulo-3 rows of the table.
 
 The reload range follows from the copier's start rule and from the age of
 STATUS, which can show the core up to 12 ring cycles before the reset
-(:doc:`interface`, Resets). The reload writes 131,072 lines a stripe at two a
-cycle, 65,536 ``clk_core`` cycles a stripe: 10 stripes and 0.8 ms at 800 MHz
-for k = 16, and at most 10,924 stripes (85 GiB, 0.9 s at 800 MHz) for k =
+(:doc:`interface`, Resets). The reload data must come from a copy outside this
+memory: two-way mode cannot reach the stripes of the range that had been
+copied. The reload writes 131,072 lines a stripe at two a cycle at best,
+65,536 ``clk_core`` cycles a stripe, so it takes at least 0.8 ms at 800 MHz
+for k = 16 (10 stripes) and at least 0.9 s at 800 MHz (0.8 s at 900 MHz,
+0.72 s at 1 GHz) for the largest range, 10,924 stripes (85 GiB) at k =
 21,844. The resumed migration then copies the reloaded stripes again at the
-PACE rate. This sequence was run at 1.25 and 1.000 ns on releases 1.1 and 2.1,
-with the reset in each of the stated start states and the starting write's
-arrival swept across a core cycle (:doc:`verification`, Recovery after a core
-reset). Software
-must not write CONTROL = 3 for memory that is already in the modulo-3 layout,
-because the copier would copy old-map lines over newer data.
+PACE rate.
+
+This sequence was run at 1.25 and 1.000 ns on releases 1.1 and 2.1, with the
+reset in each of the stated start states and the starting write's arrival
+swept across a core cycle (:doc:`verification`, Recovery after a core reset).
+Not run: a metastable sample in the crossing, a reset during the reload, a
+ring reset during the recovery, and a case that needs the two stripes that the
+range adds for the age of STATUS.

@@ -349,15 +349,19 @@ modulo-3 (migration completed)   ``three`` set, ``start`` clear
 ================================ ====================================
 
 A write with ``three`` and ``start`` set starts a new migration from RESUME.
-Software must not write it for memory that is already in the modulo-3 layout,
-because the copier would then copy lines in the old map over newer data. The
+Software must write it only when RESUME is a valid resume point (below), and
+so never for memory that is already wholly in the modulo-3 layout, because the
+copier would then copy lines in the old map over newer data. The
 ring does not resend its registers after a core reset, so no start can reach
 the core without a write from software. The ring keeps its registers, so PACE
 and RESUME then read the values last written while the core runs at PACE 16
 and RESUME 0 until they are written again. STATUS keeps the last value that
 the core reported until the core reports again. That value shows the core as
 it was up to 12 ring cycles before the reset, so its stripe can be lower than
-the lowest incomplete stripe at the reset. Every core reset, power-up with both pins included, is
+the lowest incomplete stripe at the reset. A CONTROL write with ``three``
+clear after a core reset changes no mode, so STATUS keeps that value until a
+start. Its stripe counts a stripe complete once C reaches the stripe's end, as
+the start rule does. Every core reset, power-up with both pins included, is
 followed by this CONTROL write before traffic.
 
 A ring reset alone returns the ring registers to their reset values and drops
@@ -377,28 +381,34 @@ software must reload them and start again from a valid resume point. Before a
 start, requests to lines below the resume point use the old map, so software
 must not send any.
 
-Software knows only the stripe k that STATUS shows. Every stripe below k is
-complete. Stripe s starts only after every stripe below min(s,
+Software knows only the stripe k that STATUS shows in migrate mode. Every
+stripe below k is complete. If STATUS shows fill mode, the reset came during a
+migration's fill, no stripe has been copied since its start, and k is the
+stripe of the RESUME that the ring reads back (a read just after the start can
+show fill mode with stripe 0). Stripe s starts only after every stripe below min(s,
 ceil(2(s+1)/3)) is complete, so with stripe k incomplete no stripe above
 max(k, floor(3k/2) - 1) has started. STATUS can show the core as it was up to
 12 ring cycles before the reset, and starts lie 64 or more ``clk_core`` cycles
-apart, so at most two more stripes can have started in that time. The stripes
+apart, so at most two more stripes can have started in that time (12 ring
+cycles and the reset's 3 synchronizer cycles are under 128 ``clk_core`` cycles
+up to 1 GHz). The stripes
 to reload are therefore k to min(32767, max(k, floor(3k/2) - 1) + 2), and every
 stripe above them is untouched in the old map. The range is largest at k =
 21,844, with 10,924 stripes (85 GiB).
 
 No mode describes memory between such a core reset and the end of the resumed
-migration's fill: the lines below the lowest incomplete stripe are in the new
-map, while two-way and fill modes route every line by the old map. The
-recovery is therefore CONTROL with ``three`` clear, the reload of the stripes
-above through the block in the old map, RESUME at stripe k's first line, and
-CONTROL with ``three`` and ``start`` set, with PACE written again if it is not
-16. Software takes stripe k from a STATUS read before the start, because a read
-just after the start can show fill mode with stripe 0. STATUS shows the mode before the
-reset until the core's first mode change, so the controller must hold every
-other request at the mesh stop from the core reset until STATUS shows migrate
-mode in a read frame whose header reaches the block at least 24 ring cycles
-after the starting CONTROL frame ended.
+migration's fill: the lines below stripe k are in the new map, while two-way
+and fill modes route every line by the old map. The recovery is therefore
+CONTROL with ``three`` clear, the reload of stripes k to min(32767, max(k,
+floor(3k/2) - 1) + 2) through the block in the old map, RESUME at stripe k's
+first line, and CONTROL with ``three`` and ``start`` set, with PACE written
+again if it is not 16. Software takes k from a STATUS read before the start.
+STATUS shows the mode before the reset until the core's first mode change, so
+the controller must hold every other request at the mesh stop from the core
+reset until STATUS shows migrate or three-way mode in a read frame whose
+header reaches the block at least 24 ring cycles after the starting CONTROL
+frame ended. A migration that resumes at the last stripe can reach three-way
+mode before such a read.
 
 Scan
 ----

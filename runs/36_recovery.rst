@@ -42,7 +42,7 @@ against PACE 12. Each expecting case reported its failure (from the 2.1 copy at
    early_release   DETECTED cycle 7160: misroute: lane 0 read of line 0444b5ce (stripe 546 offset 0000b5ce) from west cycle 7154 went to channel 0 address 02225ae7, the old map, while the line is in the new map
    stale_pace      the copier reads at 15.97 bytes a cycle, the rate of PACE 16, while PACE reads back 12, and 204 reads overran its bucket
    bad_resume      DETECTED cycle 80426: lost: lane 0 read of line fffe09ba ... went to channel 2 address 5554ade8, the new map, and found 1e000000fffe09ba, last written c500000000001042
-   narrow_reload   NOTE range: stripe 5 was read before the reset, above the reload's last stripe 4
+   narrow_reload   DETECTED cycle 75438: lost: the copier moved line 000a0000 (stripe 5 offset 00000000) to the new map with 1e000000000a0000, last written c5000000000009f2
 
 Findings
 --------
@@ -68,5 +68,5 @@ The crossing sweep moves the write's arrival across a core cycle, but with no
 delays in the RTL each point has one outcome and a metastable late sample is
 not simulated. The two extra stripes of the reload range were never needed on
 this RTL. A reset during the reload, in fill mode, or with a ring reset, and a
-completed migration below stripe 32766, were not run. The simulator was not
-run on these cases.
+completed migration below stripe 32766, were not run. The cases ran in
+Verilator only, not in the four-state simulator.
