@@ -115,10 +115,11 @@ final: eco
 # continuous integration in six groups that share no build folder, so that .ci/run can take them
 # side by side and time each target
 CI_GROUPS := release grade power narrow fast cases
-CI_TARGETS_release := model-test ci-bench ci-eco-bench synth place equivalence early check-floorplan
+CI_TARGETS_release := model-test ci-bench synth place equivalence early check-floorplan
 CI_TARGETS_grade := grade-model-test ci-grade-bench grade-place grade-equivalence grade-early grade-check-floorplan
 CI_TARGETS_power := ci-power-bench power-place power-equivalence power-early power-check-floorplan
-CI_TARGETS_narrow := ci-narrow-bench narrow-place narrow-equivalence narrow-early narrow-check-floorplan
+# release 1.1's bench and mutants (build/eco1) go with release 3.0's short group, to even the groups' times
+CI_TARGETS_narrow := ci-narrow-bench ci-eco-bench narrow-place narrow-equivalence narrow-early narrow-check-floorplan
 CI_TARGETS_fast := ci-fast-bench fast-place fast-equivalence fast-early fast-check-floorplan
 CI_TARGETS_cases := frees-unit recovery-bench
 CI_TARGETS := $(foreach group,$(CI_GROUPS),$(CI_TARGETS_$(group)))
