@@ -357,3 +357,29 @@ FG-5  minor     Routed release 2.1's latest sink is a       The plan names the l
                 would become the latest sinks and the L1
                 route decision would lose that margin.
 ===== ========= =========================================== ===================================== ==========================================
+
+The recovery sequence, as run 36 first stated it in :doc:`interface` and
+:doc:`integration`, was read once by a reader with no part in it, from the
+requirements, the plan and the specification alone. Its cases follow.
+
+===== ========= =========================================== ===================================== ==========================================
+id    severity  failing case                                fix                                   test or run
+===== ========= =========================================== ===================================== ==========================================
+RV-1  serious   A second core reset in the fill of the      In fill mode k is the stripe of       ``fill_reset`` recovers with the rule;
+                resumed migration leaves STATUS at fill     RESUME as the ring reads it back.     ``fill_status`` takes k = 0 and reports
+                mode with stripe 0, and a recovery from                                           lost lines (run 36)
+                k = 0 overwrites new-map lines.
+RV-2  minor     The ban on CONTROL = 3 for memory in the    A start is allowed only from a valid  none: wording
+                modulo-3 layout reads against the recovery, resume point.
+                which starts with lines below k in it.
+RV-3  minor     A controller that waits for migrate mode    Release in migrate or three-way mode. none: wording (the cases that complete
+                alone can wait forever when the resumed                                           saw migrate mode first)
+                migration completes between two reads.
+RV-4  minor     That STATUS keeps k across CONTROL = 0 was  Stated: a CONTROL write with three    every recovery case reads STATUS after
+                not stated.                                 clear after a reset changes no mode.  CONTROL = 0 and checks the old value
+RV-5  minor     The two extra stripes hold only while 12    The condition is stated (up to        none: arithmetic (99, 111 and 123 cycles
+                ring cycles and 3 synchronizer cycles stay  1 GHz).                               at 800, 900 and 1,000 MHz)
+                under 128 core cycles.
+RV-6  minor     The reload's cost read as a figure, and     Stated as a lower bound, with the     none: wording
+                the source of its data was not said.        data from a copy outside the memory.
+===== ========= =========================================== ===================================== ==========================================

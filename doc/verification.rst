@@ -550,7 +550,7 @@ Recovery after a core reset
 ---------------------------
 
 ``eco/recovery/tb_recovery.patch`` adds the recovery sequence of
-:doc:`integration` to the top-level bench as ten cases of their own
+:doc:`integration` to the top-level bench as twelve cases of their own
 (``tb/cre_tb_recovery.sv``, run by ``tb/run_recovery.sh``), written from the
 specification and the integration notes. ``make recovery-bench`` applies it to
 copies of release 1.1's and release 2.1's sources and runs every case on both
@@ -592,6 +592,11 @@ case              contents
 ``crossing_a``,   five recoveries each, the ring clock's phase moved before each
 ``crossing_b``    starting CONTROL write so that it arrives at ten points across
                   one core cycle; read back in migrate mode
+``fill_reset``    a recovery at k = 32767, then two more core resets in the fill
+                  of the resumed migration, 4 ring cycles after the starting
+                  frame (STATUS then shows fill mode with stripe 0) and after the
+                  STATUS read at the bound; k from RESUME as read back each time;
+                  completed and read back in three-way mode
 ``early_release`` expects a misroute: the held requests released at the first
                   STATUS that shows migrate mode, the stale one (design review
                   RR-2)
@@ -599,13 +604,15 @@ case              contents
 ``bad_resume``    expects lost lines: RESUME at the old resume point (SR-2)
 ``narrow_reload`` expects lost lines: the reload stops one stripe short of the
                   start rule's bound
+``fill_status``   expects lost lines: after the reset in fill mode, k taken from
+                  STATUS's stripe 0
 ================= ===============================================================
 
 A case that expects a failure passes only when the bench reports that failure,
-and with the fault removed each one ended ``BENCH FAIL``. In run 36 all forty
+and with the fault removed each one ended ``BENCH FAIL``. In run 36 all 48
 runs passed, with the same figures on both copies at each period. No positive
-case failed on the released RTL. The runs showed two statements of the
-documents to be wrong, now corrected:
+case failed on the released RTL. The runs showed these statements of the
+documents to be wrong or missing, now corrected:
 
 ===== ============================================= ==============================
 id    finding                                       outcome
@@ -622,12 +629,15 @@ R2    the integration notes asked for a reload of   the range is stated from the
       header
 R3    a STATUS read just after the start showed     software takes k before the
       fill mode with stripe 0                       start
+R4    ``fill_status``: after a core reset 2 to 6    in fill mode k is the stripe
+      ring cycles after the starting frame, STATUS  of RESUME as the ring reads it
+      showed fill mode with stripe 0, and a         back; the notes say so
+      recovery from k = 0 lost lines
 ===== ============================================= ==============================
 
 Left out: a metastable one-cycle-late sample in the crossing (the RTL has no
 delays, so the sweep moves the arrival in time but gives one outcome a phase);
-a second reset during the reload, a reset in fill mode and a ring reset during
-the recovery; completion of a migration below stripe 32766, which is too slow
+a second reset during the reload and a ring reset during the recovery; completion of a migration below stripe 32766, which is too slow
 to simulate. On this RTL the 24-ring-cycle wait has slack (the earliest read
 after the start, at 9 cycles, already shows fill mode), so ``early_release``
 catches a release on the stale STATUS from before the start, the case of

@@ -1,7 +1,7 @@
 diff -ruN a/tb/cre_tb.sv b/tb/cre_tb.sv
---- a/tb/cre_tb.sv	2026-12-24 22:43:18.430230253 +0000
-+++ b/tb/cre_tb.sv	2026-12-24 22:55:17.033051368 +0000
-@@ -171,6 +171,7 @@
+--- a/tb/cre_tb.sv	2026-12-24 22:43:18.421989591 +0000
++++ b/tb/cre_tb.sv	2026-12-25 00:13:31.279641837 +0000
+@@ -169,6 +169,7 @@
    `include "tb/cre_tb_bounds.sv"
    `include "tb/cre_tb_ring.sv"
    `include "tb/cre_tb_tests.sv"
@@ -9,7 +9,7 @@ diff -ruN a/tb/cre_tb.sv b/tb/cre_tb.sv
  
    // clocks
    initial begin
-@@ -197,12 +198,15 @@
+@@ -195,12 +196,15 @@
  
    initial begin
      int seed;
@@ -28,8 +28,8 @@ diff -ruN a/tb/cre_tb.sv b/tb/cre_tb.sv
  
 diff -ruN a/tb/cre_tb_recovery.sv b/tb/cre_tb_recovery.sv
 --- a/tb/cre_tb_recovery.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/cre_tb_recovery.sv	2026-12-24 23:53:41.122148125 +0000
-@@ -0,0 +1,1037 @@
++++ b/tb/cre_tb_recovery.sv	2026-12-25 00:35:52.073308895 +0000
+@@ -0,0 +1,1148 @@
 +  // request kinds on the scoreboard
 +  localparam int KIND_TRAFFIC = 0;
 +  localparam int KIND_RELOAD = 1;
@@ -44,6 +44,9 @@ diff -ruN a/tb/cre_tb_recovery.sv b/tb/cre_tb_recovery.sv
 +  localparam int RUN_PACE = 12;
 +  localparam int SAMPLE_LINES = 96;
 +  localparam int RATE_WINDOW = 2000;
++  // ring cycles from the starting CONTROL frame to a reset while STATUS
++  // holds the fill's first report, stripe 0
++  localparam int FILL_EARLY = 4;
 +
 +  typedef struct {
 +    int unsigned line;
@@ -127,6 +130,15 @@ diff -ruN a/tb/cre_tb_recovery.sv b/tb/cre_tb_recovery.sv
 +  int status_gap = STATUS_GAP;
 +  int status_window = STATUS_AGE;
 +  int crossing_points = 0;
++
++  // core resets in the fills of resumed migrations
++  bit stop_in_fill = 1'b0;
++  bit fill_crash = 1'b0;
++  int fill_gap = -1;
++  int fill_resets = 0;
++  longint resume_written = -1;
++  string stripes_taken = "";
++  string status_shown = "";
 +
 +  // one recovery
 +  int crash_lowest = -1;
@@ -533,7 +545,7 @@ diff -ruN a/tb/cre_tb_recovery.sv b/tb/cre_tb_recovery.sv
 +    longint high;
 +    int unsigned picked [3][$];
 +    low = longint'(crash_lowest) << STRIPE_BITS;
-+    high = longint'(crash_high + 1) << STRIPE_BITS;
++    high = longint'((crash_high > crash_lowest ? crash_high : crash_lowest) + 1) << STRIPE_BITS;
 +    foreach (lane_written[line]) begin
 +      int region;
 +      region = line < low ? 0 : (line < high ? 1 : 2);
@@ -598,7 +610,18 @@ diff -ruN a/tb/cre_tb_recovery.sv b/tb/cre_tb_recovery.sv
 +    wait_ready_open();
 +    ring_read(STATUS, data);
 +    status_stripe = data[23:8];
++    // in fill mode no stripe has been copied since the start, so k is the
++    // stripe of the RESUME value that the ring kept
++    if (data[1:0] == 2'd1 && fault != "fill_status") begin
++      logic [31:0] back;
++      ring_read(RESUME, back);
++      status_stripe = back[31:STRIPE_BITS];
++      if (back != 32'(resume_written))
++        bench_fault($sformatf("RESUME reads back %h after the reset, %h was written", back, resume_written));
++    end
 +    check_status(data);
++    stripes_taken = {stripes_taken, stripes_taken == "" ? "" : "/", $sformatf("%0d", status_stripe)};
++    status_shown = {status_shown, status_shown == "" ? "" : "/", $sformatf("%h", data)};
 +    if (fault == "early_release")
 +      release_held("STATUS shows migrate mode");
 +
@@ -619,6 +642,7 @@ diff -ruN a/tb/cre_tb_recovery.sv b/tb/cre_tb_recovery.sv
 +      ring_write(PACE, pace_back);
 +    resume = fault == "bad_resume" ? first_resume : longint'(status_stripe) << STRIPE_BITS;
 +    ring_write(RESUME, 32'(resume));
++    resume_written = resume;
 +    if (offset_ns >= 0.0)
 +      shift_ring(offset_ns);
 +    copy_high = -1;
@@ -640,6 +664,12 @@ diff -ruN a/tb/cre_tb_recovery.sv b/tb/cre_tb_recovery.sv
 +    bucket_window_reads = -1;
 +    bucket_overflows = 0;
 +
++    if (stop_in_fill && fill_gap >= 0) begin
++      while (ring_edges < control_end + fill_gap)
++        @(negedge clk_ring);
++      return;
++    end
++
 +    // migrate mode from a read at the bound, polled on
 +    if (holding) begin
 +      if (status_gap >= 0) begin
@@ -648,6 +678,12 @@ diff -ruN a/tb/cre_tb_recovery.sv b/tb/cre_tb_recovery.sv
 +                 header_edge - control_end);
 +      end
 +      bound_mode = data[1:0];
++      if (stop_in_fill) begin
++        if (data[1:0] != 2'd1)
++          bench_fault($sformatf("STATUS %h at the bound, not fill mode, before the reset meant for the fill", data));
++        $display("STATUS %h in the fill, %0d ring cycles after the starting CONTROL frame", data, header_edge - control_end);
++        return;
++      end
 +      if (data[1:0] == 2'd2)
 +        report("status", $sformatf("STATUS read %0d ring cycles after the starting CONTROL frame shows migrate mode during the fill",
 +                                   status_gap));
@@ -694,6 +730,13 @@ diff -ruN a/tb/cre_tb_recovery.sv b/tb/cre_tb_recovery.sv
 +    int high;
 +    longint window;
 +    window = longint'(real'(status_window) * ring_ns / period_ns);
++    if (fill_crash) begin
++      if (data[1:0] != 2'd1)
++        bench_fault($sformatf("STATUS %h after a core reset in fill mode", data));
++      if (fault != "fill_status" && longint'(status_stripe) != resume_written >> STRIPE_BITS)
++        bench_fault($sformatf("k is %0d, not the stripe of RESUME %h", status_stripe, resume_written));
++      return;
++    end
 +    lowest_range(reset_cycle - window, reset_cycle, low, high);
 +    if (data[1:0] != 2'd2)
 +      report("status", $sformatf("STATUS %h after a core reset in migrate mode", data));
@@ -716,10 +759,12 @@ diff -ruN a/tb/cre_tb_recovery.sv b/tb/cre_tb_recovery.sv
 +
 +  // every written line, or a spread sample of them in a run that expects a
 +  // failure
-+  task automatic read_back(input string where);
++  task automatic read_back(input string where, input bit sample_only = 1'b0);
 +    int unsigned lines [2][$];
 +    int unsigned all [$];
 +    int stride;
++    int written_stride;
++    int written;
 +    int index [2];
 +    longint earlier;
 +    quiesce(4000);
@@ -728,9 +773,18 @@ diff -ruN a/tb/cre_tb_recovery.sv b/tb/cre_tb_recovery.sv
 +    // a run that expects a failure reads the lane-written lines and a spread
 +    // sample of the reload, to keep the arbiter model's reports few
 +    stride = expect_kind != "" && all.size() > SAMPLE_LINES ? all.size() / SAMPLE_LINES : 1;
-+    for (int i = 0; i < all.size(); i++)
-+      if (i % stride == 0 || lane_written.exists(all[i]))
++    written_stride = sample_only && lane_written.size() > SAMPLE_LINES ? lane_written.size() / SAMPLE_LINES : 1;
++    written = 0;
++    for (int i = 0; i < all.size(); i++) begin
++      bit take;
++      take = i % stride == 0;
++      if (lane_written.exists(all[i])) begin
++        take = take || written % written_stride == 0;
++        written++;
++      end
++      if (take)
 +        lines[all[i] & 1].push_back(all[i]);
++    end
 +    earlier = readback_checked;
 +    index = '{0, 0};
 +    while (index[0] < lines[0].size() || index[1] < lines[1].size()) begin
@@ -989,6 +1043,58 @@ diff -ruN a/tb/cre_tb_recovery.sv b/tb/cre_tb_recovery.sv
 +    read_back("migrate");
 +  endtask
 +
++  // a recovery stopped in its fill by a core reset, with the requests still
++  // held at the mesh stop
++  task automatic fill_reset(input int gap);
++    stop_in_fill = 1'b1;
++    fill_gap = gap;
++    recover(-1.0);
++    stop_in_fill = 1'b0;
++    $display("reset in the fill %0d ring cycles after the starting CONTROL frame, %0d held requests", ring_edges - control_end,
++             held_line.size());
++    if (first_copy_read >= 0 || !holding)
++      bench_fault("the reset came after the fill");
++    fill_crash = 1'b1;
++    fill_resets++;
++    crash(0.6);
++  endtask
++
++  // Resets in the fills of resumed migrations, early while STATUS shows
++  // stripe 0 and after the read at the bound, each recovered with k from
++  // RESUME.
++  task automatic run_recovery_fill();
++    longint resume;
++    watchdog_cycles = 1400000;
++    resume = LINES - 3000;
++    read_latency_min = 8;
++    read_latency_max = 30;
++    hot_block(0, resume + 600, 16, 2);
++    hot_block(1, resume + 601, 16, 2);
++    use_traffic(200, 200, 300, 150, 150, 500);
++    traffic_per_mille = '{600, 600};
++    first_start(resume);
++    step(1500);
++    crash(0.3);
++
++    fill_reset(FILL_EARLY);
++    if (fault != "fill_status")
++      fill_reset(-1);
++    recover(-1.0);
++    fill_crash = 1'b0;
++    keep_traffic(3000, (longint'(reload_first) << STRIPE_BITS) + 'h1000);
++    if (fault == "fill_status") begin
++      // most lane-written lines lie in the new map below the restart, so a
++      // sample of them keeps the arbiter model's reports few
++      read_back("migrate", 1'b1);
++      return;
++    end
++    traffic_on = '{1, 1};
++    traffic_per_mille = '{200, 200};
++    complete_migration(900000);
++    quiesce(4000);
++    read_back("three-way");
++  endtask
++
 +  // negative runs start at the top of memory
 +  task automatic run_recovery_fault();
 +    longint resume;
@@ -1013,6 +1119,10 @@ diff -ruN a/tb/cre_tb_recovery.sv b/tb/cre_tb_recovery.sv
 +             recoveries, reload_lines, held_released, readback_checked, misroutes, lost_lines, writes_lost);
 +    pace_figure();
 +    figure("k", $sformatf("%0d", status_stripe));
++    if (fill_resets > 0) begin
++      figure("k_each", stripes_taken);
++      figure("status_each", status_shown);
++    end
 +    figure("lowest_at_reset", $sformatf("%0d", crash_lowest));
 +    figure("highest_read", $sformatf("%0d", crash_high));
 +    figure("reload", $sformatf("%0d-%0d", reload_first, reload_last));
@@ -1059,6 +1169,7 @@ diff -ruN a/tb/cre_tb_recovery.sv b/tb/cre_tb_recovery.sv
 +      "recovery_crossing_b": run_recovery_crossing(5, 5);
 +      "recovery_fault": run_recovery_fault();
 +      "recovery_narrow": run_recovery_narrow();
++      "recovery_fill": run_recovery_fill();
 +      default: begin
 +        known = 1'b0;
 +        recovery_run = 1'b0;
@@ -1070,8 +1181,8 @@ diff -ruN a/tb/cre_tb_recovery.sv b/tb/cre_tb_recovery.sv
 diff --git a/tb/run_recovery.sh b/tb/run_recovery.sh
 new file mode 100755
 --- a/tb/run_recovery.sh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/run_recovery.sh	2026-12-24 23:24:39.790280653 +0000
-@@ -0,0 +1,94 @@
++++ b/tb/run_recovery.sh	2026-12-25 00:14:09.405843622 +0000
+@@ -0,0 +1,96 @@
 +#!/bin/sh
 +# build the testbench and run the recovery cases after a core reset in a migration, JOBS at a time
 +# usage: BUILD=DIR PERIOD_NS=P JOBS=N tb/run_recovery.sh [CASE ...]
@@ -1082,7 +1193,7 @@ new file mode 100755
 +jobs=${JOBS:-4}
 +# wall-clock limit of one case, beside the bench's own watchdog
 +limit=${CASE_SECONDS:-900}
-+all="streams last_write last_done queue_full crossing_a crossing_b early_release stale_pace bad_resume narrow_reload"
++all="streams last_write last_done queue_full crossing_a crossing_b early_release stale_pace bad_resume narrow_reload fill_reset fill_status"
 +
 +arguments() {
 +  case $1 in
@@ -1096,6 +1207,8 @@ new file mode 100755
 +    stale_pace) echo "+test=recovery_fault +fault=no_pace +expect=pace" ;;
 +    bad_resume) echo "+test=recovery_fault +fault=bad_resume +expect=lost" ;;
 +    narrow_reload) echo "+test=recovery_narrow +fault=narrow_reload +expect=lost" ;;
++    fill_reset) echo "+test=recovery_fill" ;;
++    fill_status) echo "+test=recovery_fill +fault=fill_status +expect=lost" ;;
 +    *) return 1 ;;
 +  esac
 +}
