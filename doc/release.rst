@@ -102,6 +102,10 @@ run 34    4b63661      ``make signoff`` from a clean clone: all six configuratio
                        rebuilt, every own check and SIGNOFF PASS
 run 35    eb4e8c2      the hold correlation of the layout tool and sign-off on the
                        port paths, and the setting for later releases
+run 36    fa29e55      the recovery after a core reset on releases 1.1 and 2.1,
+                       and the corrections of the specification it led to
+run 37    8582ecb      stream frees at the copier's own signal, ER-5 and four
+                       close completions
 ========= ============ ============================================================
 
 Release 3.0

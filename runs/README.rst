@@ -77,8 +77,8 @@ run commit                 stage reached     setup      TNS   hold       overflo
 34  4b63661 (all six)      rebuild, PASS     +78.6 (4)  0     +4.7 (4)   0        0     29,720
 35  eb4e8c2 (4.0, trial    sign-off timing   +72.0 (4)  0     +7.4 (4)   --       --    29,720
     with the port setting) checks pass
-36  (1.1 and 2.1 sources)  recovery bench,   --         --    --         --       --    --
-                           40 of 40 pass
+36  e8eb2a9, fa29e55       recovery bench,   --         --    --         --       --    --
+    (1.1 and 2.1 sources)  48 of 48 pass
 37  8582ecb (1.1 and 2.1   copier unit       --         --    --         --       --    --
     sources)               bench, all pass
 === ====================== ================= ========== ===== ========== ======== ===== =============

@@ -84,17 +84,19 @@ Closed:
 - Release 3.0 (e541849, tag `v3.0`, runs 30 to 32), release 2.1 (c4445b8,
   tag `v2.1`, runs 27 and 29), release 2.0 (c86ac95, tag `v2.0`) and release
   1.1 (b8b8787) stay signed off, their figures unchanged in run 34.
-- CI (`.ci/run`, five groups, release 4.0's new) passed alone from a clean
-  clone of 480efbf in 963 s at three threads a group, release 4.0's group
-  taking 716 s; on 4b63661 it passed in 1,193 s at two threads a group beside
-  a `make signoff` run.
-
-- The recovery after a core reset in a migration (run 36) and the stream
-  frees at the copier's own signal, four close completions and design review
-  ER-5 among them (run 37), passed on releases 1.1 and 2.1; no run failed on
-  released RTL. Run 36 corrected two statements of the specification and the
-  integration notes (the age of STATUS at a reset and the reload range). Both
-  join CI and `make signoff`.
+- The recovery after a core reset in a migration (run 36, twelve cases) and
+  the stream frees at the copier's own signal, four close completions and
+  design review ER-5 among them (run 37), passed on releases 1.1 and 2.1 at
+  1.25 and 1.000 ns; no run failed on released RTL. Run 36 and a reader's
+  review of it corrected the specification and the integration notes: the
+  age of STATUS at a reset, the reload range and its cost, k in fill mode,
+  and release in migrate or three-way mode. Both join CI and `make signoff`.
+- Release 4.0's hold gap between the layout tool and sign-off is traced (run
+  35), with a setting for later releases that leaves every released DEF as
+  it is.
+- CI (`.ci/run`, six groups, the bench cases' new) passed alone from a clean
+  clone of f71dc01 in 905 s at two threads a group, the longest group
+  (release 4.0's) taking 903 s and the bench cases' 798 s.
 
 The record of each run is in [runs/](runs/README.rst).
 
