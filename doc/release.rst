@@ -106,6 +106,9 @@ run 36    fa29e55      the recovery after a core reset on releases 1.1 and 2.1,
                        and the corrections of the specification it led to
 run 37    8582ecb      stream frees at the copier's own signal, ER-5 and four
                        close completions
+run 38    fa29e55      ``make signoff`` from a clean clone: all six configurations
+                       rebuilt to the same DEFs, every own check, the bench cases
+                       and SIGNOFF PASS
 ========= ============ ============================================================
 
 Release 3.0

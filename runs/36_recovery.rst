@@ -8,7 +8,8 @@ adds twelve cases to the top-level bench, written from the specification and the
 integration notes (:doc:`../doc/verification`, Recovery after a core reset).
 ``make recovery-bench`` ran them on copies of release 1.1's and release 2.1's
 sources at 1.25 ns and at 1.000 ns, in Verilator, eight at a time
-(``RECOVERY_JOBS=8``), in 7 min 40 s with both builds.
+(``RECOVERY_JOBS=8``), in 7 min 40 s with both builds for the first ten
+cases; run 38 ran all twelve again in the clean rebuild.
 
 Results
 -------

@@ -81,6 +81,7 @@ run commit                 stage reached     setup      TNS   hold       overflo
     (1.1 and 2.1 sources)  48 of 48 pass
 37  8582ecb (1.1 and 2.1   copier unit       --         --    --         --       --    --
     sources)               bench, all pass
+38  fa29e55 (all six)      rebuild, PASS     +78.6 (4)  0     +4.7 (4)   0        0     29,720
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.

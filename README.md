@@ -94,6 +94,11 @@ Closed:
 - Release 4.0's hold gap between the layout tool and sign-off is traced (run
   35), with a setting for later releases that leaves every released DEF as
   it is.
+- In run 38 a clean clone of fa29e55 with an empty HOME rebuilt all six
+  configurations with `make signoff` in 158 minutes, gave SIGNOFF PASS and
+  every own check for each, the bench cases included, and came to the same
+  final DEFs byte for byte (release 4.0 `212e9874`). The commits after
+  fa29e55 changed records and documents only.
 - CI (`.ci/run`, six groups, the bench cases' new) passed alone from a clean
   clone of f71dc01 in 905 s at two threads a group, the longest group
   (release 4.0's) taking 903 s and the bench cases' 798 s.
