@@ -342,9 +342,9 @@ After a core reset in a migration, software takes k from STATUS while it
 shows migrate mode. CONTROL = 0 changes no mode after a core reset, so STATUS
 keeps its value until the start. If STATUS shows fill mode, the reset came
 during the fill of a migration, no stripe has been copied since its start, and
-k is the stripe of RESUME as the ring reads it back (RESUME[31:17]). Mode 0
-means that no migration was running, and mode 3 that it had completed, which
-take the power-up and the modulo-3 rows of the table.
+k is the stripe of RESUME as the ring reads it back (RESUME[31:17]). With
+mode 0 (no migration running) or mode 3 (the migration completed), the
+power-up row or the modulo-3 row of the table applies instead.
 
 The reload range follows from the copier's start rule and from the age of
 STATUS, which can show the core up to 12 ring cycles before the reset

@@ -385,23 +385,21 @@ Software knows only the stripe k that STATUS shows in migrate mode. Every
 stripe below k is complete. If STATUS shows fill mode, the reset came during a
 migration's fill, no stripe has been copied since its start, and k is the
 stripe of the RESUME that the ring reads back (a read just after the start can
-show fill mode with stripe 0). Stripe s starts only after every stripe below min(s,
-ceil(2(s+1)/3)) is complete, so with stripe k incomplete no stripe above
-max(k, floor(3k/2) - 1) has started. STATUS can show the core as it was up to
-12 ring cycles before the reset, and starts lie 64 or more ``clk_core`` cycles
-apart, so at most two more stripes can have started in that time (12 ring
-cycles and the reset's 3 synchronizer cycles are under 128 ``clk_core`` cycles
-up to 1 GHz). The stripes
-to reload are therefore k to min(32767, max(k, floor(3k/2) - 1) + 2), and every
-stripe above them is untouched in the old map. The range is largest at k =
-21,844, with 10,924 stripes (85 GiB).
+show fill mode with stripe 0). Stripe s starts only after every stripe below
+min(s, ceil(2(s+1)/3)) is complete, so with stripe k incomplete no stripe
+above max(k, floor(3k/2) - 1) has started. STATUS can show the core as it was
+up to 12 ring cycles before the reset, and starts lie 64 or more ``clk_core``
+cycles apart, so at most two more stripes can have started in that time (12
+ring cycles and the reset's 3 synchronizer cycles are under 128 ``clk_core``
+cycles up to 1 GHz). The stripes to reload are therefore k to min(32767,
+max(k, floor(3k/2) - 1) + 2), and every stripe above them is untouched in the
+old map. The range is largest at k = 21,844, with 10,924 stripes (85 GiB).
 
 No mode describes memory between such a core reset and the end of the resumed
 migration's fill: the lines below stripe k are in the new map, while two-way
 and fill modes route every line by the old map. The recovery is therefore
-CONTROL with ``three`` clear, the reload of stripes k to min(32767, max(k,
-floor(3k/2) - 1) + 2) through the block in the old map, RESUME at stripe k's
-first line, and CONTROL with ``three`` and ``start`` set, with PACE written
+CONTROL with ``three`` clear, the reload of that range through the block in
+the old map, RESUME at stripe k's first line, and CONTROL with ``three`` and ``start`` set, with PACE written
 again if it is not 16. Software takes k from a STATUS read before the start.
 STATUS shows the mode before the reset until the core's first mode change, so
 the controller must hold every other request at the mesh stop from the core

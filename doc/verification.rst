@@ -609,7 +609,10 @@ case              contents
 ================= ===============================================================
 
 A case that expects a failure passes only when the bench reports that failure,
-and with the fault removed each one ended ``BENCH FAIL``. In run 36 all 48
+and with the fault removed each one ended ``BENCH FAIL``. In such a case the
+errors that the fault causes in the bench's other checks are counted and
+printed but do not fail the run; the bench's own faults and the watchdog
+still do. In run 36 all 48
 runs passed, with the same figures on both copies at each period. No positive
 case failed on the released RTL. The runs showed these statements of the
 documents to be wrong or missing, now corrected:
