@@ -77,7 +77,7 @@ SIGNOFF_CHECKS := equivalence scan-flush reset-check check-floorplan check-layou
 signoff:
 	rm -rf $(BUILD) $(KIT_DIR) build/signoff/$(TOP) $(ECO_DIR) build/signoff/$(TOP)_$(ECO_NAME) $(GRADE_DIR) build/signoff/$(TOP)_$(GRADE) \
 	  $(POWER_DIR) build/signoff/$(TOP)_$(POWER) $(NARROW_DIR) build/signoff/$(TOP)_$(NARROW) \
-	  $(FAST_DIR) build/signoff/$(TOP)_$(FAST) $(CASES_DIR)
+	  $(FAST_DIR) build/signoff/$(TOP)_$(FAST) $(CASES_DIR) $(PORTS_DIR)
 	$(MAKE) kit
 	$(MAKE) synth
 	$(MAKE) layout
@@ -100,6 +100,9 @@ signoff:
 	$(MAKE) fast-macro-estimate || failed="$$failed fast-macro-estimate"; \
 	$(MAKE) frees-unit || failed="$$failed frees-unit"; \
 	$(MAKE) recovery-bench || failed="$$failed recovery-bench"; \
+	$(MAKE) ready-bench || failed="$$failed ready-bench"; \
+	$(MAKE) late-bench || failed="$$failed late-bench"; \
+	$(MAKE) lockstep || failed="$$failed lockstep"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # the committed [frozen] except list against the ECO's removed and resized cells
@@ -112,16 +115,17 @@ check-frozen-except:
 final: eco
 	$(ECO_MAKE) check-views
 
-# continuous integration in six groups that share no build folder, so that .ci/run can take them
+# continuous integration in seven groups that share no build folder, so that .ci/run can take them
 # side by side and time each target
-CI_GROUPS := release grade power narrow fast cases
+CI_GROUPS := release grade power narrow fast cases ports
 CI_TARGETS_release := model-test ci-bench synth place equivalence early check-floorplan
 CI_TARGETS_grade := grade-model-test ci-grade-bench grade-place grade-equivalence grade-early grade-check-floorplan
 CI_TARGETS_power := ci-power-bench power-place power-equivalence power-early power-check-floorplan
 # release 1.1's bench and mutants (build/eco1) go with release 3.0's short group, to even the groups' times
 CI_TARGETS_narrow := ci-narrow-bench ci-eco-bench narrow-place narrow-equivalence narrow-early narrow-check-floorplan
 CI_TARGETS_fast := ci-fast-bench fast-place fast-equivalence fast-early fast-check-floorplan
-CI_TARGETS_cases := frees-unit recovery-bench
+CI_TARGETS_cases := frees-unit recovery-bench ready-bench
+CI_TARGETS_ports := late-bench
 CI_TARGETS := $(foreach group,$(CI_GROUPS),$(CI_TARGETS_$(group)))
 CI_CHECKS := lock,design,bench,mutants,coverage
 CI_ECO_CHECKS := lock,design,bench,mutants
@@ -144,7 +148,7 @@ ci-eco-bench: eco-src
 	signoff run $(ECO_CONFIG) --only $(CI_ECO_CHECKS) --out build/signoff/$(TOP)_$(ECO_NAME).ci -j $(THREADS)
 
 clean:
-	rm -rf $(BUILD) $(KIT_DIR) $(ECO_DIR) $(GRADE_DIR) $(POWER_DIR) $(NARROW_DIR) $(FAST_DIR) $(CASES_DIR)
+	rm -rf $(BUILD) $(KIT_DIR) $(ECO_DIR) $(GRADE_DIR) $(POWER_DIR) $(NARROW_DIR) $(FAST_DIR) $(CASES_DIR) $(PORTS_DIR)
 
 # unit benches of the lane and the copier side
 .PHONY: unit
@@ -570,27 +574,73 @@ endif
 # recovery's wait
 RECOVERY_PATCHES := $(sort $(wildcard eco/recovery/*.patch))
 FREES_PATCHES := $(sort $(wildcard eco/frees/*.patch))
+READY_PATCHES := $(sort $(wildcard eco/ready/*.patch))
+LATE_PATCHES := $(sort $(wildcard eco/late/*.patch))
+RESETS_PATCHES := $(sort $(wildcard eco/resets/*.patch))
 CASES_DIR := build/cases
 CASES_1_1 := $(CASES_DIR)/1_1/src
 CASES_2_1 := $(CASES_DIR)/2_1/src
+# the late-sample runs take copies of their own, so that CI can run them beside the other cases
+PORTS_DIR := build/ports
+PORTS_1_1 := $(PORTS_DIR)/1_1/src
+PORTS_2_1 := $(PORTS_DIR)/2_1/src
 RECOVERY_JOBS ?= $(THREADS)
 
 ifndef ECO_INNER
-.PHONY: cases-src recovery-bench frees-unit
-$(eval $(call patched_sources,$(CASES_1_1),$(ECO_PATCHES) $(RECOVERY_PATCHES) $(FREES_PATCHES)))
+.PHONY: cases-src ports-src recovery-bench frees-unit ready-bench late-bench
+CASES_PATCHES := $(RECOVERY_PATCHES) $(FREES_PATCHES) $(READY_PATCHES) $(LATE_PATCHES) $(RESETS_PATCHES)
+$(eval $(call patched_sources,$(CASES_1_1),$(ECO_PATCHES) $(CASES_PATCHES)))
 $(eval $(call patched_sources,$(CASES_2_1),$(ECO_PATCHES) $(GRADE_PATCHES) $(POWER_PATCHES) $(FAST_PATCHES) \
-  $(RECOVERY_PATCHES) $(FREES_PATCHES)))
+  $(CASES_PATCHES)))
+
+$(eval $(call patched_sources,$(PORTS_1_1),$(ECO_PATCHES) $(CASES_PATCHES)))
+$(eval $(call patched_sources,$(PORTS_2_1),$(ECO_PATCHES) $(GRADE_PATCHES) $(POWER_PATCHES) $(FAST_PATCHES) \
+  $(CASES_PATCHES)))
 
 cases-src: $(CASES_1_1)/applied $(CASES_2_1)/applied
+ports-src: $(PORTS_1_1)/applied $(PORTS_2_1)/applied
 
-# the recovery runs of both copies at both periods, each set JOBS runs at a time
+# the recovery runs, and those with a second core reset or a ring reset inside the recovery, of both copies
+# at both periods, each set JOBS runs at a time; both scripts build the same bench, so they share its build
 RECOVERY_PERIODS := 1.25 1.0
 recovery-bench: cases-src
 	@status=0; \
 	for copy in 1_1 2_1; do for period in $(RECOVERY_PERIODS); do \
 	  echo "== recovery on the $$copy copy at $$period ns"; \
 	  (cd $(CASES_DIR)/$$copy/src && BUILD=$(abspath $(CASES_DIR))/$$copy/recovery PERIOD_NS=$$period \
-	    JOBS=$(RECOVERY_JOBS) tb/run_recovery.sh) || status=1; \
+	    JOBS=$(RECOVERY_JOBS) sh tb/run_recovery.sh) || status=1; \
+	  echo "== resets inside the recovery on the $$copy copy at $$period ns"; \
+	  (cd $(CASES_DIR)/$$copy/src && BUILD=$(abspath $(CASES_DIR))/$$copy/recovery PERIOD_NS=$$period \
+	    JOBS=$(RECOVERY_JOBS) sh tb/run_resets.sh) || status=1; \
+	done; done; \
+	exit $$status
+
+# the request ready cases, the monitored workload and random runs and their bad inputs, on both copies at
+# both periods, in the recovery runs' build
+ready-bench: cases-src
+	@status=0; \
+	for copy in 1_1 2_1; do for period in $(RECOVERY_PERIODS); do \
+	  echo "== request ready on the $$copy copy at $$period ns"; \
+	  (cd $(CASES_DIR)/$$copy/src && BUILD=$(abspath $(CASES_DIR))/$$copy/recovery PERIOD_NS=$$period \
+	    JOBS=$(RECOVERY_JOBS) sh tb/run_ready.sh) || status=1; \
+	done; done; \
+	exit $$status
+
+# the reset and crossing cases with synchronizer models that resolve late at random, three seeds; release
+# 1.1's bench gives ring_resets 45,000 cycles, which it needs 46,550 of at 1.000 ns, so that case runs on
+# release 1.1's copy at 1.25 ns only
+LATE_SEEDS := 1 2 3
+LATE_CASES := resets ring_resets ring crossing_a crossing_b streams
+late-bench: ports-src
+	@status=0; \
+	for copy in 1_1 2_1; do for period in $(RECOVERY_PERIODS); do \
+	  cases="$(LATE_CASES)"; \
+	  if [ $$copy = 1_1 ] && [ $$period != 1.25 ]; then cases="$(filter-out ring_resets,$(LATE_CASES))"; fi; \
+	  echo "== late samples on the $$copy copy at $$period ns"; \
+	  (cd $(PORTS_DIR)/$$copy/src && BUILD=$(abspath $(PORTS_DIR))/$$copy/late PERIOD_NS=$$period \
+	    SEEDS="$(LATE_SEEDS)" JOBS=$(RECOVERY_JOBS) sh tb/run_late.sh $$cases) || status=1; \
+	  (cd $(PORTS_DIR)/$$copy/src && BUILD=$(abspath $(PORTS_DIR))/$$copy/late PERIOD_NS=$$period \
+	    SEEDS="$(LATE_SEEDS)" RING=lag JOBS=$(RECOVERY_JOBS) sh tb/run_late.sh resets) || status=1; \
 	done; done; \
 	exit $$status
 
@@ -598,4 +648,11 @@ recovery-bench: cases-src
 frees-unit: cases-src
 	cd $(CASES_1_1) && BUILD=$(abspath $(CASES_DIR))/1_1/unit tests/unit/copier/run.sh "$(GATESIM)"
 	cd $(CASES_2_1) && BUILD=$(abspath $(CASES_DIR))/2_1/unit tests/unit/copier/run.sh "$(GATESIM)"
+
+# release 1.1's rtl beside release 2.1's in the bench, compared every cycle at the ports and in the
+# modelled state, at 1.000 ns
+.PHONY: lockstep
+lockstep: cases-src
+	tests/lockstep/make_lockstep.sh $(CASES_1_1) $(CASES_2_1) $(CASES_DIR)/lockstep
+	BUILD=$(abspath $(CASES_DIR))/lockstep/build PERIOD_NS=1.0 JOBS=$(THREADS) $(CASES_DIR)/lockstep/run_lockstep.sh
 endif

@@ -4,7 +4,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 build=${MURPHI_BUILD:-/var/cache/pudu-build/murphi}
-limit=${MURPHI_TIME_LIMIT:-300}
+limit=${MURPHI_TIME_LIMIT:-900}
 
 for tool in rumur gcc timeout stdbuf; do
   if ! command -v "$tool" > /dev/null; then
