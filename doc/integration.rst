@@ -319,24 +319,31 @@ new map, or after a core reset
 once migrated
 back to two channels             CONTROL = 0 in three-way mode
 resume after a core reset in a   the mesh stop holds every request but the reload's from
-migration                        the reset; CONTROL = 0; k from STATUS (below); reload
-                                 stripes k to min(32767, max(k, floor(3k/2) - 1) + 2)
-                                 through the block; PACE again if it reads back other than
-                                 16; RESUME = k x 131,072; CONTROL = 3; release the held
-                                 requests once STATUS shows mode 2 or 3 in a read frame
-                                 whose header reaches the block 24 ring cycles or more
-                                 after the CONTROL = 3 frame's last bit (a frame that
-                                 starts 17 or more ring cycles after it)
-copy rate                        PACE at any time, in bytes a cycle, at most 16 (12.8 GB/s)
+migration                        the reset; CONTROL = 0; k from STATUS (below), kept by
+                                 software to the release; reload stripes k to
+                                 min(32767, max(k, floor(3k/2) - 1) + 2) through the
+                                 block; PACE again if the value software last wrote is
+                                 not 16; RESUME = k x 131,072; CONTROL = 3; release the
+                                 held requests once STATUS shows mode 2 or 3 in a read
+                                 frame whose header reaches the block 24 ring cycles or
+                                 more after the last CONTROL = 3 frame's last bit (a
+                                 frame that starts 17 or more ring cycles after it); a
+                                 reset inside this sequence is handled as in Resets
+                                 during the recovery, below
+copy rate                        PACE at any time, in bytes a cycle, at most 16 (12.8 GB/s at
+                                 800 MHz)
 ================================ ==========================================================
 
 A write reaches the core within 12 ring cycles after its frame ends. After a
-core reset the core runs at PACE 16 and RESUME 0 while the ring reads back the
-values last written, so software writes PACE again where it is not 16.
-Software must start a migration only from a valid resume point (every line
-below RESUME in the new map and every line at or above it in the old map):
-started otherwise, for memory already in the modulo-3 layout for example, the
-copier would copy old-map lines over newer data.
+core reset the core runs at PACE 16 and RESUME 0 while the ring reads back
+the values last written, and after a ring reset the ring reads back PACE 16
+and RESUME 0 while the core keeps the values last written. Software
+therefore keeps the PACE it last wrote and writes it again from that record
+where it is not 16, whatever the ring reads back. Software must start a
+migration only from a valid resume point (every line below RESUME in the new
+map and every line at or above it in the old map): started otherwise, for
+memory already in the modulo-3 layout for example, the copier would copy
+old-map lines over newer data.
 
 After a core reset in a migration, software takes k from STATUS while it
 shows migrate mode. CONTROL = 0 changes no mode after a core reset, so STATUS
@@ -357,9 +364,55 @@ for k = 16 (10 stripes) and at least 0.9 s at 800 MHz (0.8 s at 900 MHz,
 21,844. The resumed migration then copies the reloaded stripes again at the
 PACE rate.
 
+Resets during the recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software takes k once, from the first STATUS read after the core reset (or
+from RESUME as the ring reads it back, in fill mode), and keeps it until the
+held requests are released. It cannot read k again after a ring reset,
+which returns STATUS and RESUME to 0. STATUS then stays 0 until the resumed
+migration starts, because the core does not report between a core reset and
+its next mode change. After a second core reset STATUS still shows the value
+read after the first, which can serve as a check of the kept k.
+
+============================================ =================================================
+reset inside the recovery                    next step of software
+============================================ =================================================
+core reset before the CONTROL = 3 frame,     the sequence again from CONTROL = 0, with the
+during the reload or after PACE or RESUME    kept k, the whole reload from stripe k's first
+                                             line, PACE where not 16, RESUME and CONTROL = 3
+core reset after the CONTROL = 3 frame       the sequence from its start, with k from STATUS
+                                             or, in fill mode, from RESUME as read back
+ring reset during the reload, before PACE    none, the sequence goes on
+and RESUME are written
+ring reset after the first PACE or RESUME    PACE where not 16 and RESUME again, then
+write and before the CONTROL = 3 frame       CONTROL = 3
+ring reset from the start of the CONTROL = 3 CONTROL = 3 again, with the 24 ring cycles of
+frame until the release                      the release counted from that frame's last bit
+============================================ =================================================
+
+A reload write that is inside the block at a core reset is lost with the
+pipeline, and software cannot tell which writes those were, so the reload is
+repeated from its first line rather than resumed. A RESUME that reads back
+right after a core reset must still be written, because the core holds
+RESUME 0 until it is, and a start from RESUME 0 copies old-map lines over the
+new map below k. A ring reset drops the frames in transit and applies or
+drops as a whole a write that is crossing to the core, so software cannot
+tell whether a write just before the ring reset took effect. Writing it again
+is safe. The core takes RESUME only at a start, and CONTROL with ``three``
+set has no effect in fill, migrate and three-way mode. A ring reset in the
+12 ring cycles after the CONTROL = 0 frame can drop that write too, and
+software then writes CONTROL = 0 again, since request ready stays low
+without it.
+
 This sequence was run at 1.25 and 1.000 ns on releases 1.1 and 2.1, with the
 reset in each of the stated start states and the starting write's arrival
-swept across a core cycle (:doc:`verification`, Recovery after a core reset).
-Not run: a metastable sample in the crossing, a reset during the reload, a
-ring reset during the recovery, and a case that needs the two stripes that the
-range adds for the age of STATUS.
+swept across a core cycle (:doc:`verification`, Recovery after a core reset),
+and with a second core reset during the reload and just after the RESUME
+frame, and ring resets during the reload, around the RESUME frame and around
+the starting CONTROL frame (run 43). The recovery's crossing cases also ran
+with synchronizer samples resolved a cycle late (run 42). Not run: a late
+sample at these resets, a case that needs the two stripes that the range adds
+for the age of STATUS,
+a write dropped while it crosses to the core at a ring reset, a ring reset
+just after the CONTROL = 0 frame, and a ring reset before k is read.

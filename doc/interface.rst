@@ -101,9 +101,9 @@ A write of CONTROL with ``three`` and ``start`` set in two-way mode starts a
 migration: fill, then migrate. A write with ``three`` set and ``start`` clear in
 two-way mode goes straight to three-way mode, for a system whose third channel
 already holds data in the new map. A write with ``three`` clear in three-way
-mode goes back to two-way mode. Writes of CONTROL in fill and migrate modes have
-no effect on the core. The migration ends in three-way mode once the last
-stripe is complete.
+mode goes back to two-way mode. A write with ``three`` set in three-way mode has
+no effect. Writes of CONTROL in fill and migrate modes have no effect on the
+core. The migration ends in three-way mode once the last stripe is complete.
 
 Route of a request in migrate mode
 ----------------------------------
@@ -144,20 +144,140 @@ Latency and throughput
 
 A request transferred on the west pins in cycle 0 that is not parked is valid on
 its lane's east pins in cycle 6, if the lane's command ready was high in every
-cycle since the lane's previous command was presented. With no table update or
-release under way and command ready held high, a lane accepts a request every
-cycle, so the block carries two requests a cycle.
+cycle since the lane's previous command was presented. With command ready held
+high, no table row write or release under way and fewer than 17 of its hold
+queue entries held, a lane accepts a request every cycle, so the block carries
+two requests a cycle.
 
-The request ready of a lane is low in these cases:
+Request ready
+~~~~~~~~~~~~~
 
-- from its fall at a core reset (see Resets) until the second cycle after the
-  first CONTROL write that reaches the core after the reset;
-- for one cycle for each table row write (fill, stream start and stripe
-  completion), in both lanes (the fill writes 256 rows in about 1,500 cycles);
-- for one cycle for each release from its hold queue;
-- while the free entries of its hold queue (22 a lane) are fewer than the
-  requests inside the lane plus one;
-- while its command ready is low and the lane is full.
+The request ready of a lane is a register. Its value in a cycle is decided
+from the state of the lane in the cycle before, so each case below lowers
+ready in the cycle that follows the one in which its condition holds. Ready is
+high in every cycle in which none of the cases holds. Releases 1.1 and 2.1
+(and so 3.0 and 4.0) follow the same rule.
+
+The rule is stated on the lane's pipeline. A request transferred on the west
+pins in cycle c is in stage L0 in cycle c + 1 and moves one stage each cycle
+through L1, L2, L3 and L4 into the east register, whose command is the one
+presented on ``chan_lN_valid`` and ``chan_lN_hdr``. Behind the east register
+is one skid entry. The lane advances in every cycle that does not follow a
+stall cycle (see below), and in a cycle in which it does not advance every
+stage keeps its request. Outside migrate mode no request parks, so a
+testbench can follow each stage exactly from the west and east transfers. In
+migrate mode a parked request leaves the pipeline after L3, and a released
+request is loaded into the east register in a cycle in which L4 is empty.
+
+The cases are:
+
+Core reset
+  Ready falls at a core reset as stated in Resets. It then stays low until the
+  second cycle after the first CONTROL write that reaches the core after the
+  reset, whatever the value written.
+
+Command stall
+  A cycle is a stall cycle when ``chan_lN_valid`` is high, ``chan_lN_ready`` is
+  low and a second command waits behind the east register, in the skid entry,
+  in L4 or as a release. Ready is low in every cycle that follows a stall
+  cycle. The skid entry is full in every cycle that follows a stall cycle, so
+  once a stall has begun it lasts for as long as command ready stays low, and
+  this case ends in the cycle after the first cycle with command ready high.
+  Two requests in the lane are enough for a stall, and the lane need not be
+  full. With command ready held low from the start, a lane fed every cycle
+  takes seven requests before ready falls.
+
+Table row write
+  Every row write of the copier is written into both lanes, and the copier
+  presents the next row only when both lanes have taken the current one. A lane
+  takes a pending row write in the first cycle in which it advances with L0
+  empty, that is, when the last cycle in which the lane advanced had no west
+  transfer. If a row write is pending in cycle t while L0 holds a request,
+  ready is low in cycle t + 1, unless ready is already low in cycle t with the
+  lane advancing. The lane then takes the write in cycle t + 1 if it
+  transferred nothing in cycle t, and in cycle t + 2 otherwise. A row write
+  therefore lowers ready for at most one cycle in each lane, and only in a
+  cycle t + 1 for which L0 holds a request in cycle t and either ready was high
+  in cycle t or cycle t followed a stall cycle. L0 holds a request in cycle t
+  when the lane transferred one in the last cycle before t in which it
+  advanced, which is cycle t - 1 unless cycle t - 1 followed a stall cycle. The
+  low cycle is taken whether or not a request is offered in cycle t + 1. A lane
+  that is idle takes every row write with ready high, and a lane fed every
+  cycle shows exactly one low cycle for each row write. Whether a row write
+  finds L0 empty depends on its timing, so in a lane fed every second or third
+  cycle anything from none to every row write can take a low cycle.
+
+Release from the hold queue
+  A release is loaded into the east register in a cycle in which L4 is empty.
+  Ready is lowered for a release only in a cycle t + 1 for which L0 and L1 both
+  hold requests in cycle t and ready was high in cycle t, or cycle t followed a
+  stall cycle, because any earlier gap in the pipeline reaches L4 in time. In a
+  lane that is not stalled, L0 and L1 hold requests when the lane transferred
+  requests in both cycles t - 2 and t - 1. A lane fed every second cycle
+  therefore takes no low cycle for its releases, and in every lane the low
+  cycles taken for releases are no more than the releases.
+
+Hold queue reservation
+  Each lane has a hold queue of 22 entries. Ready is low in cycle t + 1 when
+  the free entries in cycle t are no more than the requests in L0, L1 and L2,
+  plus one for a request in L3 that parks, plus one if ready is high in cycle
+  t. The sum is at most five, so this case can lower ready only while at least
+  17 entries are held. An entry is held from the cycle after its request parks
+  (in L3, four cycles after its west transfer when the lane advances) until its
+  request has been released and every entry parked before it has been returned,
+  and entries return in the order in which they were parked, at most one a
+  cycle. A released request's entry is returned no later than the cycle in
+  which the request is first presented on the east pins, if every earlier entry
+  has been returned. So while the lane's parked requests leave in the order in
+  which they were parked, this case lowers ready only while at least 17 parked
+  requests of the lane have not yet been presented on the east pins.
+
+No other case lowers ready. In particular, a parked request, a lane command
+waiting with command ready low but without a second command behind it, a copier
+read or write, and the other lane's traffic leave ready high, except that the
+other lane can delay a row write that both lanes must take.
+
+The pending time of a row write cannot be seen at the ports. A testbench can
+check the following bounds.
+
+============================ ==================================================
+row writes                   number and timing
+============================ ==================================================
+fill                         256 rows, all between the end of the CONTROL frame
+                             that starts the migration and the migration's first
+                             read command. The first is pending 4 cycles after
+                             the write reaches the core, and each next one 7
+                             cycles after the later of the two lanes took the
+                             previous one. The fill lasts at least 1,792 cycles
+                             (7 a row), and 2,304 cycles (9 a row) with a lane
+                             fed every cycle.
+stream start                 One row, the row that holds the stripe (stripe /
+                             128), pending 4 cycles after the start when no
+                             other row write is under way. The start precedes
+                             the stripe's first read command by at least 5
+                             cycles, so with no other row write under way and
+                             the lane advancing, the low cycle of a start, if
+                             any, is no later than the cycle of that read
+                             command. The first stripe of a migration goes in
+                             flight with the fill, whose rows show it, and
+                             takes no row write of its own.
+stripe completion            One row, pending 7 cycles after T (the last
+                             transfer of the write that completes the stripe,
+                             see Copier) when no other row write is under way.
+                             With the lane advancing, it is taken in T + 7 when
+                             the lane transferred nothing in T + 6. Otherwise
+                             the low cycle is T + 8 and the write is taken in
+                             T + 8 or T + 9, as stated for row writes above.
+============================ ==================================================
+
+A start and a completion whose stripes share a row and whose writes are
+pending together are written as one row, so in migrate mode the row writes are
+no more than the starts plus the completions. No row is written in two-way or
+three-way mode. The low cycles of a lane that no other case explains are
+therefore no more than its row writes plus its releases.
+
+Parked requests
+~~~~~~~~~~~~~~~
 
 A parked request is outside the six-cycle bound, and so is a request parked
 behind a same-line entry. With its command ready high, a parked request is
@@ -205,8 +325,8 @@ rule: such a write puts back the data just read at the same place.
 The copy rate is paced by a token bucket. Each cycle it gains PACE bytes (at
 most 16), up to 128 bytes, and a line read takes 64 bytes. Over any window of n
 cycles the copier sends at most ``(16n + 128) / 64`` reads, and at PACE 16 it
-copies 12.8 GB/s when the arbiter accepts every command and returns data
-without gaps.
+copies 16 bytes a cycle (12.8 GB/s at 800 MHz) when the arbiter accepts every
+command and returns data without gaps.
 
 Starts and frees are timed in ``clk_core`` cycles from transfers at the ports.
 Let T be the cycle of the last transfer of the write that completes a stripe.
@@ -368,8 +488,10 @@ A ring reset alone returns the ring registers to their reset values and drops
 frames in transit. The core keeps its settings, its mode, a running migration
 and its request ready. STATUS reads its reset value until the core next
 reports. The core reports STATUS continuously, except from a core reset until
-its first mode change after that reset. A register write whose transfer to the core is
-under way when the ring reset starts is either applied or dropped as a whole.
+its first mode change after that reset, so a ring reset in that time leaves
+STATUS at 0 until the next start. A register write whose transfer to the core
+is under way when the ring reset starts is either applied or dropped as a
+whole, and a write whose frame the reset cut short is dropped.
 
 RESUME is valid only when every line below it is in the new map and every line
 at or above it is in the old map. That holds for a new migration (RESUME 0). A
@@ -398,15 +520,22 @@ old map. The range is largest at k = 21,844, with 10,924 stripes (85 GiB).
 No mode describes memory between such a core reset and the end of the resumed
 migration's fill: the lines below stripe k are in the new map, while two-way
 and fill modes route every line by the old map. The recovery is therefore
-CONTROL with ``three`` clear, the reload of that range through the block in
-the old map, RESUME at stripe k's first line, and CONTROL with ``three`` and ``start`` set, with PACE written
-again if it is not 16. Software takes k from a STATUS read before the start.
-STATUS shows the mode before the reset until the core's first mode change, so
-the controller must hold every other request at the mesh stop from the core
-reset until STATUS shows migrate or three-way mode in a read frame whose
-header reaches the block at least 24 ring cycles after the starting CONTROL
-frame ended. A migration that resumes at the last stripe can reach three-way
-mode before such a read.
+CONTROL with ``three`` clear, the reload of that range through the block in the
+old map, RESUME at stripe k's first line, and CONTROL with ``three`` and
+``start`` set, with PACE written again if the value software last wrote is not
+16. Software takes k from a
+STATUS read before the start. STATUS shows the mode before the reset until the
+core's first mode change, so the controller must hold every other request at
+the mesh stop from the core reset until STATUS shows migrate or three-way mode
+in a read frame whose header reaches the block at least 24 ring cycles after
+the starting CONTROL frame ended. A migration that resumes at the last stripe
+can reach three-way mode before such a read. A core reset before the starting
+CONTROL frame starts the recovery again with the same k. Its reload is repeated
+from the first line, because reload writes inside the block at the reset are
+lost with the pipeline, and RESUME and PACE are written again, because the core
+returns to RESUME 0 and PACE 16. A ring reset during the recovery can drop the
+PACE, RESUME or CONTROL write last sent, so software writes it again and counts
+the 24 ring cycles from the last CONTROL frame.
 
 Scan
 ----

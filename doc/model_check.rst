@@ -19,7 +19,9 @@ line    old map   new map
 
 ``make model`` runs ``model/murphi/run.sh``, which generates each verifier
 with Rumur (Debian package ``rumur``), compiles it with ``gcc -O2 -mcx16`` and
-runs it on one thread under a limit of 300 s. It prints the states explored and
+runs it on one thread under a limit of 900 s (``MURPHI_TIME_LIMIT``). The limit
+was 300 s until the pipeline model, which takes 236 s on an idle machine, took
+333 s beside other runs and timed out. It prints the states explored and
 a verdict for each model, and it fails on an error, a deadlock, an unproved
 liveness property, a time-out, a missing tool or a log without a verdict. The
 build folder is ``/var/cache/pudu-build/murphi`` unless ``MURPHI_BUILD`` says
@@ -258,3 +260,238 @@ cre_pipeline, 1.0 free rule     814,428    13,320,976     240       no error
 About half of each time is spent proving the liveness properties. The pipeline
 model is close to the limit, so a larger queue, a second lane or more lane
 lines need the limit raised or another cut.
+
+Release 2.1
+-----------
+
+Releases 2.1, 3.0 and 4.0 have one RTL: release 1.1's with
+``eco/900_power/rtl_macro_gates.patch``, ``rtl_register_gates.patch`` and
+``rtl_stream_slots.patch``. The 1 GHz grade (``eco/1000``) changes the bench's
+period, the watchdog of ``ring_resets``, ``design.json`` and the constraints,
+and no RTL. The models in release 2.1's copy are release 1.1's. The files
+``cre_messages.m``, ``cre_pipeline.m`` (with ``eco/model_stream_free.patch``)
+and ``run.sh`` are the same in the copies of releases 1.1 and 2.1, byte for
+byte. A run of ``model/murphi/run.sh`` on release 2.1's copy therefore
+checks the models again and says nothing about release 2.1's RTL by itself.
+Whether the models still stand for that RTL follows from what each change can
+reach, which this section states.
+
+Reach of the changes
+~~~~~~~~~~~~~~~~~~~~
+
+A change reaches modelled state if it can alter, in some cycle out of reset,
+the order of lane requests and copier reads and writes, a route, a park or a
+release, a table row write or lookup, a stream free, a buffer slot or its
+reuse, or a stall that the models hold (the drops of request ready, the lane's
+advance, the cycle of a row write). Every hunk of ``diff -r`` between the
+``rtl/`` folders of the two copies is listed below, grouped by patch. Every new
+gate is held open in reset and while ``scan_en`` is high, and the models have
+neither, so the reasons are given for functional cycles out of reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 8 38 18
+
+   * - change
+     - hunks
+     - reaches modelled state
+     - reason
+     - established by
+   * - macro gates
+     - ``scan_en`` carried to the copier, the buffer and the table, and
+       ``lookup_bank`` (``l0_header[23:22]``) to the table, in ``cre.sv``,
+       ``cre_copier.sv`` and ``cre_lane.sv``
+     - no
+     - Connections only.
+     - reading
+   * - macro gates
+     - a ``DRIVE`` parameter of ``cre_clock_gate`` that selects
+       ``ICGx8DC_ASAP7_75t_R`` for the macro gates
+     - no
+     - Both cells have the same function in the cell library's simulation
+       model, a latch that is open while the clock is low and takes the enable
+       or the test enable, and an AND with the clock. Only the drive differs.
+     - reading of the cell models
+   * - macro gates
+     - in ``cre_table.sv``, a read enables only the bank of its entry and a
+       row write all four
+     - no
+     - A lookup still happens exactly when the lane advances with L0 valid, a
+       re-read exactly when the lane is held with L1 valid, and a row write
+       exactly when a waiting write finds the lane advancing with L0 empty,
+       each at the same row address as before. The acknowledge,
+       ``write_waiting`` and the request ready's drop for the row write are
+       unchanged. The bank read is ``l0_header[23:22]`` at a lookup and
+       ``held_entry[6:5]`` (``l1_header[23:22]``) at a re-read. Because
+       ``l1_header`` loads ``l0_header`` under the same ``advance`` that makes
+       the lookup, the bank read in a cycle is the bank that the entry select
+       takes in the next cycle. The three banks that are no longer read were
+       never selected.
+     - reading, the ``cre_table`` assertions and the wrong-enable cases
+       (:doc:`verification`, Release 2.1), lockstep simulation
+   * - macro gates
+     - one clock gate a table macro, in ``cre_table.sv``
+     - no
+     - Each gate is enabled by its macro's chip enable, so a macro receives a
+       clock edge in exactly the cycles in which release 1.1 enabled it. In
+       release 1.1 a clocked cycle with the chip enable low left the output
+       unknown, and in release 2.1 a stopped clock holds it. Neither output
+       is selected, since the select uses only a bank read in the cycle
+       before.
+     - reading, the assertion that no gate opens for a bank that is not
+       enabled, lockstep simulation
+   * - macro gates
+     - one clock gate a buffer macro, enabled by ``access``, in
+       ``cre_buffer.sv``
+     - no
+     - The chip enable (``access``) is unchanged and covers both the beat
+       writes (``return_valid``) and the reads. Read data is taken only in the
+       cycle after a read (``in_flight``), when the macros were clocked.
+     - reading, the ``cre_buffer`` assertion, lockstep simulation
+   * - register gates
+     - the buffer's read-return entry behind a gate enabled by
+       ``chan_rd_valid``
+     - no
+     - The enable is release 1.1's load enable.
+     - reading, lockstep simulation
+   * - register gates
+     - the buffer's write-data port register behind a gate
+     - no
+     - The enable is release 1.1's load enable.
+     - reading, lockstep simulation
+   * - register gates
+     - the buffer's skid entry behind a gate enabled by
+       ``in_flight & (skid_valid | ~out_load)``
+     - no
+     - Release 1.1 loads the entry whenever a beat is in flight. With a beat
+       in flight, ``skid_valid`` is high in the next cycle exactly when
+       ``skid_valid | ~out_load`` holds, so the loads left out are those after
+       which the entry is empty. The entry is read only while ``skid_valid`` is
+       high, so every value read is release 1.1's.
+     - reading, lockstep simulation
+   * - register gates
+     - the lane's skid entry behind a gate enabled by
+       ``advance & stall_next``
+     - no
+     - Release 1.1 loads the entry whenever the lane advances, and
+       ``skid_valid`` takes ``stall_next``, so the loads left out are those
+       after which the entry is empty. The entry is read only behind
+       ``skid_valid``, by L5 and by the copier through probe 6, and the
+       copier qualifies every use of a probe by its valid.
+     - reading, lockstep simulation
+   * - register gates
+     - the copier's table word and row behind a gate enabled in
+       ``TABLE_WORD``
+     - no
+     - The enable is release 1.1's load enable. The word loads at the edge at
+       which ``tbl_req`` rises, so every row write takes it.
+     - reading, lockstep simulation
+   * - slot table reset
+     - ``slot_stream`` in ``cre_copier.sv`` cleared while the core reset is
+       low, ahead of a select
+     - no
+     - The write and retire heads read the slot table in every cycle, but take
+       a stream number only for a full slot (``head_full`` while the write
+       head waits) or a retiring one (``retire_valid``). ``slot_full`` and
+       ``alloc_pointer`` are reset, and a slot is filled only after its select
+       has written its stream number, so no value that is taken changes. The
+       models have no reset and one stream, and hold each slot's line and
+       state but not its stream number. Slot reuse is unchanged.
+     - reading, the reset check with ``--internal`` (run 26c), the surviving
+       mutant of the reset value (:doc:`verification`, Release 2.1), lockstep
+       simulation
+   * - 1 GHz grade
+     - none
+     - no
+     - ``eco/1000`` changes only the bench, ``design.json`` and the
+       constraints. The models count cycles, not time.
+     - the patches of ``eco/1000``, which touch no RTL file, and ``diff -r``
+       of the copies' ``rtl/`` folders
+
+No change of release 2.1 reaches a state, a transition or a stall that the
+models hold, so the models need no change to cover it. The lookup that reads
+one bank is still the model's lookup, which latches stripe 0's table entry
+into L1 as the request leaves L0. The models have stripe 0 alone, whose entry
+lies in bank 0, so the number of banks enabled cannot show in them. Carrying
+the bank choice into the pipeline model would take a second stripe whose entry
+lies in another bank of the same row, lane requests to it, and an output
+register for each bank of the lane's table copy that holds its value while the
+bank is not read. That model was not written. The bank read is a function of
+the entry alone, which the argument above and the lockstep simulation settle,
+and the pipeline model already takes 333 s on this machine.
+
+Lockstep simulation
+~~~~~~~~~~~~~~~~~~~
+
+``make lockstep`` (``tests/lockstep``) runs release 1.1's RTL, with its modules
+renamed, beside release 2.1's in the top-level bench, both on the same input
+pins, in Verilator at 1.000 ns. The bench's arbiter and ring model answer
+release 2.1's outputs, so while the two agree at every output each takes
+exactly the inputs it would take alone. At every falling edge of ``clk_core``
+the bench compares every valid and ready output and every payload while its
+valid is high, ``ring_out`` at every falling edge of ``clk_ring``, and the state
+that the models hold: the valid bits of L0 to L5 and the lane skid,
+``mesh_ready_q``, the route bits of a valid L2 or L3, the stream pending bits,
+the copier's slot pointers and full bits, its table and write-head states,
+``tbl_req``, ``retire_valid``, the buffer's valid bits, the table entry that
+each lane's L1 takes, each skid entry while it is valid, the heads' stream
+numbers where they are used and the row word while it is requested. Payload
+bits while their valid is low are counted apart and do not fail the run.
+
+=============== ======== =========== =========== ==============================
+period          runs     core cycles bench       cycles with a compared port or
+                                                 register differing
+=============== ======== =========== =========== ==============================
+1.111 ns        12       385,608     12 passed   0
+1.000 ns        12       401,944     12 passed   0
+1.250 ns        12       369,280     12 passed   0
+1.250 ns        recovery 8,003,852   12 passed   0
+=============== ======== =========== =========== ==============================
+
+Only ``chan_wd_data`` and ``chan_wd_last`` differed while ``chan_wd_valid`` was
+low, in the runs with core resets, because release 2.1 clocks the port register
+in every reset cycle and release 1.1 keeps the beat from before the reset. After
+a core reset release 1.1's slot table keeps its stream numbers, so the heads of
+empty slots differed in ``stripe_end`` and ``eight_streams``, where no head uses
+them.
+
+The comparison was seen to fail on release 2.1's RTL with a lookup that enables
+the bank of the entry in L1 (``tests/cases/lockstep_planted_bank.patch``): the
+entry taken into L1 differs from cycle 1,379 of ``random`` at 1.111 ns, before
+the bench's first error at cycle 6,526. The skid gate without its
+``skid_valid`` term (``tests/cases/lockstep_planted_skid.patch``) gave no
+difference, because a beat in flight never meets a full skid entry, so that
+term is never needed. The assertions of ``cre_table`` compare the bank enables
+with the table's own ``read_bank``, so they do not see the first change either.
+
+Verilator is a two-state simulator, so the unknown values of release 1.1 (the
+outputs of unread banks, the slot table before its first use) are seen as fixed
+values. The comparison covers the bench's runs only and is not a proof. The
+equivalence tool cannot compare release 2.1's RTL with release 1.1's, because
+the banks' chip enables are outputs of the design to the macros (design review
+PR-4).
+
+Runs on release 2.1's copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both models were run on release 2.1's copy and on release 1.1's, each with a
+build folder of its own, one thread a model, while other runs used the
+machine (run 41).
+
+=============== ======== ========= ========== ============== ========= ===========================
+model           copy     limit (s) states     rules fired    time (s)  verdict
+=============== ======== ========= ========== ============== ========= ===========================
+cre_messages    2.1      300       3,439,056  14,757,440     110       no error
+cre_messages    1.1      300       3,439,056  14,757,440     112       no error
+cre_pipeline    2.1      300       not shown  not shown      300       time-out, liveness unproved
+cre_pipeline    1.1      300       not shown  not shown      300       time-out, liveness unproved
+cre_pipeline    2.1      1,200     805,436    13,236,272     333       no error
+cre_pipeline    1.1      1,200     805,436    13,236,272     334       no error
+=============== ======== ========= ========== ============== ========= ===========================
+
+The time-outs are the reason for the limit of 900 s. Since the models are the
+same files in both copies, these runs check the models and not release 2.1's
+RTL. That the models still stand for release 2.1 rests on the statement above,
+change by change, backed by the assertion, reset check and mutant results
+already recorded and by the lockstep runs. No model was changed. Releases 3.0
+and 4.0 have the same RTL and models, so the statement holds for them.
