@@ -62,13 +62,21 @@ Commands
    * - command
      - what it does
    * - ``.ci/run``
-     - the test command: bench and lock checks of every release, mutants of releases 1.0 to 2.1 and 4.0, coverage of releases 1.0, 2.0, 2.1 and 4.0, synthesis, placement, equivalence, early sign-off and floorplan check of releases 1.0, 2.0, 2.1, 3.0 and 4.0, the copier's unit cases and the recovery runs, six groups side by side
+     - the test command: bench and lock checks of every release, mutants of releases 1.0 to 2.1 and 4.0, coverage of releases 1.0, 2.0, 2.1 and 4.0, synthesis, placement, equivalence, early sign-off and floorplan check of releases 1.0, 2.0, 2.1, 3.0 and 4.0, the copier's unit cases, the recovery runs with resets inside them and the request ready cases, and the late-sample runs, seven groups side by side
    * - ``make signoff``
-     - everything from a clean tree: release 1.0 to GDS with its own checks and sign-off, then the ECO, then the 900 MHz grade, then releases 2.1, 3.0 and 4.0, each with its own checks and sign-off, then the copier's unit cases and the recovery runs
+     - everything from a clean tree: release 1.0 to GDS with its own checks and sign-off, then the ECO, then the 900 MHz grade, then releases 2.1, 3.0 and 4.0, each with its own checks and sign-off, then the copier's unit cases, the recovery runs, the request ready cases, the late-sample runs and the lockstep runs
    * - ``make recovery-bench``
-     - the recovery cases after a core reset (``eco/recovery``) on copies of release 1.1's and release 2.1's sources (``build/cases``), at 1.25 and 1.000 ns, ``RECOVERY_JOBS`` at a time (``THREADS`` unless set); one copy, period or case by hand: ``BUILD=DIR PERIOD_NS=P JOBS=N tb/run_recovery.sh [CASE ...]`` in the copy
+     - the recovery cases after a core reset (``eco/recovery``), and those with a second core reset or a ring reset inside the recovery (``eco/resets``, ``tb/run_resets.sh``), on copies of release 1.1's and release 2.1's sources (``build/cases``), at 1.25 and 1.000 ns, ``RECOVERY_JOBS`` at a time (``THREADS`` unless set); one copy, period or case by hand: ``BUILD=DIR PERIOD_NS=P JOBS=N tb/run_recovery.sh [CASE ...]`` in the copy
    * - ``make frees-unit``
      - the copier's and ring's unit benches with the stream-free cases of ``eco/frees`` on the same two copies, in the simulator and Verilator
+   * - ``make ready-bench``
+     - the request ready cases, the monitored ``workload`` and ``random`` runs and their bad inputs (``eco/ready``) on the same two copies at both periods, in the recovery runs' build; by hand: ``BUILD=DIR PERIOD_NS=P JOBS=N sh tb/run_ready.sh [CASE ...]``
+   * - ``make late-bench``
+     - the reset and crossing cases with the late-sampling synchronizer models (``eco/late``) on copies of their own (``build/ports``), seeds 1 to 3, both periods, edge and drift ring modes and ``resets`` in lag mode; by hand: ``BUILD=DIR SEEDS=... PERIOD_NS=... RING=... sh tb/run_late.sh [CASE ...]``, and ``SYNC_FAULT=drop_late`` for the faulty model
+   * - ``make lockstep``
+     - release 1.1's RTL beside release 2.1's in the bench at 1.000 ns, compared every cycle (``tests/lockstep``)
+   * - ``make model``
+     - the two Murphi models, one thread each, 900 s a model (``MURPHI_TIME_LIMIT``); needs Rumur
    * - ``PORT_REFERENCE_ON_WIRES=1``
      - a make setting for a later release: every layout stage reads its constraints again once its wires are in, so that port delays take the same reference register as sign-off (run 35); no release sets it
    * - ``make fast``, ``make fast-checks``
@@ -132,10 +140,11 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` installs the system packages it uses, checks that the tools are
-on the path, builds the kit view and runs six groups side by side, each at
-``THREADS`` (the machine's cores over six, at least 2): release 1.0 and 1.1,
-the 900 MHz grade (release 2.0), release 2.1, release 3.0, release 4.0, and
-the bench cases (``make frees-unit`` and ``make recovery-bench``).
+on the path, builds the kit view and runs seven groups side by side, each at
+``THREADS`` (the machine's cores over seven, at least 2): release 1.0 and 1.1,
+the 900 MHz grade (release 2.0), release 2.1, release 3.0, release 4.0, the
+bench cases (``make frees-unit``, ``make recovery-bench`` and ``make
+ready-bench``) and the late-sample runs (``make late-bench``).
 Each group runs the sign-off command's lock, design and bench checks (with
 mutants and coverage where the group's sources or bench are its own), the
 flow through global placement, the equivalence check of the placed netlist,

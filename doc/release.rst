@@ -109,6 +109,15 @@ run 37    8582ecb      stream frees at the copier's own signal, ER-5 and four
 run 38    fa29e55      ``make signoff`` from a clean clone: all six configurations
                        rebuilt to the same DEFs, every own check, the bench cases
                        and SIGNOFF PASS
+run 39    69f284f      request ready taken from the RTL of releases 1.1 and 2.1
+                       with probes, and the interface's list replaced
+run 40    d9937b7      release 2.1's changes read against the models, both
+                       models on its copy, and the lockstep with release 1.1
+run 41    d9937b7      request ready checked at the ports on both copies
+run 42    d9937b7      the reset and crossing cases with synchronizer samples
+                       resolved late at random
+run 43    d9937b7      a second core reset and ring resets inside the recovery,
+                       and five steps added to the integration notes
 ========= ============ ============================================================
 
 Release 3.0

@@ -175,8 +175,8 @@ STATUS after a core reset in migrate mode  the core reporting STATUS in every cy
 
 Not checked by the testbench: ``scan_out``; the STATUS stripe field outside
 fill and migrate modes; how far ahead the copier chooses a read before sending
-it; the exact cause of each cycle of low request ready (only a bound on their
-count).
+it. The exact cause of each cycle of low request ready is checked by the
+cases of Request ready below, not by the twelve runs.
 
 Findings
 --------
@@ -638,17 +638,95 @@ R4    ``fill_status``: after a core reset 2 to 6    in fill mode k is the stripe
       recovery from k = 0 lost lines
 ===== ============================================= ==============================
 
-Left out: a metastable one-cycle-late sample in the crossing (the RTL has no
-delays, so the sweep moves the arrival in time but gives one outcome a phase);
-a second reset during the reload and a ring reset during the recovery; completion of a migration below stripe 32766, which is too slow
+Left out: completion of a migration below stripe 32766, which is too slow
 to simulate. On this RTL the 24-ring-cycle wait has slack (the earliest read
 after the start, at 9 cycles, already shows fill mode), so ``early_release``
 catches a release on the stale STATUS from before the start, the case of
 design review RR-2. The two extra stripes of the range were never needed on
 this RTL and rest on the specification's 12-ring-cycle age. The shadow knows
-only lines the bench touched. A probe outside the patch saw request ready stay
-high through the fill with idle lanes, where the specification lists one low
-cycle for each row write; no check covers it. The cases run in Verilator only.
+only lines the bench touched. The cases run in Verilator only. The crossing
+cases with late synchronizer samples are in Late synchronizer samples below,
+and the request ready that a probe saw high through a fill with idle lanes is
+now stated and checked (Request ready below).
+
+Resets inside the recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/resets/tb_resets.patch`` adds cases with a second core reset or a ring
+reset inside the recovery, written from the specification and the
+integration notes by an engineer who did not read the RTL, and run by
+``tb/run_resets.sh`` within ``make recovery-bench``. Each case resumes a
+migration at line ffffe890 with PACE 12 and lane traffic, resets the core
+2,000 cycles later with the mesh stop holding, and then follows the notes: k
+= 32767, so the reload is stripe 32767 alone (131,072 lines). The shadow of
+run 36 judges every case, and every written line is read back in migrate
+mode.
+
+================== ===============================================================
+case               resets inside the recovery
+================== ===============================================================
+``reload_reset``   a second core reset after 125,018 of the reload's 131,072 lines,
+                   with the reload write of a line whose data was only in the new
+                   map held inside lane 1
+``resume_reset``   a second core reset 1 ring cycle after the RESUME frame
+``ring_reload``    a ring reset halfway through the reload
+``ring_resume``    three recoveries, a ring reset inside the RESUME frame and 3 and
+                   30 ring cycles after it
+``ring_start``     three recoveries, a ring reset inside the starting CONTROL frame
+                   and 13 and 21 ring cycles after it
+``ring_crossing``  four recoveries, a ring reset 1, 2, 6 and 10 ring cycles after the
+                   starting CONTROL frame
+``reload_resumed`` expects lost lines: after the second core reset the reload goes
+                   on from the first line not taken on each lane
+``resume_kept``    expects lost lines: after the second core reset RESUME is not
+                   written again because it reads back right
+``ring_pace``      expects PACE 16's rate: PACE written again only where the ring
+                   reads back other than 16, as the notes said before
+``resume_dropped`` expects lost lines: a ring reset inside the RESUME frame, RESUME
+                   not written again
+``start_dropped``  expects no start: a ring reset inside the starting CONTROL frame,
+                   CONTROL not written again
+================== ===============================================================
+
+In run 43 every case passed on both copies at both periods, with the same
+figures on both. Each positive case read back 131,732 to 132,393 lines with no
+misroute and no lost line. Every expecting case ended ``BENCH FAIL`` with its
+fault removed. The runs showed the notes to be wrong or silent in five places,
+now corrected in :doc:`integration` (Resets during the recovery):
+
+===== ============================================= ==============================
+id    finding                                       outcome
+===== ============================================= ==============================
+S1    ``ring_pace``: after a ring reset PACE reads  software writes PACE from its
+      back 16, and the resumed copy ran at 15.97    own record of the last write
+      bytes a cycle against PACE 12
+S2    ``reload_resumed``: a reload resumed after a  the reload is repeated from
+      second core reset left line ffffe855 with     its first line
+      its data only in the new map, since reload
+      writes inside the block were lost
+S3    ``resume_kept``: the core takes RESUME 0      RESUME is written again after
+      while the ring reads back k's line, and the   every core reset
+      copier started at line 0
+S4    ``resume_dropped``: a RESUME frame cut by a   PACE and RESUME are written
+      ring reset never reached the core             again after a ring reset
+                                                    before the start
+S5    ``start_dropped``: a CONTROL frame cut by a   CONTROL = 3 again, and the 24
+      ring reset never reached the core             ring cycles counted from it
+===== ============================================= ==============================
+
+Software must keep k from its first STATUS read, because a ring reset returns
+STATUS and RESUME to 0 and STATUS stays 0 until the start. The rewrite of
+CONTROL = 3 rests on such a write having no effect in three-way mode, which
+:doc:`interface` now states and no case reaches. In ``ring_crossing`` the RTL
+applied the starting write at every point, so a write dropped in its crossing
+was never seen, and the bench accepts it only once STATUS shows that the core
+took it. Two checks never failed on a bad input: STATUS after a second core
+reset equal to the first value, and the registers read after a ring reset.
+Every case has k = 32767, so none needs the start rule's bound or the two
+extra stripes. Not run: a ring reset just after the CONTROL = 0 frame or
+before k is read, and a late synchronizer sample at these resets. Runs that
+expect lost lines stop at their first detection, since the arbiter model's
+own errors from a copy of the wrong line would end them at 200 errors.
 
 Stream frees in the copier's unit bench
 ---------------------------------------
@@ -680,6 +758,656 @@ copies. The ER-5 case freed its stream at T + 20, and the four close
 completions at T + 16 to T + 25. The ER-5 case meets no condition of the upper
 bound, so it checks only the lower bound and that the free comes. A core reset
 in the cycle of the free is not simulated.
+
+Request ready
+-------------
+
+``eco/ready/tb_ready.patch`` holds both lanes' request ready to the rule of
+:doc:`interface`, Request ready, at the ports only. It was written from that
+text by an engineer who did not read the RTL, after the rule had been taken
+from the RTL of both copies (run 39). ``make ready-bench`` applies it to copies
+of release 1.1's and release 2.1's sources and runs ``tb/run_ready.sh`` on both
+at 1.25 ns and at 1.000 ns. The patch adds three directed cases and a passive
+monitor (``+ready_monitor``) that gives each low cycle of an open lane a cause,
+in the order reset, stall, reservation, row write, release. With the monitor
+off, the twelve runs of the bench give the same logs as without the patch.
+
+================= ==============================================================
+case              contents
+================= ==============================================================
+``rows``          seven migrations from 300 lines before the end of stripe 3,
+                  with each lane idle or fed every 1, 2 or 3 cycles: an idle
+                  lane has no low cycle through the fill, three starts and a
+                  completion; a lane fed every cycle has exactly 256 low cycles
+                  in the fill, 9 cycles apart, and the completion's in T + 8
+``releases``      twelve writes parked on lane 0 and released with the lane fed
+                  every cycle (one low cycle for each release) and every second
+                  cycle (none)
+``stall``         command ready low with the lane fed every cycle (exactly seven
+                  requests taken, ready high in the cycle after the first with
+                  command ready high), and with one, two and three requests
+``workload``,     the locked runs with the monitor on, judged by the monitor's
+``random``,       own verdict: no low cycle that no case of the rule explains
+``random`` seed 2
+================= ==============================================================
+
+In run 41 all fifteen cases passed on both copies at both periods, with the
+same figures on both copies at each period. Release 1.1's own ``workload``
+run fails at 1.000 ns on its copy rate bound in GB/s, with or without the
+patch, so the monitored runs are judged by the monitor's line.
+
+================== ==================== ========= ============ ====== ==========================
+run                period (ns)          low       stall        row    release (of releases)
+                                        cycles    and queue
+================== ==================== ========= ============ ====== ==========================
+``workload``       1.25                 1,135     0            263    872 of 921
+``workload``       1.000                1,162     0            263    899 of 955
+``random``         1.25                 1,736     1,525        141    70 of 1,300
+``random`` seed 2  1.000                1,949     1,752        153    44 of 1,303
+================== ==================== ========= ============ ====== ==========================
+
+The figures are lane 0's, and no run had an unexplained low cycle. The
+workload's 263 row lows are the fill's 256 and seven of its eight starts,
+since the first stripe goes in flight with the fill.
+
+The fill count, the idle lanes, the completion's cycle, the stall and the
+releases on a lane fed every second cycle are checked exactly. The rest are
+bounds: a start is not seen at the ports, so its low cycle is held to a
+window from its first read; the fill's first low is bounded by the CONTROL
+write's crossing; release lows on a busy lane are bounded by the releases,
+matched 1 to 64 cycles ahead of a release; and the monitor's stall and
+reservation causes take the widest reading of what the ports leave inside a
+lane. No directed case fills a hold queue to 17 entries, so the reservation is
+held only by the monitor's bound, which ``random`` reaches 387 to 1,256 times a
+lane.
+
+Each check was seen to fail on a bad input: the old list of low cycles
+(``rows_old``, ``workload_old``, ``random_old``: 114 row writes and releases
+without their low cycle in ``workload`` at 1.25 ns), a low cycle injected into
+the ready that the checks see in an idle lane, in a busy fill, in a release
+round fed every second cycle and beside a single held request, and ready held
+low for 20 cycles in ``random``. ``tb/run_ready.sh`` runs these as cases that
+pass only when the expected report comes.
+
+The runs corrected the rule (findings R5 to R12 below).
+
+The rule of request ready was taken from the RTL of both copies in run 39,
+with probe benches outside the repository that counted each low cycle's cause
+inside the lanes, and the checks of run 41 corrected it further. The list in
+:doc:`interface` that these replace was wrong in both directions:
+
+===== ============================================= ==============================
+id    finding                                       outcome
+===== ============================================= ==============================
+R5    run 39: idle lanes kept ready high through    a row write takes a low cycle
+      265 row writes, where the list gave one low   only when L0 holds a request;
+      cycle each in both lanes; a lane fed every    the fill lasts at least 1,792
+      cycle had exactly 265; the fill took 1,792    cycles
+      cycles, not about 1,500
+R6    run 39: a lane fed every second cycle had 68  a release takes a low cycle
+      releases and no low cycle for them            only when L0 and L1 hold
+                                                    requests
+R7    run 39: the reservation counts L0 to L2, a    stated as such, so it acts only
+      parking request in L3 and one while ready is  while at least 17 entries are
+      high, not every request in the lane           held
+R8    run 39: ready fell with two requests in the   ready is low in every cycle
+      lane behind a held command, not only with     after a stall cycle
+      the lane full
+R9    run 39: the throughput sentence left out the  both stated; the rate is 16
+      reservation, and 12.8 GB/s at PACE 16 holds   bytes a cycle
+      at 800 MHz only
+R10   run 41 (``random``): a row or release low     the port form counts the last
+      followed a stall two cycles back, which the   cycle in which the lane
+      port form of the rule left out                advanced
+R11   run 41 (``rows``): a lane fed every second    the text no longer gives a
+      cycle took a low cycle for 256 of 256 row     share
+      writes, where the rule said about half
+R12   run 41 (``workload``): eight starts gave      the first stripe goes in flight
+      seven row lows                                with the fill and takes no row
+                                                    write
+===== ============================================= ==============================
+
+Late synchronizer samples
+-------------------------
+
+The RTL has no delays, so in Verilator every synchronizer takes its input at
+the first edge after it moves. ``eco/late/tb_late.patch`` adds simulation
+models of both wrappers in ``tb/models`` (``cre_sync.sv``,
+``cre_reset_sync.sv``), which ``tb/run_late.sh`` puts in place of the RTL's in
+its own file list; the RTL and synthesis keep the wrappers. When a first
+stage's input moved less than 50 ps before a destination edge (the window of
+the bench's reset checks), a seeded draw decides whether the stage takes the
+old value at that edge and the new one at the next. Each instance has its own
+stream of draws, prints its seed at time 0 and prints at the end how many
+edges fell inside the window and how many of them resolved late. A run in
+which a crossing that the case must exercise never resolved late fails, since
+it shows nothing.
+
+``make late-bench`` runs the bench's ``resets``, ``ring_resets`` and ``ring``
+and the recovery cases ``crossing_a``, ``crossing_b`` and ``streams`` on both
+copies, at 1.25 ns and 1.000 ns, for seeds 1 to 3, in two ring clock modes:
+edge (every ring edge 25 ps before a core edge, so every request from the
+ring crosses inside the window) and drift (a 10.002 ns ring period, which
+moves the ring through every phase of a core cycle). ``resets`` also runs in a
+lag mode, with ring edges 25 ps after core edges, which puts the acknowledges
+that a core reset clears inside the ring's window. Release 1.1's bench gives
+``ring_resets`` 45,000 cycles, and at 1.000 ns the case needs about 46,550, so
+that case runs on release 1.1's copy at 1.25 ns only.
+
+In run 42 every run passed, and every register write, STATUS value and reset
+came out as :doc:`interface` states, whether early or late. Summed over both
+copies in edge mode, 2,112 of 4,188 window edges of the write request
+resolved late, 166,244 of 333,486 of the STATUS request, 28 of 48 of the core
+reset and 16 of 24 of the ring reset. Three outcomes moved by one edge with
+the draw, each within a rule of the specification:
+
+===== ========================================= ===================================
+id    what moved with the seed                  rule that covers it
+===== ========================================= ===================================
+L1    ``resets``: with a reset pin 20 ps before Resets: the third edge when the
+      an edge, the outputs fell at the second   first samples inside the setup
+      or the third edge                         window
+L2    request ready after the CONTROL write     Register ring: a write reaches the
+      that follows a core reset rose 13 or 14   core within 12 ring cycles
+      core cycles after the frame (15 or 16 at
+      1.000 ns)
+L3    ``crossing_a``, ``streams``: the first    the same; no document states the
+      copier read came 1,808 or 1,809 edges     first read's edge count, and the
+      after the starting frame                  figure is not fixed
+===== ========================================= ===================================
+
+A model that never takes the value it drew late (``SYNC_FAULT=drop_late``)
+made every run it was applied to end ``BENCH FAIL``: on every instance,
+``lane 0 request ready still low 100 cycles after the CONTROL write's frame
+ended`` in ``resets``; on the STATUS request alone, ``STATUS shows mode 0,
+expected 3``; on the ring reset alone, ``ring output valid while the ring is
+in reset or before the fourth edge after it``.
+
+Not covered: the acknowledges, which the core raises 2 or 3 core cycles after
+the ring edge of their request, so they cross inside the window only when a
+core reset clears one (6 and 36 window edges over the lag runs, counted and
+not required); the reset synchronizers outside ``resets``; a move just after
+an edge; windows wider than 50 ps, which the bench's own 50 ps reset margin
+would fail; and the STATUS word, which crosses under the handshake without a
+synchronizer and is not modelled. In drift mode no starting write of the
+recovery cases landed inside the window. The runs are in Verilator only.
+
+Port rules
+----------
+
+The table holds the rules of :doc:`interface` that can be seen at the ports or
+through the register ring, one rule a row, with the check that covers each rule
+and the runs in which that check acts. Requirements on the neighbours and on
+software (the arbiter's order, the mesh stop's choice of lane, the length and
+order of the reset pins, the CONTROL write after a core reset) are
+conditions of the runs rather than rules of the block, so they have no rows, and
+neither have the freedoms that the specification grants.
+
+A rule is checked where the code compares the block's behaviour with the whole
+rule. It is bounded where the code holds the block only to a bound, to some of
+the rule's cases or to a part of it, which the check column names. A rule that
+the runs drive but that no code compares is exercised. The route checks accept either map for 3 cycles after C
+passes a line and for 2 cycles after the read of a line, since the pointers are
+seen at the ports a little before the lanes act on them. The Murphi models
+check the protocol and not the RTL, so a model check is named beside a check
+but does not make a rule checked.
+
+Bench files are named without ``tb/cre_tb_`` and ``.sv`` (``channels`` stands
+for ``tb/cre_tb_channels.sv``), and a message is quoted by a fixed part of its
+text. In the runs column, all twelve means the twelve runs above, whose
+monitors also act in the recovery cases, and all but ring means the eleven runs
+that start a migration. The unit benches are the lane unit
+(``tests/unit/lane``) and, in ``tests/unit/copier``, the copier unit
+(``copier_tb``, named with its cases), the ring unit (``ring_tb``) and the top
+unit (``top_tb``). The reset check and the scan flush are
+``scripts/reset_check`` and ``scripts/scan_flush`` on the placed netlist, and
+assertions stands for ``make power-assertions``.
+
+===== ============================== ======================================== =====================
+id    rule                           check                                    runs
+===== ============================== ======================================== =====================
+PT-1  Ring ports are synchronous to  bounded to the valid and ready outputs,  all twelve, resets
+      clk_ring, all others to        channels output_moved (``between rising
+      clk_core                       edges``)
+PT-2  A transfer takes place at a    checked by the scoreboard, channels      all twelve
+      rising edge with valid and     east_present (``no request carries``),
+      ready high                     tests quiesce (``did not leave the
+                                     block``)
+PT-3  A raised valid stays high      checked, channels core_edge (``valid     all twelve, lane unit
+      until its transfer, except     before the transfer``, ``valid dropped
+      through a reset                before``), lane unit (``changed before
+                                     its transfer``)
+PT-4  The payload stays unchanged    checked, channels core_edge (``while     all twelve
+      while its valid waits          held``)
+PT-5  Port names, directions and     exercised, cre_tb binds the ports by     each build
+      widths follow the port table   name, so a missing port stops the build,
+                                     and widths are not compared
+FM-1  A request header is tag,       checked through the tag and route checks all twelve
+      command and line               of channels east_present and east_accept
+FM-2  A lane command is tag,         checked, channels east_accept (``neither all twelve, lane unit
+      command, channel and address   map``, ``took the``), lane unit route
+                                     compare
+FM-3  A copier command is write,     checked, channels copier_present (``new  all but ring
+      slot, channel and address      map is``, ``copier read of channel``)
+FM-4  Bit 0 of the command marks a   checked through the route and data       all twelve
+      write                          checks of channels east_accept, which
+                                     take bit 0 as the write
+FM-5  Tag and command pass unchanged checked, channels east_accept (``carried all twelve, lane unit
+      into the lane command          command``), east_present (``no request
+                                     carries``, ``left on lane``)
+FM-6  A line is two 256-bit beats,   checked for write data, channels         all but ring, copier
+      last low and then high         check_beat (``has last``), copier unit   unit
+                                     (``beat order``)
+AM-1  A line's stripe is line[31:17] checked through the route checks and     all but ring
+      and its offset line[16:0]      copier_present (``started stripe``,
+                                     ``expected offset``)
+AM-2  The old map gives channel line checked, channels east_accept (``neither all twelve
+      % 2 and address line / 2       map``, ``took the``), copier_accept
+                                     (``copier read of line``)
+AM-3  The new map gives channel line checked, channels east_accept,           all twelve, lane unit
+      % 3 and address line / 3       copier_present (``new map is``), tb_mod3
+                                     (``mod3 mismatch``)
+MD-1  STATUS shows the mode the      checked, ring status_check (``STATUS     random, directed,
+      engine is in                   shows mode``), tests expect_mode         eight_streams,
+                                                                              migration_end,
+                                                                              resets, ring,
+                                                                              ring_resets
+MD-2  Two-way mode routes all        checked, channels east_accept with       all twelve
+      requests by the old map        old_possible (``took the``)
+MD-3  Fill mode routes all requests  checked as MD-2, with the mode history   all but ring
+      by the old map                 admitting the old map until migrate mode
+MD-4  The fill writes all rows of    checked at the copier's table port,      copier unit end,
+      both table copies              copier unit check_fill (``fill left      streams, zero
+                                     stripe``)
+MD-5  Three-way mode routes all      checked, channels east_accept with       directed,
+      requests by the new map        new_possible (``took the``)              migration_end,
+                                                                              resets, ring
+MD-6  CONTROL with three and start   checked, tests wait_first_read (``sent   all but ring, copier
+      in two-way mode starts fill,   no read after the start``) and           unit
+      then migrate                   expect_mode, copier unit (``not
+                                     reached``)
+MD-7  CONTROL with three alone in    checked, tests expect_mode and the       directed, ring,
+      two-way mode enters three-way  routes, copier unit (``not in three-way  copier unit end
+      mode                           mode``)
+MD-8  CONTROL with three clear in    checked, tests expect_mode and the       directed,
+      three-way mode returns to      routes, copier unit (``not back in       migration_end, ring,
+      two-way                        two-way``)                               copier unit end
+MD-9  CONTROL writes in fill and     checked, tests expect_mode after the     random, migration_end
+      migrate modes leave the core   writes, channels core_edge (``completed
+      unchanged                      no line``)
+MD-10 The migration ends in          checked, tests ring_expect of STATUS     migration_end,
+      three-way mode after its last  (``reads``), ring status_check (``after  recovery cases,
+      stripe                         the migration ended``), copier unit      copier unit end, top
+                                     (``at the end``), top unit               unit
+RT-1  At a start, lower stripes are  checked, channels east_accept for reads  directed, workload,
+      new map, the resume stripe in  below the resume point (``took the``),   copier unit
+      flight                         copier_present (``started stripe``),
+                                     copier unit check_fill
+RT-2  At most eight stripes are in   checked, channels copier_present         all but ring, copier
+      flight, one in each stream     (``already live``), tests (``stripes     unit streams
+                                     were live``), copier unit (``live
+                                     streams``)
+RT-3  Resume stripe lines below the  checked, channels east_accept with the   all but ring
+      resume offset count as copied  resume point in new_possible (``took
+                                     the``)
+RT-4  Old-map stripes route reads    checked, channels east_accept (``took    all but ring
+      and writes by the old map      the``)
+RT-5  In a stripe in flight, lines   checked, channels east_accept (``took    all but ring
+      below C take the new map       the``), with either map accepted within
+                                     3 cycles of C's move
+RT-6  Reads from C to below I take   checked, channels east_accept (``took    all but ring
+      the old map                    the``)
+RT-7  Writes from C to below I are   checked, channels east_accept and        workload, random,
+      parked                         east_present (``took the``, ``it was not directed,
+                                     parked``), tests (``was not parked``),   eight_streams
+                                     with 2 cycles' allowance after the read
+RT-8  Lines at I or above take the   checked, channels east_accept (``took    all but ring
+      old map                        the``)
+RT-9  New-map stripes route reads    checked, channels east_accept, with a    all but ring
+      and writes by the new map      read of each stripe below the resume
+                                     point in workload
+RT-10 A request parks behind a       checked, channels east_accept (``left    directed,
+      parked entry to its line in    before request``), tests (``right after  eight_streams, lane
+      its lane                       write``), lane unit (``out of line       unit, model check
+                                     order``)
+RT-11 A parked request leaves once   checked, channels east_accept and        workload, random,
+      the copy passed its line, on   east_present (``took the``, ``it was not directed,
+      the new map                    parked``)                                eight_streams
+RT-12 Parked requests leave in       bounded to requests of one line and one  directed,
+      parked order among those       directed case, channels east_accept      eight_streams
+      passed                         (``left before request``), tests
+                                     (``right after write``)
+RT-13 Outside migrate mode the route checked, channels east_accept in         directed,
+      ignores the table state        two-way, fill and three-way modes, also  migration_end, resets
+                                     after a migration
+RT-14 From release 2.1 a lookup      checked by the immediate assertions of   all twelve,
+      reads only the macro of its    cre_table, shown to fire by              assertions
+      entry                          tests/assertions/run.sh
+LT-1  A request not parked leaves    checked where command ready stayed high, all twelve, lane unit
+      east 6 cycles after its west   channels east_present (``before the
+      transfer                       6-cycle bound``, ``it was not parked``),
+                                     lane unit (``latency``)
+LT-2  With no row write or release   checked, tests run_workload (``requests  workload
+      each lane takes a request a    a cycle, expected 2``)
+      cycle
+LT-3  Request ready is low from a    checked by the reset checks (``request   resets, ring_resets,
+      core reset until the second    ready high after the core reset``); the  recovery cases, late
+      cycle after CONTROL            ready monitor takes it as its first      cases
+                                     cause
+LT-4  Request ready is low in every  checked, ready stall (``request ready    ready stall, ready
+      cycle after a command stall    timing``): seven requests taken, ready   monitor
+      cycle                          back a cycle after command ready;
+                                     bounded in the ready monitor
+LT-5  A row write takes at most one  checked, ready rows (``request ready     ready rows, ready
+      low cycle, only with L0        idle``, ``count``): idle lanes, 256 fill monitor
+      holding a request              lows, the completion in T + 8; starts
+                                     bounded to a window; monitor bounded
+LT-6  A release takes at most one    checked, ready releases (``request ready ready releases, ready
+      low cycle, only with L0 and L1 count``): none when fed every second     monitor
+      holding requests               cycle, at most one a release; monitor
+                                     bounded
+LT-7  Request ready is low while 17  bounded, ready monitor only (``request   ready monitor on
+      or more hold queue entries may ready unexplained``)                     random
+      be held
+LT-8  A parked request leaves within checked, channels east_present           workload, random,
+      16 cycles of its copy and the  (``released parked request``), tests     directed, stripe_end,
+      previous release               stripe_end (``still waits``), lane unit  eight_streams, lane
+                                     (``after the copy passed it``)           unit
+LT-9  No other cause lowers request  bounded, ready monitor (``request ready  workload, random,
+      ready                          unexplained``): every low cycle needs a  random seed 2, ready
+                                     cause within its window                  cases
+CP-1  Stripes start in ascending     bounded to no stripe being skipped,      all but ring
+      order from the resume stripe   channels core_edge (``sent no read in
+                                     2000 cycles``), since first reads may
+                                     come in any order
+CP-2  Stripe s waits until all       checked at the first read, channels      all but ring, copier
+      stripes below min(s,           copier_present (``was incomplete``),     unit
+      ceil(2(s+1)/3)) are complete   bounds stripe_started, copier unit
+                                     (``started before stripe``)
+CP-3  A stream reads its lines in    checked, channels copier_present         all but ring, copier
+      ascending order                (``copier read line``), copier unit      unit
+                                     (``read of line``)
+CP-4  A stream writes its lines in   checked, channels copier_present         all but ring, copier
+      ascending order                (``copier wrote line``), copier unit     unit
+                                     (``write of line``)
+CP-5  Each stream with lines left    checked, bounds copier_read_turn         all but ring
+      sends one of any eight reads   (``consecutive copier reads``)
+CP-6  A read takes a free slot and   checked, channels copier_present         all but ring, copier
+      goes to the old channel and    (``still holds line``, ``copier read of  unit
+      address                        channel``), copier_accept (``copier read
+                                     of line``), copier unit (``busy slot``)
+CP-7  Read returns, without ready,   checked through the write data, channels random, start_zero,
+      are taken by slot and may      check_beat (``write data beat``)         stripe_end,
+      interleave                                                              eight_streams, resets
+CP-8  A write leaves only once both  checked, channels copier_present         all but ring
+      beats of its slot are in       (``before both beats``)
+CP-9  The write command carries the  checked, channels copier_present (``new  all but ring
+      new channel and address        map is``)
+CP-10 The write data beats are the   checked, channels check_beat (``write    all but ring, copier
+      read beats unchanged           data beat``), copier unit (``data of     unit
+                                     line``)
+CP-11 Write data beats follow the    checked, channels match_data and         all but ring
+      write commands and may lead or check_beat (``write data beat``)
+      lag
+CP-12 The write of L = 3q+r waits    checked, channels copier_present         all but ring, copier
+      for C past M = 2q+r below L    (``lands on the old copy``), copier unit unit, model check
+                                     (``before line``)
+CP-13 C passes a line after its      checked through the route check (3       all but ring
+      command and beats, completing  cycles' allowance), ring status_check
+      the stripe at its end          and bounds stripe_started
+CP-14 A stream is freed once         checked at the copier's streams, copier  copier unit, model
+      complete, both rows new and no unit (``before it is complete``,         check
+      entry parked                   ``before its row says new``, ``with
+                                     parked entries``)
+CP-15 Lane requests to a stripe do   checked, tests wait_start (``sent no     eight_streams, copier
+      not hold its free              read by cycle``), free_case (``did not   unit probes
+                                     start in the``), copier unit (``while an
+                                     undecided request``)
+CP-16 A lane writes its row only as  bounded to the routes around the row     eight_streams,
+      it advances with L0 empty      write, which channels east_accept        stripe_end, model
+                                     judges, and not the cycle of the write   check
+CP-17 A read of L waits while an     checked through the data, channels       all but ring, copier
+      old-map lane write to L is     copier_accept (``after the copy read``), unit probes, model
+      inside                         copier unit (``over a lane write``)      check
+CP-18 I passes L when the read of L  bounded, with I taken at the read        all but ring
+      is chosen                      command plus 2 cycles, and the choice of
+                                     the read ahead of it not judged
+CP-19 A write onto M's old copy      checked, tests start_zero (``held an     start_zero, copier
+      waits while an old-map request old-map read``), channels east_accept    unit probes
+      to M is inside                 (``after the copier wrote line``),
+                                     copier unit (``over a lane request``)
+CP-20 Writes of lines 0 and 1 wait   checked, tests start_zero (``was not     start_zero, copier
+      for neither rule               sent while lane 0 read it``, ``line 64   unit zero
+                                     was not copied``), copier unit (``onto
+                                     its own old copy``)
+CP-21 The bucket allows at most      checked, channels copier_present         all but ring, copier
+      (16n+128)/64 reads in any n    (``exceeds the pace``) at the highest    unit
+      cycles                         recent PACE, copier unit (``beyond the
+                                     pace``)
+CP-22 At PACE 16 with a full-rate    checked, tests run_workload (``at PACE   workload, copy_rate,
+      arbiter the copy reaches 12.8  16, expected``), run_copy_rate (``within copier unit pace
+      GB/s                           3%``), copier unit (``at pace 16``)
+CP-23 A stream is freed no sooner    checked, copier unit judge_frees         copier unit bound,
+      than T+15                      (``cycles after its completion``),       er5, close,
+                                     bounds stripe_started for the next first eight_streams
+                                     read
+CP-24 Under quiet readies and no     bounded, exact in copier unit            copier unit bound,
+      close completion, a stream is  judge_frees with modelled lanes, at the  close, eight_streams
+      freed by T+26                  ports only through the next first read
+                                     (``sent no read by cycle``)
+CP-25 Each low command ready cycle   bounded as CP-24, copier unit            copier unit bound,
+      after T moves that bound, per  judge_frees (``low cycles``), tests      eight_streams
+      lane                           free_case
+CP-26 A freed stream takes a start   bounded to the earliest start, copier    copier unit
+      from the second cycle after    unit (``freed at cycle``)
+      its free
+CP-27 A stripe starts in the first   bounded, bounds first_read_due allowing  stripe_end,
+      cycle the rule, a stream and   ten reads after the latest start (``its  eight_streams
+      spacing allow                  latest start``), exact only with the
+                                     copier idle
+CP-28 Starts lie 64 or more cycles   none, the spacing enters only the latest none
+      apart                          start
+CP-29 The start rule holds 9 cycles  bounded, bounds stripe_started holding   stripe_end, copier
+      after the completing transfer, both lower bounds (``that let it         unit bound
+      or 10                          start``) and the exact time only for 9
+CP-30 A first read comes 5 or more   bounded as the start is not seen at the  all but ring
+      cycles after its start, within ports, by bounds stripe_started and
+      ten reads                      first_read_due
+CP-31 With the copier idle the first checked, bounds stripe_started (``with   stripe_end, copier
+      read comes exactly 5 cycles    nothing else to copy``), tests (``was    unit bound
+      after the start                not timed``), copier unit (``read 14
+                                     cycles``)
+CP-32 A stripe waiting for a freed   checked, bounds stripe_started (``before eight_streams
+      stream reads no sooner than    a stream could be freed``)
+      T+22
+OR-1  A lane read finds its line's   checked, channels east_accept (``last    all twelve, recovery
+      last same-lane write or a      written``), recovery (``lost``), and the cases, model check
+      later one                      model check
+RR-1  A frame is 40 bits, hop,       checked, ring frame_out_done (``ring     all twelve, ring
+      write, register and data, low  frame left as``)
+      bits first
+RR-2  Frames one idle cycle apart    checked, tests run_ring (``reads``),     ring, ring unit
+      are both taken                 ring unit (``back to back frames``)
+RR-3  Every frame leaves on ring_out checked, ring ring_edge (``eight cycles  all twelve, ring unit
+      exactly 8 cycles later         before``), ring unit (``bit took``)
+RR-4  A hop 0 write takes its data   checked, ring frame check of the read    ring, ring_resets,
+      into the register at the       that follows, tests ring_expect          ring unit
+      frame's end                    (``reads``)
+RR-5  A hop 0 read leaves with the   checked, ring frame_out_done (``ring     all twelve, ring unit
+      register's value as its data   frame left as``)
+RR-6  A hop 0 frame leaves with hop  checked as RR-5                          ring, ring unit
+      15
+RR-7  Hops 1 to 14 leave decremented checked, ring frame check, tests         ring, ring unit
+      and hop 15 unchanged, with no  run_ring reads PACE after them, ring
+      effect                         unit (``for another node``)
+RR-8  A frame shorter than 40 bits   checked, tests run_ring reads PACE and   ring, ring unit
+      writes no register             RESUME after them, ring unit (``a short
+                                     write``)
+RR-9  A short frame keeps length and checked, ring frame_out_done (``left     ring, ring unit
+      timing, with hop changed from  with``, ``left as``) for lengths 1 to 39
+      8 bits
+RR-10 CONTROL keeps three in bit 0,  checked, tests run_ring ring_expect      ring, resets, ring
+      start reads 0, reset 0         (``reads``), ring unit (``start reads    unit
+                                     0``)
+RR-11 PACE keeps bits 4:0, above 16  checked, tests run_ring ring_expect,     ring, copy_rate, ring
+      taken as 16, reset 16          run_copy_rate at PACE 20, ring unit      unit
+                                     (``pace above 16``)
+RR-12 RESUME keeps 32 bits, reset 0  checked, tests run_ring ring_expect      ring, ring_resets,
+                                     (``reads``)                              ring unit
+RR-13 STATUS is read-only, its other checked, ring status_check (``outside    directed, ring, ring
+      bits 0, reset 0                mode and stripe``), tests ring_expect,   unit
+                                     ring unit (``read-only write``)
+RR-14 In fill and migrate STATUS     checked within the window of RR-20, ring random,
+      shows the lowest incomplete    status_check (``lowest incomplete        eight_streams,
+      stripe                         stripe``)                                migration_end, resets
+RR-15 STATUS shows stripe 32768 once checked, tests ring_expect, ring         migration_end,
+      the migration is done          status_check (``after the migration      recovery cases,
+                                     ended``), recovery (``resumed migration  copier unit end
+                                     completed``), copier unit (``at the
+                                     end``)
+RR-16 STATUS shows the lowest        none                                     none
+      incomplete stripe outside fill
+      and migrate modes
+RR-17 Registers 4 to 7 are read-only checked, tests run_ring ring_expect      ring, ring unit
+      and read 0                     (``reads``), ring unit (``register 6``)
+RR-18 A write reaches the core       checked, ring unit expect_cfg (``to      ring unit, all twelve
+      within 12 ring cycles of its   reach the core``), with the top bench
+      frame's end                    allowing 15 ring cycles
+RR-19 The core takes RESUME at a     checked, channels copier_present         all but ring, random,
+      start and PACE at any time     (``started stripe``, ``below the resume  copy_rate
+                                     point``), bucket and rate checks after
+                                     PACE writes
+RR-20 STATUS shows the core at most  bounded, ring status_check allows 14     random, directed,
+      12 ring cycles before the      ring cycles and 4 core cycles            eight_streams,
+      read's header                                                           migration_end,
+                                                                              resets, ring,
+                                                                              ring_resets, recovery
+                                                                              cases
+RS-1  Every valid and ready output   checked, channels output_moved           all twelve, resets
+      moves only at a rising edge of (``between rising edges``)
+      its clock
+RS-2  A reset of 6 cycles of its     checked through the checks after         resets, ring_resets
+      clock resets its domain        minimum-length resets (RS-11, RS-22)
+RS-3  Outputs fall at the second     checked, tests core_fall_at and          resets
+      edge after the pin falls,      ring_fall_at (``at edge``), channels
+      third if metastable            core_edge (``while the core is in
+                                     reset``)
+RS-4  Until then ports work and      checked, tests core_fall_at (``requests  resets
+      their transfers are ordinary   taken``), ring_fall_at (``in a frame``)
+RS-5  Requests and frames inside a   checked, channels east_present (``no     resets, ring_resets,
+      domain are lost at its reset   request carries``), copier_present       start_zero,
+                                     (``outside a migration``), ring (``no    stripe_end,
+                                     frame came in for``)                     eight_streams
+RS-6  No port transfers at an edge   checked, channels core_edge (``while the all twelve, resets
+      at which its domain is in      core is in reset``), ring ring_edge
+      reset                          (``while the ring is in reset``)
+RS-7  At power-up outputs are        bounded, reset check judges the seven    reset check, all
+      unknown only until the second  valid and ready outputs from 20 ns into  twelve
+      edge in reset                  the reset, the bench from the third
+                                     reset edge
+RS-8  After the pin rises the domain bounded, channels core_edge and ring     resets, ring_resets
+      leaves reset at the second or  ring_edge hold outputs low to the fourth
+      third edge                     edge (``before the fourth edge``), the
+                                     exit seen only at the ring input
+RS-9  The ring input takes bits from bounded, tests run_ring_resets offering  ring_resets
+      the third edge after the rise  a bit at the second edge and a frame
+                                     from the fourth (``reads``)
+RS-10 The ring output valid stays    checked, ring ring_edge (``eight cycles  all twelve
+      low until a frame passes       before``)
+RS-11 A core reset returns two-way   checked, channels east_accept routes,    resets, start_zero,
+      mode and ends any migration    copier_present (``outside a              stripe_end,
+                                     migration``), copier unit (``left a      eight_streams,
+                                     migration``)                             recovery cases
+RS-12 After a core reset the core    bounded, recovery stale_pace shows the   recovery stale_pace
+      copies at PACE 16 until PACE   core reading faster than the PACE read
+      is written                     back (``the rate of PACE``)
+RS-13 After a core reset the core    none                                     none
+      starts at RESUME 0 until
+      RESUME is written
+RS-14 Request ready stays low after  checked by the reset checks (``request   resets, ring_resets,
+      a core reset until CONTROL     ready high after the core reset``), also late cases
+      arrives                        with late synchronizer samples
+RS-15 The first CONTROL write after  checked, tests expect_routes (``expected resets
+      a core reset sets the mode as  channel``) with channels east_accept
+      in Modes
+RS-16 A CONTROL frame ending 2 ring  checked through request ready, channels  all twelve, resets,
+      cycles or more after the rise  check_map_ready (``still low``), tests   ring_resets
+      reaches the core               wait_ready_open
+RS-17 A write in reset or crossing   bounded, a frame ending before the fall  resets
+      at the reset does not count as must not count (``with no CONTROL write
+      first                          since``), one ending in reset may
+RS-18 The ring resends nothing after checked, channels copier_present         resets, start_zero,
+      a core reset, so nothing       (``outside a migration``)                recovery cases
+      starts unasked
+RS-19 The ring keeps PACE and RESUME checked, ring frame check of the PACE    recovery cases
+      across a core reset            read, recovery recover (``RESUME reads
+                                     back``)
+RS-20 After a core reset STATUS      checked, recovery check_status (``in     resets, recovery
+      keeps the last report, up to   migrate mode``, ``ring cycles before``), cases, ring unit
+      12 ring cycles old             tests run_resets, ring unit (``kept
+                                     across a core reset``)
+RS-21 CONTROL with three clear after checked, recovery recover and            recovery cases
+      a core reset changes no mode   check_status (``in migrate mode``)
+RS-22 A ring reset alone resets the  checked, tests ring_expect (``reads``),  resets, ring_resets,
+      ring registers and drops       ring frame checks, ring unit (``after a  ring unit
+      frames in transit              ring reset``)
+RS-23 A ring reset alone leaves the  checked, tests run_resets (``stopped     resets
+      core's mode and running        after a ring reset``), expect_mode
+      migration
+RS-24 A ring reset alone leaves the  none, the crossing case cannot tell a    none
+      core's PACE and RESUME         lost RESUME from RESUME 0
+RS-25 A ring reset alone leaves the  none, a request ready rule outside the   none
+      request ready                  list of LT-3 to LT-7
+RS-26 After a ring reset STATUS      exercised, ring status_check accepts 0   resets, ring_resets
+      reads 0 until the core reports for a while after the reset but does not
+      again                          require it
+RS-27 A write crossing at a ring     checked, channels copier_present         ring_resets, ring
+      reset is applied or dropped    (``started stripe``, ``below the resume  unit
+      whole                          point``), ring unit (``across a ring
+                                     reset``)
+RS-28 With STATUS at k no stripe     checked, recovery recover (``above the   recovery cases
+      above the stated reload range  reload's last stripe``)
+      has started
+RS-29 A STATUS read 24 ring cycles   checked, recovery recover (``during the  recovery cases
+      after the start no longer      fill``), expecting case early_release
+      shows the old mode
+RS-30 The stated recovery leaves     checked, recovery east_watch and         recovery cases
+      each line with its last        copy_passed (``misroute``, ``lost``),
+      written value                  read_back, the expecting cases
+SC-1  With scan_en high the 16       checked on the placed netlist,           scan flush
+      chains shift from scan_in to   scripts/scan_flush (``scan_out is``)
+      scan_out
+SC-2  Each chain holds registers of  none, scan_flush names the clock of      none
+      one clock only                 chain 15 without checking it
+SC-3  The RTL ties scan_out low      bounded, top unit compares scan_out with top unit
+                                     0 once, with scan_en and scan_in low,
+                                     and prints no message
+SC-4  The RTL leaves scan_in unread  none                                     none
+===== ============================== ======================================== =====================
+
+Of the 134 rules, 105 are checked, 20 are bounded and 2 are exercised only,
+and seven are covered by no check.
+
+Not covered by any check
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- CP-28, starts 64 or more cycles apart. The spacing only sets the latest start
+  that the bench allows, so a start closer to the previous one would pass.
+- RR-16, the STATUS stripe field in two-way mode and in three-way mode entered
+  straight from two-way mode. Only the 32768 after a completed migration is
+  checked (RR-15).
+- RS-13, RESUME 0 in the core after a core reset. The runs write RESUME before
+  each start.
+- RS-24, the core's PACE and RESUME across a ring reset alone. In
+  ``ring_resets`` a dropped RESUME write and a RESUME lost to the reset both
+  start the copy at line 0, and PACE is not tried. A probe of run 43 outside
+  the cases, a ring reset 30 ring cycles after the RESUME frame with RESUME not
+  written again, started the copy at the RESUME written.
+- RS-25, request ready across a ring reset alone. The ready checks do not run
+  a ring reset.
+- SC-2, registers of one clock in each chain. ``scripts/scan_flush`` names the
+  clock of each chain without looking at its flip-flops.
+- SC-4, ``scan_in`` unread in the RTL. The benches hold it at 0.
 
 Own checks
 ----------
@@ -742,7 +1470,7 @@ changed points of the ECO (``tools/``)         the patched netlist against itsel
                                                250 ps
 ``make check-fast-lef``                        release 3.0's LEF against release 1.1's: they differ at byte
                                                201, line 12
-``tb/run_recovery.sh`` and its expecting      each expecting case with its fault removed (no misroute, rate
+``tb/run_recovery.sh`` and its expecting       each expecting case with its fault removed (no misroute, rate
 cases                                          or lost line detected); a case past its time limit; an unknown
                                                case; the STATUS read placed before the start and the STATUS
                                                age set to 0 (run 36)
@@ -750,4 +1478,14 @@ copier unit cases of ``eco/frees``             each bound tightened by one cycle
                                                or late; a pending bit held high (never freed); the low cycles
                                                left uncounted; the close case without its bucket-emptying
                                                migration or at PACE 16 throughout (run 37)
+request ready cases of ``eco/ready``           the old list of low cycles; a low cycle injected in an idle
+                                               lane, a busy fill, a release round fed every second cycle and
+                                               beside one held request; ready held low for 20 cycles in
+                                               ``random``; a case past its time limit; an unknown case (run 41)
+synchronizer models of ``eco/late``            a model that never takes a value drawn late, on every instance
+                                               and on each of four alone; a run with no late sample in a
+                                               crossing it must exercise (run 42)
+``tb/run_resets.sh`` and its expecting cases   each expecting case with its fault removed (run 43)
+``make lockstep``                              release 2.1's RTL with a lookup enabling the bank of the entry
+                                               in L1 (run 40)
 ============================================== ==============================================================

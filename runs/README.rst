@@ -82,6 +82,19 @@ run commit                 stage reached     setup      TNS   hold       overflo
 37  8582ecb (1.1 and 2.1   copier unit       --         --    --         --       --    --
     sources)               bench, all pass
 38  fa29e55 (all six)      rebuild, PASS     +78.6 (4)  0     +4.7 (4)   0        0     29,720
+39  69f284f (1.1 and 2.1   request ready     --         --    --         --       --    --
+    sources, probes)       rule from the RTL
+40  d9937b7 (2.1 against   model checks,     --         --    --         --       --    --
+    1.1)                   lockstep, no
+                           difference
+41  d9937b7 (1.1 and 2.1   request ready     --         --    --         --       --    --
+    sources)               checks, 60 of 60
+42  d9937b7 (1.1 and 2.1   late synchronizer --         --    --         --       --    --
+    sources)               samples, all pass
+                           (11)
+43  d9937b7 (1.1 and 2.1   resets in the     --         --    --         --       --    --
+    sources)               recovery, 44 of
+                           44
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.
@@ -108,6 +121,8 @@ FAST_REPAIR_STEPS=port_paths.tcl``, release 2.1's tree and steps. (9)
 working tree before 5d6f975.
 (all six) the five releases above and release 4.0 rebuilt and signed off; the
 figures are release 4.0's.
+(11) release 1.1's ``ring_resets`` at 1.000 ns excepted, which that bench's
+watchdog stops with or without late samples.
 
 ``runs/signoff.csv`` is written by the sign-off command (``make signoff
 SIGNOFF_FLAGS=--record``), and its ``record`` check holds later runs within 2%

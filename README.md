@@ -94,6 +94,18 @@ Closed:
 - Release 4.0's hold gap between the layout tool and sign-off is traced (run
   35), with a setting for later releases that leaves every released DEF as
   it is.
+- The interface's port rules were read against the bench in runs 39 to 43,
+  on releases 1.1 and 2.1 at 1.25 and 1.000 ns, and no check failed on
+  released RTL. Request ready is now stated cause by cause from the RTL
+  (run 39) and checked at the ports by fifteen cases written from that text
+  (run 41). The reset and crossing cases ran with synchronizer models that
+  resolve a sample one cycle late by a seeded draw, and every write and reset
+  came out as specified (run 42). A second core reset and ring resets inside
+  the recovery passed, and the integration notes gained the five steps they
+  showed missing (run 43). Release 2.1's changes reach no state of the
+  models, and release 2.1 ran in lockstep with release 1.1 with no
+  difference (run 40). [doc/verification.rst](doc/verification.rst) lists
+  134 port rules with the checks that cover them; seven have none.
 - In run 38 a clean clone of fa29e55 with an empty HOME rebuilt all six
   configurations with `make signoff` in 158 minutes, gave SIGNOFF PASS and
   every own check for each, the bench cases included, and came to the same
@@ -121,14 +133,20 @@ Open or resting on estimates (the full list is in
 - Release 4.0 runs release 2.1's output step, which swaps 18 cells of the
   valid and ready paths to LVT, before its own, which takes the same cells on
   to SLVT; dropping the first would change the signed-off layout, so it stays.
-- The model checks were not run again on the copies of releases 3.0 and 4.0,
-  whose models are release 1.1's.
+- The models are release 1.1's. Release 2.1's changes were shown by reading
+  and by the lockstep runs, not by a model of its own, to reach none of their
+  states (run 40).
 - After a core reset during a migration the controller must hold the mesh
   stop's requests and reload stripes k to min(32767, max(k, floor(3k/2) - 1)
-  + 2), where k is STATUS's stripe (up to 10,924 stripes), before it resumes. Run 36 ran that sequence in
-  simulation on releases 1.1 and 2.1 at 1.25 and 1.000 ns; a metastable
-  crossing, a reset during the reload and a completed migration below stripe
-  32766 were not simulated.
+  + 2), where k is STATUS's stripe (up to 10,924 stripes), before it resumes. Runs 36 and 43 ran that
+  sequence in simulation on releases 1.1 and 2.1 at 1.25 and 1.000 ns, with
+  a second core reset and ring resets inside it; a completed migration below
+  stripe 32766, a late synchronizer sample at those resets and a write
+  dropped in its crossing at a ring reset were not simulated.
+- Seven port rules have no check, among them starts 64 cycles apart and
+  request ready across a ring reset alone; the reservation of request ready
+  and the start's low cycle are checked only as bounds, and the acknowledges
+  of the crossing were drawn late only at core resets (runs 41 and 42).
 - The congestion maps are OpenROAD's global router's reading of the placed
   DEFs, not the flow's router's.
 
