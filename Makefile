@@ -115,17 +115,19 @@ check-frozen-except:
 final: eco
 	$(ECO_MAKE) check-views
 
-# continuous integration in seven groups that share no build folder, so that .ci/run can take them
-# side by side and time each target
-CI_GROUPS := release grade power narrow fast cases ports
+# continuous integration in nine groups that share no build folder, so that .ci/run can take them
+# side by side and time each target; the bench cases and the late-sample runs go one copy a group
+CI_GROUPS := release grade power narrow fast cases_1_1 cases_2_1 late_1_1 late_2_1
 CI_TARGETS_release := model-test ci-bench synth place equivalence early check-floorplan
 CI_TARGETS_grade := grade-model-test ci-grade-bench grade-place grade-equivalence grade-early grade-check-floorplan
 CI_TARGETS_power := ci-power-bench power-place power-equivalence power-early power-check-floorplan
 # release 1.1's bench and mutants (build/eco1) go with release 3.0's short group, to even the groups' times
 CI_TARGETS_narrow := ci-narrow-bench ci-eco-bench narrow-place narrow-equivalence narrow-early narrow-check-floorplan
 CI_TARGETS_fast := ci-fast-bench fast-place fast-equivalence fast-early fast-check-floorplan
-CI_TARGETS_cases := frees-unit recovery-bench ready-bench
-CI_TARGETS_ports := late-bench
+CI_TARGETS_cases_1_1 := ci-cases-1_1
+CI_TARGETS_cases_2_1 := ci-cases-2_1
+CI_TARGETS_late_1_1 := ci-late-1_1
+CI_TARGETS_late_2_1 := ci-late-2_1
 CI_TARGETS := $(foreach group,$(CI_GROUPS),$(CI_TARGETS_$(group)))
 CI_CHECKS := lock,design,bench,mutants,coverage
 CI_ECO_CHECKS := lock,design,bench,mutants
@@ -597,15 +599,24 @@ $(eval $(call patched_sources,$(PORTS_1_1),$(ECO_PATCHES) $(CASES_PATCHES)))
 $(eval $(call patched_sources,$(PORTS_2_1),$(ECO_PATCHES) $(GRADE_PATCHES) $(POWER_PATCHES) $(FAST_PATCHES) \
   $(CASES_PATCHES)))
 
-cases-src: $(CASES_1_1)/applied $(CASES_2_1)/applied
-ports-src: $(PORTS_1_1)/applied $(PORTS_2_1)/applied
+# COPIES narrows the bench cases to one copy, as CI runs them
+COPIES ?= 1_1 2_1
+cases-src: $(foreach copy,$(COPIES),$(CASES_DIR)/$(copy)/src/applied)
+ports-src: $(foreach copy,$(COPIES),$(PORTS_DIR)/$(copy)/src/applied)
+
+.PHONY: ci-cases-1_1 ci-cases-2_1 ci-late-1_1 ci-late-2_1
+ci-cases-1_1 ci-cases-2_1:
+	$(MAKE) frees-unit recovery-bench ready-bench COPIES=$(@:ci-cases-%=%)
+
+ci-late-1_1 ci-late-2_1:
+	$(MAKE) late-bench COPIES=$(@:ci-late-%=%)
 
 # the recovery runs, and those with a second core reset or a ring reset inside the recovery, of both copies
 # at both periods, each set JOBS runs at a time; both scripts build the same bench, so they share its build
 RECOVERY_PERIODS := 1.25 1.0
 recovery-bench: cases-src
 	@status=0; \
-	for copy in 1_1 2_1; do for period in $(RECOVERY_PERIODS); do \
+	for copy in $(COPIES); do for period in $(RECOVERY_PERIODS); do \
 	  echo "== recovery on the $$copy copy at $$period ns"; \
 	  (cd $(CASES_DIR)/$$copy/src && BUILD=$(abspath $(CASES_DIR))/$$copy/recovery PERIOD_NS=$$period \
 	    JOBS=$(RECOVERY_JOBS) sh tb/run_recovery.sh) || status=1; \
@@ -619,7 +630,7 @@ recovery-bench: cases-src
 # both periods, in the recovery runs' build
 ready-bench: cases-src
 	@status=0; \
-	for copy in 1_1 2_1; do for period in $(RECOVERY_PERIODS); do \
+	for copy in $(COPIES); do for period in $(RECOVERY_PERIODS); do \
 	  echo "== request ready on the $$copy copy at $$period ns"; \
 	  (cd $(CASES_DIR)/$$copy/src && BUILD=$(abspath $(CASES_DIR))/$$copy/recovery PERIOD_NS=$$period \
 	    JOBS=$(RECOVERY_JOBS) sh tb/run_ready.sh) || status=1; \
@@ -633,7 +644,7 @@ LATE_SEEDS := 1 2 3
 LATE_CASES := resets ring_resets ring crossing_a crossing_b streams
 late-bench: ports-src
 	@status=0; \
-	for copy in 1_1 2_1; do for period in $(RECOVERY_PERIODS); do \
+	for copy in $(COPIES); do for period in $(RECOVERY_PERIODS); do \
 	  cases="$(LATE_CASES)"; \
 	  if [ $$copy = 1_1 ] && [ $$period != 1.25 ]; then cases="$(filter-out ring_resets,$(LATE_CASES))"; fi; \
 	  echo "== late samples on the $$copy copy at $$period ns"; \
@@ -646,13 +657,15 @@ late-bench: ports-src
 
 # the copier's unit benches, close frees included, on both copies
 frees-unit: cases-src
-	cd $(CASES_1_1) && BUILD=$(abspath $(CASES_DIR))/1_1/unit tests/unit/copier/run.sh "$(GATESIM)"
-	cd $(CASES_2_1) && BUILD=$(abspath $(CASES_DIR))/2_1/unit tests/unit/copier/run.sh "$(GATESIM)"
+	for copy in $(COPIES); do \
+	  (cd $(CASES_DIR)/$$copy/src && BUILD=$(abspath $(CASES_DIR))/$$copy/unit tests/unit/copier/run.sh "$(GATESIM)") \
+	    || exit 1; \
+	done
 
 # release 1.1's rtl beside release 2.1's in the bench, compared every cycle at the ports and in the
 # modelled state, at 1.000 ns
 .PHONY: lockstep
-lockstep: cases-src
+lockstep: $(CASES_1_1)/applied $(CASES_2_1)/applied
 	tests/lockstep/make_lockstep.sh $(CASES_1_1) $(CASES_2_1) $(CASES_DIR)/lockstep
 	BUILD=$(abspath $(CASES_DIR))/lockstep/build PERIOD_NS=1.0 JOBS=$(THREADS) $(CASES_DIR)/lockstep/run_lockstep.sh
 endif

@@ -62,7 +62,7 @@ Commands
    * - command
      - what it does
    * - ``.ci/run``
-     - the test command: bench and lock checks of every release, mutants of releases 1.0 to 2.1 and 4.0, coverage of releases 1.0, 2.0, 2.1 and 4.0, synthesis, placement, equivalence, early sign-off and floorplan check of releases 1.0, 2.0, 2.1, 3.0 and 4.0, the copier's unit cases, the recovery runs with resets inside them and the request ready cases, and the late-sample runs, seven groups side by side
+     - the test command: bench and lock checks of every release, mutants of releases 1.0 to 2.1 and 4.0, coverage of releases 1.0, 2.0, 2.1 and 4.0, synthesis, placement, equivalence, early sign-off and floorplan check of releases 1.0, 2.0, 2.1, 3.0 and 4.0, the copier's unit cases, the recovery runs with resets inside them and the request ready cases, and the late-sample runs, nine groups side by side
    * - ``make signoff``
      - everything from a clean tree: release 1.0 to GDS with its own checks and sign-off, then the ECO, then the 900 MHz grade, then releases 2.1, 3.0 and 4.0, each with its own checks and sign-off, then the copier's unit cases, the recovery runs, the request ready cases, the late-sample runs and the lockstep runs
    * - ``make recovery-bench``
@@ -140,11 +140,13 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` installs the system packages it uses, checks that the tools are
-on the path, builds the kit view and runs seven groups side by side, each at
-``THREADS`` (the machine's cores over seven, at least 2): release 1.0 and 1.1,
+on the path, builds the kit view and runs nine groups side by side, each at
+``THREADS`` (the machine's cores over nine, at least 2): release 1.0 and 1.1,
 the 900 MHz grade (release 2.0), release 2.1, release 3.0, release 4.0, the
 bench cases (``make frees-unit``, ``make recovery-bench`` and ``make
-ready-bench``) and the late-sample runs (``make late-bench``).
+ready-bench``) on release 1.1's copy and on release 2.1's, and the late-sample
+runs (``make late-bench``) on each copy. ``COPIES=1_1`` or ``COPIES=2_1``
+narrows those targets to one copy.
 Each group runs the sign-off command's lock, design and bench checks (with
 mutants and coverage where the group's sources or bench are its own), the
 flow through global placement, the equivalence check of the placed netlist,
