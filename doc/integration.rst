@@ -369,11 +369,13 @@ Resets during the recovery
 
 Software takes k once, from the first STATUS read after the core reset (or
 from RESUME as the ring reads it back, in fill mode), and keeps it until the
-held requests are released. It cannot read k again after a ring reset,
-which returns STATUS and RESUME to 0. STATUS then stays 0 until the resumed
-migration starts, because the core does not report between a core reset and
-its next mode change. After a second core reset STATUS still shows the value
-read after the first, which can serve as a check of the kept k.
+starting CONTROL = 3 frame has been sent. It cannot read k again after a ring
+reset, which returns STATUS and RESUME to 0. STATUS then stays 0 until the
+resumed migration starts, because the core does not report between a core
+reset and its next mode change. After a second core reset before the start,
+STATUS still shows the value read after the first, which can serve as a check
+of the kept k. A core reset after the starting frame begins a new recovery,
+with k read again.
 
 ============================================ =================================================
 reset inside the recovery                    next step of software

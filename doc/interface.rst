@@ -489,7 +489,7 @@ frames in transit. The core keeps its settings, its mode, a running migration
 and its request ready. STATUS reads its reset value until the core next
 reports. The core reports STATUS continuously, except from a core reset until
 its first mode change after that reset, so a ring reset in that time leaves
-STATUS at 0 until the next start. A register write whose transfer to the core
+STATUS at 0 until the core's next mode change. A register write whose transfer to the core
 is under way when the ring reset starts is either applied or dropped as a
 whole, and a write whose frame the reset cut short is dropped.
 
@@ -533,9 +533,11 @@ can reach three-way mode before such a read. A core reset before the starting
 CONTROL frame starts the recovery again with the same k. Its reload is repeated
 from the first line, because reload writes inside the block at the reset are
 lost with the pipeline, and RESUME and PACE are written again, because the core
-returns to RESUME 0 and PACE 16. A ring reset during the recovery can drop the
-PACE, RESUME or CONTROL write last sent, so software writes it again and counts
-the 24 ring cycles from the last CONTROL frame.
+returns to RESUME 0 and PACE 16. A ring reset during the recovery can drop a
+write in transit or crossing to the core, so after a ring reset before the
+start software writes PACE and RESUME again, after one from the starting frame
+on it writes CONTROL again, and it counts the 24 ring cycles from the last
+CONTROL frame.
 
 Scan
 ----

@@ -20,8 +20,9 @@ line    old map   new map
 ``make model`` runs ``model/murphi/run.sh``, which generates each verifier
 with Rumur (Debian package ``rumur``), compiles it with ``gcc -O2 -mcx16`` and
 runs it on one thread under a limit of 900 s (``MURPHI_TIME_LIMIT``). The limit
-was 300 s until the pipeline model, which takes 236 s on an idle machine, took
-333 s beside other runs and timed out. It prints the states explored and
+was 300 s until the pipeline model, which takes 236 s on an idle machine,
+timed out at 300 s beside other runs and then took 333 s under a limit of
+1,200 s (run 40). It prints the states explored and
 a verdict for each model, and it fails on an error, a deadlock, an unproved
 liveness property, a time-out, a missing tool or a log without a verdict. The
 build folder is ``/var/cache/pudu-build/murphi`` unless ``MURPHI_BUILD`` says
@@ -108,6 +109,7 @@ the stalls and bypasses that the specification states.
   at the start of the cycle. A parking request enters the queue at the end of
   its L3 cycle, so the match in L4 that the specification also names is
   already covered by the queue.
+
 - The copier moves I one cycle after it selects a read, and checks the lane
   probes when it loads its command register. The write check waits while a
   request to M is in L0 or L1 or has the old map in L2 to L5.
@@ -116,6 +118,15 @@ the stalls and bypasses that the specification states.
 - The stream is freed two cycles after the completion row write, with no
   pending entry, and only after the request that was in L1 during that write
   has left L1. The first read of a started stream waits for the same.
+
+These are the stalls as the specification stated them before run 39. The RTL
+drops request ready for a row write or a release only when the lane's first
+stages hold requests, and its reservation counts L0 to L2, a parking request
+in L3 and one while ready is high (:doc:`interface`, Request ready). So the
+model forces a bubble for every release where the RTL may use a gap already in
+the pipeline and take a request in the same cycle, and its reservation falls
+in other cycles than the RTL's. Those sequences of the RTL are not explored by
+the model, and the model was not changed to add them.
 
 The following were decided in writing the model.
 
@@ -257,9 +268,9 @@ cre_pipeline                    805,436    13,236,272     239       no error
 cre_pipeline, 1.0 free rule     814,428    13,320,976     240       no error
 =============================== ========== ============== ========= ===========
 
-About half of each time is spent proving the liveness properties. The pipeline
-model is close to the limit, so a larger queue, a second lane or more lane
-lines need the limit raised or another cut.
+About half of each time is spent proving the liveness properties. A larger
+queue, a second lane or more lane lines would need the limit raised again or
+another cut.
 
 Release 2.1
 -----------
@@ -425,7 +436,8 @@ Lockstep simulation
 
 ``make lockstep`` (``tests/lockstep``) runs release 1.1's RTL, with its modules
 renamed, beside release 2.1's in the top-level bench, both on the same input
-pins, in Verilator at 1.000 ns. The bench's arbiter and ring model answer
+pins, in Verilator at 1.000 ns. In run 40 the same bench also ran at 1.111 and
+1.25 ns (``PERIOD_NS``) and with the recovery cases at 1.25 ns. The bench's arbiter and ring model answer
 release 2.1's outputs, so while the two agree at every output each takes
 exactly the inputs it would take alone. At every falling edge of ``clk_core``
 the bench compares every valid and ready output and every payload while its
@@ -457,8 +469,8 @@ them.
 
 The comparison was seen to fail on release 2.1's RTL with a lookup that enables
 the bank of the entry in L1 (``tests/cases/lockstep_planted_bank.patch``): the
-entry taken into L1 differs from cycle 1,379 of ``random`` at 1.111 ns, before
-the bench's first error at cycle 6,526. The skid gate without its
+entry taken into L1 differs from cycle 1,379 of ``random`` at 1.111 ns (1,533
+at 1.000 ns), before the bench's first error at cycle 6,526. The skid gate without its
 ``skid_valid`` term (``tests/cases/lockstep_planted_skid.patch``) gave no
 difference, because a beat in flight never meets a full skid entry, so that
 term is never needed. The assertions of ``cre_table`` compare the bank enables
@@ -476,7 +488,7 @@ Runs on release 2.1's copy
 
 Both models were run on release 2.1's copy and on release 1.1's, each with a
 build folder of its own, one thread a model, while other runs used the
-machine (run 41).
+machine (run 40).
 
 =============== ======== ========= ========== ============== ========= ===========================
 model           copy     limit (s) states     rules fired    time (s)  verdict

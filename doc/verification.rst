@@ -175,8 +175,9 @@ STATUS after a core reset in migrate mode  the core reporting STATUS in every cy
 
 Not checked by the testbench: ``scan_out``; the STATUS stripe field outside
 fill and migrate modes; how far ahead the copier chooses a read before sending
-it. The exact cause of each cycle of low request ready is checked by the
-cases of Request ready below, not by the twelve runs.
+it. The cause of each cycle of low request ready is bounded by the ready
+monitor and checked exactly only in the directed cases of Request ready below,
+not by the twelve runs.
 
 Findings
 --------
@@ -825,8 +826,8 @@ Each check was seen to fail on a bad input: the old list of low cycles
 (``rows_old``, ``workload_old``, ``random_old``: 114 row writes and releases
 without their low cycle in ``workload`` at 1.25 ns), a low cycle injected into
 the ready that the checks see in an idle lane, in a busy fill, in a release
-round fed every second cycle and beside a single held request, and ready held
-low for 20 cycles in ``random``. ``tb/run_ready.sh`` runs these as cases that
+round fed every second cycle, beside a single held request and at cycle 8,000
+of ``workload``, and ready held low for 20 cycles in ``random``. ``tb/run_ready.sh`` runs these as cases that
 pass only when the expected report comes.
 
 The runs corrected the rule (findings R5 to R12 below).
@@ -881,7 +882,9 @@ old value at that edge and the new one at the next. Each instance has its own
 stream of draws, prints its seed at time 0 and prints at the end how many
 edges fell inside the window and how many of them resolved late. A run in
 which a crossing that the case must exercise never resolved late fails, since
-it shows nothing.
+it shows nothing. In edge mode the write and STATUS requests must each resolve
+late at least once, in drift mode the STATUS request, and in ``resets`` also
+both reset synchronizers.
 
 ``make late-bench`` runs the bench's ``resets``, ``ring_resets`` and ``ring``
 and the recovery cases ``crossing_a``, ``crossing_b`` and ``streams`` on both
@@ -894,8 +897,9 @@ that a core reset clears inside the ring's window. Release 1.1's bench gives
 ``ring_resets`` 45,000 cycles, and at 1.000 ns the case needs about 46,550, so
 that case runs on release 1.1's copy at 1.25 ns only.
 
-In run 42 every run passed, and every register write, STATUS value and reset
-came out as :doc:`interface` states, whether early or late. Summed over both
+In run 42 every run passed except release 1.1's six ``ring_resets`` runs at
+1.000 ns, which that bench's fixed watchdog stops with or without late
+samples, and every register write, STATUS value and reset came out as :doc:`interface` states, whether early or late. Summed over both
 copies in edge mode, 2,112 of 4,188 window edges of the write request
 resolved late, 166,244 of 333,486 of the STATUS request, 28 of 48 of the core
 reset and 16 of 24 of the ring reset. Three outcomes moved by one edge with
@@ -1087,28 +1091,31 @@ LT-1  A request not parked leaves    checked where command ready stayed high, al
       east 6 cycles after its west   channels east_present (``before the
       transfer                       6-cycle bound``, ``it was not parked``),
                                      lane unit (``latency``)
-LT-2  With no row write or release   checked, tests run_workload (``requests  workload
-      each lane takes a request a    a cycle, expected 2``)
-      cycle
+LT-2  With command ready high, no    checked, tests run_workload (``requests  workload
+      row write or release and fewer a cycle, expected 2``)
+      than 17 entries held, each
+      lane takes a request a cycle
 LT-3  Request ready is low from a    checked by the reset checks (``request   resets, ring_resets,
       core reset until the second    ready high after the core reset``); the  recovery cases, late
       cycle after CONTROL            ready monitor takes it as its first      cases
                                      cause
-LT-4  Request ready is low in every  checked, ready stall (``request ready    ready stall, ready
-      cycle after a command stall    timing``): seven requests taken, ready   monitor
-      cycle                          back a cycle after command ready;
-                                     bounded in the ready monitor
-LT-5  A row write takes at most one  checked, ready rows (``request ready     ready rows, ready
-      low cycle, only with L0        idle``, ``count``): idle lanes, 256 fill monitor
-      holding a request              lows, the completion in T + 8; starts
-                                     bounded to a window; monitor bounded
-LT-6  A release takes at most one    checked, ready releases (``request ready ready releases, ready
-      low cycle, only with L0 and L1 count``): none when fed every second     monitor
-      holding requests               cycle, at most one a release; monitor
-                                     bounded
-LT-7  Request ready is low while 17  bounded, ready monitor only (``request   ready monitor on
-      or more hold queue entries may ready unexplained``)                     random
-      be held
+LT-4  Request ready is low in every  bounded to the directed case, ready      ready stall, ready
+      cycle after a command stall    stall (``request ready timing``): seven  monitor
+      cycle                          requests taken, ready back a cycle after
+                                     command ready; the monitor only explains
+                                     lows
+LT-5  A row write takes at most one  bounded, ready rows (``request ready     ready rows, ready
+      low cycle, only with L0        idle``, ``count``): exact for idle       monitor
+      holding a request              lanes, the 256 fill lows and the
+                                     completion in T + 8; starts to a window;
+                                     monitor windows
+LT-6  A release takes at most one    bounded, ready releases (``request ready ready releases, ready
+      low cycle, only with L0 and L1 count``): exact for a lane fed every     monitor
+      holding requests               second cycle, a count bound otherwise;
+                                     monitor windows
+LT-7  The reservation can lower      bounded, ready monitor only (``request   ready monitor on
+      request ready only while 17 or ready unexplained``)                     random
+      more entries are held
 LT-8  A parked request leaves within checked, channels east_present           workload, random,
       16 cycles of its copy and the  (``released parked request``), tests     directed, stripe_end,
       previous release               stripe_end (``still waits``), lane unit  eight_streams, lane
@@ -1185,8 +1192,9 @@ CP-21 The bucket allows at most      checked, channels copier_present         al
       cycles                         recent PACE, copier unit (``beyond the
                                      pace``)
 CP-22 At PACE 16 with a full-rate    checked, tests run_workload (``at PACE   workload, copy_rate,
-      arbiter the copy reaches 12.8  16, expected``), run_copy_rate (``within copier unit pace
-      GB/s                           3%``), copier unit (``at pace 16``)
+      arbiter the copy reaches 16    16, expected``), run_copy_rate (``within copier unit pace
+      bytes a cycle (12.8 GB/s at    3%``), copier unit (``at pace 16``)
+      800 MHz)
 CP-23 A stream is freed no sooner    checked, copier unit judge_frees         copier unit bound,
       than T+15                      (``cycles after its completion``),       er5, close,
                                      bounds stripe_started for the next first eight_streams
@@ -1223,61 +1231,61 @@ CP-32 A stripe waiting for a freed   checked, bounds stripe_started (``before ei
 OR-1  A lane read finds its line's   checked, channels east_accept (``last    all twelve, recovery
       last same-lane write or a      written``), recovery (``lost``), and the cases, model check
       later one                      model check
-RR-1  A frame is 40 bits, hop,       checked, ring frame_out_done (``ring     all twelve, ring
+RG-1  A frame is 40 bits, hop,       checked, ring frame_out_done (``ring     all twelve, ring
       write, register and data, low  frame left as``)
       bits first
-RR-2  Frames one idle cycle apart    checked, tests run_ring (``reads``),     ring, ring unit
+RG-2  Frames one idle cycle apart    checked, tests run_ring (``reads``),     ring, ring unit
       are both taken                 ring unit (``back to back frames``)
-RR-3  Every frame leaves on ring_out checked, ring ring_edge (``eight cycles  all twelve, ring unit
+RG-3  Every frame leaves on ring_out checked, ring ring_edge (``eight cycles  all twelve, ring unit
       exactly 8 cycles later         before``), ring unit (``bit took``)
-RR-4  A hop 0 write takes its data   checked, ring frame check of the read    ring, ring_resets,
+RG-4  A hop 0 write takes its data   checked, ring frame check of the read    ring, ring_resets,
       into the register at the       that follows, tests ring_expect          ring unit
       frame's end                    (``reads``)
-RR-5  A hop 0 read leaves with the   checked, ring frame_out_done (``ring     all twelve, ring unit
+RG-5  A hop 0 read leaves with the   checked, ring frame_out_done (``ring     all twelve, ring unit
       register's value as its data   frame left as``)
-RR-6  A hop 0 frame leaves with hop  checked as RR-5                          ring, ring unit
+RG-6  A hop 0 frame leaves with hop  checked as RG-5                          ring, ring unit
       15
-RR-7  Hops 1 to 14 leave decremented checked, ring frame check, tests         ring, ring unit
+RG-7  Hops 1 to 14 leave decremented checked, ring frame check, tests         ring, ring unit
       and hop 15 unchanged, with no  run_ring reads PACE after them, ring
       effect                         unit (``for another node``)
-RR-8  A frame shorter than 40 bits   checked, tests run_ring reads PACE and   ring, ring unit
+RG-8  A frame shorter than 40 bits   checked, tests run_ring reads PACE and   ring, ring unit
       writes no register             RESUME after them, ring unit (``a short
                                      write``)
-RR-9  A short frame keeps length and checked, ring frame_out_done (``left     ring, ring unit
+RG-9  A short frame keeps length and checked, ring frame_out_done (``left     ring, ring unit
       timing, with hop changed from  with``, ``left as``) for lengths 1 to 39
       8 bits
-RR-10 CONTROL keeps three in bit 0,  checked, tests run_ring ring_expect      ring, resets, ring
+RG-10 CONTROL keeps three in bit 0,  checked, tests run_ring ring_expect      ring, resets, ring
       start reads 0, reset 0         (``reads``), ring unit (``start reads    unit
                                      0``)
-RR-11 PACE keeps bits 4:0, above 16  checked, tests run_ring ring_expect,     ring, copy_rate, ring
+RG-11 PACE keeps bits 4:0, above 16  checked, tests run_ring ring_expect,     ring, copy_rate, ring
       taken as 16, reset 16          run_copy_rate at PACE 20, ring unit      unit
                                      (``pace above 16``)
-RR-12 RESUME keeps 32 bits, reset 0  checked, tests run_ring ring_expect      ring, ring_resets,
+RG-12 RESUME keeps 32 bits, reset 0  checked, tests run_ring ring_expect      ring, ring_resets,
                                      (``reads``)                              ring unit
-RR-13 STATUS is read-only, its other checked, ring status_check (``outside    directed, ring, ring
+RG-13 STATUS is read-only, its other checked, ring status_check (``outside    directed, ring, ring
       bits 0, reset 0                mode and stripe``), tests ring_expect,   unit
                                      ring unit (``read-only write``)
-RR-14 In fill and migrate STATUS     checked within the window of RR-20, ring random,
+RG-14 In fill and migrate STATUS     checked within the window of RG-20, ring random,
       shows the lowest incomplete    status_check (``lowest incomplete        eight_streams,
       stripe                         stripe``)                                migration_end, resets
-RR-15 STATUS shows stripe 32768 once checked, tests ring_expect, ring         migration_end,
+RG-15 STATUS shows stripe 32768 once checked, tests ring_expect, ring         migration_end,
       the migration is done          status_check (``after the migration      recovery cases,
                                      ended``), recovery (``resumed migration  copier unit end
                                      completed``), copier unit (``at the
                                      end``)
-RR-16 STATUS shows the lowest        none                                     none
+RG-16 STATUS shows the lowest        none                                     none
       incomplete stripe outside fill
       and migrate modes
-RR-17 Registers 4 to 7 are read-only checked, tests run_ring ring_expect      ring, ring unit
+RG-17 Registers 4 to 7 are read-only checked, tests run_ring ring_expect      ring, ring unit
       and read 0                     (``reads``), ring unit (``register 6``)
-RR-18 A write reaches the core       checked, ring unit expect_cfg (``to      ring unit, all twelve
+RG-18 A write reaches the core       checked, ring unit expect_cfg (``to      ring unit, all twelve
       within 12 ring cycles of its   reach the core``), with the top bench
       frame's end                    allowing 15 ring cycles
-RR-19 The core takes RESUME at a     checked, channels copier_present         all but ring, random,
+RG-19 The core takes RESUME at a     checked, channels copier_present         all but ring, random,
       start and PACE at any time     (``started stripe``, ``below the resume  copy_rate
                                      point``), bucket and rate checks after
                                      PACE writes
-RR-20 STATUS shows the core at most  bounded, ring status_check allows 14     random, directed,
+RG-20 STATUS shows the core at most  bounded, ring status_check allows 14     random, directed,
       12 ring cycles before the      ring cycles and 4 core cycles            eight_streams,
       read's header                                                           migration_end,
                                                                               resets, ring,
@@ -1287,7 +1295,7 @@ RS-1  Every valid and ready output   checked, channels output_moved           al
       moves only at a rising edge of (``between rising edges``)
       its clock
 RS-2  A reset of 6 cycles of its     checked through the checks after         resets, ring_resets
-      clock resets its domain        minimum-length resets (RS-11, RS-22)
+      clock resets its domain        minimum-length resets (RS-11, RS-21)
 RS-3  Outputs fall at the second     checked, tests core_fall_at and          resets
       edge after the pin falls,      ring_fall_at (``at edge``), channels
       third if metastable            core_edge (``while the core is in
@@ -1324,54 +1332,51 @@ RS-12 After a core reset the core    bounded, recovery stale_pace shows the   re
 RS-13 After a core reset the core    none                                     none
       starts at RESUME 0 until
       RESUME is written
-RS-14 Request ready stays low after  checked by the reset checks (``request   resets, ring_resets,
-      a core reset until CONTROL     ready high after the core reset``), also late cases
-      arrives                        with late synchronizer samples
-RS-15 The first CONTROL write after  checked, tests expect_routes (``expected resets
+RS-14 The first CONTROL write after  checked, tests expect_routes (``expected resets
       a core reset sets the mode as  channel``) with channels east_accept
       in Modes
-RS-16 A CONTROL frame ending 2 ring  checked through request ready, channels  all twelve, resets,
+RS-15 A CONTROL frame ending 2 ring  checked through request ready, channels  all twelve, resets,
       cycles or more after the rise  check_map_ready (``still low``), tests   ring_resets
       reaches the core               wait_ready_open
-RS-17 A write in reset or crossing   bounded, a frame ending before the fall  resets
+RS-16 A write in reset or crossing   bounded, a frame ending before the fall  resets
       at the reset does not count as must not count (``with no CONTROL write
       first                          since``), one ending in reset may
-RS-18 The ring resends nothing after checked, channels copier_present         resets, start_zero,
+RS-17 The ring resends nothing after checked, channels copier_present         resets, start_zero,
       a core reset, so nothing       (``outside a migration``)                recovery cases
       starts unasked
-RS-19 The ring keeps PACE and RESUME checked, ring frame check of the PACE    recovery cases
+RS-18 The ring keeps PACE and RESUME checked, ring frame check of the PACE    recovery cases
       across a core reset            read, recovery recover (``RESUME reads
                                      back``)
-RS-20 After a core reset STATUS      checked, recovery check_status (``in     resets, recovery
+RS-19 After a core reset STATUS      checked, recovery check_status (``in     resets, recovery
       keeps the last report, up to   migrate mode``, ``ring cycles before``), cases, ring unit
       12 ring cycles old             tests run_resets, ring unit (``kept
                                      across a core reset``)
-RS-21 CONTROL with three clear after checked, recovery recover and            recovery cases
+RS-20 CONTROL with three clear after checked, recovery recover and            recovery cases
       a core reset changes no mode   check_status (``in migrate mode``)
-RS-22 A ring reset alone resets the  checked, tests ring_expect (``reads``),  resets, ring_resets,
+RS-21 A ring reset alone resets the  checked, tests ring_expect (``reads``),  resets, ring_resets,
       ring registers and drops       ring frame checks, ring unit (``after a  ring unit
       frames in transit              ring reset``)
-RS-23 A ring reset alone leaves the  checked, tests run_resets (``stopped     resets
+RS-22 A ring reset alone leaves the  checked, tests run_resets (``stopped     resets
       core's mode and running        after a ring reset``), expect_mode
       migration
-RS-24 A ring reset alone leaves the  none, the crossing case cannot tell a    none
+RS-23 A ring reset alone leaves the  none, the crossing case cannot tell a    none
       core's PACE and RESUME         lost RESUME from RESUME 0
-RS-25 A ring reset alone leaves the  none, a request ready rule outside the   none
-      request ready                  list of LT-3 to LT-7
-RS-26 After a ring reset STATUS      exercised, ring status_check accepts 0   resets, ring_resets
+RS-24 A ring reset alone leaves the  none, the ready checks run no ring reset  none
+      request ready
+RS-25 After a ring reset STATUS      exercised, ring status_check accepts 0   resets, ring_resets
       reads 0 until the core reports for a while after the reset but does not
       again                          require it
-RS-27 A write crossing at a ring     checked, channels copier_present         ring_resets, ring
+RS-26 A write crossing at a ring     checked, channels copier_present         ring_resets, ring
       reset is applied or dropped    (``started stripe``, ``below the resume  unit
       whole                          point``), ring unit (``across a ring
                                      reset``)
-RS-28 With STATUS at k no stripe     checked, recovery recover (``above the   recovery cases
+RS-27 With STATUS at k no stripe     checked, recovery recover (``above the   recovery cases
       above the stated reload range  reload's last stripe``)
       has started
-RS-29 A STATUS read 24 ring cycles   checked, recovery recover (``during the  recovery cases
+RS-28 A STATUS read 24 ring cycles   checked, recovery recover (``during the  recovery cases
       after the start no longer      fill``), expecting case early_release
       shows the old mode
-RS-30 The stated recovery leaves     checked, recovery east_watch and         recovery cases
+RS-29 The stated recovery leaves     checked, recovery east_watch and         recovery cases
       each line with its last        copy_passed (``misroute``, ``lost``),
       written value                  read_back, the expecting cases
 SC-1  With scan_en high the 16       checked on the placed netlist,           scan flush
@@ -1385,7 +1390,7 @@ SC-3  The RTL ties scan_out low      bounded, top unit compares scan_out with to
 SC-4  The RTL leaves scan_in unread  none                                     none
 ===== ============================== ======================================== =====================
 
-Of the 134 rules, 105 are checked, 20 are bounded and 2 are exercised only,
+Of the 133 rules, 101 are checked, 23 are bounded and 2 are exercised only,
 and seven are covered by no check.
 
 Not covered by any check
@@ -1393,17 +1398,17 @@ Not covered by any check
 
 - CP-28, starts 64 or more cycles apart. The spacing only sets the latest start
   that the bench allows, so a start closer to the previous one would pass.
-- RR-16, the STATUS stripe field in two-way mode and in three-way mode entered
+- RG-16, the STATUS stripe field in two-way mode and in three-way mode entered
   straight from two-way mode. Only the 32768 after a completed migration is
-  checked (RR-15).
+  checked (RG-15).
 - RS-13, RESUME 0 in the core after a core reset. The runs write RESUME before
   each start.
-- RS-24, the core's PACE and RESUME across a ring reset alone. In
+- RS-23, the core's PACE and RESUME across a ring reset alone. In
   ``ring_resets`` a dropped RESUME write and a RESUME lost to the reset both
   start the copy at line 0, and PACE is not tried. A probe of run 43 outside
   the cases, a ring reset 30 ring cycles after the RESUME frame with RESUME not
   written again, started the copy at the RESUME written.
-- RS-25, request ready across a ring reset alone. The ready checks do not run
+- RS-24, request ready across a ring reset alone. The ready checks do not run
   a ring reset.
 - SC-2, registers of one clock in each chain. ``scripts/scan_flush`` names the
   clock of each chain without looking at its flip-flops.
@@ -1479,8 +1484,8 @@ copier unit cases of ``eco/frees``             each bound tightened by one cycle
                                                left uncounted; the close case without its bucket-emptying
                                                migration or at PACE 16 throughout (run 37)
 request ready cases of ``eco/ready``           the old list of low cycles; a low cycle injected in an idle
-                                               lane, a busy fill, a release round fed every second cycle and
-                                               beside one held request; ready held low for 20 cycles in
+                                               lane, a busy fill, a release round fed every second cycle,
+                                               beside one held request and in ``workload``; ready held low for 20 cycles in
                                                ``random``; a case past its time limit; an unknown case (run 41)
 synchronizer models of ``eco/late``            a model that never takes a value drawn late, on every instance
                                                and on each of four alone; a run with no late sample in a

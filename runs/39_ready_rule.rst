@@ -20,8 +20,8 @@ follow one rule; release 2.1's changes in these files are clock gates only.
 =================================== ======================= ===================
 probe                               row writes              low cycles, lane 0
 =================================== ======================= ===================
-idle lanes through a migration      265 (256 fill, 8 starts, 0
-                                    1 completion)
+idle lanes through a migration      265 (256 in the fill,   0
+                                    9 after it)
 lanes fed every cycle               265                     265
 lane fed every second cycle         265                     129
 lane fed every third cycle          265                     131

@@ -15,10 +15,12 @@ case                        figure                                          exac
 ``rows``, idle lanes        no low cycle through the fill, three starts     exact
                             and a completion
 ``rows``, fed every cycle   256 fill lows 9 cycles apart; the completion's  exact
-                            low in T + 8; fill 2,319 cycles
+                            low in T + 8
 ``rows``, fed every 2 or 3  256 and 129 fill lows                           bound 256
-``releases``                12 lows for 12 releases fed every cycle, none   exact,
-                            fed every second cycle                          bound
+fill with lanes fed every   2,319 cycles from the CONTROL frame's end to    bound
+cycle                       the first read (at least 2,304)
+``releases``                12 lows for 12 releases fed every cycle, none   bound,
+                            fed every second cycle                          exact
 ``stall``                   seven requests taken; ready back the cycle      exact
                             after command ready
 ``workload`` at 1.25 ns     1,135 lows on lane 0: 263 row, 872 release (of  bound

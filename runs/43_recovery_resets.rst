@@ -22,10 +22,10 @@ case               resets                                  lines reloaded
 ``reload_reset``   second core reset after 125,018 lines   256,090
 ``resume_reset``   second core reset after RESUME          262,144
 ``ring_reload``    ring reset halfway through the reload   131,072
-``ring_resume``    ring resets at 0, 3 and 30 ring cycles  393,216
-                   after the RESUME frame
-``ring_start``     ring resets at 0, 13 and 21 ring cycles 393,216
-                   after the starting frame
+``ring_resume``    ring resets inside the RESUME frame and 393,216
+                   3 and 30 ring cycles after it
+``ring_start``     ring resets inside the starting frame   393,216
+                   and 13 and 21 ring cycles after it
 ``ring_crossing``  ring resets at 1, 2, 6 and 10 ring      524,288
                    cycles after the starting frame
 ================== ======================================= ===================
@@ -42,6 +42,14 @@ cycle against PACE 12. A reload resumed after a second core reset left line
 ffffe855 with its data only in the new map, and a RESUME that read back right
 after a second core reset still had to be written. No positive case failed on
 the released RTL.
+
+Three probe runs outside the cases left out a write again where the notes now
+ask for it, and each recovered without a fault: a ring reset 3 and one 30 ring
+cycles after the RESUME frame with RESUME not written again (the core had
+taken the write and kept it through the ring reset), and a ring reset 13 ring
+cycles after the starting frame with CONTROL not written again. The
+specification lets a ring reset drop a write that is still crossing, so the
+notes keep the writes.
 
 Not checked
 -----------

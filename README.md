@@ -94,9 +94,11 @@ Closed:
 - Release 4.0's hold gap between the layout tool and sign-off is traced (run
   35), with a setting for later releases that leaves every released DEF as
   it is.
-- The interface's port rules were read against the bench in runs 39 to 43,
-  on releases 1.1 and 2.1 at 1.25 and 1.000 ns, and no check failed on
-  released RTL. Request ready is now stated cause by cause from the RTL
+- The interface's port rules were read against the bench in runs 39 and 41
+  to 43, on releases 1.1 and 2.1 at 1.25 and 1.000 ns, and no check failed on
+  released RTL; the only failures were release 1.1's own bench at 1.000 ns, a
+  period it was not written for (its copy-rate bound and its `ring_resets`
+  watchdog). Request ready is now stated cause by cause from the RTL
   (run 39) and checked at the ports by fifteen cases written from that text
   (run 41). The reset and crossing cases ran with synchronizer models that
   resolve a sample one cycle late by a seeded draw, and every write and reset
@@ -105,7 +107,8 @@ Closed:
   showed missing (run 43). Release 2.1's changes reach no state of the
   models, and release 2.1 ran in lockstep with release 1.1 with no
   difference (run 40). [doc/verification.rst](doc/verification.rst) lists
-  134 port rules with the checks that cover them; seven have none.
+  133 port rules with the checks that cover them; seven have no check and two
+  are only exercised.
 - In run 38 a clean clone of fa29e55 with an empty HOME rebuilt all six
   configurations with `make signoff` in 158 minutes, gave SIGNOFF PASS and
   every own check for each, the bench cases included, and came to the same
