@@ -86,8 +86,9 @@ Known limitations of release 4.0 are release 2.1's, and these:
   and ready paths to LVT and repairs hold, before its own, which takes the
   same cells on to SLVT. The first is redundant for release 4.0, but dropping
   it would change the signed-off layout.
-- The model checks were not run again on its copy, whose models are release
-  1.1's.
+- The models are release 1.1's. Run 40 ran both on release 2.1's copy and
+  showed by reading and a lockstep with release 1.1 that release 2.1's
+  changes reach none of their states; no model of its own was written.
 
 Runs behind the figures
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -188,8 +189,8 @@ Known limitations of release 3.0 are release 2.1's, and these:
 
 - Its spare cells stand at its own places, so release 2.1's metal-only fixes
   do not carry over.
-- The model checks were not run again on its copy, whose models are release
-  1.1's (``make eco-model``). The assertion test was first run on its copy
+- The models are release 1.1's (``make eco-model``); run 40 ran both on
+  release 2.1's copy and read release 2.1's changes against them. The assertion test was first run on its copy
   after the tag, in run 32, and passed.
 
 Release 2.1
@@ -738,10 +739,12 @@ Open items and estimates, as of release 3.0 (release 4.0 adds its own above):
 - After a core reset during a migration no mode describes memory until the
   resumed migration's fill ends, so the controller must hold the mesh stop's
   requests, other than the reload, until then (design review SR-6 and RR-2),
-  and reload stripes k to min(32767, max(k, floor(3k/2) - 1) + 2). Run 36 ran
-  the sequence in simulation on releases 1.1 and 2.1; a metastable crossing, a
-  reset during the reload and a completed migration below stripe 32766 were
-  not simulated.
+  and reload stripes k to min(32767, max(k, floor(3k/2) - 1) + 2). Runs 36 and
+  43 ran the sequence in simulation on releases 1.1 and 2.1, with a second
+  core reset and ring resets inside it, and run 42 ran its crossing cases
+  with late synchronizer samples; a completed migration below stripe 32766, a
+  late sample at those resets and a write dropped in its crossing at a ring
+  reset were not simulated.
 - The top-level bench judges the stream free at the ports, where a free up to
   about 25 cycles late would pass. The copier's unit bench judges it at the
   copier's own signal, with four close completions and a command ready low
@@ -758,8 +761,9 @@ Open items and estimates, as of release 3.0 (release 4.0 adds its own above):
   which acts only inside its margin, changed no cell, where release 2.1's
   swapped 2,473 cells to a faster threshold (run 30). Its latest clock
   sinks, the north row's macro pins, reach 266.9 ps of the 278 ps limit.
-- The model checks were not run again on release 3.0, whose models are release
-  1.1's (``make eco-model``); CI leaves its mutants and coverage to release
+- Release 3.0's RTL is release 2.1's and its models are release 1.1's
+  (``make eco-model``); run 40 read release 2.1's changes against the
+  models. CI leaves its mutants and coverage to release
   2.1's group, whose sources are the same.
 - The congestion maps are OpenROAD's global router's reading of the placed
   DEFs, not the flow's router's, whose reading of release 3.0 (run 30) puts

@@ -114,9 +114,11 @@ Closed:
   every own check for each, the bench cases included, and came to the same
   final DEFs byte for byte (release 4.0 `212e9874`). The commits after
   fa29e55 changed records and documents only.
-- CI (`.ci/run`, six groups, the bench cases' new) passed alone from a clean
-  clone of f71dc01 in 905 s at two threads a group, the longest group
-  (release 4.0's) taking 903 s and the bench cases' 798 s.
+- CI (`.ci/run`, nine groups at two threads each, the bench cases and the
+  late-sample runs one copy a group) passed alone from a clean clone of
+  b5f1723 in 1,033 s; the longest groups, releases 2.1's and 4.0's, took
+  1,031 s, the bench cases 745 and 845 s and the late-sample runs 845 and
+  881 s.
 
 The record of each run is in [runs/](runs/README.rst).
 
