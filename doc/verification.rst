@@ -687,10 +687,15 @@ case               resets inside the recovery
                    not written again
 ``start_dropped``  expects no start: a ring reset inside the starting CONTROL frame,
                    CONTROL not written again
+``status_moved``   expects a STATUS fault: the kept record of STATUS one stripe off,
+                   so the read after the second core reset differs from it
+``ring_kept``      expects a register fault: the ring reset pulse left out, so the
+                   ring reads back PACE 12 and the old RESUME
 ================== ===============================================================
 
 In run 43 every case passed on both copies at both periods, with the same
-figures on both. Each positive case read back 131,732 to 132,393 lines with no
+figures on both; ``status_moved`` and ``ring_kept`` were added after it and
+ran in run 44. Each positive case read back 131,732 to 132,393 lines with no
 misroute and no lost line. Every expecting case ended ``BENCH FAIL`` with its
 fault removed. The runs showed the notes to be wrong or silent in five places,
 now corrected in :doc:`integration` (Resets during the recovery):
@@ -721,8 +726,10 @@ CONTROL = 3 rests on such a write having no effect in three-way mode, which
 :doc:`interface` now states and no case reaches. In ``ring_crossing`` the RTL
 applied the starting write at every point, so a write dropped in its crossing
 was never seen, and the bench accepts it only once STATUS shows that the core
-took it. Two checks never failed on a bad input: STATUS after a second core
-reset equal to the first value, and the registers read after a ring reset.
+took it. The checks of STATUS after a second core reset and of the registers after a
+ring reset fail on the bad inputs of ``status_moved`` and ``ring_kept``
+(``STATUS 007fff02 after the core reset in the recovery, 007ffe02 after the
+reset in the migration``, ``PACE reads 0000000c after a ring reset``).
 Every case has k = 32767, so none needs the start rule's bound or the two
 extra stripes. Not run: a ring reset just after the CONTROL = 0 frame or
 before k is read, and a late synchronizer sample at these resets. Runs that
@@ -1490,7 +1497,9 @@ request ready cases of ``eco/ready``           the old list of low cycles; a low
 synchronizer models of ``eco/late``            a model that never takes a value drawn late, on every instance
                                                and on each of four alone; a run with no late sample in a
                                                crossing it must exercise (run 42)
-``tb/run_resets.sh`` and its expecting cases   each expecting case with its fault removed (run 43)
+``tb/run_resets.sh`` and its expecting cases   each expecting case with its fault removed (run 43); a STATUS record
+                                               one stripe off and a ring reset left out (``status_moved``,
+                                               ``ring_kept``)
 ``make lockstep``                              release 2.1's RTL with a lookup enabling the bank of the entry
                                                in L1 (run 40)
 ============================================== ==============================================================

@@ -56,8 +56,11 @@ Not checked
 
 Every case has k = 32767, so none needs the start rule's bound. In
 ``ring_crossing`` the RTL applied the starting write at every point, so a
-write dropped in its crossing was never seen. Two checks never failed on a
-bad input: STATUS after a second core reset and the registers after a ring
-reset. A ring reset just after the CONTROL = 0 frame or before k is read, and
+write dropped in its crossing was never seen. Two checks had not failed on a
+bad input in this run, STATUS after a second core reset and the registers
+after a ring reset; ``eco/resets/tb_resets_checks.patch`` then added the
+expecting cases ``status_moved`` and ``ring_kept``, which detect a STATUS
+record one stripe off and a ring reset left out, and end ``BENCH FAIL``
+without their fault. A ring reset just after the CONTROL = 0 frame or before k is read, and
 CONTROL = 3 written again in three-way mode, are not run. The runs are in
 Verilator only.
