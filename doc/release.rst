@@ -119,6 +119,9 @@ run 42    d9937b7      the reset and crossing cases with synchronizer samples
                        resolved late at random
 run 43    d9937b7      a second core reset and ring resets inside the recovery,
                        and five steps added to the integration notes
+run 44    4c8b9be      ``make signoff`` from a clean clone: all six configurations
+                       rebuilt to the same DEFs, every own check, the port rule
+                       cases and SIGNOFF PASS
 ========= ============ ============================================================
 
 Release 3.0

@@ -95,6 +95,7 @@ run commit                 stage reached     setup      TNS   hold       overflo
 43  d9937b7 (1.1 and 2.1   resets in the     --         --    --         --       --    --
     sources)               recovery, 44 of
                            44
+44  4c8b9be (all six)      rebuild, PASS     +78.6 (4)  0     +4.7 (4)   0        0     29,720
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.

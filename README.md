@@ -35,8 +35,8 @@ The 800 MHz specification against release 1.1 (b8b8787, tag `v1.1`, run 18):
 
 The grades and the derivative now offered, each against its own
 specification (900 MHz for releases 2.1 and 3.0, 1 GHz for release 4.0). Each
-column's figures come from the run and commit in its heading; runs 29, 31, 32
-and 34 rebuilt the same layouts byte for byte. Setup after global placement is
+column's figures come from the run and commit in its heading; runs 29, 31, 32,
+34, 38 and 44 rebuilt the same layouts byte for byte. Setup after global placement is
 the flow's own figure, the rest the sign-off command's or the own checks':
 
 | target (900 MHz; 1 GHz) | release 2.1 (run 27, 9ed8537) | release 3.0 (run 30, b12e6a9) | release 4.0 (run 33, b940e3a) |
@@ -109,11 +109,12 @@ Closed:
   difference (run 40). [doc/verification.rst](doc/verification.rst) lists
   133 port rules with the checks that cover them; seven have no check and two
   are only exercised.
-- In run 38 a clean clone of fa29e55 with an empty HOME rebuilt all six
-  configurations with `make signoff` in 158 minutes, gave SIGNOFF PASS and
-  every own check for each, the bench cases included, and came to the same
-  final DEFs byte for byte (release 4.0 `212e9874`). The commits after
-  fa29e55 changed records and documents only.
+- In run 44 a clean clone of 4c8b9be with an empty HOME rebuilt all six
+  configurations with `make signoff` in 138 minutes, gave SIGNOFF PASS and
+  every own check for each, the bench cases, the request ready cases, the
+  late-sample runs and the lockstep included (388 runs), and came to the same
+  final DEFs byte for byte as runs 34 and 38 (release 4.0 `212e9874`). The
+  commits after 4c8b9be changed records and documents only.
 - CI (`.ci/run`, nine groups at two threads each, the bench cases and the
   late-sample runs one copy a group) passed alone from a clean clone of
   b5f1723 in 1,033 s; the longest groups, releases 2.1's and 4.0's, took
