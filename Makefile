@@ -611,8 +611,8 @@ ci-cases-1_1 ci-cases-2_1:
 ci-late-1_1 ci-late-2_1:
 	$(MAKE) late-bench COPIES=$(@:ci-late-%=%)
 
-# the recovery runs, and those with a second core reset or a ring reset inside the recovery, of both copies
-# at both periods, each set JOBS runs at a time; both scripts build the same bench, so they share its build
+# the recovery runs, those with a second core reset or a ring reset inside the recovery among them, of both
+# copies at both periods, each set JOBS runs at a time
 RECOVERY_PERIODS := 1.25 1.0
 recovery-bench: cases-src
 	@status=0; \
@@ -620,9 +620,6 @@ recovery-bench: cases-src
 	  echo "== recovery on the $$copy copy at $$period ns"; \
 	  (cd $(CASES_DIR)/$$copy/src && BUILD=$(abspath $(CASES_DIR))/$$copy/recovery PERIOD_NS=$$period \
 	    JOBS=$(RECOVERY_JOBS) sh tb/run_recovery.sh) || status=1; \
-	  echo "== resets inside the recovery on the $$copy copy at $$period ns"; \
-	  (cd $(CASES_DIR)/$$copy/src && BUILD=$(abspath $(CASES_DIR))/$$copy/recovery PERIOD_NS=$$period \
-	    JOBS=$(RECOVERY_JOBS) sh tb/run_resets.sh) || status=1; \
 	done; done; \
 	exit $$status
 

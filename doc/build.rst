@@ -66,7 +66,7 @@ Commands
    * - ``make signoff``
      - everything from a clean tree: release 1.0 to GDS with its own checks and sign-off, then the ECO, then the 900 MHz grade, then releases 2.1, 3.0 and 4.0, each with its own checks and sign-off, then the copier's unit cases, the recovery runs, the request ready cases, the late-sample runs and the lockstep runs
    * - ``make recovery-bench``
-     - the recovery cases after a core reset (``eco/recovery``), and those with a second core reset or a ring reset inside the recovery (``eco/resets``, ``tb/run_resets.sh``), on copies of release 1.1's and release 2.1's sources (``build/cases``), at 1.25 and 1.000 ns, ``RECOVERY_JOBS`` at a time (``THREADS`` unless set); one copy, period or case by hand: ``BUILD=DIR PERIOD_NS=P JOBS=N tb/run_recovery.sh [CASE ...]`` in the copy
+     - the recovery cases after a core reset (``eco/recovery``), and those with a second core reset or a ring reset inside the recovery (``eco/resets``), on copies of release 1.1's and release 2.1's sources (``build/cases``), at 1.25 and 1.000 ns, ``RECOVERY_JOBS`` at a time (``THREADS`` unless set); one copy, period or case by hand: ``BUILD=DIR PERIOD_NS=P JOBS=N tb/run_recovery.sh [CASE ...]`` in the copy
    * - ``make frees-unit``
      - the copier's and ring's unit benches with the stream-free cases of ``eco/frees`` on the same two copies, in the simulator and Verilator
    * - ``make ready-bench``

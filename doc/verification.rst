@@ -656,7 +656,7 @@ Resets inside the recovery
 ``eco/resets/tb_resets.patch`` adds cases with a second core reset or a ring
 reset inside the recovery, written from the specification and the
 integration notes by an engineer who did not read the RTL, and run by
-``tb/run_resets.sh`` within ``make recovery-bench``. Each case resumes a
+``tb/run_recovery.sh`` with the other recovery cases. Each case resumes a
 migration at line ffffe890 with PACE 12 and lane traffic, resets the core
 2,000 cycles later with the mesh stop holding, and then follows the notes: k
 = 32767, so the reload is stripe 32767 alone (131,072 lines). The shadow of
@@ -1497,7 +1497,7 @@ request ready cases of ``eco/ready``           the old list of low cycles; a low
 synchronizer models of ``eco/late``            a model that never takes a value drawn late, on every instance
                                                and on each of four alone; a run with no late sample in a
                                                crossing it must exercise (run 42)
-``tb/run_resets.sh`` and its expecting cases   each expecting case with its fault removed (run 43); a STATUS record
+expecting cases of ``eco/resets``              each expecting case with its fault removed (run 43); a STATUS record
                                                one stripe off and a ring reset left out (``status_moved``,
                                                ``ring_kept``)
 ``make lockstep``                              release 2.1's RTL with a lookup enabling the bank of the entry

@@ -4,8 +4,9 @@ Run 43: resets inside the recovery
 Run 36 recovered from one core reset. ``eco/resets/tb_resets.patch`` adds a
 second core reset and ring resets inside the recovery, written from the
 specification and the integration notes by an engineer who did not read the
-RTL, and ``make recovery-bench`` runs them with ``tb/run_resets.sh`` on both
-copies at 1.25 and 1.000 ns (:doc:`../doc/verification`, Resets inside the
+RTL, and ``make recovery-bench`` ran them with a script of their own,
+``tb/run_resets.sh``, on both copies at 1.25 and 1.000 ns (after run 44 they
+moved into ``tb/run_recovery.sh``, see run 44) (:doc:`../doc/verification`, Resets inside the
 recovery). Each case resumes at stripe 32767, so the reload is one stripe.
 
 Results

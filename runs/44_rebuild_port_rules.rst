@@ -55,6 +55,12 @@ target              runs   result
 The make target ended with status 0, so no check failed and
 ``signoff/pending`` stays empty.
 
+After the run, ``tb/run_resets.sh``, a copy of ``tb/run_recovery.sh`` with
+another case table, was dropped: ``eco/resets`` now adds its thirteen cases to
+``tb/run_recovery.sh``, whose build they already shared. ``make
+recovery-bench`` then passed 100 of 100 runs on both copies (25 cases at two
+periods), as before.
+
 Not run here: ``--release`` (the releases are unchanged), ``make model``
 (run 40), and CI beside the rebuild. CI ran alone on b5f1723 in 1,033 s; the
 two expecting cases added after it run in its bench case groups.

@@ -1,6 +1,6 @@
 diff -ruN a/tb/cre_tb.sv b/tb/cre_tb.sv
---- a/tb/cre_tb.sv	2026-12-25 05:21:39.904428908 +0000
-+++ b/tb/cre_tb.sv	2026-12-25 05:21:39.910756378 +0000
+--- a/tb/cre_tb.sv	2026-12-25 08:56:44.960823821 +0000
++++ b/tb/cre_tb.sv	2026-12-25 08:56:44.972454041 +0000
 @@ -170,6 +170,7 @@
    `include "tb/cre_tb_ring.sv"
    `include "tb/cre_tb_tests.sv"
@@ -20,7 +20,7 @@ diff -ruN a/tb/cre_tb.sv b/tb/cre_tb.sv
        run_test();
 diff -ruN a/tb/cre_tb_recovery_resets.sv b/tb/cre_tb_recovery_resets.sv
 --- a/tb/cre_tb_recovery_resets.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/cre_tb_recovery_resets.sv	2026-12-25 05:21:39.913238967 +0000
++++ b/tb/cre_tb_recovery_resets.sv	2026-12-25 08:56:44.972639408 +0000
 @@ -0,0 +1,513 @@
 +  // what software keeps through the recovery, whatever the ring reads back
 +  int kept_stripe = -1;
@@ -535,24 +535,30 @@ diff -ruN a/tb/cre_tb_recovery_resets.sv b/tb/cre_tb_recovery_resets.sv
 +      recovery_summary();
 +    end
 +  endtask
-diff -ruN a/tb/run_resets.sh b/tb/run_resets.sh
---- a/tb/run_resets.sh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/run_resets.sh	2026-12-25 05:21:39.913319187 +0000
-@@ -0,0 +1,93 @@
-+#!/bin/sh
-+# build the testbench and run the recovery cases with resets inside the recovery, JOBS at a time
-+# usage: BUILD=DIR PERIOD_NS=P JOBS=N tb/run_resets.sh [CASE ...]
-+set -u
-+root=$(cd "$(dirname "$0")/.." && pwd)
-+build=${BUILD:-$root/build/resets}
-+period=${PERIOD_NS:-1.25}
-+jobs=${JOBS:-3}
-+threads=${VERILATOR_JOBS:-4}
-+limit=${CASE_SECONDS:-900}
-+all="reload_reset resume_reset ring_reload ring_resume ring_start ring_crossing reload_resumed resume_kept ring_pace resume_dropped start_dropped"
-+
-+arguments() {
-+  case $1 in
+diff -ruN a/tb/run_recovery.sh b/tb/run_recovery.sh
+--- a/tb/run_recovery.sh	2026-12-25 06:27:12.661804943 +0000
++++ b/tb/run_recovery.sh	2026-12-25 08:56:45.108114176 +0000
+@@ -1,5 +1,6 @@
+ #!/bin/sh
+-# build the testbench and run the recovery cases after a core reset in a migration, JOBS at a time
++# build the testbench and run the recovery cases after a core reset in a migration, and those with resets
++# inside the recovery, JOBS at a time
+ # usage: BUILD=DIR PERIOD_NS=P JOBS=N tb/run_recovery.sh [CASE ...]
+ set -u
+ root=$(cd "$(dirname "$0")/.." && pwd)
+@@ -8,7 +9,7 @@
+ jobs=${JOBS:-4}
+ # wall-clock limit of one case, beside the bench's own watchdog
+ limit=${CASE_SECONDS:-900}
+-all="streams last_write last_done queue_full crossing_a crossing_b early_release stale_pace bad_resume narrow_reload fill_reset fill_status"
++all="streams last_write last_done queue_full crossing_a crossing_b early_release stale_pace bad_resume narrow_reload fill_reset fill_status reload_reset resume_reset ring_reload ring_resume ring_start ring_crossing reload_resumed resume_kept ring_pace resume_dropped start_dropped"
+ 
+ arguments() {
+   case $1 in
+@@ -24,6 +25,17 @@
+     narrow_reload) echo "+test=recovery_narrow +fault=narrow_reload +expect=lost" ;;
+     fill_reset) echo "+test=recovery_fill" ;;
+     fill_status) echo "+test=recovery_fill +fault=fill_status +expect=lost" ;;
 +    reload_reset) echo "+test=resets_reload" ;;
 +    resume_reset) echo "+test=resets_resume" ;;
 +    ring_reload) echo "+test=resets_ring_reload" ;;
@@ -564,71 +570,6 @@ diff -ruN a/tb/run_resets.sh b/tb/run_resets.sh
 +    ring_pace) echo "+test=resets_ring_reload +fault=ring_pace +expect=pace" ;;
 +    resume_dropped) echo "+test=resets_ring_resume +fault=resume_dropped +expect=lost" ;;
 +    start_dropped) echo "+test=resets_ring_start +fault=start_dropped +expect=start" ;;
-+    *) return 1 ;;
-+  esac
-+}
-+
-+# the last verdict line decides, and a run without one fails
-+verdict() {
-+  [ "$(grep -E '^BENCH (PASS|FAIL)$' "$1" | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL$' "$1"
-+}
-+
-+if [ "${1:-}" = "--one" ]; then
-+  log=$build/$2.${period}ns.log
-+  start=$(date +%s.%N)
-+  timeout "$limit" "$build/verilator/Vcre_tb" $(arguments "$2") "+period_ns=$period" > "$log" 2>&1
-+  echo $? > "$log.code"
-+  echo "$(date +%s.%N) - $start" | bc > "$log.seconds"
-+  exit 0
-+fi
-+
-+cases=${*:-$all}
-+for name in $cases; do
-+  if ! arguments "$name" > /dev/null; then
-+    echo "FAIL $name: no such case (cases: $all)"
-+    exit 1
-+  fi
-+done
-+mkdir -p "$build"
-+cd "$root"
-+
-+# same sources and options as tb/run_recovery.sh, rebuilt only when an input changes
-+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-+python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > "$build/files.f"
-+printf '%s\n' tb/models/fakeram_256x64.v "$cells" tb/cre_tb.sv >> "$build/files.f"
-+set -- verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-+  -Wno-TIMESCALEMOD -Wno-ZERODLY -Itb --top-module cre_tb -Mdir "$build/verilator" -f "$build/files.f"
-+stamp=$( (echo "$*"; cat $(cat "$build/files.f") tb/cre_tb_*.sv) | sha256sum | cut -d' ' -f1)
-+if [ -x "$build/verilator/Vcre_tb" ] && [ "$(cat "$build/stamp" 2>/dev/null)" = "$stamp" ]; then
-+  echo "bench unchanged since its last build in $build"
-+else
-+  echo "building in Verilator"
-+  rm -f "$build/stamp"
-+  if ! "$@" > "$build/verilator.log" 2>&1; then
-+    echo "FAIL build, see $build/verilator.log"
-+    exit 1
-+  fi
-+  echo "$stamp" > "$build/stamp"
-+fi
-+
-+start=$(date +%s.%N)
-+for name in $cases; do
-+  rm -f "$build/$name.${period}ns.log" "$build/$name.${period}ns.log.code" "$build/$name.${period}ns.log.seconds"
-+done
-+printf '%s\n' $cases | BUILD=$build PERIOD_NS=$period xargs -P "$jobs" -I{} sh "$0" --one {}
-+
-+status=0
-+for name in $cases; do
-+  log=$build/$name.${period}ns.log
-+  code=$(cat "$log.code" 2>/dev/null || echo none)
-+  seconds=$(cat "$log.seconds" 2>/dev/null || echo 0)
-+  figures=$(grep '^FIGURE' "$log" 2>/dev/null | sed 's/^FIGURE //' | tr '\n' ' ')
-+  if [ "$code" = 0 ] && verdict "$log"; then
-+    printf 'pass %-15s %7.2f s  %s\n' "$name" "$seconds" "$figures"
-+  else
-+    printf 'FAIL %-15s %7.2f s  see %s\n' "$name" "$seconds" "$log"
-+    status=1
-+  fi
-+done
-+printf 'cases at %s ns took %.0f s of wall time, %s at a time\n' "$period" "$(echo "$(date +%s.%N) - $start" | bc)" "$jobs"
-+exit $status
+     *) return 1 ;;
+   esac
+ }
