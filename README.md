@@ -113,8 +113,10 @@ Closed:
   configurations with `make signoff` in 138 minutes, gave SIGNOFF PASS and
   every own check for each, the bench cases, the request ready cases, the
   late-sample runs and the lockstep included (388 runs), and came to the same
-  final DEFs byte for byte as runs 34 and 38 (release 4.0 `212e9874`). The
-  commits after 4c8b9be changed records and documents only.
+  final DEFs byte for byte as runs 34 and 38 (release 4.0 `212e9874`). After
+  4c8b9be the recovery's reset cases moved into `tb/run_recovery.sh`, which
+  then passed 100 of 100 runs on both copies (3498ada); the other commits
+  after it changed records and documents only.
 - CI (`.ci/run`, nine groups at two threads each, the bench cases and the
   late-sample runs one copy a group) passed alone from a clean clone of
   b5f1723 in 1,033 s; the longest groups, releases 2.1's and 4.0's, took
