@@ -119,9 +119,9 @@ Closed:
   after it changed records and documents only.
 - CI (`.ci/run`, nine groups at two threads each, the bench cases and the
   late-sample runs one copy a group) passed alone from a clean clone of
-  b5f1723 in 1,033 s; the longest groups, releases 2.1's and 4.0's, took
-  1,031 s, the bench cases 745 and 845 s and the late-sample runs 845 and
-  881 s.
+  fd67c54 in 958 s; the longest group, release 4.0's, took 956 s, the bench
+  cases 699 and 773 s and the late-sample runs 785 and 835 s (b5f1723 took
+  1,033 s).
 
 The record of each run is in [runs/](runs/README.rst).
 
