@@ -1,7 +1,10 @@
 # the timing views count a port's arc from its own register's clock pin, which the SDC's budget
 # against the mean arrival does not see; the valid and ready outputs' paths, one register, a
-# reset gate and a port buffer each, take LVT cells so that every arc keeps the neighbours' budget;
-# the reset branch buffers stay as they are, kept from repair
+# reset gate and a port buffer each, and the lane commands' paths take LVT cells so that every
+# arc keeps the neighbours' budget; the reset branch buffers stay as they are, kept from repair.
+# A lane command bit can gain repair buffers on its way to the port
+# (chan_l1_hdr[54] of release 2.2's first layout, 684.6 ps against 667 ps before this step took
+# the commands)
 
 # every cell on the four worst paths at SS to one port that has a twin of flavour $to, from one of the
 # flavours $from, takes that twin, unless it is kept from repair; returns how many were swapped.
@@ -30,12 +33,12 @@ proc swap_port_paths {port from to} {
   return $swapped
 }
 
-set port_pattern {mesh_req?_ready chan_*_valid}
+set port_pattern {mesh_req?_ready chan_*_valid chan_l?_hdr*}
 set swapped 0
 foreach port [get_ports $port_pattern] {
   incr swapped [swap_port_paths $port {R} L]
 }
-puts "port_paths: $swapped cells on the valid and ready output paths swapped to LVT"
+puts "port_paths: $swapped cells on the valid, ready and lane command output paths swapped to LVT"
 if {$swapped == 0} {
   error "port_paths: no cell swapped on the paths of $port_pattern"
 }

@@ -27,15 +27,70 @@ proc port_gate {port_name} {
   error "reset_gates: no gate drives the buffer of $port_name"
 }
 
+# Synthesis can feed a port gate from inverters and buffers that it put on the reset net for other loads.
+# A gate that sees the net's own polarity is moved onto the net, and one that sees the other polarity
+# gets an inverter of its own beside it.
+proc reset_inversions {net reset_net} {
+  set inversions 0
+  for {set level 0} {$level < 4} {incr level} {
+    if {$net eq $reset_net} {
+      return $inversions
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return -1
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      return -1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return -1
+}
+
+proc own_inverter {iterm reset_net} {
+  set block [ord::get_db_block]
+  set gate [$iterm getInst]
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_R] \
+    reset_inverter_[$gate getName]]
+  set net [odb::dbNet_create $block reset_inverter_[$gate getName]]
+  $iterm disconnect
+  $iterm connect $net
+  [$inverter findITerm Y] connect $net
+  [$inverter findITerm A] connect $reset_net
+  $inverter setLocation {*}[$gate getLocation]
+  $inverter setPlacementStatus PLACED
+  return $inverter
+}
+
 set branches {}
 foreach side {west east} patterns {{mesh_req?_ready} {chan_l?_valid chan_cp_valid chan_wd_valid}} {
   set pins {}
   foreach port [get_ports $patterns] {
     set gate [port_gate [get_full_name $port]]
     foreach iterm [$gate getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] eq $reset_net} {
-        lappend pins [get_pins [$gate getName]/[[$iterm getMTerm] getName]]
+      if {![$iterm isInputSignal]} {
+        continue
       }
+      set inversions [reset_inversions [$iterm getNet] $reset_net]
+      if {$inversions < 0} {
+        continue
+      }
+      if {$inversions % 2 == 1} {
+        set iterm [[own_inverter $iterm $reset_net] findITerm A]
+      } elseif {$inversions > 0} {
+        $iterm disconnect
+        $iterm connect $reset_net
+      }
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
   if {[llength $pins] != [llength [get_ports $patterns]]} {
