@@ -61,7 +61,7 @@ proc own_inverter {iterm reset_net} {
   set gate [$iterm getInst]
   set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_R] \
     reset_inverter_[$gate getName]]
-  set net [odb::dbNet_create $block reset_inverter_[$gate getName]]
+  set net [odb::dbNet_create $block reset_inverter_out_[$gate getName]]
   $iterm disconnect
   $iterm connect $net
   [$inverter findITerm Y] connect $net
