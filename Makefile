@@ -66,29 +66,22 @@ reset-check: $(PLACED_NETLIST) $(GATESIM_MODELS)
 check-feed-points: views
 	python3 scripts/check_feed_points.py $(SIGNOFF_CONFIG) $(BUILD)/layout/final/cre_power.toml
 
-# every stage from a clean checkout to the final layout of release 1.0, its own checks and sign-off,
-# then the ECO of release 1.1 on that layout, then the 900 MHz grade, its release 2.1 with gated
-# macro clocks, release 3.0 in the narrow slot and release 4.0 at 1 GHz, each with its own checks
-# and sign-off, then the copier's unit cases and the recovery runs on copies of releases 1.1 and 2.1;
-# the checks all run, and the target fails at the end if any of them failed
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# every offered release from a clean checkout: release 1.2's layout at 800 MHz, releases 2.2 and 3.1 at
+# 900 MHz and release 4.1 at 1 GHz, each with its own checks and sign-off, then the parked-request runs,
+# the copier's unit cases, the recovery, request ready and late-sample runs and the lockstep on copies of
+# releases 1.2 and 2.2; the checks all run, and the target fails at the end if any of them failed
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv). Releases 1.0, 1.1 and 2.0 are no longer built here:
+# `make synth layout`, `make eco` and `make grade` still build them, with the checks named in doc/build.rst.
 SIGNOFF_CHECKS := equivalence scan-flush reset-check check-floorplan check-layout check-views check-feed-points check-withdrawn
 
 signoff:
-	rm -rf $(BUILD) $(KIT_DIR) build/signoff/$(TOP) $(ECO_DIR) build/signoff/$(TOP)_$(ECO_NAME) $(GRADE_DIR) build/signoff/$(TOP)_$(GRADE) \
-	  $(POWER_DIR) build/signoff/$(TOP)_$(POWER) $(NARROW_DIR) build/signoff/$(TOP)_$(NARROW) \
-	  $(FAST_DIR) build/signoff/$(TOP)_$(FAST) $(CASES_DIR) $(PORTS_DIR)
+	rm -rf $(KIT_DIR) $(BASE_DIR) build/signoff/$(TOP)_$(BASE) $(POWER_DIR) build/signoff/$(TOP)_$(POWER) \
+	  $(NARROW_DIR) build/signoff/$(TOP)_$(NARROW) $(FAST_DIR) build/signoff/$(TOP)_$(FAST) $(CASES_DIR) $(PORTS_DIR)
 	$(MAKE) kit
-	$(MAKE) synth
-	$(MAKE) layout
 	failed=""; \
-	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	$(MAKE) eco || failed="$$failed eco"; \
-	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(ECO_NAME)"; \
-	$(MAKE) grade-checks || failed="$$failed grade-checks"; \
-	signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(GRADE)"; \
+	$(MAKE) base-checks || failed="$$failed base-checks"; \
+	signoff run $(BASE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(BASE)"; \
+	$(MAKE) base-macro-estimate || failed="$$failed base-macro-estimate"; \
 	$(MAKE) power-checks || failed="$$failed power-checks"; \
 	signoff run $(POWER_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(POWER)"; \
 	$(MAKE) power-macro-estimate || failed="$$failed power-macro-estimate"; \
@@ -98,6 +91,7 @@ signoff:
 	$(MAKE) fast-checks || failed="$$failed fast-checks"; \
 	signoff run $(FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(FAST)"; \
 	$(MAKE) fast-macro-estimate || failed="$$failed fast-macro-estimate"; \
+	$(MAKE) parked-bench || failed="$$failed parked-bench"; \
 	$(MAKE) frees-unit || failed="$$failed frees-unit"; \
 	$(MAKE) recovery-bench || failed="$$failed recovery-bench"; \
 	$(MAKE) ready-bench || failed="$$failed ready-bench"; \
@@ -115,15 +109,14 @@ check-frozen-except:
 final: eco
 	$(ECO_MAKE) check-views
 
-# continuous integration in nine groups that share no build folder, so that .ci/run can take them
+# continuous integration in eight groups that share no build folder, so that .ci/run can take them
 # side by side and time each target; the bench cases and the late-sample runs go one copy a group
-CI_GROUPS := release grade power narrow fast cases_1_1 cases_2_1 late_1_1 late_2_1
-CI_TARGETS_release := model-test ci-bench synth place equivalence early check-floorplan
-CI_TARGETS_grade := grade-model-test ci-grade-bench grade-place grade-equivalence grade-early grade-check-floorplan
-CI_TARGETS_power := ci-power-bench power-place power-equivalence power-early power-check-floorplan
-# release 1.1's bench and mutants (build/eco1) go with release 3.0's short group, to even the groups' times
-CI_TARGETS_narrow := ci-narrow-bench ci-eco-bench narrow-place narrow-equivalence narrow-early narrow-check-floorplan
-CI_TARGETS_fast := ci-fast-bench fast-place fast-equivalence fast-early fast-check-floorplan
+CI_GROUPS := base power narrow fast cases_1_1 cases_2_1 late_1_1 late_2_1
+CI_TARGETS_base := model-test base-model-test ci-base-bench base-parked base-place base-equivalence base-early \
+  base-check-floorplan
+CI_TARGETS_power := grade-model-test ci-power-bench power-place power-equivalence power-early power-check-floorplan
+CI_TARGETS_narrow := ci-narrow-bench narrow-place narrow-equivalence narrow-early narrow-check-floorplan
+CI_TARGETS_fast := ci-fast-bench fast-parked fast-place fast-equivalence fast-early fast-check-floorplan
 CI_TARGETS_cases_1_1 := ci-cases-1_1
 CI_TARGETS_cases_2_1 := ci-cases-2_1
 CI_TARGETS_late_1_1 := ci-late-1_1
@@ -190,6 +183,10 @@ pin-table: views
 check-withdrawn: views
 	python3 scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) --netlist $(BUILD)/layout/final/cre.v \
 	  --gds $(BUILD)/layout/final/cre.gds
+
+# parked requests that leave before the migration ends (eco/parking): the RTL patch and the bench's three
+# runs, applied last to release 1.1's sources and to release 2.1's, so releases 1.2, 2.2, 3.1 and 4.1
+PARKING_PATCHES := $(sort $(wildcard eco/parking/*.patch))
 
 # the 900 MHz grade: release 1.1's sources with the grade's own patches (eco/900), its constraints,
 # build folder and configuration; its pins are those of release 1.1's final layout
@@ -285,13 +282,92 @@ CI_GRADE_CHECKS := lock,design,bench,mutants,coverage
 ci-grade-bench: grade-src
 	signoff run $(GRADE_CONFIG) --only $(CI_GRADE_CHECKS) --out build/signoff/$(TOP)_$(GRADE).ci -j $(THREADS)
 
-# the committed pin list against release 1.1's final layout (make pins-release-1-1 rewrites it)
+# the committed pin list of release 1.1 against release 1.2's final layout, which keeps those pins (make
+# pins-release-1-1 rewrote the list from release 1.1's ECO layout)
 .PHONY: check-frozen-pins pins-release-1-1
-check-frozen-pins: eco
-	python3 scripts/frozen_pins.py --def $(ECO_DIR)/layout/final/$(TOP).def --out $(GRADE_PIN_FILE) --check
+check-frozen-pins: base
+	python3 scripts/frozen_pins.py --def $(BASE_DIR)/layout/final/$(TOP).def --out $(GRADE_PIN_FILE) --check
 
 pins-release-1-1: eco
 	python3 scripts/frozen_pins.py --def $(ECO_DIR)/layout/final/$(TOP).def --out $(GRADE_PIN_FILE)
+endif
+
+# release 1.2, release 1.1 with the parking patches: a layout of its own at 800 MHz from the patched copy, with
+# the grade's layout steps and spare cells, release 1.1's pins, pin order and outline, and the 800 MHz
+# constraints and limits
+BASE := 800
+BASE_DIR := build/$(TOP)_$(BASE)
+BASE_SRC := $(BASE_DIR)/src
+BASE_CONFIG := signoff/$(TOP)_$(BASE).toml
+BASE_RTL = $(addprefix $(BASE_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+BASE_MAKE = $(GRADE_MAKE) BUILD=$(BASE_DIR) RTL_FILES="$(BASE_RTL)" SIGNOFF_CONFIG=$(BASE_CONFIG) \
+  FUNC_SDC=constraints/$(TOP)_func.sdc SHIFT_SDC=constraints/$(TOP)_shift.sdc MACRO_POWER_MW=3 \
+  RESET_CHECK_FLAGS="--core-ns 1.25" CHECK_LAYOUT_FLAGS="--core-period-ps 1250" CHECK_VIEWS_FLAGS="--core-period-ps 1250"
+
+ifndef ECO_INNER
+.PHONY: base-src base-synth base-place base base-checks base-do base-equivalence base-early base-check-floorplan \
+  base-paths base-picture base-bench ci-base-bench base-model-test base-macro-estimate
+$(eval $(call patched_sources,$(BASE_SRC),$(ECO_PATCHES) $(PARKING_PATCHES)))
+
+base-src: $(BASE_SRC)/applied
+
+base-synth: base-src
+	$(BASE_MAKE) synth
+
+base-place: base-synth
+	$(BASE_MAKE) place
+
+base: base-synth
+	$(BASE_MAKE) views
+
+# own checks of release 1.2's layout, as the grade's, with its pins held to release 1.1's list
+base-checks: base
+	$(call grade_layout_checks,$(BASE_MAKE),$(BASE_DIR))
+
+base-do: base-src
+	$(BASE_MAKE) $(TARGET)
+
+base-equivalence: base-place
+	$(BASE_MAKE) equivalence
+
+base-early: base-place
+	$(BASE_MAKE) early
+
+base-check-floorplan: base-place
+	$(BASE_MAKE) check-floorplan CHECK_FLOORPLAN_FLAGS="--spares spare_ --before-tree"
+
+base-paths: base-place
+	$(BASE_MAKE) placed-paths
+
+base-picture: base
+	$(BASE_MAKE) layout-picture
+	convert $(BASE_DIR)/layout/layout.png -resize 560x -colors 48 -strip runs/layout_800.png
+
+base-bench: base-src
+	$(call patched_bench,$(BASE_SRC),$(BASE_DIR))
+
+# the patched model's self-test and its vectors
+base-model-test: base-src
+	cd $(BASE_SRC) && python3 tests/model/test_cre_model.py && python3 model/cre_model.py check
+
+ci-base-bench: base-src
+	signoff run $(BASE_CONFIG) --only $(CI_CHECKS) --out build/signoff/$(TOP)_$(BASE).ci -j $(THREADS)
+
+base-macro-estimate:
+	$(call macro_estimate,build/signoff/$(TOP)_$(BASE),3)
+
+# the parked-request runs of eco/parking on release 1.2's copy at 1.25 ns and on release 4.1's at 1.000 ns,
+# in Verilator and the simulator; the sign-off command takes at most twelve bench runs, so these run here
+PARKED_RUNS := test=parked_three test=parked_two test=parked_two,seed=2 test=parked_stripe test=parked_stripe,seed=2 \
+  test=parked_stripe,stripe=2 test=parked_stripe,stripe=32748
+.PHONY: parked-bench base-parked fast-parked
+parked-bench: base-parked fast-parked
+
+base-parked: base-src
+	$(call patched_bench,$(BASE_SRC),$(BASE_DIR)) both $(PARKED_RUNS)
+
+fast-parked: fast-src
+	$(call patched_bench,$(FAST_SRC),$(FAST_DIR)) both $(PARKED_RUNS)
 endif
 
 # release 2.1, the 900 MHz grade with one clock gate a macro and one table bank a lookup: the grade's
@@ -311,7 +387,7 @@ POWER_MAKE = $(GRADE_MAKE) BUILD=$(POWER_DIR) RTL_FILES="$(POWER_RTL)" SIGNOFF_C
 ifndef ECO_INNER
 .PHONY: power-src power-synth power-place power power-checks power-bench ci-power-bench power-early power-do \
   power-equivalence power-check-floorplan power-paths power-picture power-congestion power-assertions power-macro-estimate
-$(eval $(call patched_sources,$(POWER_SRC),$(ECO_PATCHES) $(GRADE_PATCHES) $(POWER_PATCHES)))
+$(eval $(call patched_sources,$(POWER_SRC),$(ECO_PATCHES) $(GRADE_PATCHES) $(POWER_PATCHES) $(PARKING_PATCHES)))
 
 power-src: $(POWER_SRC)/applied
 
@@ -405,7 +481,7 @@ ifndef ECO_INNER
 .PHONY: narrow-src narrow-synth narrow-place narrow narrow-checks narrow-do narrow-equivalence narrow-early \
   narrow-check-floorplan narrow-paths narrow-picture narrow-congestion narrow-bench ci-narrow-bench narrow-macro-estimate \
   narrow-assertions narrow-cts-trial narrow-feed-points narrow-pin-table
-$(eval $(call patched_sources,$(NARROW_SRC),$(ECO_PATCHES) $(GRADE_PATCHES) $(POWER_PATCHES)))
+$(eval $(call patched_sources,$(NARROW_SRC),$(ECO_PATCHES) $(GRADE_PATCHES) $(POWER_PATCHES) $(PARKING_PATCHES)))
 
 narrow-src: $(NARROW_SRC)/applied
 
@@ -501,7 +577,8 @@ ifndef ECO_INNER
 .PHONY: fast-src fast-synth fast-place fast fast-checks fast-do fast-equivalence fast-early fast-check-floorplan \
   fast-paths fast-picture fast-congestion fast-bench ci-fast-bench fast-assertions fast-macro-estimate fast-cts-trial \
   check-fast-lef
-$(eval $(call patched_sources,$(FAST_SRC),$(ECO_PATCHES) $(GRADE_PATCHES) $(POWER_PATCHES) $(FAST_PATCHES)))
+$(eval $(call patched_sources,$(FAST_SRC),$(ECO_PATCHES) $(GRADE_PATCHES) $(POWER_PATCHES) $(FAST_PATCHES) \
+  $(PARKING_PATCHES)))
 
 fast-src: $(FAST_SRC)/applied
 
@@ -564,10 +641,10 @@ FAST_ACTIVITY = $(firstword $(wildcard build/signoff/$(TOP)_$(FAST)/activity/act
 fast-cts-trial: fast-synth
 	$(FAST_MAKE) cts-trial $(if $(FAST_ACTIVITY),TRIAL_ACTIVITY=$(FAST_ACTIVITY))
 
-# release 4.0 drops into release 1.1's place: its LEF equals release 1.1's byte for byte
-check-fast-lef: fast eco
-	cmp $(ECO_DIR)/layout/final/$(TOP).lef $(FAST_DIR)/layout/final/$(TOP).lef && \
-	  echo "PASS LEF of $(FAST_DIR) equals release 1.1's"
+# release 4.1 drops into release 1.1's place, as release 1.2 does: its LEF equals release 1.2's byte for byte
+check-fast-lef: fast base
+	cmp $(BASE_DIR)/layout/final/$(TOP).lef $(FAST_DIR)/layout/final/$(TOP).lef && \
+	  echo "PASS LEF of $(FAST_DIR) equals release 1.2's"
 endif
 
 # recovery after a core reset in a migration (eco/recovery) and close stream frees in the copier's unit
@@ -591,13 +668,13 @@ RECOVERY_JOBS ?= $(THREADS)
 ifndef ECO_INNER
 .PHONY: cases-src ports-src recovery-bench frees-unit ready-bench late-bench
 CASES_PATCHES := $(RECOVERY_PATCHES) $(FREES_PATCHES) $(READY_PATCHES) $(LATE_PATCHES) $(RESETS_PATCHES)
-$(eval $(call patched_sources,$(CASES_1_1),$(ECO_PATCHES) $(CASES_PATCHES)))
+$(eval $(call patched_sources,$(CASES_1_1),$(ECO_PATCHES) $(PARKING_PATCHES) $(CASES_PATCHES)))
 $(eval $(call patched_sources,$(CASES_2_1),$(ECO_PATCHES) $(GRADE_PATCHES) $(POWER_PATCHES) $(FAST_PATCHES) \
-  $(CASES_PATCHES)))
+  $(PARKING_PATCHES) $(CASES_PATCHES)))
 
-$(eval $(call patched_sources,$(PORTS_1_1),$(ECO_PATCHES) $(CASES_PATCHES)))
+$(eval $(call patched_sources,$(PORTS_1_1),$(ECO_PATCHES) $(PARKING_PATCHES) $(CASES_PATCHES)))
 $(eval $(call patched_sources,$(PORTS_2_1),$(ECO_PATCHES) $(GRADE_PATCHES) $(POWER_PATCHES) $(FAST_PATCHES) \
-  $(CASES_PATCHES)))
+  $(PARKING_PATCHES) $(CASES_PATCHES)))
 
 # COPIES narrows the bench cases to one copy, as CI runs them
 COPIES ?= 1_1 2_1

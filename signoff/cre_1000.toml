@@ -110,9 +110,9 @@ sources.VSS = [
   ["M7", 183.696, 81.000], ["M7", 183.696, 102.600], ["M7", 183.696, 124.200], ["M7", 183.696, 145.800],
 ]
 
-# release 4.0 drops into release 1.1's place in the controller, as releases 2.0 and 2.1 do
+# release 4.1 drops into release 1.1's place in the controller, as releases 1.2 and 2.2 do
 [frozen]
-start = "build/eco1/layout/final/cre.def"
+start = "build/cre_800/layout/final/cre.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # release 2.1's stream-free figures, in cycles, which release 4.0 holds exactly, since its function is

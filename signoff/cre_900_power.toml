@@ -110,9 +110,9 @@ sources.VSS = [
   ["M7", 183.696, 81.000], ["M7", 183.696, 102.600], ["M7", 183.696, 124.200], ["M7", 183.696, 145.800],
 ]
 
-# release 2.1 drops into release 1.1's place in the controller, as the grade does
+# release 2.2 drops into release 1.1's place in the controller, as release 1.2 does, whose layout holds those pins
 [frozen]
-start = "build/eco1/layout/final/cre.def"
+start = "build/cre_800/layout/final/cre.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # release 1.1's stream-free bound, in cycles, which the grade and release 2.1 keep
