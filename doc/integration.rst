@@ -351,7 +351,15 @@ keeps its value until the start. If STATUS shows fill mode, the reset came
 during the fill of a migration, no stripe has been copied since its start, and
 k is the stripe of RESUME as the ring reads it back (RESUME[31:17]). With
 mode 0 (no migration running) or mode 3 (the migration completed), the
-power-up row or the modulo-3 row of the table applies instead.
+power-up row or the modulo-3 row of the table applies instead, except in two
+cases: a ring reset after the core reset and before k is read, and both resets
+together during a migration (a warm reset of the controller, for example).
+STATUS and RESUME then read 0 and k is lost. Stripes below k are already in
+the modulo-3 layout, so the power-up row and CONTROL = 0 would route them by
+the wrong map. Software must therefore keep the RESUME that started the
+migration. Lines below it were never touched by the copier, so it is a valid
+resume point again after the reload, as the last row of the next table
+gives.
 
 The reload range follows from the copier's start rule and from the age of
 STATUS, which can show the core up to 12 ring cycles before the reset
@@ -391,6 +399,13 @@ ring reset after the first PACE or RESUME    PACE where not 16 and RESUME again,
 write and before the CONTROL = 3 frame       CONTROL = 3
 ring reset from the start of the CONTROL = 3 CONTROL = 3 again, with the 24 ring cycles of
 frame until the release                      the release counted from that frame's last bit
+ring reset before k is read, or both resets  k is lost: the controller holds the mesh stop's
+together, in a migration                     requests, writes CONTROL = 0, reloads every line
+                                             from the RESUME that started the migration up to
+                                             the top of memory through the block in the old
+                                             map, writes PACE if not 16, RESUME to that value
+                                             and CONTROL = 3, and releases the requests as
+                                             after any recovery
 ============================================ =================================================
 
 A reload write that is inside the block at a core reset is lost with the

@@ -103,7 +103,11 @@ two-way mode goes straight to three-way mode, for a system whose third channel
 already holds data in the new map. A write with ``three`` clear in three-way
 mode goes back to two-way mode. A write with ``three`` set in three-way mode has
 no effect. Writes of CONTROL in fill and migrate modes have no effect on the
-core. The migration ends in three-way mode once the last stripe is complete.
+core. The migration ends in three-way mode once the last stripe's stream is
+freed (T + 15 or later, see Copier) and neither lane holds a parked request,
+that is once every request parked in either lane has been presented on its
+east pins. STATUS can show migrate mode with stripe 32768 between the last
+stripe's completion and the end of the migration.
 
 Route of a request in migrate mode
 ----------------------------------
@@ -115,7 +119,9 @@ stripe in flight is copied by one of eight streams, which has a completion
 pointer C and an issue pointer I (offsets, C at most I). Lines below C have been
 copied. Lines from C up to I have been or are being read and are not yet
 written. Every line of the resume point's stripe below the resume offset counts
-as copied.
+as copied. A request is routed against C as moved by every copier transfer
+before its own west transfer. A transfer in the same cycle or later counts only
+if the lane stalls while the request is in L1.
 
 =========== ================= ========== ==========
 stripe      offset            read       write
@@ -132,7 +138,18 @@ it, read or write. A parked request leaves the queue once the copy has passed
 its line (C above its offset) and every older parked request of its lane that
 is ready to leave has left. It then goes to the new map. Requests leave the
 queue in the order in which they were parked, among those whose lines the copy
-has passed.
+has passed. A parked request counts as passed 5 cycles after the last transfer
+of the write that copies its line. The queue keeps a release it has chosen, so
+a younger request chosen before an older one had passed leaves first.
+
+A request that is parked behind a same-line entry while its own line is
+outside every copy window (the copy has passed it, or its stripe is no longer
+in flight) starts a drain of its lane. The lane then takes no request until
+every parked request whose line the copy has passed has left (see Request
+ready), so later requests to the line find no entry and are not parked. Parked
+requests therefore hold their lines only until the copy window has passed.
+Outside migrate mode no request parks, because a migration ends only once no
+parked request is left in either lane.
 
 Each lane looks up the stripe state of every valid request in its copy of the
 table, in every mode, and outside migrate mode the route ignores the state.
@@ -143,11 +160,13 @@ Latency and throughput
 ----------------------
 
 A request transferred on the west pins in cycle 0 that is not parked is valid on
-its lane's east pins in cycle 6, if the lane's command ready was high in every
-cycle since the lane's previous command was presented. With command ready held
-high, no table row write or release under way and fewer than 17 of its hold
-queue entries held, a lane accepts a request every cycle, so the block carries
-two requests a cycle.
+its lane's east pins in cycle 6, if the lane's command ready is high in cycles
+0 to 5. With command ready held high, no table row write, release or drain
+under way and fewer than 17 of its hold queue entries held, a lane accepts a
+request every cycle, so the block carries two requests a cycle. Releases and
+drains follow only copy windows in which writes were parked, so once a
+window's parked requests have left, requests to its lines take six cycles
+again.
 
 Request ready
 ~~~~~~~~~~~~~
@@ -155,8 +174,8 @@ Request ready
 The request ready of a lane is a register. Its value in a cycle is decided
 from the state of the lane in the cycle before, so each case below lowers
 ready in the cycle that follows the one in which its condition holds. Ready is
-high in every cycle in which none of the cases holds. Releases 1.1 and 2.1
-(and so 3.0 and 4.0) follow the same rule.
+high in every cycle in which none of the cases holds. Releases 1.2 and 2.2
+(and so 3.1 and 4.1) follow the same rule.
 
 The rule is stated on the lane's pipeline. A request transferred on the west
 pins in cycle c is in stage L0 in cycle c + 1 and moves one stage each cycle
@@ -166,8 +185,9 @@ is one skid entry. The lane advances in every cycle that does not follow a
 stall cycle (see below), and in a cycle in which it does not advance every
 stage keeps its request. Outside migrate mode no request parks, so a
 testbench can follow each stage exactly from the west and east transfers. In
-migrate mode a parked request leaves the pipeline after L3, and a released
-request is loaded into the east register in a cycle in which L4 is empty.
+migrate mode a parked request leaves the pipeline after L3, in cycle c + 4 for
+a west transfer in cycle c when the lane advances, and a released request is
+loaded into the east register in a cycle in which L4 is empty.
 
 The cases are:
 
@@ -217,6 +237,19 @@ Release from the hold queue
   therefore takes no low cycle for its releases, and in every lane the low
   cycles taken for releases are no more than the releases.
 
+Drain
+  Ready is low in cycle t + 1 when a request in L3 in cycle t parks behind a
+  same-line entry while its own line is outside every copy window (see Route
+  of a request in migrate mode). The same-line match is made in L1 and L2, so
+  the entry can have left by cycle t. Ready stays low until every parked
+  request of the lane whose line the copy has passed, that request included,
+  has been loaded into the east register and L0 to L3 hold no request. It is
+  high again in the cycle in which the last of them is first presented on the
+  east pins, or in the cycle before. Parked requests whose lines are still
+  inside a copy window do not hold the drain. With command ready high a drain
+  releases one request every two cycles, so a lane holding N such requests
+  takes requests again within 2N + 8 cycles.
+
 Hold queue reservation
   Each lane has a hold queue of 22 entries. Ready is low in cycle t + 1 when
   the free entries in cycle t are no more than the requests in L0, L1 and L2,
@@ -232,10 +265,10 @@ Hold queue reservation
   which they were parked, this case lowers ready only while at least 17 parked
   requests of the lane have not yet been presented on the east pins.
 
-No other case lowers ready. In particular, a parked request, a lane command
-waiting with command ready low but without a second command behind it, a copier
-read or write, and the other lane's traffic leave ready high, except that the
-other lane can delay a row write that both lanes must take.
+No other case lowers ready. In particular, a parked request in a copy window, a
+lane command waiting with command ready low but without a second command behind
+it, a copier read or write, and the other lane's traffic leave ready high,
+except that the other lane can delay a row write that both lanes must take.
 
 The pending time of a row write cannot be seen at the ports. A testbench can
 check the following bounds.
@@ -253,13 +286,16 @@ fill                         256 rows, all between the end of the CONTROL frame
                              fed every cycle.
 stream start                 One row, the row that holds the stripe (stripe /
                              128), pending 4 cycles after the start when no
-                             other row write is under way. The start precedes
-                             the stripe's first read command by at least 5
-                             cycles, so with no other row write under way and
-                             the lane advancing, the low cycle of a start, if
-                             any, is no later than the cycle of that read
-                             command. The first stripe of a migration goes in
-                             flight with the fill, whose rows show it, and
+                             other row write is under way, and otherwise 7
+                             cycles after the later of the two lanes took that
+                             write, as in the fill, so its low cycle can come
+                             after the stripe's first read command. The start
+                             precedes the stripe's first read command by at
+                             least 5 cycles, so with no other row write under
+                             way and the lane advancing, the low cycle of a
+                             start, if any, is no later than the cycle of that
+                             read command. The first stripe of a migration goes
+                             in flight with the fill, whose rows show it, and
                              takes no row write of its own.
 stripe completion            One row, pending 7 cycles after T (the last
                              transfer of the write that completes the stripe,
@@ -271,10 +307,12 @@ stripe completion            One row, pending 7 cycles after T (the last
 ============================ ==================================================
 
 A start and a completion whose stripes share a row and whose writes are
-pending together are written as one row, so in migrate mode the row writes are
-no more than the starts plus the completions. No row is written in two-way or
+both pending when the first of them begins are written as one row, so in
+migrate mode the row writes are no more than the starts plus the completions.
+A write that becomes pending while another row write is under way waits for
+it, as the stream start row states. No row is written in two-way or
 three-way mode. The low cycles of a lane that no other case explains are
-therefore no more than its row writes plus its releases.
+therefore no more than its row writes plus its releases, apart from drains.
 
 Parked requests
 ~~~~~~~~~~~~~~~
@@ -291,10 +329,14 @@ Copier
 The copier starts stripes in ascending order from the resume point's stripe,
 one in each free stream. It starts stripe s only after every stripe below
 ``min(s, ceil(2(s+1)/3))`` is complete, because the new locations of stripe s
-hold the old copies of lower lines. Within a stream, lines are read in ascending
-order and written in ascending order. Streams that have lines left to read take
-turns, so each of them sends at least one of any eight consecutive read
-commands. Beyond that, the order between streams is free.
+hold the old copies of lower lines. Within a stream, lines are read in
+ascending order and written in ascending order. Streams that have lines left to
+read take turns, so each of them sends at least one of any eight consecutive
+read commands. Reads are sent in the order in which they are chosen and writes
+in the order of their reads, across all streams, so a read held by a lane write
+holds back every stream's reads, and a late return holds back every later write
+and, once the buffer's slots are taken, every read. Beyond that, the order
+between streams is free.
 
 A read takes a free buffer slot and sends ``{0, slot, old channel, old
 address}``. The arbiter returns the line as two beats with ``chan_rd_tag`` equal
@@ -405,6 +447,13 @@ register  name     access fields                                    reset
 4 to 7    --       ro     read 0                                    --
 ========= ======== ====== ========================================= =========
 
+Bits outside the fields read 0. PACE reads back the value that the core takes,
+so 16 after a write of 17 to 31. STATUS's stripe field reads 0 in two-way mode
+and 32768 in three-way mode, however that mode was entered, and it follows a
+change of the mode field by up to 4 ``clk_core`` cycles, so a read just after a
+start can show fill mode with stripe 0, and a read just after CONTROL = 1 can
+show three-way mode with the stripe of the mode before.
+
 A write reaches the core within 12 ring cycles after its frame ends. The core
 takes RESUME at the start of a migration and PACE at any time. While the core
 reports (see Resets), STATUS shows the core as it was at most 12 ring cycles
@@ -455,10 +504,16 @@ writes CONTROL. The first CONTROL write that reaches the core after the
 reset's release sets the mode as stated in Modes, and request ready rises at
 the second rising edge of ``clk_core`` after it, unless one of the other cases
 of Latency and throughput holds it low. A CONTROL write whose frame ends at
-least 2 ``clk_ring`` cycles after ``rst_core_n`` rises reaches the core. A write that reaches the core
-while it is in reset, or whose transfer to the core was under way when the
-reset started, is dropped or applied before the reset, and never counts as
-that first write. So a request that waits at the mesh stop across a core reset
+least 2 ``clk_ring`` cycles after ``rst_core_n`` rises reaches the core. One
+whose frame ends while ``rst_core_n`` is low, or less than 2 ``clk_ring``
+cycles after it rises, is either dropped or applied after the reset, and if
+applied it is the first write. A write that reaches the core while it is in
+reset, or whose transfer to the core was under way when the reset started, is
+dropped or applied before the reset, and never counts as that first write. A
+write's transfer to the core begins one ``clk_ring`` cycle after its frame
+ends, or when the previous write's transfer has ended. So a write whose frame
+ends less than a ring cycle before a core reset starts can also be dropped or
+applied after the reset. So a request that waits at the mesh stop across a core reset
 is taken only under the map that software has stated:
 
 ================================ ====================================
@@ -487,7 +542,9 @@ followed by this CONTROL write before traffic.
 A ring reset alone returns the ring registers to their reset values and drops
 frames in transit. The core keeps its settings, its mode, a running migration
 and its request ready. STATUS reads its reset value until the core next
-reports. The core reports STATUS continuously, except from a core reset until
+reports. The core reports again before the first read frame that the ring
+takes after the reset, so every STATUS read after a ring reset alone shows the
+core, unless the core has not reported since a core reset. The core reports STATUS continuously, except from a core reset until
 its first mode change after that reset, so a ring reset in that time leaves
 STATUS at 0 until the core's next mode change. A register write whose transfer to the core
 is under way when the ring reset starts is either applied or dropped as a

@@ -78,7 +78,9 @@ A table write or a release takes a bubble, a cycle in which the lane's input
 ready is low. The table write uses the bubble's L0 cycle, when the macros are
 free, and the release uses its L4 cycle. The hold queue reserves space at the
 input: the ready falls while the free entries do not cover every request inside
-the lane, so no request waits for space between L0 and L5.
+the lane, so no request waits for space between L0 and L5. A drain (below)
+holds the input ready low until the passed entries have left, and its releases
+use the L4 cycles that the empty lane leaves.
 
 Route and copy rules
 --------------------
@@ -101,17 +103,29 @@ A stream is freed only after every parked entry of its stripe has latched its
 passed bit, so no entry is ever compared against the pointers of the stream's
 next stripe.
 
+A passed entry can still be queued after its stream is freed, and each later
+request to its line would park behind it and take a release of its own, so a
+line under steady traffic would stay parked long after its copy. A request
+that parks behind a same-line entry although its own route is open (the copy
+has passed its line) therefore drains the lane: the input ready stays low
+until every passed entry has left, and the next request to the line finds no
+entry. The migration ends, and three-way mode begins, only once neither lane
+holds a parked request, so no request parks outside migrate mode and none
+leaves with the new map after a return to two-way mode.
+
 Copier
 ------
 
-Eight streams copy eight stripes at once, so a stripe end, a scheduling gap or
-a slow return on one stream costs the others nothing. Reads go out on the copier
-command port and come back on the read-return port, and writes leave on the
-same command port with their data on the write-data port. Keeping the read and
-the write streams apart in this way is the arrangement that sustained full
-bandwidth for a streaming kernel in *Spectral Method Characterization on FPGA
-and GPU Accelerators*, section IV.B, where one memory controller reads
-sequentially while a second one writes.
+Eight streams copy eight stripes at once. Reads are sent in the order in which
+they are chosen and writes in the order of their reads, across all streams, so
+a read held by a lane write holds back every stream's reads, and a late return
+holds back every later write and, once the buffer's slots are taken, every
+read. Reads go out on the copier command port and come back on the read-return
+port, and writes leave on the same command port with their data on the write-
+data port. Keeping the read and the write streams apart in this way is the
+arrangement that sustained full bandwidth for a streaming kernel in *Spectral
+Method Characterization on FPGA and GPU Accelerators*, section IV.B, where one
+memory controller reads sequentially while a second one writes.
 
 The pacer adds the PACE setting (bytes a cycle, at most 16) to a 128-byte bucket
 every cycle, and a line read takes 64 bytes. A read is sent only with a free
