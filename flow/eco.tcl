@@ -23,7 +23,10 @@ foreach inst [$block getInsts] {
   dict set nets_before [$inst getName] [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}}]
 }
 global_route -start_incremental
-repair_design
+# a tenth of margin on slew: the table's row-write nets cross the die between the north and south
+# copies, and a hold buffer on one of them was left here at 321.7 ps against 320 ps and read 327 ps
+# in sign-off's extraction (release 3.1's trial layout)
+repair_design -slew_margin 10
 repair_timing -setup -hold -setup_margin 0 -hold_margin 0
 
 # steps that a later release adds on the repaired layout, before the touched nets are rerouted
