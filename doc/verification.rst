@@ -777,7 +777,7 @@ from the RTL of both copies (run 39). ``make ready-bench`` applies it to copies
 of release 1.1's and release 2.1's sources and runs ``tb/run_ready.sh`` on both
 at 1.25 ns and at 1.000 ns. The patch adds three directed cases and a passive
 monitor (``+ready_monitor``) that gives each low cycle of an open lane a cause,
-in the order reset, stall, reservation, row write, release. With the monitor
+in the order reset, stall, reservation, row write, release, drain. With the monitor
 off, the twelve runs of the bench give the same logs as without the patch.
 
 ================= ==============================================================
@@ -838,6 +838,15 @@ of ``workload``, and ready held low for 20 cycles in ``random``. ``tb/run_ready.
 pass only when the expected report comes.
 
 The runs corrected the rule (findings R5 to R12 below).
+
+With the parking patches the lanes drain (run 45), and the monitor gives the
+drain's low cycles a cause of its own, tried after row writes and releases so
+that the figures above stay as they were. On release 1.2's copy at 1.25 ns
+``random`` has 8 drain lows in 3 drains and ``random`` seed 2 has 18 in 3; on
+release 2.2's at 1.000 ns ``workload`` has 16 in 3 on lane 0 and 4 in 1 on
+lane 1, and ``random`` 4 in 1. Every other case has none. The sixteenth case,
+``random_drain_long``, holds ready four cycles past a drain's end and must be
+reported (``request ready drain``).
 
 The rule of request ready was taken from the RTL of both copies in run 39,
 with probe benches outside the repository that counted each low cycle's cause
@@ -943,6 +952,64 @@ would fail; and the STATUS word, which crosses under the handshake without a
 synchronizer and is not modelled. In drift mode no starting write of the
 recovery cases landed inside the window. The runs are in Verilator only.
 
+Parked requests after the copy window
+-------------------------------------
+
+``eco/parking/tb_parking.patch`` adds three runs to the testbench, written from
+:doc:`interface` by an engineer who did not read the RTL, and ``make
+parked-bench`` runs them on release 1.2's copy at 1.25 ns and release 4.1's at
+1.000 ns, in Verilator and the simulator. The sign-off command takes at most
+twelve bench runs, so they are not in the configurations' run lists. Both
+lanes are offered a request in every cycle with command ready high and read
+returns 4 to 40 cycles after each read. A watcher follows every request taken
+in a window that starts at T + 200 (T, the copy's last transfer of the stripe)
+and fails one that is not on its lane's east pins exactly 6 cycles after its
+west transfer, or that takes the wrong map, and a lane that does not take a
+request in every cycle. Request ready low later than T + 84 (a drain of 22
+entries, 2 x 22 + 40) fails too. The bench's data, order and release checks
+stay on.
+
+================= =================================================================
+run               contents
+================= =================================================================
+``parked_three``  RESUME 0xFFFFFFFC, 90% of the requests to the last four lines,
+                  half of them writes, the rest to lines no window holds; from
+                  T + 200 to T + 3,400 every request in 6 cycles on the new map,
+                  two a cycle, and STATUS 3 with stripe 32768
+``parked_two``    the same, then CONTROL = 0 100 to 600 cycles (by seed) after the
+                  migration's end; either map around the write's arrival, then the
+                  old map, 6 cycles and two a cycle for 3,000 cycles
+``parked_stripe`` RESUME 2 to 4 lines before the end of stripe s (by seed, or
+                  ``+stripe=N``), 95% of the requests to those lines; 3,000 cycles
+                  from T + 200 in 6 cycles, each lane low only for the row write of
+                  a stream start
+================= =================================================================
+
+Before the parking patches every run failed on both releases, with 1.05 to
+1.55 requests a cycle and most requests late (``none may park here``), and in
+``parked_two`` with reads on the new map in two-way mode. With them, every run
+passes: two requests a cycle in ``parked_three`` and ``parked_two``, 1.998 in
+``parked_stripe`` (the start row writes), and request ready back 43 to 79
+cycles after T. The run records are runs 45 and 46.
+
+The copier's unit case ``end`` holds the end of the migration with a lane
+holding a parked request, and fails with the copier's old end condition. The
+request ready monitor gives drains a cause of their own (Request ready above):
+a low cycle is a drain's from the cycle after a request classified as parked
+behind a same-line entry reaches L3 with its line copied, until every passed
+parked request of the lane has been presented, and a low cycle past that end
+or a drain longer than 2N + 8 cycles with command ready high fails. Its bad
+input ``random_drain_long`` holds ready four cycles past a real drain's end and
+is caught.
+
+Not covered: the 2N + 8 bound was met in the one drain of the ready cases with
+command ready high throughout, and the parked runs time only T + 84; no run
+fills a lane's 22 entries on purpose; the end of the migration is not seen at
+the ports, so ``parked_two`` takes it as the first cycle from T + 26 in which no
+request has been in the block for more than 6 cycles; lane 1's drains in the
+random runs could not be told at the ports. The Murphi models have neither the
+drain nor the held end.
+
 Port rules
 ----------
 
@@ -1023,8 +1090,9 @@ MD-1  STATUS shows the mode the      checked, ring status_check (``STATUS     ra
                                                                               migration_end,
                                                                               resets, ring,
                                                                               ring_resets
-MD-2  Two-way mode routes all        checked, channels east_accept with       all twelve
-      requests by the old map        old_possible (``took the``)
+MD-2  Two-way mode routes all        checked, channels east_accept with       all twelve,
+      requests by the old map        old_possible (``took the``), parking     parked_two
+                                     after a migration (``took the``)
 MD-3  Fill mode routes all requests  checked as MD-2, with the mode history   all but ring
       by the old map                 admitting the old map until migrate mode
 MD-4  The fill writes all rows of    checked at the copier's table port,      copier unit end,
@@ -1047,9 +1115,11 @@ MD-9  CONTROL writes in fill and     checked, tests expect_mode after the     ra
       migrate modes leave the core   writes, channels core_edge (``completed
       unchanged                      no line``)
 MD-10 The migration ends in          checked, tests ring_expect of STATUS     migration_end,
-      three-way mode after its last  (``reads``), ring status_check (``after  recovery cases,
-      stripe                         the migration ended``), copier unit      copier unit end, top
-                                     (``at the end``), top unit               unit
+      three-way mode once the last   (``reads``), ring status_check (``after  recovery cases,
+      stream is freed and no lane    the migration ended``), copier unit      copier unit end, top
+      holds a parked request         (``at the end``, ``while a lane held``), unit, parked_three
+                                     top unit; the held end is seen at the
+                                     ports only through RT-15
 RT-1  At a start, lower stripes are  checked, channels east_accept for reads  directed, workload,
       new map, the resume stripe in  below the resume point (``took the``),   copier unit
       flight                         copier_present (``started stripe``),
@@ -1094,14 +1164,17 @@ RT-13 Outside migrate mode the route checked, channels east_accept in         di
 RT-14 From release 2.1 a lookup      checked by the immediate assertions of   all twelve,
       reads only the macro of its    cre_table, shown to fire by              assertions
       entry                          tests/assertions/run.sh
+RT-15 Outside migrate mode no        checked, parking watcher (``none may     parked_three,
+      request parks                  park here``) from T + 200                parked_two
 LT-1  A request not parked leaves    checked where command ready stayed high, all twelve, lane unit
       east 6 cycles after its west   channels east_present (``before the
       transfer                       6-cycle bound``, ``it was not parked``),
                                      lane unit (``latency``)
-LT-2  With command ready high, no    checked, tests run_workload (``requests  workload
-      row write or release and fewer a cycle, expected 2``)
-      than 17 entries held, each
-      lane takes a request a cycle
+LT-2  With command ready high, no    checked, tests run_workload (``requests  workload, parked
+      row write, release or drain    a cycle, expected 2``), parking runs     runs
+      and fewer than 17 entries      (``requests a cycle``)
+      held, each lane takes a
+      request a cycle
 LT-3  Request ready is low from a    checked by the reset checks (``request   resets, ring_resets,
       core reset until the second    ready high after the core reset``); the  recovery cases, late
       cycle after CONTROL            ready monitor takes it as its first      cases
@@ -1130,6 +1203,10 @@ LT-8  A parked request leaves within checked, channels east_present           wo
 LT-9  No other cause lowers request  bounded, ready monitor (``request ready  workload, random,
       ready                          unexplained``): every low cycle needs a  random seed 2, ready
                                      cause within its window                  cases
+LT-10 A drain lowers ready from a    bounded, ready monitor (``request ready  ready monitor,
+      request parked behind a        drain``: its interval, 2N + 8 with       parked runs
+      passed same-line entry until   command ready high), parking runs (low
+      the passed entries have left   after T + 84)
 CP-1  Stripes start in ascending     bounded to no stripe being skipped,      all but ring
       order from the resume stripe   channels core_edge (``sent no read in
                                      2000 cycles``), since first reads may
@@ -1235,6 +1312,9 @@ CP-31 With the copier idle the first checked, bounds stripe_started (``with   st
 CP-32 A stripe waiting for a freed   checked, bounds stripe_started (``before eight_streams
       stream reads no sooner than    a stream could be freed``)
       T+22
+CP-33 Reads go in the order chosen   none                                     none
+      and writes in read order,
+      across all streams
 OR-1  A lane read finds its line's   checked, channels east_accept (``last    all twelve, recovery
       last same-lane write or a      written``), recovery (``lost``), and the cases, model check
       later one                      model check
@@ -1280,9 +1360,10 @@ RG-15 STATUS shows stripe 32768 once checked, tests ring_expect, ring         mi
                                      ended``), recovery (``resumed migration  copier unit end
                                      completed``), copier unit (``at the
                                      end``)
-RG-16 STATUS shows the lowest        none                                     none
-      incomplete stripe outside fill
-      and migrate modes
+RG-16 STATUS shows stripe 0 in       none                                     none
+      two-way and 32768 in three-way
+      mode, up to 4 core cycles
+      behind the mode field
 RG-17 Registers 4 to 7 are read-only checked, tests run_ring ring_expect      ring, ring unit
       and read 0                     (``reads``), ring unit (``register 6``)
 RG-18 A write reaches the core       checked, ring unit expect_cfg (``to      ring unit, all twelve
@@ -1386,6 +1467,15 @@ RS-28 A STATUS read 24 ring cycles   checked, recovery recover (``during the  re
 RS-29 The stated recovery leaves     checked, recovery east_watch and         recovery cases
       each line with its last        copy_passed (``misroute``, ``lost``),
       written value                  read_back, the expecting cases
+RS-30 A CONTROL frame ending while   none                                     none
+      rst_core_n is low or within 2
+      ring cycles of its rise is
+      dropped or applied as the
+      first write
+RS-31 A write's transfer to the core none                                     none
+      begins a ring cycle after its
+      frame ends or after the
+      previous transfer
 SC-1  With scan_en high the 16       checked on the placed netlist,           scan flush
       chains shift from scan_in to   scripts/scan_flush (``scan_out is``)
       scan_out
@@ -1397,8 +1487,8 @@ SC-3  The RTL ties scan_out low      bounded, top unit compares scan_out with to
 SC-4  The RTL leaves scan_in unread  none                                     none
 ===== ============================== ======================================== =====================
 
-Of the 133 rules, 101 are checked, 23 are bounded and 2 are exercised only,
-and seven are covered by no check.
+Of the 138 rules, 102 are checked, 24 are bounded and 2 are exercised only,
+and ten are covered by no check.
 
 Not covered by any check
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1420,6 +1510,11 @@ Not covered by any check
 - SC-2, registers of one clock in each chain. ``scripts/scan_flush`` names the
   clock of each chain without looking at its flip-flops.
 - SC-4, ``scan_in`` unread in the RTL. The benches hold it at 0.
+- RS-30 and RS-31, a CONTROL frame near a core reset's release and the start
+  of a write's transfer to the core. The reset cases put their writes well
+  clear of both.
+- CP-33, the copier's order across streams. No run holds one stream's read
+  or return to see the others wait.
 
 Own checks
 ----------
