@@ -10,11 +10,13 @@ program the block.
 Views
 -----
 
-``make final`` builds every view of release 1.1 from its ECO layout, in
-``build/eco1/layout/final``, and checks that each holds what integration reads
-from it (``scripts/check_views.py``). ``make views`` and ``make check-views``
-do the same for release 1.0, from its routed and repaired layout, in
-``build/cre/layout/final``. The files are the same for both.
+``make base``, ``make power``, ``make narrow`` and ``make fast`` build every
+view of releases 1.2, 2.2, 3.1 and 4.1 in the ``layout/final`` folder of
+``build/cre_800``, ``build/cre_900_power``, ``build/cre_900_narrow`` and
+``build/cre_1000``, and their ``-checks`` targets check that each holds what
+integration reads from it (``scripts/check_views.py``). ``make final`` and
+``make views`` do the same for releases 1.1 and 1.0, in ``build/eco1`` and
+``build/cre``. The files are the same for every release.
 
 ============ ====================================== ================================================
 view         file in the ``final`` folder           how it is made
@@ -50,6 +52,25 @@ The macro has a typical timing view only, and it is read at both corners with
 twice the block's derate. Paths that touch a macro are estimates for that
 reason. None of the block's port arcs do: the worst SS and best FF path of
 every mesh, channel and ring port starts and ends at a flip-flop.
+
+Changes in releases 1.2, 2.2, 3.1 and 4.1
+-----------------------------------------
+
+Releases 1.2, 2.2, 3.1 and 4.1 replace releases 1.1, 2.1, 3.0 and 4.0 with
+the parking patches (:doc:`interface`, Route of a request in migrate mode, and
+Request ready, Drain). For integration:
+
+- Ports, pins, pin order, outlines, supply pins and feed points are those of
+  the releases replaced. Release 1.2 is a new layout that keeps release 1.1's
+  pins by its committed list, and the LEF of release 4.1 equals release
+  1.2's byte for byte. The timing views, netlists, SPEF and GDS are new.
+- A lane can hold its request ready low after a copy window, once, for up to
+  2N + 8 cycles with N parked requests whose copy is complete, and after that
+  requests to those lines take six cycles again. The mesh stop needs no
+  change, since ready is a register as before.
+- The migration ends, and STATUS shows three-way mode, only once no lane holds
+  a parked request, so software that waits for mode 3 before it writes
+  CONTROL = 0 finds every request of the migration gone.
 
 Changes in release 1.1
 ----------------------
