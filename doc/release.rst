@@ -1,6 +1,89 @@
 Releases
 ========
 
+Releases 1.2, 2.2, 3.1 and 4.1
+------------------------------
+
+Releases 1.2, 2.2, 3.1 and 4.1 are releases 1.1, 2.1, 3.0 and 4.0 with the
+parking patches (``eco/parking``), and replace them. In the earlier releases
+passed parked requests could outlive their copy window: each later request to
+their line parked behind them, in migrate mode after a stripe's completion and
+in three-way mode after the migration, so the lanes carried 1.05 to 1.67
+requests a cycle under steady traffic to a few lines, and after a return to
+two-way mode such requests left by the new map (run 45). The patches drain a
+lane once a request parks behind a passed entry and end the migration only
+once no lane holds a parked request (:doc:`interface`, Route of a request in
+migrate mode). Function, cycle counts, ports, pins, pin order, outlines, feed
+points and spare-cell mixes are otherwise those of the releases they replace,
+and release 4.1's LEF equals release 1.2's byte for byte.
+
+Release 1.2 is laid out anew at 800 MHz (release 1.1 was an ECO of release
+1.0's layout), with the grade's layout steps and spare cells and release
+1.1's pins from the committed list. Releases 2.2, 3.1 and 4.1 are new layouts
+by the steps of the releases they replace. Every layout ran the ECO stage with
+a tenth of slew margin, release 2.1's output step took the lane commands too,
+and the reset port gates were found through synthesis's inverters (run 45).
+The figures come from run 46 (``make signoff`` in a clean clone of 33ec1a6).
+
+================================= ===========================================================
+item                              where
+================================= ===========================================================
+RTL and testbench                 the releases' patched copies with ``eco/parking``, in
+                                  ``build/cre_800/src``, ``build/cre_900_power/src``,
+                                  ``build/cre_900_narrow/src`` and ``build/cre_1000/src``
+release 1.2                       ``make base``, ``signoff/cre_800.toml`` (the 800 MHz
+                                  limits), checked by ``make base-checks``
+releases 2.2, 3.1 and 4.1         ``make power``, ``make narrow``, ``make fast``, with the
+                                  configurations of releases 2.1, 3.0 and 4.0; the
+                                  ``[frozen]`` tables of releases 2.2 and 4.1 read release
+                                  1.2's final DEF
+parked-request runs               ``make parked-bench``
+================================= ===========================================================
+
+=============================== ============ ============ ============ ============
+figure                          release 1.2  release 2.2  release 3.1  release 4.1
+=============================== ============ ============ ============ ============
+clk_core                        1.250 ns     1.111 ns     1.111 ns     1.000 ns
+setup slack at SS               +155.0 ps    +70.9 ps     +98.4 ps     +59.0 ps
+hold slack at FF                +9.3 ps      +6.3 ps      +8.1 ps      +7.8 ps
+shift mode setup                +1,012 ps    +907 ps      +815 ps      +782 ps
+setup slack after placement     +57.8 ps     +38.2 ps     +124.2 ps    +48.7 ps
+power, workload at TT           76.5 mW      68.4 mW      68.3 mW      77.1 mW
+IR drop, VSS and VDD            0.88%, 0.71% 0.83%, 0.76% 0.89%, 0.69% 0.92%, 0.84%
+placed cells (531 spares)       48,424       48,361       47,760       49,714
+cells after synthesis           39,707       38,397       38,397       38,708
+synthesized utilization         51.6%        51.2%        51.2%        51.3%
+SLVT share                      0.2%         1.4%         2.8%         7.2%
+clock skew, insertion at SS     59.1, 256.0  62.4, 263.4  68.9, 276.6  55.3, 233.3
+channel output arc (view)       708.9 of 750 588.9 of 667 560.5 of 667 401.5 of 600
+mutants, default draw           28/30, 19/20 27/30, 19/20 27/30, 19/20 27/30, 19/20
+coverage, lines and branches    100%, 99.0%  100%, 99.0%  100%, 99.0%  100%, 99.0%
+bench figures                   6, 2.000,    6, 2.000,    as 2.2       6, 2.000,
+                                12.800, 54,  14.401, 54,               16.000, 54,
+                                53           53                        53
+=============================== ============ ============ ============ ============
+
+Setup slack is lower than in the releases replaced (release 2.1 +127.9 ps,
+3.0 +54.9 ps, 4.0 +78.6 ps) and every figure is within its limit. In each
+control draw of the mutants one survivor is the drain's end condition of lane
+1 inverted, which ends a drain in its first cycle. The twelve bench runs of
+the sign-off command do not hold a lane's drain long enough to tell, and the
+parked-request runs, which the command cannot take, fail on that change made
+in the RTL (``none may park here``; ``request ready low in cycle 3683, 85
+cycles after the copy's last transfer``).
+
+Known limitations of releases 1.2 to 4.1 are those of the releases they
+replace, and these:
+
+- A drain holds a lane's request ready low for up to 2N + 8 cycles with N
+  passed parked requests, once after each copy window in which writes were
+  parked and later requests met them.
+- The end of a migration waits for every parked request to leave, so with a
+  lane's command ready held low it waits as long.
+- The Murphi models have neither the drain nor the held end.
+- Release 4.1 still runs release 2.1's output step before its own, as release
+  4.0 did, and ``PORT_REFERENCE_ON_WIRES`` stays unset.
+
 Release 4.0
 -----------
 

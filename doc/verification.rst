@@ -1002,6 +1002,15 @@ or a drain longer than 2N + 8 cycles with command ready high fails. Its bad
 input ``random_drain_long`` holds ready four cycles past a real drain's end and
 is caught.
 
+In run 46 the sign-off command's control draw of mutants left one survivor in
+the drain on each configuration: lane 1's ``~drain_done`` inverted, which ends
+a drain in its first cycle. The twelve bench runs that the command takes do
+not hold a lane's drain long enough to tell. The same change made in the RTL
+of release 1.2's copy fails all three parked-request runs (``lane 1 read of
+line fffffffd transferred in cycle 3782 was on the east pins in cycle 3815, 33
+cycles later; none may park here``; ``request ready low in cycle 3683, 85
+cycles after the copy's last transfer``).
+
 Not covered: the 2N + 8 bound was met in the one drain of the ready cases with
 command ready high throughout, and the parked runs time only T + 84; no run
 fills a lane's 22 entries on purpose; the end of the migration is not seen at

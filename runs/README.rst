@@ -96,6 +96,11 @@ run commit                 stage reached     setup      TNS   hold       overflo
     sources)               recovery, 44 of
                            44
 44  4c8b9be (all six)      rebuild, PASS     +78.6 (4)  0     +4.7 (4)   0        0     29,720
+45  5c3d9b9 to 33ec1a6     trial layouts of  +155.0 (4) 0     +9.3 (4)   0        0     29,720
+    (1.2 to 4.1, trials)   the parked-
+                           request fix, four
+                           flow faults (12)
+46  33ec1a6 (1.2 to 4.1)   rebuild, PASS     +59.0 (4)  0     +7.8 (4)   0        0     29,720
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.
@@ -124,6 +129,11 @@ working tree before 5d6f975.
 figures are release 4.0's.
 (11) release 1.1's ``ring_resets`` at 1.000 ns excepted, which that bench's
 watchdog stops with or without late samples.
+(12) the figures are release 1.2's trial, which run 46 repeated; the trials
+of releases 2.2, 3.1 and 4.1 failed the view, slew, placement and parasitics
+checks that run 45 names.
+1.2 to 4.1: the four offered releases with the parking patches; run 46's
+figures are release 4.1's.
 
 ``runs/signoff.csv`` is written by the sign-off command (``make signoff
 SIGNOFF_FLAGS=--record``), and its ``record`` check holds later runs within 2%
@@ -135,4 +145,10 @@ and ``runs/layout_900_narrow.png`` by ``make narrow-picture`` from release
 and ``runs/congestion_900_power.png``, are made by ``make narrow-congestion``
 and ``make power-congestion`` (run 32). Release 4.0's picture and map,
 ``runs/layout_1000.png`` and ``runs/congestion_1000.png``, are made by
-``make fast-picture`` and ``make fast-congestion`` (run 33).
+``make fast-picture`` and ``make fast-congestion`` (run 33). From run 46 the
+pictures of the offered releases are ``runs/layout_800.png`` (``make
+base-picture``, release 1.2), ``runs/layout_900_power.png`` (release 2.2),
+``runs/layout_900_narrow.png`` (release 3.1) and ``runs/layout_1000.png``
+(release 4.1); ``runs/layout.png`` and ``runs/layout_900.png`` stay those of
+releases 1.1 and 2.0, and the congestion maps those of releases 2.1, 3.0 and
+4.0.
