@@ -115,8 +115,8 @@ sources.VSS = [
 start = "build/cre_800/layout/final/cre.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# release 2.1's stream-free figures, in cycles, which release 4.0 holds exactly, since its function is
-# release 2.1's; release 1.1's bound of 73 cycles, which releases 2.0 and 2.1 keep, would let a slower one pass
+# release 2.2's stream-free figures, in cycles, which release 4.1 holds exactly, since its function is
+# release 2.2's; release 1.1's bound of 73 cycles, which releases 1.2 and 2.2 keep, would let a slower one pass
 [[goal]]
 figure = "bench_free_cycles"
 min = 54

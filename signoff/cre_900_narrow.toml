@@ -110,7 +110,7 @@ sources.VSS = [
   ["M7", 140.176, 167.400], ["M7", 140.176, 189.000],
 ]
 
-# release 3.0 keeps release 2.1's ports and the order of its pins along each edge, so that the
+# release 3.1 keeps release 2.2's ports and the order of its pins along each edge, so that the
 # controller's wiring keeps its order; the outline and the pins' places are the narrow slot's own
 [frozen]
 start = "build/cre_900_power/layout/final/cre.def"

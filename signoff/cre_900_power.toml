@@ -115,7 +115,7 @@ sources.VSS = [
 start = "build/cre_800/layout/final/cre.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# release 1.1's stream-free bound, in cycles, which the grade and release 2.1 keep
+# release 1.1's stream-free bound, in cycles, which releases 1.2 and 2.2 keep
 # first read of the stripe that takes the freed stream, from T: the free by T + 26, the start 2 cycles later,
 # the first read 5 cycles after the start with up to ten reads of other stripes between, 4 cycles each at PACE 16
 [[goal]]
