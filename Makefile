@@ -360,8 +360,12 @@ base-macro-estimate:
 # in Verilator and the simulator; the sign-off command takes at most twelve bench runs, so these run here
 PARKED_RUNS := test=parked_three test=parked_two test=parked_two,seed=2 test=parked_stripe test=parked_stripe,seed=2 \
   test=parked_stripe,stripe=2 test=parked_stripe,stripe=32748
-.PHONY: parked-bench base-parked fast-parked
+.PHONY: parked-bench base-parked fast-parked parked-model
 parked-bench: base-parked fast-parked
+
+# the pipeline model with the drain and the held end, on release 1.2's copy
+parked-model: base-src
+	$(BASE_SRC)/model/murphi/run.sh
 
 base-parked: base-src
 	$(call patched_bench,$(BASE_SRC),$(BASE_DIR)) both $(PARKED_RUNS)

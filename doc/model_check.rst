@@ -507,3 +507,141 @@ RTL. That the models still stand for release 2.1 rests on the statement above,
 change by change, backed by the assertion, reset check and mutant results
 already recorded and by the lockstep runs. No model was changed. Releases 3.0
 and 4.0 have the same RTL and models, so the statement holds for them.
+
+Releases 1.2 to 4.1
+-------------------
+
+Releases 1.2 and 2.2, and so 3.1 and 4.1, add the lane drain and the held end of
+the migration to the RTL (``eco/parking/rtl_parking.patch``). The patch
+``eco/parking/model_parking.patch`` adds both to the pipeline model of release
+1.1, and ``make parked-model`` runs both models on release 1.2's copy. The
+message model is unchanged. Its one hold entry and the reservation rule never
+let a request park behind an entry, so it can reach neither a drain nor a park
+after the end.
+
+Drain
+~~~~~
+
+A request in L3 that parks behind a same-line entry while its own route is the
+new map starts a drain (``chain_park``). The model keeps the drain as a
+register, as the RTL does, and the request ready is low in every cycle in
+which the register is set. The lane can therefore still take a request in the
+cycle in which the parking request is in L3. The drain ends in the first cycle
+in which no passed entry is queued, no unpassed entry is latching its passed
+bit, L0 to L2 hold no request and L3 holds no request that parks
+(``drain_done``).
+
+The following were decided in writing the model.
+
+- The model has no pick or release register. An entry stays queued until its
+  release bubble loads it into L4, so a queued passed entry stands for every
+  term of ``release_demand`` except the latching one.
+- The model also sets the passed bit of a request in L3 when C passes its line,
+  which the RTL does only in the queue. The start therefore uses a bit of its
+  own (``chain``), set as the request moves into L3 when it parks on a
+  same-line match with the new map. At this size a request without a hit
+  reaches L2 only before the start or with the new table row, so the new map
+  stands for the RTL's ``l2_new | ~l2_hit``.
+- The release bubble is unchanged. A drain releases at most one entry every
+  four cycles, where the RTL releases one every two.
+
+Held end
+~~~~~~~~
+
+When the stream is freed, a rule "end" is offered beside "reuse". It puts the
+lane in three-way mode, in which every route is the new map. It is enabled
+only while the lane holds no parked request, that is while the queue is
+empty, L3 holds no request that parks and L2 holds none that parks by its
+route or by a same-line match. The same-line match is not gated by the mode,
+as in the RTL, so a request in three-way mode would still park behind an entry
+held over from migrate mode.
+
+The model reads these terms in the cycle of the end and changes the mode at
+once. The RTL registers them in ``holding`` and changes the mode in the cycle
+after ``migration_done``. Once the stream is freed and the terms are clear,
+nothing can start to park, so the model allows the end in every cycle in which
+the RTL does and up to two cycles sooner. A released request in L4 does not
+hold the end in the model, while the RTL's release register holds it. This
+matters only after a return to two-way mode, which the model does not have.
+
+Checks
+~~~~~~
+
+========================================== ========== ==========================================
+check                                      kind       property
+========================================== ========== ==========================================
+no request parks outside migrate mode      invariant  in three-way mode the queue is empty and no
+                                                      request parks in L2 or L3
+hold entry inserted outside migrate mode   assertion  no insert in three-way mode
+lane takes a request before the passed     assertion  after a chain park no request is taken
+entries of a drain leave                              until no passed entry is queued or latching
+drain can end                              liveness   from every state a state without a drain
+                                                      can be reached
+========================================== ========== ==========================================
+
+The third check uses a flag of its own (``chain_held``), set by a chain park
+and cleared once no passed entry is queued or latching. It restates the
+specification's rule for the end of a drain, so it catches a model whose drain
+ends too soon but cannot show that the rule itself is enough. Ownership, data
+and order do not depend on the drain, since the release 1.1 model, which has
+none, passes them.
+
+Two further invariants, run once and not kept, confirmed that the new states
+are reached. A drain is first reached after 145,927 states and the end after
+334,615.
+
+Runs
+~~~~
+
+One thread a model. The two pipeline runs marked alone ran with no other model
+run.
+
+================================== ========== ============== ========= ===========
+model                              states     rules fired    time (s)  verdict
+================================== ========== ============== ========= ===========
+cre_messages                       3,439,056  14,757,440     98        no error
+cre_pipeline, release 1.1          805,436    13,236,272     295 alone no error
+cre_pipeline, releases 1.2 to 4.1  760,228    12,436,908     282 alone no error
+cre_pipeline, drain only           735,380    12,175,780     282       no error
+================================== ========== ============== ========= ===========
+
+The drain lowers the count because the lane takes no request behind a chain
+park. The end then adds 24,848 states in three-way mode. The release 1.1 model
+took 236 s when first recorded and 295 s here, so the machine was slower, and
+the new model stays under 300 s by 18 s. It was not cut down.
+
+Planted bugs
+~~~~~~~~~~~~
+
+=========================================== ======================================== ==========
+rule removed                                first failure                            states
+=========================================== ======================================== ==========
+drain ends with passed entries queued       lane takes a request before the passed   331,011
+(no ``release_demand`` term)                entries of a drain leave
+end waits for no held request               no request parks outside migrate mode    335,306
+same, without that invariant                hold entry inserted outside migrate mode 437,020
+=========================================== ======================================== ==========
+
+In the first, a write of line 2 parks in the copy window and C passes the line
+while it is in L3. A read of line 2 parks behind it with the new map and starts
+a drain, which ends in the next cycle because L0 to L3 are empty. The lane then
+takes another read of line 2 while both entries are still queued. In the
+third, the stream is freed while a passed write of line 3 is queued and a read
+of line 3 parks behind it in L3. The migration ends, and in the next cycle the
+read is inserted in three-way mode. The copies with the rules removed are not
+kept.
+
+Left out
+~~~~~~~~
+
+- Lane 1. The RTL ends the migration only when neither lane holds a request.
+- The return to two-way mode, so the release register's term of ``holding``
+  goes unchecked.
+- Steady traffic. The liveness properties ask only that a state can be
+  reached, so the chain of parks behind a passed line that the drain breaks,
+  and the bound of 2N + 8 cycles on a drain, are left to the bench
+  (``parked_three``, ``parked_two`` and ``parked_stripe``).
+- The RTL's release bubble and its terms for a chain park, since the model
+  keeps its own bubble.
+- The other terms of ``migration_done`` (later stripes, the table write state
+  and the dirty search).
