@@ -64,13 +64,21 @@ Request ready, Drain). For integration:
   the releases replaced. Release 1.2 is a new layout that keeps release 1.1's
   pins by its committed list, and the LEF of release 4.1 equals release
   1.2's byte for byte. The timing views, netlists, SPEF and GDS are new.
-- A lane can hold its request ready low after a copy window, once, for up to
-  2N + 8 cycles with N parked requests whose copy is complete, and after that
-  requests to those lines take six cycles again. The mesh stop needs no
-  change, since ready is a register as before.
+- A lane holds its request ready low in a drain each time the copy passes
+  lines whose parked requests later requests meet, for up to 2N + 8 cycles
+  with N such requests and command ready high. The hold queue reservation can
+  keep it low longer while older parked requests wait in a copy window
+  (:doc:`interface`, Request ready). Requests to lines whose parked requests
+  have left take six cycles again. The mesh stop needs no change, since ready
+  is a register as before.
 - The migration ends, and STATUS shows three-way mode, only once no lane holds
-  a parked request, so software that waits for mode 3 before it writes
-  CONTROL = 0 finds every request of the migration gone.
+  a parked request in its hold queue or release register. A released request
+  can still wait in a lane's east register or skid entry while command ready
+  is low, with its new-map route, so the return to two channels waits for
+  both lanes' east pins to be idle (see the sequences below).
+- A core reset between the last stripe's completion and the end leaves STATUS
+  at migrate mode with stripe 32768. Every stripe is then complete, and the
+  recovery is CONTROL = 1 with no reload.
 
 Changes in release 1.1
 ----------------------
@@ -337,8 +345,13 @@ third channel added, migrate     PACE if other than 16, RESUME = 0, then CONTROL
                                  and its lowest incomplete stripe is 32768
 third channel already in the     CONTROL = 1 (``three`` set, ``start`` clear)
 new map, or after a core reset
-once migrated
-back to two channels             CONTROL = 0 in three-way mode
+once every stripe is complete
+(STATUS mode 3, or mode 2 with
+stripe 32768)
+back to two channels             the mesh stop holds its requests until neither lane
+                                 presents a command (``chan_l0_valid`` and
+                                 ``chan_l1_valid`` low); CONTROL = 0 in three-way mode;
+                                 release the requests once STATUS shows mode 0
 resume after a core reset in a   the mesh stop holds every request but the reload's from
 migration                        the reset; CONTROL = 0; k from STATUS (below), kept by
                                  software to the release; reload stripes k to
@@ -366,21 +379,21 @@ map and every line at or above it in the old map): started otherwise, for
 memory already in the modulo-3 layout for example, the copier would copy
 old-map lines over newer data.
 
-After a core reset in a migration, software takes k from STATUS while it
-shows migrate mode. CONTROL = 0 changes no mode after a core reset, so STATUS
-keeps its value until the start. If STATUS shows fill mode, the reset came
-during the fill of a migration, no stripe has been copied since its start, and
-k is the stripe of RESUME as the ring reads it back (RESUME[31:17]). With
-mode 0 (no migration running) or mode 3 (the migration completed), the
-power-up row or the modulo-3 row of the table applies instead, except in two
-cases: a ring reset after the core reset and before k is read, and both resets
-together during a migration (a warm reset of the controller, for example).
-STATUS and RESUME then read 0 and k is lost. Stripes below k are already in
-the modulo-3 layout, so the power-up row and CONTROL = 0 would route them by
-the wrong map. Software must therefore keep the RESUME that started the
+After a core reset in a migration, software takes k from STATUS while it shows
+migrate mode. CONTROL = 0 changes no mode after a core reset, so STATUS keeps
+its value until the start. If STATUS shows fill mode, the reset came during the
+fill of a migration, no stripe has been copied since its start, and k is the
+stripe of RESUME as the ring reads it back (RESUME[31:17]). With mode 0 (no
+migration running), mode 3 (the migration completed) or mode 2 with stripe 32768
+(every stripe complete, the end not yet reached), the power-up row or the
+modulo-3 row of the table applies instead, so k is only ever 0 to 32767. There
+are two exceptions: a ring reset after the core reset and before k is read, and
+both resets together during a migration (a warm reset of the controller, for
+example). STATUS and RESUME then read 0 and k is lost. Stripes below k are
+already in the modulo-3 layout, so the power-up row and CONTROL = 0 would route
+them by the wrong map. Software must therefore keep the RESUME that started the
 migration. Lines below it were never touched by the copier, so it is a valid
-resume point again after the reload, as the last row of the next table
-gives.
+resume point again after the reload, as the last row of the next table gives.
 
 The reload range follows from the copier's start rule and from the age of
 STATUS, which can show the core up to 12 ring cycles before the reset

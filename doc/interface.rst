@@ -104,10 +104,16 @@ already holds data in the new map. A write with ``three`` clear in three-way
 mode goes back to two-way mode. A write with ``three`` set in three-way mode has
 no effect. Writes of CONTROL in fill and migrate modes have no effect on the
 core. The migration ends in three-way mode once the last stripe's stream is
-freed (T + 15 or later, see Copier) and neither lane holds a parked request,
-that is once every request parked in either lane has been presented on its
-east pins. STATUS can show migrate mode with stripe 32768 between the last
-stripe's completion and the end of the migration.
+freed (T + 15 or later, see Copier) and neither lane holds a parked request in
+its hold queue, its release register or L2 and L3. A released request can still
+wait in the east register or the skid entry while command ready is low. STATUS
+can show migrate mode with stripe 32768 between the last stripe's completion and
+the end of the migration.
+
+A request takes its route in L1 under the mode of that cycle and keeps it. A
+request routed before a mode change, parked or not, therefore leaves with that
+route, however long command ready holds it in the east register or the skid
+entry.
 
 Route of a request in migrate mode
 ----------------------------------
@@ -119,9 +125,9 @@ stripe in flight is copied by one of eight streams, which has a completion
 pointer C and an issue pointer I (offsets, C at most I). Lines below C have been
 copied. Lines from C up to I have been or are being read and are not yet
 written. Every line of the resume point's stripe below the resume offset counts
-as copied. A request is routed against C as moved by every copier transfer
-before its own west transfer. A transfer in the same cycle or later counts only
-if the lane stalls while the request is in L1.
+as copied. A request is routed against C as moved by every copier transfer at
+least two cycles before its own west transfer. A transfer in the cycle before
+it or later counts only if the lane stalls while the request is in L1.
 
 =========== ================= ========== ==========
 stripe      offset            read       write
@@ -142,14 +148,14 @@ has passed. A parked request counts as passed 5 cycles after the last transfer
 of the write that copies its line. The queue keeps a release it has chosen, so
 a younger request chosen before an older one had passed leaves first.
 
-A request that is parked behind a same-line entry while its own line is
-outside every copy window (the copy has passed it, or its stripe is no longer
-in flight) starts a drain of its lane. The lane then takes no request until
-every parked request whose line the copy has passed has left (see Request
-ready), so later requests to the line find no entry and are not parked. Parked
-requests therefore hold their lines only until the copy window has passed.
-Outside migrate mode no request parks, because a migration ends only once no
-parked request is left in either lane.
+A request that is parked behind a same-line entry while its own line is outside
+every copy window, with C counted as for its route above (the copy has passed
+it, or its stripe is no longer in flight), starts a drain of its lane. The lane
+then takes no request until every parked request whose line the copy has passed
+has left (see Request ready), so later requests to the line find no entry and
+are not parked. Parked requests therefore hold their lines only until the copy
+window has passed. Outside migrate mode no request parks, because a migration
+ends only once no parked request is left in either lane.
 
 Each lane looks up the stripe state of every valid request in its copy of the
 table, in every mode, and outside migrate mode the route ignores the state.
@@ -239,16 +245,29 @@ Release from the hold queue
 
 Drain
   Ready is low in cycle t + 1 when a request in L3 in cycle t parks behind a
-  same-line entry while its own line is outside every copy window (see Route
-  of a request in migrate mode). The same-line match is made in L1 and L2, so
-  the entry can have left by cycle t. Ready stays low until every parked
-  request of the lane whose line the copy has passed, that request included,
-  has been loaded into the east register and L0 to L3 hold no request. It is
-  high again in the cycle in which the last of them is first presented on the
-  east pins, or in the cycle before. Parked requests whose lines are still
-  inside a copy window do not hold the drain. With command ready high a drain
-  releases one request every two cycles, so a lane holding N such requests
-  takes requests again within 2N + 8 cycles.
+  same-line entry while its own line is outside every copy window, with C
+  counted as for its route (see Route of a request in migrate mode). The
+  same-line match is made in L1 and L2, so the entry can have left by cycle t.
+  Ready is high again in cycle u + 1, where u is the first cycle from t on in
+  which every parked request of the lane whose line the copy has passed, that
+  request included, has left the release register (the last of them in cycle u
+  at the latest), L0 to L2 hold no request and L3 holds no request that parks.
+  The requests that the lane took in cycles t - 3 to t are still in L0 to L2
+  when the drain starts, so they can hold it after its last release. With the
+  lane advancing, ready is high again in the later of two cycles: the cycle in
+  which the last of those parked requests is first presented on the east pins,
+  and cycle w + 5, where w is the last cycle before the drain in which the
+  lane transferred a request on its west pins (w + 6 if that request parks).
+  Parked requests whose lines are still inside a copy window do not hold the
+  drain. With command ready high a drain releases one request every two
+  cycles, so it ends within 2N + 8 cycles of its first low cycle or of the
+  cycle in which the last of its lines counts as passed, whichever is later,
+  where N is the number of parked requests it releases. Ready can stay low
+  after that for another case. In particular, a released request's entry is
+  returned only after every entry parked before it, so behind an older entry
+  whose line is still inside a copy window the entries of drained requests
+  stay held, and the hold queue reservation can keep ready low until that line
+  is passed.
 
 Hold queue reservation
   Each lane has a hold queue of 22 entries. Ready is low in cycle t + 1 when
@@ -575,26 +594,27 @@ max(k, floor(3k/2) - 1) + 2), and every stripe above them is untouched in the
 old map. The range is largest at k = 21,844, with 10,924 stripes (85 GiB).
 
 No mode describes memory between such a core reset and the end of the resumed
-migration's fill: the lines below stripe k are in the new map, while two-way
-and fill modes route every line by the old map. The recovery is therefore
-CONTROL with ``three`` clear, the reload of that range through the block in the
-old map, RESUME at stripe k's first line, and CONTROL with ``three`` and
-``start`` set, with PACE written again if the value software last wrote is not
-16. Software takes k from a
-STATUS read before the start. STATUS shows the mode before the reset until the
-core's first mode change, so the controller must hold every other request at
-the mesh stop from the core reset until STATUS shows migrate or three-way mode
-in a read frame whose header reaches the block at least 24 ring cycles after
-the starting CONTROL frame ended. A migration that resumes at the last stripe
-can reach three-way mode before such a read. A core reset before the starting
-CONTROL frame starts the recovery again with the same k. Its reload is repeated
-from the first line, because reload writes inside the block at the reset are
-lost with the pipeline, and RESUME and PACE are written again, because the core
-returns to RESUME 0 and PACE 16. A ring reset during the recovery can drop a
-write in transit or crossing to the core, so after a ring reset before the
-start software writes PACE and RESUME again, after one from the starting frame
-on it writes CONTROL again, and it counts the 24 ring cycles from the last
-CONTROL frame.
+migration's fill: the lines below stripe k are in the new map, while two-way and
+fill modes route every line by the old map. The recovery is therefore CONTROL
+with ``three`` clear, the reload of that range through the block in the old map,
+RESUME at stripe k's first line, and CONTROL with ``three`` and ``start`` set,
+with PACE written again if the value software last wrote is not 16. Software
+takes k from a STATUS read before the start. STATUS in migrate mode with stripe
+32768 shows every stripe complete, so memory is in the modulo-3 layout and the
+recovery is CONTROL with ``three`` set and ``start`` clear, with no reload.
+STATUS shows the mode before the reset until the core's first mode change, so
+the controller must hold every other request at the mesh stop from the core
+reset until STATUS shows migrate or three-way mode in a read frame whose header
+reaches the block at least 24 ring cycles after the starting CONTROL frame
+ended. A migration that resumes at the last stripe can reach three-way mode
+before such a read. A core reset before the starting CONTROL frame starts the
+recovery again with the same k. Its reload is repeated from the first line,
+because reload writes inside the block at the reset are lost with the pipeline,
+and RESUME and PACE are written again, because the core returns to RESUME 0 and
+PACE 16. A ring reset during the recovery can drop a write in transit or
+crossing to the core, so after a ring reset before the start software writes
+PACE and RESUME again, after one from the starting frame on it writes CONTROL
+again, and it counts the 24 ring cycles from the last CONTROL frame.
 
 Scan
 ----

@@ -79,8 +79,9 @@ ready is low. The table write uses the bubble's L0 cycle, when the macros are
 free, and the release uses its L4 cycle. The hold queue reserves space at the
 input: the ready falls while the free entries do not cover every request inside
 the lane, so no request waits for space between L0 and L5. A drain (below)
-holds the input ready low until the passed entries have left, and its releases
-use the L4 cycles that the empty lane leaves.
+holds the input ready low until the passed entries have left and the requests
+already inside the lane have passed L3, and its releases use the L4 cycles
+that the empty lane leaves.
 
 Route and copy rules
 --------------------
@@ -105,13 +106,16 @@ next stripe.
 
 A passed entry can still be queued after its stream is freed, and each later
 request to its line would park behind it and take a release of its own, so a
-line under steady traffic would stay parked long after its copy. A request
-that parks behind a same-line entry although its own route is open (the copy
-has passed its line) therefore drains the lane: the input ready stays low
-until every passed entry has left, and the next request to the line finds no
-entry. The migration ends, and three-way mode begins, only once neither lane
-holds a parked request, so no request parks outside migrate mode and none
-leaves with the new map after a return to two-way mode.
+line under steady traffic would stay parked long after its copy. A request that
+parks behind a same-line entry although its own route is open (the copy has
+passed its line, or its stripe is no longer in flight) therefore drains the
+lane: the input ready stays low until every passed entry has left and the
+requests already inside the lane have passed L3, and the next request to the
+line finds no entry. The migration ends, and three-way mode begins, only once
+neither lane holds a parked request, so no request parks or meets a parked entry
+outside migrate mode. A request keeps the route that it took in L1, so one
+released just before the end can still leave on the new map after a return to
+two-way mode if command ready holds it, and the return waits for idle east pins.
 
 Copier
 ------
@@ -145,8 +149,12 @@ Hold queue sizing
 ``HOLD_DEPTH`` was planned at 32 and may lie between 16 and 48. A write parks
 only while its line lies between C and I of a stream, a window of at most the
 lines whose reads are outstanding (the buffer's 128 slots across eight streams).
-The depth is set from the layouts to bring the block nearest 48,000 placed
-cells. Each entry costs about 730 placed cells across the two lanes. The
+Requests parked behind a same-line entry hold entries too, and an entry is
+returned only after every older one, so a released request's entry stays held
+behind an older entry still in a copy window. The reservation stalls the input
+when the queue is full, so the depth sets throughput under such traffic, not
+correctness. The depth is set from the layouts to bring the block nearest 48,000
+placed cells. Each entry costs about 730 placed cells across the two lanes. The
 planned 32 entries gave about 57,900 placed cells, and 21 entries gave 47,074
 with the finished flow, so the depth is 22. The README gives the count of the
 current layout.

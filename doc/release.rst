@@ -75,12 +75,16 @@ cycles after the copy's last transfer``).
 Known limitations of releases 1.2 to 4.1 are those of the releases they
 replace, and these:
 
-- A drain holds a lane's request ready low for up to 2N + 8 cycles with N
-  passed parked requests, once after each copy window in which writes were
-  parked and later requests met them.
-- The end of a migration waits for every parked request to leave, so with a
-  lane's command ready held low it waits as long.
-- The Murphi models have neither the drain nor the held end.
+- A lane drains each time the copy passes lines whose parked requests later
+  requests meet, and holds its request ready low for up to 2N + 8 cycles with
+  N such requests and command ready high.
+- The end of a migration waits until every parked request has been released
+  from its lane's hold queue, so with a lane's command ready held low it waits
+  as long. A released request can still wait in the east stages after the
+  end, with its new-map route, and a core reset in that time leaves STATUS at
+  migrate mode with stripe 32768.
+- The pipeline model has the drain and the held end for one lane only and no
+  return to two-way mode. The message model cannot reach either.
 - Release 4.1 still runs release 2.1's output step before its own, as release
   4.0 did, and ``PORT_REFERENCE_ON_WIRES`` stays unset.
 

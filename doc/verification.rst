@@ -994,13 +994,13 @@ cycles after T. The run records are runs 45 and 46.
 
 The copier's unit case ``end`` holds the end of the migration with a lane
 holding a parked request, and fails with the copier's old end condition. The
-request ready monitor gives drains a cause of their own (Request ready above):
-a low cycle is a drain's from the cycle after a request classified as parked
+request ready monitor gives drains a cause of their own (Request ready above): a
+low cycle is a drain's from the cycle after a request classified as parked
 behind a same-line entry reaches L3 with its line copied, until every passed
-parked request of the lane has been presented, and a low cycle past that end
-or a drain longer than 2N + 8 cycles with command ready high fails. Its bad
-input ``random_drain_long`` holds ready four cycles past a real drain's end and
-is caught.
+parked request of the lane has been presented and every request taken before the
+drain has passed L3, and a low cycle past that end or a drain longer than 2N + 8
+cycles with command ready high fails. Its bad input ``random_drain_long`` holds
+ready four cycles past a real drain's end and is caught.
 
 In run 46 the sign-off command's control draw of mutants left one survivor in
 the drain on each configuration: lane 1's ``~drain_done`` inverted, which ends
@@ -1016,8 +1016,11 @@ command ready high throughout, and the parked runs time only T + 84; no run
 fills a lane's 22 entries on purpose; the end of the migration is not seen at
 the ports, so ``parked_two`` takes it as the first cycle from T + 26 in which no
 request has been in the block for more than 6 cycles; lane 1's drains in the
-random runs could not be told at the ports. The Murphi models have neither the
-drain nor the held end.
+random runs could not be told at the ports; no run holds command ready low
+across the end of the migration or resets the core between the last stripe's
+completion and the end (run 47 did both with probe runs outside the bench).
+The pipeline model has the drain and the held end of lane 0 only, without the
+return to two-way mode (:doc:`model_check`, Releases 1.2 to 4.1).
 
 Port rules
 ----------

@@ -52,7 +52,7 @@ diff -ru a11/rtl/cre_copier.sv b11/rtl/cre_copier.sv
    end
  
 +  // the migration ends once no lane holds a parked request, so that no request
-+  // parks in three-way or two-way mode and none leaves with the new map in two-way mode
++  // parks or meets a parked entry in three-way or two-way mode
    assign migration_done = mode == MODE_MIGRATE && next_stripe[15] && live == '0
 -                          && table_state == TABLE_IDLE && !dirty_found;
 +                          && table_state == TABLE_IDLE && !dirty_found && !holding0 && !holding1;

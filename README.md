@@ -114,12 +114,14 @@ Open or resting on estimates (the full list is in
   layout tool refers port delays to a register picked before the wires are
   loaded (run 35); `PORT_REFERENCE_ON_WIRES=1` would correct this and stays
   unset.
-- A drain holds a lane's request ready low for up to 2N + 8 cycles after a
-  copy window whose parked writes later requests met; the sign-off command's
-  twelve bench runs cannot hold it, so its mutant of the drain's end survives
-  there and is caught only by the parked-request runs (run 46).
-- The Murphi models are release 1.1's and have no drain and no held end of
-  the migration.
+- A lane drains each time the copy passes lines whose parked requests later
+  requests meet, with request ready low for up to 2N + 8 cycles. The sign-off
+  command's twelve bench runs cannot hold a drain, so its mutant of the
+  drain's end survives there and is caught only by the parked-request runs
+  (run 46).
+- The pipeline model has the drain and the held end of the migration for one
+  lane, without the return to two-way mode (run 47); the message model cannot
+  reach either.
 - After a core reset during a migration the controller must hold the mesh
   stop's requests and reload stripes k to min(32767, max(k, floor(3k/2) - 1)
   + 2), where k is STATUS's stripe, before it resumes; if a ring reset comes
