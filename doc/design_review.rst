@@ -383,3 +383,79 @@ RV-5  minor     The two extra stripes hold only while 12    The condition is sta
 RV-6  minor     The reload's cost read as a figure, and     Stated as a lower bound, with the     none: wording
                 the source of its data was not said.        data from a copy outside the memory.
 ===== ========= =========================================== ===================================== ==========================================
+
+Releases 1.2 to 4.1 add the drain and the held end of the migration
+(:doc:`plan`, Route and copy rules, and :doc:`interface`, Request ready). The
+change was read after its RTL and layouts by two readers who had no part in
+it, from the requirements, the plan, the specification, the integration
+notes, the RTL patch and the patched RTL of releases 1.2 and 2.2. One worked
+the drain in ordinary operation on a lane-level testbench, the lane's unit
+bench and the parked-request runs. The other worked the held end, mode
+changes, resets and release 2.2's table banks with probe runs in the block's
+testbench. Three faults in the specification that were known before the
+reading (which copier transfers a route counts, when ready rises after a short
+drain and how often drains come) were corrected first and are not repeated
+here. No drain failed to end, and no request was lost or reordered. The
+faults were in the documents and in the pipeline model, and the RTL is
+unchanged. Run 47 records the cases.
+
+===== ========= =========================================== ===================================== ==========================================
+id    severity  failing case                                fix                                   test or run
+===== ========= =========================================== ===================================== ==========================================
+PK-1  serious   The held end releases the last parked       Specification: the end waits for the  run 47's probe runs ``skid_end`` (seeds 1
+                request into the skid entry while command   hold queue, the release register and  to 4, end 3622 to 3628, request presented
+                ready is low, and ``holding`` falls. The    L2 and L3; a request keeps the route  4448 on the new map) and ``skid_order``;
+                migration ends, CONTROL = 0 returns the     that it took in L1, parked or not;    none in the bench, whose parked runs keep
+                core to two-way mode, and the request is    the return to two channels holds the  command ready high
+                presented 86 cycles later on the new map.   mesh stop until both lanes' east pins
+                The plan, the specification and the         are idle and releases it on STATUS
+                integration notes said no request could.    mode 0. The RTL is unchanged: any
+                                                            request held in the east stages
+                                                            across a mode change behaves alike.
+PK-2  serious   A core reset between the last stripe's      Specification and integration notes:  run 47's probe run ``reset_end`` (STATUS
+                completion and the end, which a stalled     migrate mode with stripe 32768 means  00800002 after the reset, on releases 1.2
+                lane can hold, leaves STATUS at migrate     every stripe is complete; the         and 2.2); the recovery itself was not
+                mode with stripe 32768. The recovery gave   recovery is CONTROL = 1 with no       simulated and no recovery case reaches
+                k = 32768, an empty reload and RESUME =     reload, and k is only 0 to 32767.     k = 32768
+                2^32, written as 0, so CONTROL = 3 would
+                copy old-map lines over the whole memory.
+PK-3  serious   A released request's entry returns only     Specification: the 2N + 8 bound is    lane-level probe ``full_after_drain``
+                after every older entry, so drained         the drain's own, and the reservation  (ready low 318 cycles) and ``rounds``
+                requests behind an entry still in a copy    can keep ready low after it until the (398); the lane unit bench ``migrate``
+                window keep theirs. With 17 such entries    older entry's line is passed. The     seed 2 with 22 entries (47 low cycles
+                held the reservation kept ready low for     integration notes and the plan's hold against 18); no block run fills a queue
+                318 cycles after a drain of 5 releases,     queue sizing follow.
+                against 2N + 8 = 22 read from the
+                integration notes.
+PK-4  serious   The pipeline model had neither the drain    ``eco/parking/model_parking.patch``   ``make parked-model`` (760,228 states, no
+                nor the held end, though the plan states    adds both for lane 0, with three-way  error); each planted bug caught
+                both, and the model-check page did not      mode after the end, and four checks.  (:doc:`model_check`, Releases 1.2 to
+                say so.                                     The page states what it leaves out.   4.1)
+PK-5  minor     The Drain case ended the drain only with    The Drain case states the end on L0   lane-level probe ``l3_end``; 226 drains
+                L0 to L3 empty, but a request in L3 that    to L2 and a parking L3, and the       with command ready high on release 1.2
+                does not park cannot meet an entry, and the ready rise as the later of the last   (run 47), every rise at the stated cycle
+                RTL ends it with one there.                 release and w + 5 (w + 6).
+PK-6  minor     N of the 2N + 8 bound was not defined, and  N is the parked requests the drain    lane-level probe ``pass_during`` (28 low
+                entries whose copy passes during a drain    releases, timed from its first low    cycles, 14 releases)
+                hold it too.                                cycle or the last passing, whichever
+                                                            is later.
+PK-7  minor     The plan's drain left out the wait for L0   Plan reworded as the Drain case, and  none: wording
+                to L3 and the start on a stripe no longer   the hold queue sizing counts
+                in flight, and its hold queue sizing        same-line parkers.
+                counted only writes in a window.
+PK-8  none      A write parked in the window passes in the  No fault: the older entry latches     lane-level probe ``tight`` (shifts 0 to
+                cycle in which a later request to its line  passed by the cycle the younger one   30, delays -2 to 4, 1 to 3 followers):
+                is routed, or the next, with the queue      is eligible, and the older is chosen. no order error, no loss
+                wrapping.
+PK-9  none      A stream freed and restarted while passed   No fault: requests to the old stripe  lane-level probe ``restart``
+                entries of its old stripe are queued.       miss the window, park behind the
+                                                            entries and drain them in order; the
+                                                            new stripe's entries pass on the new
+                                                            C.
+PK-10 none      ``holding`` is a register, one cycle        No fault: with no entry, release or   ``parked_two`` and ``parked_three``; no
+                behind the lane, so the end could come as   parker in cycle t - 1, a request in   park after the end
+                a request in L1 is about to park.           L1 can match nothing, and the one
+                                                            live stream is complete.
+PK-11 none      Release 2.2 reads one table bank a lookup.  No fault: the drain's start, end and  ``parked_two`` and the probe runs on
+                                                            ``holding`` read no table data.       release 2.2's RTL (same cycles as 1.2)
+===== ========= =========================================== ===================================== ==========================================

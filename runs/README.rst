@@ -101,6 +101,10 @@ run commit                 stage reached     setup      TNS   hold       overflo
                            request fix, four
                            flow faults (12)
 46  33ec1a6 (1.2 to 4.1)   rebuild, PASS     +59.0 (4)  0     +7.8 (4)   0        0     29,720
+47  e782a79 (1.2 and 2.2   review of the     --         --    --         --       --    --
+    sources)               drain and the
+                           held end, model
+                           passes
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.
