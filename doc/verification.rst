@@ -1132,6 +1132,11 @@ MD-10 The migration ends in          checked, tests ring_expect of STATUS     mi
       holds a parked request         (``at the end``, ``while a lane held``), unit, parked_three
                                      top unit; the held end is seen at the
                                      ports only through RT-15
+MD-11 A request keeps the route it   bounded to command ready high around the parked_two
+      took in L1 across a mode       change, parked_two (``took the``):
+      change                         either map for 12 ring and 2 core cycles
+                                     after the CONTROL frame, then the old
+                                     map
 RT-1  At a start, lower stripes are  checked, channels east_accept for reads  directed, workload,
       new map, the resume stripe in  below the resume point (``took the``),   copier unit
       flight                         copier_present (``started stripe``),
@@ -1219,6 +1224,12 @@ LT-10 A drain lowers ready from a    bounded, ready monitor (``request ready  re
       request parked behind a        drain``: its interval, 2N + 8 with       parked runs
       passed same-line entry until   command ready high), parking runs (low
       the passed entries have left   after T + 84)
+LT-11 After a drain, ready is high   bounded, ready monitor (``request ready  ready monitor, parked
+      in the cycle after the first   drain``): a low cycle after the last     runs
+      with no passed parked request  passed parked request is presented and
+      left to release, L0 to L2      the requests taken before the drain have
+      empty and no parker in L3      passed L3 fails; the exact cycle was
+                                     seen only by a probe (run 47)
 CP-1  Stripes start in ascending     bounded to no stripe being skipped,      all but ring
       order from the resume stripe   channels core_edge (``sent no read in
                                      2000 cycles``), since first reads may
@@ -1488,6 +1499,9 @@ RS-31 A write's transfer to the core none                                     no
       begins a ring cycle after its
       frame ends or after the
       previous transfer
+RS-32 After a core reset, STATUS in  none, no recovery case resets the core   none
+      migrate mode with stripe 32768 after the last stripe's completion
+      means every stripe is complete
 SC-1  With scan_en high the 16       checked on the placed netlist,           scan flush
       chains shift from scan_in to   scripts/scan_flush (``scan_out is``)
       scan_out
@@ -1499,8 +1513,8 @@ SC-3  The RTL ties scan_out low      bounded, top unit compares scan_out with to
 SC-4  The RTL leaves scan_in unread  none                                     none
 ===== ============================== ======================================== =====================
 
-Of the 138 rules, 102 are checked, 24 are bounded and 2 are exercised only,
-and ten are covered by no check.
+Of the 141 rules, 102 are checked, 26 are bounded and 2 are exercised only,
+and eleven are covered by no check.
 
 Not covered by any check
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1525,6 +1539,9 @@ Not covered by any check
 - RS-30 and RS-31, a CONTROL frame near a core reset's release and the start
   of a write's transfer to the core. The reset cases put their writes well
   clear of both.
+- RS-32, STATUS at migrate mode with stripe 32768 after a core reset. The
+  recovery cases reset the core at k = 32767 and below; a probe of run 47 read
+  00800002 after a reset in the held end.
 - CP-33, the copier's order across streams. No run holds one stream's read
   or return to see the others wait.
 
