@@ -148,8 +148,8 @@ Commands
      - the testbench of release 1.0, and of release 1.1 on the patched copy, in Verilator and the simulator
    * - ``make unit``, ``make eco-unit``
      - the unit benches of the lane and the copier side, of release 1.0 and 1.1
-   * - ``make model``, ``make eco-model``
-     - the model check of the ordering protocol, of release 1.0 and 1.1 (outside CI, about 5 minutes)
+   * - ``make model``, ``make eco-model``, ``make parked-model``
+     - the model check of the ordering protocol, of releases 1.0, 1.1 and 1.2 (outside CI, about 5 minutes each)
    * - ``make eco-picture``
      - the layout picture of release 1.1 (``runs/layout.png``)
 
@@ -197,7 +197,7 @@ Repository
    * - ``signoff/``
      - sign-off configurations of releases 1.2, 2.2, 3.1 and 4.1 (``cre_800``, ``cre_900_power``, ``cre_900_narrow``, ``cre_1000``) and of releases 1.0, 1.1 and 2.0, the specification's locked limits, open items
    * - ``eco/``
-     - release 1.1's patches of the RTL, testbench and model, and its design description; in ``eco/900``, the grade's bench patches and design description; in ``eco/900_power``, release 2.1's RTL patches and design description; in ``eco/900_narrow``, release 3.0's design description; in ``eco/1000``, release 4.0's bench patch and design description; in ``eco/recovery`` and ``eco/frees``, the bench patches of the recovery cases and of the copier's unit cases; in ``eco/parking``, the parking patches of the RTL, testbench and copier unit bench; in ``eco/800``, release 1.2's design description
+     - release 1.1's patches of the RTL, testbench and model, and its design description; in ``eco/900``, the grade's bench patches and design description; in ``eco/900_power``, release 2.1's RTL patches and design description; in ``eco/900_narrow``, release 3.0's design description; in ``eco/1000``, release 4.0's bench patch and design description; in ``eco/recovery`` and ``eco/frees``, the bench patches of the recovery cases and of the copier's unit cases; in ``eco/parking``, the parking patches of the RTL, testbench, copier unit bench and pipeline model; in ``eco/800``, release 1.2's design description
    * - ``doc/``
      - the plan, interface, integration notes, release notes, this build page, design review, verification and model check
    * - ``runs/``
