@@ -425,8 +425,8 @@ PK-3  serious   A released request's entry returns only     Specification: the 2
                 window keep theirs. With 17 such entries    older entry's line is passed. The     seed 2 with 22 entries (47 low cycles
                 held the reservation kept ready low for     integration notes and the plan's hold against 18); no block run fills a queue
                 318 cycles after a drain of 5 releases,     queue sizing follow.
-                against 2N + 8 = 22 read from the
-                integration notes.
+                where the integration notes gave
+                2N + 8 = 22.
 PK-4  serious   The pipeline model had neither the drain    ``eco/parking/model_parking.patch``   ``make parked-model`` (760,228 states, no
                 nor the held end, though the plan states    adds both for lane 0, with three-way  error); each planted bug caught
                 both, and the model-check page did not      mode after the end, and four checks.  (:doc:`model_check`, Releases 1.2 to

@@ -24,6 +24,8 @@ by the steps of the releases they replace. Every layout ran the ECO stage with
 a tenth of slew margin, release 2.1's output step took the lane commands too,
 and the reset port gates were found through synthesis's inverters (run 45).
 The figures come from run 46 (``make signoff`` in a clean clone of 33ec1a6).
+Run 48 rebuilt the four layouts byte for byte from a clean clone of 11f6269,
+after the review of the drain and the held end (:doc:`design_review`).
 
 ================================= ===========================================================
 item                              where

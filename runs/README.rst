@@ -105,6 +105,8 @@ run commit                 stage reached     setup      TNS   hold       overflo
     sources)               drain and the
                            held end, model
                            passes
+48  11f6269 (1.2 to 4.1)   rebuild, PASS,    +59.0 (4)  0     +7.8 (4)   0        0     29,720
+                           DEFs as run 46
 === ====================== ================= ========== ===== ========== ======== ===== =============
 
 (1) shift mode, read by the sign-off command. (2) at global placement.

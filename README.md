@@ -19,7 +19,8 @@ and drop into the same place in the controller. They replace releases 1.1,
 ## Targets and results
 
 Every figure below comes from run 46, `make signoff` in a clean clone of
-33ec1a6. The 800 MHz specification against release 1.2:
+33ec1a6, and run 48 rebuilt the same four layouts byte for byte from a clean
+clone of 11f6269. The 800 MHz specification against release 1.2:
 
 | target | specification | release 1.2 |
 |---|---|---|
@@ -86,6 +87,17 @@ Closed:
   lane holds a parked request. Three bench runs written from the interface
   fail on the old RTL and pass on the new, and the interface, plan and
   request ready checks state and hold the drain.
+- The drain and the held end were reviewed (doc/design_review.rst, PK-1 to
+  PK-11, run 47) by readers with no part in them. No drain failed to end and
+  no request was lost or reordered. The faults were in the documents and the
+  model, and are corrected: the route counts copier transfers at least two
+  cycles before the west transfer, ready rises after a drain once the
+  requests taken before it have passed L3, drains come each time the copy
+  passes lines whose parked requests later requests meet, a request keeps its
+  L1 route across a mode change, and STATUS at migrate mode with stripe 32768
+  after a core reset means every stripe is complete. The pipeline model now
+  holds the drain and the held end (`make parked-model`, 760,228 states, no
+  error).
 - Release 1.2 is a layout of its own at 800 MHz. Release 1.1's ECO of release
   1.0's layout, and the builds of releases 1.0 and 2.0, stay in the tree
   outside `make signoff` and CI, and last ran there at c6d016d (run 44).
@@ -94,8 +106,12 @@ Closed:
   loses k) are corrected, and the rules that a testbench needs around STATUS,
   CONTROL near a core reset, a lane's view of C and the release order are
   stated.
-- CI (`.ci/run`, eight groups) passed from a clean clone of 33ec1a6 in 2,086 s
-  at one thread a group, beside run 46.
+- Run 48, `make signoff` in a clean clone of 11f6269 with an empty HOME, gave
+  SIGNOFF PASS and every own check for all four releases again, with the
+  same final DEFs as run 46 and 408 bench-case runs and 12 lockstep runs
+  passing, in 177 minutes.
+- CI (`.ci/run`, eight groups) passed from a clean clone of 11f6269 in 2,030 s
+  at one thread a group, beside run 48.
 - Releases 1.1 (b8b8787), 2.0 (c86ac95, `v2.0`), 2.1 (c4445b8, `v2.1`), 3.0
   (e541849, `v3.0`) and 4.0 (210dd17, `v4.0`) stay signed off at their tags;
   they carry the parked-request fault.
@@ -128,9 +144,16 @@ Open or resting on estimates (the full list is in
   before k is read, or both resets come together, it reloads from the
   migration's starting RESUME. Runs 36 and 43 ran the first sequence in
   simulation; the second was not simulated.
-- Ten port rules have no check, among them starts 64 cycles apart, request
-  ready across a ring reset alone and the copier's order across streams; the
-  reservation, the start's low cycle and the drain are checked only as bounds.
+- Eleven port rules have no check, among them starts 64 cycles apart, request
+  ready across a ring reset alone, the copier's order across streams and
+  STATUS at stripe 32768 after a core reset; the reservation, the start's low
+  cycle, the drain and the route kept across a mode change are checked only
+  as bounds. No bench run holds command ready low across the end of a
+  migration or resets the core in the held end; run 47 showed both with probe
+  runs kept outside the tree.
+- Before CONTROL = 0 returns the block to two channels, the controller must
+  hold the mesh stop until neither lane presents a command, since a request
+  keeps the route it took before the change.
 - The congestion maps are OpenROAD's global router's reading of the placed
   DEFs, not the flow's router's.
 
