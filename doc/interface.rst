@@ -105,15 +105,14 @@ mode goes back to two-way mode. A write with ``three`` set in three-way mode has
 no effect. Writes of CONTROL in fill and migrate modes have no effect on the
 core. The migration ends in three-way mode once the last stripe's stream is
 freed (T + 15 or later, see Copier) and neither lane holds a parked request in
-its hold queue, its release register or L2 and L3. A released request can still
-wait in the east register or the skid entry while command ready is low. STATUS
-can show migrate mode with stripe 32768 between the last stripe's completion and
-the end of the migration.
+its hold queue, its release register or L2 and L3. STATUS can show migrate mode
+with stripe 32768 between the last stripe's completion and the end of the
+migration.
 
 A request takes its route in L1 under the mode of that cycle and keeps it. A
 request routed before a mode change, parked or not, therefore leaves with that
 route, however long command ready holds it in the east register or the skid
-entry.
+entry, and so can a request released just before the end of a migration.
 
 Route of a request in migrate mode
 ----------------------------------

@@ -94,8 +94,9 @@ Closed:
   cycles before the west transfer, ready rises after a drain once the
   requests taken before it have passed L3, drains come each time the copy
   passes lines whose parked requests later requests meet, a request keeps its
-  L1 route across a mode change, and STATUS at migrate mode with stripe 32768
-  after a core reset means every stripe is complete. The pipeline model now
+  L1 route across a mode change (so the return to two channels holds the mesh
+  stop until neither lane presents a command), and STATUS at migrate mode
+  with stripe 32768 after a core reset means every stripe is complete. The pipeline model now
   holds the drain and the held end (`make parked-model`, 760,228 states, no
   error).
 - Release 1.2 is a layout of its own at 800 MHz. Release 1.1's ECO of release
@@ -151,9 +152,6 @@ Open or resting on estimates (the full list is in
   as bounds. No bench run holds command ready low across the end of a
   migration or resets the core in the held end; run 47 showed both with probe
   runs kept outside the tree.
-- Before CONTROL = 0 returns the block to two channels, the controller must
-  hold the mesh stop until neither lane presents a command, since a request
-  keeps the route it took before the change.
 - The congestion maps are OpenROAD's global router's reading of the placed
   DEFs, not the flow's router's.
 
