@@ -97,8 +97,8 @@ Closed:
   L1 route across a mode change (so the return to two channels holds the mesh
   stop until neither lane presents a command), and STATUS at migrate mode
   with stripe 32768 after a core reset means every stripe is complete. The pipeline model now
-  holds the drain and the held end (`make parked-model`, 760,228 states, no
-  error).
+  holds the drain and the held end (`make parked-model` at 9a94bd8, run 48:
+  760,228 states, no error).
 - Release 1.2 is a layout of its own at 800 MHz. Release 1.1's ECO of release
   1.0's layout, and the builds of releases 1.0 and 2.0, stay in the tree
   outside `make signoff` and CI, and last ran there at c6d016d (run 44).
